@@ -1,0 +1,193 @@
+.. ==========================================================================
+.. interface.rst : Megrim-DBF ports, timing and registers
+.. ==========================================================================
+
+===========================
+Megrim-DBF interface
+===========================
+
+1 Ports
+=======
+
+Every input is registered at the port and every output comes from a
+register. The ports are listed in the table below.
+
+====================  =====  =====  ===============================================
+Port                  Dir    Width  Description
+====================  =====  =====  ===============================================
+``clk``               in     1      core clock, 115 MHz
+``rst_n``             in     1      core reset, active low, asynchronous assertion
+``ch_valid``          in     1      channel sample valid
+``ch_data``           in     128    channel c at bits 16c+15..16c, I high byte
+``win_strobe``        in     1      receive-window strobe, one cycle
+``beam_valid``        out    1      beam sample valid, one cycle per slot
+``beam_data``         out    32     beam sample, I in 31..16, Q in 15..0
+``pclk``              in     1      APB clock, 50 MHz
+``presetn``           in     1      APB reset, active low, asynchronous assertion
+``apb_paddr``         in     16     byte address
+``apb_psel``          in     1      select
+``apb_penable``       in     1      enable (access phase)
+``apb_pwrite``        in     1      1 for a write
+``apb_pwdata``        in     32     write data
+``apb_pstrb``         in     4      write byte strobes
+``apb_pprot``         in     3      protection type, ignored
+``apb_prdata``        out    32     read data
+``apb_pready``        out    1      transfer done
+``apb_pslverr``       out    1      transfer error, valid with ``apb_pready``
+``test_mode``         in     1      1 in scan shift
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     9      scan chain inputs, chain 8 on ``pclk``
+``scan_out``          out    9      scan chain outputs, tied low in the RTL
+====================  =====  =====  ===============================================
+
+2 Timing at the ports
+=====================
+
+The port budgets in ``func`` mode are given below. Every budget counts from
+the mean clock arrival at the registers.
+
+=====================================  =======  ==========  ==========
+Ports                                  Clock    Input (ns)  Output (ns)
+=====================================  =======  ==========  ==========
+``ch_valid``, ``ch_data``, ``win_strobe``  ``clk``  3.5         -
+``beam_valid``, ``beam_data``          ``clk``  -           4.3
+``apb_*``                              ``pclk`` 9.0         9.0
+=====================================  =======  ==========  ==========
+
+Inputs are driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and ``beam_*``
+20 fF. The minimum external delay is 0 ns for hold.
+
+3 Channel and beam buses
+========================
+
+The cadence rules are in doc/spec.rst, section 3. In short, the first
+``ch_valid`` after enable starts a four-cycle cadence. ``beam_valid`` is
+high for one cycle for every slot, 32 cycles after the slot's first cycle,
+whether or not a sample arrived in the slot. The beam bus has no ready.
+
+``win_strobe`` is taken in any cycle while enabled and marks the slot that
+starts in that cycle, or else the next slot (doc/spec.rst, section 5.3).
+``ch_valid``, ``ch_data`` and ``win_strobe`` are ignored while
+``CTRL.ENABLE`` is 0 and while the core is in reset.
+
+4 APB and registers
+===================
+
+4.1 Transfers
+-------------
+
+The slave follows APB4. A transfer crosses to ``clk`` through a four-phase
+handshake, so ``apb_pready`` is low for several ``pclk`` cycles in every
+access phase (typically 6 to 10). ``apb_pslverr`` is valid only with
+``apb_pready`` high. ``apb_pprot`` is ignored. Register writes honour the
+byte strobes: a byte whose strobe is 0 is unchanged.
+
+A transfer ends with ``apb_pslverr`` high and has no effect when:
+
+* the address is unmapped;
+* it writes a read-only register or the reserved monitor space;
+* it writes ``DELAY``, ``SEG_LEN`` or ``SEG_COUNT`` while ``CTRL.ENABLE``
+  is 1;
+* it reads or writes the trajectory memory while ``CTRL.ENABLE`` is 1;
+* the core is in reset at any point while the transfer waits for it.
+
+While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An
+error read returns 0.
+
+4.2 Register map
+----------------
+
+The register map is given below. Addresses are byte addresses, and every
+register is 32 bits wide.
+
+==================  =================  ======  ==========================================
+Address             Name               Access  Fields
+==================  =================  ======  ==========================================
+0x0000              ``CTRL``           RW      [0] ENABLE
+0x0004              ``STATUS``         RW1C    [0] CADENCE_ERR, [1] WIN_OVERLAP,
+                                               [2] SATURATION (write 1 to clear);
+                                               [4] STROBE_OFFSET (read-only)
+0x0008              ``SEG_LEN``        RW      [11:0] LEN_M1, segment length - 1 in blocks
+0x000C              ``SEG_COUNT``      RW      [6:0] COUNT_M1, segment count - 1
+0x0010              ``ID``             RO      0x4D474246
+0x0020 + 4c         ``DELAY[c]``       RW      [7:0] integer delay of channel c, 0 to 7
+0x0100 to 0x01FC    monitor space      RO      reads 0 in the base revision
+0x8000 to 0xBFFC    trajectory         RW      see section 4.4
+==================  =================  ======  ==========================================
+
+Every other address is unmapped. Unused fields read 0 and ignore writes.
+All registers reset to 0 with ``rst_n``.
+
+4.3 Status bits
+---------------
+
+The status bits are given below.
+
+===============  ==============================================================
+Bit              Set by
+===============  ==============================================================
+CADENCE_ERR      a slot without ``ch_valid`` in its first cycle, or a
+                 ``ch_valid`` in any other cycle of a slot
+WIN_OVERLAP      a strobe ignored because its window would start before the
+                 end of the last accepted window
+SATURATION       a clamp of either rail of a beam sample
+STROBE_OFFSET    offset in samples (0 or 1) between the slot marked by the last
+                 accepted strobe and the first slot of its window
+===============  ==============================================================
+
+A status bit set in the same cycle as a write of 1 to it stays set.
+
+4.4 Trajectory memory
+---------------------
+
+The trajectory of band k, segment s and channel c is at byte address
+0x8000 + 0x1000 k + 0x20 s + 4 c. It is bits 32(c mod 2)+31..32(c mod 2)
+of word {s, c div 2} of SRAM Tk. Writes use ``apb_pstrb`` as a bit mask of
+whole bytes. The memory has no reset.
+
+4.5 Requests that meet
+----------------------
+
+The outcome where two requests meet on one address or resource is given
+below.
+
+===========================================  ===========================================
+Case                                         Outcome
+===========================================  ===========================================
+Trajectory access against the sequencer      Cannot meet: the access ends with
+                                             ``apb_pslverr`` while enabled, and the
+                                             sequencer reads only while enabled
+``STATUS`` write of 1 against a new event    The bit stays set
+``CTRL`` write of 0 against samples in       Samples after the write are ignored; no
+flight                                       ``beam_valid`` follows the write
+APB access against ``rst_n``                 ``apb_pslverr``, no effect, also when the
+                                             reset falls and rises inside the access
+APB access against ``presetn``               The bridge is cleared; a core access already
+                                             started completes in the core, and its
+                                             result is not returned
+Strobe during a window                       Ignored, ``WIN_OVERLAP`` set
+Two strobes that mark the same slot          The first is accepted, the second is an
+                                             overlap
+===========================================  ===========================================
+
+5 Clock-domain crossings
+========================
+
+The crossings are listed below. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of 8 ns from its start points,
+with ``set_false_path -hold``.
+
+==========================  ============  ============  ====================================
+Signal                      From          To            Scheme
+==========================  ============  ============  ====================================
+request                     ``pclk``      ``clk``       two-stage synchronizer
+address, write data, strobe ``pclk``      ``clk``       held while the request is high
+acknowledge                 ``clk``       ``pclk``      two-stage synchronizer
+read data, error flag       ``clk``       ``pclk``      held while the acknowledge is high
+core-in-reset state         ``clk``       ``pclk``      two-stage synchronizer
+``rst_n``, ``presetn``      pin           own domain    reset synchronizer
+==========================  ============  ============  ====================================
+
+The held registers have no reset and load only while the handshake is
+idle, so a reset of one side cannot change data that the other side is
+capturing.

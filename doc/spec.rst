@@ -1,0 +1,408 @@
+.. ==========================================================================
+.. spec.rst : Megrim-DBF block specification
+.. ==========================================================================
+
+==================================
+Megrim-DBF block specification
+==================================
+
+1 Design
+========
+
+Megrim-DBF is the scan-on-receive elevation beamformer of a spaceborne SAR
+digital receiver. Eight elevation channels enter as 8-bit I/Q samples at
+28.75 Msps each. Each channel is delayed by a whole number of samples, split
+into four sub-bands, delayed by a fraction of a sub-band sample and weighted
+in each sub-band, summed across the eight channels and rebuilt into one
+16-bit I/Q beam at 28.75 Msps. The delay and weight of every channel and
+sub-band change along the receive window in 128 range segments, so the beam
+follows the ground echo. The receiver ASIC carries two instances, one per
+receive polarization.
+
+The block is implemented flat in IHP SG13G2 at 115 MHz with 12 SRAM macros.
+The core clock runs four cycles for every sample, and every lane shares its
+multipliers across those cycles.
+
+The fractional-delay method follows "Design of an FPGA-based precise
+time-delay wideband beamformer for torpedo homing", sections 2.1 to 2.3
+(windowed-sinc design with a Hamming window). The sub-band method follows
+"Wideband beamforming" (collection of seven articles), article 2,
+sections 2.2 and 2.3 (analysis bank, decimation, interpolation and
+synthesis bank around per-band beamforming).
+
+1.1 Oversampled filter bank
+---------------------------
+
+The four sub-bands are centred on 0, +fs/4, fs/2 and -fs/4 (fs = 28.75 MHz)
+and are decimated by 2, not by 4. A critically sampled bank puts every band
+edge on the sub-band Nyquist frequency, where no real fractional-delay FIR
+can apply a delay (a tone at fs/8 with a half-sample fraction is cancelled
+by the symmetric 4-tap filter) and where the images of the per-band
+processing are no longer cancelled. With decimation by 2 the band edges sit
+at half the sub-band Nyquist frequency. The cost is twice the sub-band rate:
+each lane computes four band samples every eight cycles, one every two
+cycles, and the multiplier count per lane doubles against the first plan
+(section 10).
+
+2 Clocks, resets and modes
+==========================
+
+The clocks are given in the table below.
+
+=========  ========  =========  =============================================
+Clock      Period    Frequency  Use
+=========  ========  =========  =============================================
+``clk``    8.695 ns  115 MHz    datapath, sequencer, registers
+``pclk``   20 ns     50 MHz     APB4 bridge, asynchronous to ``clk``
+shift      40 ns     25 MHz     both clocks in scan shift
+=========  ========  =========  =============================================
+
+No clock groups are declared. Every crossing is bounded from its named start
+points by ``set_max_delay -ignore_clock_latency`` of at most 8 ns with
+``set_false_path -hold`` (doc/interface.rst, section 5).
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. While ``test_mode`` is 1 the raw reset pins
+reach the flip-flops directly.
+
+The effect of each reset is given in the table below.
+
+==============  =============================================  ==============================================
+Event           Core domain (``clk``)                          APB domain (``pclk``)
+==============  =============================================  ==============================================
+``rst_n`` low   All core state and registers cleared,          An access ends with ``apb_pslverr`` and has
+                ``beam_valid`` low, samples and strobes        no effect while the core is in reset
+                ignored
+``presetn`` low Keeps running, registers keep their values     Bridge cleared, ``apb_pready`` low; a core
+                                                               access already started completes in the core
+==============  =============================================  ==============================================
+
+The core counts as in reset from the assertion of ``rst_n`` until its
+request synchronizer has shown the APB request low after the synchronized
+reset release. The core sends this state to the APB side through its own
+synchronizer. A request that was pending across a short core reset is
+therefore never executed after the reset, and the bridge always ends it
+with ``apb_pslverr``.
+
+The modes are ``func`` (main) and ``shift``. In ``shift`` mode ``test_mode``
+and ``scan_en`` are 1 and both clocks run at 25 MHz.
+
+3 Data format and cadence
+=========================
+
+3.1 Sample slots
+----------------
+
+Channel c (0 to 7) occupies ``ch_data[16c+15:16c]``, with I in the high byte
+and Q in the low byte, both two's complement. The front end delivers all
+eight channels together once every four cycles.
+
+After ``CTRL.ENABLE`` is set, the first cycle with ``ch_valid`` high defines
+slot 0. Slot n starts in cycle C0 + 4n, where C0 is that cycle, and every
+slot is processed from then on whether or not a sample arrives in it. The
+rules are:
+
+* ``ch_valid`` high in the first cycle of a slot delivers the slot's sample.
+* A slot whose first cycle has ``ch_valid`` low is processed with all
+  channels zero, and sets ``STATUS.CADENCE_ERR``.
+* ``ch_valid`` high in any other cycle of a slot is dropped, and sets
+  ``STATUS.CADENCE_ERR``.
+
+The notation x_c[n] is the sample of channel c in slot n, and x_c[n] = 0
+for n < 0.
+
+3.2 Blocks
+----------
+
+A block is two slots. Block m holds slots 2m-1 and 2m and is complete with
+slot 2m. One band sample of every band is computed per block, so the
+sub-band rate is fs/2. Block 0 holds only slot 0, since slot -1 is zero.
+
+3.3 Latency
+-----------
+
+Each slot gives one beam sample. ``beam_valid`` is high for one cycle for
+slot n in cycle C0 + 4n + 32, and ``beam_data`` then holds y[n]. The
+pipeline latency from a slot's ``ch_valid`` to its ``beam_valid`` is
+therefore 32 cycles for every slot. The filters' group delays and the
+programmed delays are in the data, not in this latency.
+
+The latency is budgeted as follows, with P the cycle in which slot 2m's
+``ch_valid`` is at the port.
+
+==============================================  ========  ==============
+Stage                                           Cycles    Ready at
+==============================================  ========  ==============
+Input register                                  1         P+1
+Deskew write, read and capture register         3         P+4
+Analysis (last product, branch sum, DFT, round) 4         P+8
+Fractional delay of band 0                      4         P+12
+Weight of band 0                                4         P+16
+Band serialization (band k at +2k)              6         P+22
+Adder tree                                      3         P+25
+Synthesis and output register                   7         P+32
+Total                                           32
+==============================================  ========  ==============
+
+The limit is 40 cycles (block specification, Targets). The eight spare
+cycles are kept for the SRAM and multiplier paths.
+
+4 Datapath
+==========
+
+All arithmetic is two's complement. Two helper functions are used:
+
+* rnd(a, s) = floor((a + 2^(s-1)) / 2^s), an arithmetic right shift by s
+  after adding half an output step (round half up).
+* satN(a) clamps a to the range -2^(N-1) to 2^(N-1)-1.
+
+Complex values are written as re + j im. Each rail (re, im) is rounded and
+saturated on its own. Multiplication by j maps (re, im) to (-im, re).
+
+4.1 Deskew
+----------
+
+Each channel has a delay line of one two-port 256x16 SRAM. The sample of
+slot n is written at address n mod 256 in the cycle after the input
+register, and the read at address (n - D_c) mod 256 follows one cycle
+later, so a delay of 0 reads the sample just written. D_c is
+``DELAY[c]`` (0 to 255). The output is::
+
+    xd_c[n] = x_c[n - D_c]   when n >= D_c
+    xd_c[n] = 0              otherwise
+
+The zero rule comes from a fill count of slots written since enable, not
+from the memory contents.
+
+4.2 Analysis bank
+-----------------
+
+The 16-tap prototype h (12-bit, sum 2048) is a Hamming-windowed sinc with a
+cutoff of 0.15 fs, rounded to the nearest integer with ties away from zero.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====
+i       0      1      2      3      4      5      6      7
+h[i]    5      -2     -24    -51    -17    141    389    583
+======  =====  =====  =====  =====  =====  =====  =====  =====
+
+The table is symmetric: h[15-i] = h[i].
+
+For block m, branch p (0 to 3) and band k (0 to 3)::
+
+    u_p[m] = sum over l = 0..3 of  h[p + 4l] * xd[2m - p - 4l]
+    V_k[m] = (-1)^(k m) * sum over p = 0..3 of  j^(k p) * u_p[m]
+    v_k[m] = sat12(rnd(V_k[m], 8))
+
+The products are exact (8-bit by 12-bit). Band k is centred on k fs/4 and
+the factor (-1)^(km) moves it to zero frequency. The sign is applied before
+the rounding.
+
+4.3 Fractional delay
+--------------------
+
+Each lane filters every band with an FD_TAPS-tap FIR (``FD_TAPS`` is 3 to
+6, 4 chosen) whose row is selected by the fraction f = delay[5:0] of the
+trajectory entry of that channel, band and block::
+
+    z_k[m] = sat12(rnd(sum over t = 0..T-1 of  c_f[t] * v_k[m - t], 10))
+
+with T = FD_TAPS and v_k[m] = 0 for m < 0. The row c_f (12-bit, sum 1024)
+is a Hamming-windowed sinc centred on D = (T-2)/2 + f/64 sub-band samples::
+
+    x      = t - D
+    c_f[t] = sinc(x) * (0.54 + 0.46 cos(2 pi x / T))
+
+scaled to a sum of 1024, rounded to the nearest integer with ties away from
+zero, with the rounding residue added to the largest tap. For T = 4 the
+delay runs from 1 to 1 + 63/64 sub-band samples in steps of 1/64 (1/32 of
+an input sample). Some rows are given below for reference. The complete
+table is generated by ``model/dbf_model.py``.
+
+=====  =========================
+f      c_f[0..3]
+=====  =========================
+0      0, 1024, 0, 0
+16     -67, 887, 219, -15
+32     -46, 558, 558, -46
+48     -15, 219, 887, -67
+63     -1, 9, 1024, -8
+=====  =========================
+
+The filter carries only the envelope delay. The carrier phase of the band
+is part of the complex weight.
+
+4.4 Weight
+----------
+
+The weight W = Wi + j Wq of the entry is 12-bit with 10 fraction bits
+(1024 is 1.0)::
+
+    a_k[m] = sat16(rnd(W * z_k[m], 7))
+
+The complex product is exact before rounding.
+
+4.5 Adder tree
+--------------
+
+For each band the eight lane outputs are summed exactly into 19 bits::
+
+    s_k[m] = sum over c = 0..7 of a_c,k[m]
+
+The tree has three register stages, one per level.
+
+4.6 Synthesis bank
+------------------
+
+The 16-tap synthesis prototype g (12-bit, sum 2048) is a Hamming-windowed
+sinc with a cutoff of 0.2 fs, rounded as h.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====
+i       0      1      2      3      4      5      6      7
+g[i]    0      11     16     -34    -104   0      377    758
+======  =====  =====  =====  =====  =====  =====  =====  =====
+
+The table is symmetric: g[15-i] = g[i]. For each block the bands are
+combined by a 4-point inverse DFT (exact, 21 bits)::
+
+    w_p[m] = sum over k = 0..3 of  j^(k p) * (-1)^(k m) * s_k[m]
+
+with w_p[m] = 0 for m < 0. Beam sample n is::
+
+    y[n] = sat16(rnd(sum over r = 0..15 with r = n (mod 2) of
+                     g[r] * w_(r mod 4)[(n - r) / 2], 12))
+
+so y[2m] and y[2m+1] both use block m as their newest block. When the
+saturation clamps either rail, ``STATUS.SATURATION`` is set.
+
+``beam_data`` is {y_re[15:0], y_im[15:0]}.
+
+4.7 Gain
+--------
+
+A constant I input A on one channel, with delay 0, fraction 0 and weight
+1.0 (1024), gives 16 A at the beam output once the filters have settled.
+Eight coherent channels at full scale (127) give 16,256, about half the
+output range, so a weight up to 2.0 or a rotated complex input can reach
+the saturation. With all weights at 1.0 and all delays equal, the response
+of the bank is flat within 0.7 dB for |f| up to 0.4 fs, and its aliases are
+below -48 dB.
+
+5 Trajectory and window
+=======================
+
+5.1 Trajectory memory
+---------------------
+
+Band k has its own single-port 512x64 SRAM (T0 to T3). Word address
+{segment[6:0], pair[1:0]} holds the entries of channels 2 pair (bits 31:0)
+and 2 pair + 1 (bits 63:32). An entry is::
+
+    [31:24] delay   delay[5:0] is the fraction f, delay[7:6] are reserved
+    [23:12] weight_q
+    [11:0]  weight_i
+
+The memory is written and read over APB only while ``CTRL.ENABLE`` is 0,
+with the byte strobes as bit masks (doc/interface.rst).
+
+5.2 Segments
+------------
+
+``SEG_LEN`` (1 to 4096) is the segment length in blocks and ``SEG_COUNT``
+(1 to 128) the number of segments. A window lasts SEG_COUNT * SEG_LEN
+blocks. Block j of a window (j = 0 first) uses segment floor(j / SEG_LEN).
+Every block outside a window, and every block from enable until the first
+window, uses segment 0.
+
+5.3 Window strobe
+-----------------
+
+``win_strobe`` is accepted in any cycle while the block is enabled. A strobe
+in cycle t marks the slot that starts in cycle t, or if none does, the next
+slot. A strobe before slot 0 (enabled, no ``ch_valid`` yet) marks slot 0.
+
+A strobe that marks slot n starts its window at block
+b = ceil((n + 1) / 2), the first block whose first slot (2b-1) is at or
+after slot n. The offset 2b - 1 - n (0 or 1 samples) is reported in
+``STATUS.STROBE_OFFSET``.
+
+A strobe whose block b lies before the end of the last accepted window
+(b < b0 + SEG_COUNT * SEG_LEN) is ignored and sets ``STATUS.WIN_OVERLAP``.
+A window that starts exactly when the previous one ends is accepted.
+
+5.4 Entry timing
+----------------
+
+Every lane captures band k's entry for block m in band k's own slot and
+carries it with the data through the fractional delay and the weight, so
+consecutive blocks in different segments never share an entry register.
+
+6 Control
+=========
+
+Setting ``CTRL.ENABLE`` starts the block: it waits for the first
+``ch_valid`` (slot 0). Clearing it stops the block at once. No
+``beam_valid`` follows, the cadence, filter histories, deskew fill counts,
+adder tree and synthesis state are cleared, and the next enable starts
+afresh. The memory contents are kept, but the fill counts make the
+deskew read zeros.
+
+Static configuration (``DELAY``, ``SEG_LEN``, ``SEG_COUNT``) and the
+trajectory memory are written only while ``CTRL.ENABLE`` is 0. Such a write
+while enabled, and any trajectory access while enabled, ends with
+``apb_pslverr`` and has no effect, so the sequencer always owns the
+trajectory memory while the block runs.
+
+The status bits are sticky and cleared by writing 1.
+
+7 Memories
+==========
+
+The 12 macros are used as follows. Every macro sits behind a wrapper that
+ties ``A_DLY`` and ``B_DLY`` to 1, ties the BIST inputs inactive and holds
+the memory enables low while ``test_mode`` is 1.
+
+============  =====  ==================================  ===================  ===============
+Macro         Count  Kit cell                            Size (um)            Use
+============  =====  ==================================  ===================  ===============
+D0 to D7      8      ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97      deskew, port A
+                                                                              writes, port B
+                                                                              reads
+T0 to T3      4      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34      trajectory, one
+                                                                              per band
+============  =====  ==================================  ===================  ===============
+
+At the slow corner the read access is 5.2 ns for the 2P macro and 6.6 ns
+for the 1P macro against a period of 8.695 ns. Read data are captured by a
+register at the macro pins with no logic before it.
+
+8 Test
+======
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flip-flops inserted by the flow. Clock
+gating uses ``sg13g2_slgcp_1`` through one wrapper, with its test enable on
+``scan_en``. There are eight chains on ``clk`` and one on ``pclk``
+(``scan_in[8:0]``, ``scan_out[8:0]``, chain 8 on ``pclk``), stitched by
+location. The scan ports are declared in the RTL with the outputs tied low,
+so the LEF and the RTL agree. No chain ends on a synchronizer's first
+stage.
+
+9 Floorplan
+===========
+
+The floorplan is given in doc/floorplan.rst with its derivation.
+
+10 Size
+=======
+
+The multipliers per lane follow from the products per block (eight cycles).
+
+================  ===========================  ========  ===========
+Unit              Products per block           Width     Multipliers
+================  ===========================  ========  ===========
+Analysis          16 taps x 2 rails = 32       8 x 12    4
+Fractional delay  4 bands x 4 taps x 2 = 32    12 x 12   4
+Weight            4 bands x 4 = 16             12 x 12   2
+Synthesis         2 samples x 8 taps x 2 = 32  21 x 12   4 (block)
+================  ===========================  ========  ===========
+
+The block has 84 multipliers, against 42 in the first plan.
