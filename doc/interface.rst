@@ -110,7 +110,7 @@ Address             Name               Access  Fields
 0x0008              ``SEG_LEN``        RW      [11:0] LEN_M1, segment length - 1 in blocks
 0x000C              ``SEG_COUNT``      RW      [6:0] COUNT_M1, segment count - 1
 0x0010              ``ID``             RO      0x4D474246
-0x0020 + 4c         ``DELAY[c]``       RW      [7:0] integer delay of channel c, 0 to 7
+0x0020 + 4c         ``DELAY[c]``       RW      [7:0] integer delay of channel c (0 to 7) in samples, 0 to 255
 0x0100 to 0x01FC    monitor space      RO      reads 0 in the base revision
 0x8000 to 0xBFFC    trajectory         RW      see section 4.4
 ==================  =================  ======  ==========================================

@@ -191,11 +191,12 @@ For block m, branch p (0 to 3) and band k (0 to 3)::
 
     u_p[m] = sum over l = 0..3 of  h[p + 4l] * xd[2m - p - 4l]
     V_k[m] = (-1)^(k m) * sum over p = 0..3 of  j^(k p) * u_p[m]
-    v_k[m] = sat12(rnd(V_k[m], 8))
+    v_k[m] = rnd(V_k[m], 8)
 
 The products are exact (8-bit by 12-bit). Band k is centred on k fs/4 and
 the factor (-1)^(km) moves it to zero frequency. The sign is applied before
-the rounding.
+the rounding. The sum of |h| bounds |v_k| to 1212, so v_k fits 12 bits
+without a clamp.
 
 4.3 Fractional delay
 --------------------
@@ -204,7 +205,7 @@ Each lane filters every band with an FD_TAPS-tap FIR (``FD_TAPS`` is 3 to
 6, 4 chosen) whose row is selected by the fraction f = delay[5:0] of the
 trajectory entry of that channel, band and block::
 
-    z_k[m] = sat12(rnd(sum over t = 0..T-1 of  c_f[t] * v_k[m - t], 10))
+    z_k[m] = rnd(sum over t = 0..T-1 of  c_f[t] * v_k[m - t], 10)
 
 with T = FD_TAPS and v_k[m] = 0 for m < 0. The row c_f (12-bit, sum 1024)
 is a Hamming-windowed sinc centred on D = (T-2)/2 + f/64 sub-band samples::
@@ -228,8 +229,15 @@ f      c_f[0..3]
 63     -1, 9, 1024, -8
 =====  =========================
 
+The largest row sum of |c_f| bounds |z_k| to 1216, so z_k fits 12 bits
+without a clamp.
+
 The filter carries only the envelope delay. The carrier phase of the band
-is part of the complex weight.
+is part of the complex weight: a change of the fraction by d (d/32 input
+samples) needs a factor exp(-j 2 pi c_k d / 32) on the weight of band k,
+with c_k = 0, 1/4, 1/2 and -1/4. Fraction 32 with the weights 1, -j, -1
+and j gives the beam of fraction 0 with weight 1.0, delayed by one input
+sample. The trajectory is computed with these factors.
 
 4.4 Weight
 ----------
@@ -283,9 +291,12 @@ A constant I input A on one channel, with delay 0, fraction 0 and weight
 1.0 (1024), gives 16 A at the beam output once the filters have settled.
 Eight coherent channels at full scale (127) give 16,256, about half the
 output range, so a weight up to 2.0 or a rotated complex input can reach
-the saturation. With all weights at 1.0 and all delays equal, the response
-of the bank is flat within 0.7 dB for |f| up to 0.4 fs, and its aliases are
-below -48 dB.
+the saturation. With all weights at 1.0, fraction 0 and all delays equal,
+the magnitude response of the bank is flat within 0.7 dB for |f| up to
+0.4 fs, and its aliases are below -48 dB. The delay is exact only within
+one band: where two bands overlap, a fractional delay is in error by up to
+about 0.15 input samples, and band 2, which straddles fs/2, cannot carry a
+delay that is not a whole number of input samples on both of its sides.
 
 5 Trajectory and window
 =======================
