@@ -29,11 +29,14 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "megrim_dbf_tb",
-    "files": ["tb/megrim_dbf_tb.sv"],
+    "files": ["tb/dbf_apb_master.sv", "tb/dbf_beam_checker.sv", "tb/megrim_dbf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=cadence", "+test=windows", "+test=seglen1",
+                 "+test=delays", "+test=strobe_phase", "+test=band_edge", "+test=saturation",
+                 "+test=apb", "+test=resets +case=windows", "+test=enable +case=off_cadence"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dbf_model.py",

@@ -89,10 +89,11 @@ A transfer ends with ``apb_pslverr`` high and has no effect when:
 * it writes ``DELAY``, ``SEG_LEN`` or ``SEG_COUNT`` while ``CTRL.ENABLE``
   is 1;
 * it reads or writes the trajectory memory while ``CTRL.ENABLE`` is 1;
-* the core is in reset at any point while the transfer waits for it.
+* the core is in reset when the transfer reaches it (section 4.5).
 
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An
-error read returns 0.
+access that starts while the bridge leaves reset waits and completes
+normally. An error read returns 0.
 
 4.2 Register map
 ----------------
@@ -160,8 +161,13 @@ Trajectory access against the sequencer      Cannot meet: the access ends with
 ``STATUS`` write of 1 against a new event    The bit stays set
 ``CTRL`` write of 0 against samples in       Samples after the write are ignored; no
 flight                                       ``beam_valid`` follows the write
-APB access against ``rst_n``                 ``apb_pslverr``, no effect, also when the
-                                             reset falls and rises inside the access
+APB access against ``rst_n``                 ``apb_pslverr`` and no effect when the reset
+                                             falls before the core takes the request, also
+                                             when it falls and rises inside the access. A
+                                             reset that falls after the core took the
+                                             request can end the transfer without
+                                             ``apb_pslverr``, and the reset then clears
+                                             its effect
 APB access against ``presetn``               The bridge is cleared; a core access already
                                              started completes in the core, and its
                                              result is not returned

@@ -124,7 +124,9 @@ sub-band rate is fs/2. Block 0 holds only slot 0, since slot -1 is zero.
 Each slot gives one beam sample. ``beam_valid`` is high for one cycle for
 slot n in cycle C0 + 4n + 32, and ``beam_data`` then holds y[n]. The
 pipeline latency from a slot's ``ch_valid`` to its ``beam_valid`` is
-therefore 32 cycles for every slot. The filters' group delays and the
+therefore 32 cycles for every slot. Cycles are counted at the ports:
+``ch_valid`` and ``beam_valid`` are each counted in the cycle that ends with
+the rising edge that samples them. The filters' group delays and the
 programmed delays are in the data, not in this latency.
 
 The latency is budgeted as follows, with P the cycle in which slot 2m's
@@ -229,8 +231,8 @@ f      c_f[0..3]
 63     -1, 9, 1024, -8
 =====  =========================
 
-The largest row sum of |c_f| bounds |z_k| to 1216, so z_k fits 12 bits
-without a clamp.
+The largest row sum of |c_f| (1210 for four taps) bounds |z_k| to 1432,
+so z_k fits 12 bits without a clamp.
 
 The filter carries only the envelope delay. The carrier phase of the band
 is part of the complex weight: a change of the fraction by d (d/32 input
@@ -363,7 +365,8 @@ while enabled, and any trajectory access while enabled, ends with
 ``apb_pslverr`` and has no effect, so the sequencer always owns the
 trajectory memory while the block runs.
 
-The status bits are sticky and cleared by writing 1.
+The status bits are sticky and cleared by writing 1. Clearing ``ENABLE``
+keeps them.
 
 7 Memories
 ==========

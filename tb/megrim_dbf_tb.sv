@@ -1,0 +1,971 @@
+// ==========================================================================
+// megrim_dbf_tb.sv : self-checking top-level testbench of Megrim-DBF
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module megrim_dbf_tb;
+
+  // ========================================================================
+  // Register map
+  // ========================================================================
+
+  localparam logic [15:0] CTRL       = 16'h0000;
+  localparam logic [15:0] STATUS     = 16'h0004;
+  localparam logic [15:0] SEG_LEN    = 16'h0008;
+  localparam logic [15:0] SEG_COUNT  = 16'h000C;
+  localparam logic [15:0] ID         = 16'h0010;
+  localparam logic [15:0] DELAY      = 16'h0020;
+  localparam logic [15:0] MONITOR    = 16'h0100;
+  localparam logic [15:0] TRAJECTORY = 16'h8000;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4D474246;
+  localparam logic [31:0] CADENCE_ERR   = 32'h01;
+  localparam logic [31:0] WIN_OVERLAP   = 32'h02;
+  localparam logic [31:0] SATURATION    = 32'h04;
+  localparam logic [31:0] STROBE_OFFSET = 32'h10;
+
+  localparam int CHANNELS   = 8;
+  localparam int MAX_WRITES = 8192;
+  localparam int MAX_SLOTS  = 65536;
+
+  // ========================================================================
+  // Ports and design
+  // ========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         ch_valid;
+  logic [127:0] ch_data;
+  logic         win_strobe;
+  logic         beam_valid;
+  logic [31:0]  beam_data;
+  logic         pclk;
+  logic         presetn;
+  logic [15:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  megrim_dbf dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ch_valid    (ch_valid),
+    .ch_data     (ch_data),
+    .win_strobe  (win_strobe),
+    .beam_valid  (beam_valid),
+    .beam_data   (beam_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  dbf_apb_master apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  dbf_beam_checker beam (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ch_valid   (ch_valid),
+    .beam_valid (beam_valid),
+    .beam_data  (beam_data)
+  );
+
+  // ========================================================================
+  // Clocks and resets
+  // ========================================================================
+
+  real clk_period = 8.695;
+  real clk_high;
+  real clk_low;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    clk_low  = clk_period - clk_high;
+    clk = 1'b0;
+    forever begin
+      #(clk_low);
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts 3.7 ns in, so its edges walk across the core clock.
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  // Both resets fall at 1 ns to give the asynchronous clear an edge before
+  // any output is judged.
+  initial begin
+    rst_n     = 1'b1;
+    presetn   = 1'b1;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    #1.0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+  end
+
+  // ========================================================================
+  // Bookkeeping
+  // ========================================================================
+
+  int        errors      = 0;
+  realtime   watchdog_ns = 200_000.0;
+  bit [31:0] seed        = 32'h2545F491;
+  string     test_name;
+  string     case_name;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %t bench: %s", $time, message);
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    seed = seed ^ (seed << 13);
+    seed = seed ^ (seed >> 17);
+    seed = seed ^ (seed << 5);
+    return seed;
+  endfunction
+
+  function automatic void extend_watchdog(input realtime span_ns);
+    if ($realtime + span_ns > watchdog_ns)
+      watchdog_ns = $realtime + span_ns;
+  endfunction
+
+  always @(negedge clk) begin
+    if ($realtime > watchdog_ns) begin
+      $display("BENCH FAIL watchdog expired at %t in test %s", $time, test_name);
+      $finish;
+    end
+  end
+
+  // A run whose APB side has stopped answering is ended early, because
+  // every later step would only add timeouts.
+  task automatic check_apb_alive();
+    if (apb.errors > 20) begin
+      $display("BENCH FAIL %0d APB errors, run abandoned", apb.errors);
+      $finish;
+    end
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  // ========================================================================
+  // Register shadow
+  // ========================================================================
+
+  logic [31:0] shadow [0:15];
+  logic [31:0] trajectory_shadow [int];
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
+    logic [31:0] mask;
+    for (int b = 0; b < 4; b++)
+      mask[8*b +: 8] = {8{strobe[b]}};
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] field_mask(input logic [15:0] address);
+    if (address == CTRL)
+      return 32'h1;
+    if (address == SEG_LEN)
+      return 32'hFFF;
+    if (address == SEG_COUNT)
+      return 32'h7F;
+    if (address >= DELAY && address < DELAY + 16'(4 * CHANNELS) && address[1:0] == 2'b00)
+      return 32'hFF;
+    return 32'h0;
+  endfunction
+
+  function automatic bit is_trajectory(input logic [15:0] address);
+    return address >= TRAJECTORY && address <= 16'hBFFC && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic void shadow_write(input logic [15:0] address,
+                                       input logic [31:0] data,
+                                       input logic [3:0]  strobe);
+    logic [31:0] mask;
+
+    mask = strobe_mask(strobe);
+    if (field_mask(address) != 0)
+      shadow[address[5:2]] = ((shadow[address[5:2]] & ~mask) | (data & mask)) & field_mask(address);
+    else if (is_trajectory(address) && trajectory_shadow.exists(int'(address)))
+      trajectory_shadow[int'(address)] = (trajectory_shadow[int'(address)] & ~mask) | (data & mask);
+    else if (is_trajectory(address) && strobe == 4'hF)
+      trajectory_shadow[int'(address)] = data;
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 16; i++)
+      shadow[i] = '0;
+  endfunction
+
+  // ========================================================================
+  // Register access
+  // ========================================================================
+
+  task automatic expect_write(input logic [15:0] address,
+                              input logic [31:0] data,
+                              input logic [3:0]  strobe,
+                              input logic        error_expected);
+    logic error;
+
+    extend_watchdog(20_000.0);
+    apb.write(address, data, strobe, error);
+    check_apb_alive();
+    if (error !== error_expected)
+      fail($sformatf("write 0x%08h/%b at 0x%04h: pslverr %b, expected %b",
+                     data, strobe, address, error, error_expected));
+    if (!error)
+      shadow_write(address, data, strobe);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address,
+                             input logic [31:0] value,
+                             input logic        error_expected);
+    logic [31:0] data;
+    logic        error;
+
+    extend_watchdog(20_000.0);
+    apb.read(address, data, error);
+    check_apb_alive();
+    if (error !== error_expected)
+      fail($sformatf("read at 0x%04h: pslverr %b, expected %b", address, error, error_expected));
+    if (data !== value)
+      fail($sformatf("read at 0x%04h: 0x%08h, expected 0x%08h", address, data, value));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    logic error;
+
+    extend_watchdog(20_000.0);
+    apb.read(STATUS, value, error);
+    check_apb_alive();
+    if (error)
+      fail("STATUS read ended with pslverr");
+  endtask
+
+  task automatic check_registers();
+    expect_read(CTRL, shadow[CTRL[5:2]], 1'b0);
+    expect_read(SEG_LEN, shadow[SEG_LEN[5:2]], 1'b0);
+    expect_read(SEG_COUNT, shadow[SEG_COUNT[5:2]], 1'b0);
+    expect_read(ID, ID_VALUE, 1'b0);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_read(DELAY + 16'(4 * c), shadow[int'(DELAY[5:2]) + c], 1'b0);
+  endtask
+
+  task automatic check_trajectory();
+    foreach (trajectory_shadow[address])
+      expect_read(16'(address), trajectory_shadow[address], 1'b0);
+  endtask
+
+  // Sets the core enable, or clears it with the checker told that the
+  // beam may stop at any slot until the write has completed.
+  task automatic set_enable(input bit enable);
+    if (enable) begin
+      expect_write(CTRL, 32'h1, 4'hF, 1'b0);
+      beam.arm();
+    end else begin
+      beam.stopping();
+      expect_write(CTRL, 32'h0, 4'hF, 1'b0);
+      beam.stopped();
+    end
+  endtask
+
+  task automatic wait_access_phase();
+    do
+      @(posedge pclk);
+    while (!(apb_psel && apb_penable));
+  endtask
+
+  // ========================================================================
+  // Test case files
+  // ========================================================================
+
+  logic [31:0]  meta       [0:7];
+  logic [63:0]  apb_writes [0:MAX_WRITES-1];
+  logic [143:0] slots      [0:MAX_SLOTS-1];
+
+  string case_folder;
+  int    write_count;
+  int    slot_count;
+  int    sample_limit;
+  int    idle_cycles;
+  bit    early_strobe;
+  logic [31:0] status_expected;
+
+  task automatic load_case(input string name);
+    int fd;
+
+    case_folder = {"tests/cases/", name, "/"};
+    fd = $fopen({case_folder, "meta.hex"}, "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL no test case in %s", case_folder);
+      $finish;
+    end
+    $fclose(fd);
+
+    for (int i = 0; i < 8; i++)
+      meta[i] = '1;
+    $readmemh({case_folder, "meta.hex"}, meta, 0, 4);
+    write_count     = int'(meta[0]);
+    slot_count      = int'(meta[1]);
+    status_expected = meta[2];
+    early_strobe    = meta[3][0];
+    idle_cycles     = int'(meta[4]);
+    if (write_count > MAX_WRITES || slot_count < 1 || slot_count > MAX_SLOTS || idle_cycles < 8) begin
+      $display("BENCH FAIL %smeta.hex out of range", case_folder);
+      $finish;
+    end
+
+    // Marks in the zero fields show a file shorter than its count.
+    if (write_count > 0) begin
+      apb_writes[write_count - 1] = '1;
+      $readmemh({case_folder, "apb.hex"}, apb_writes, 0, write_count - 1);
+      if (apb_writes[write_count - 1][59:48] != 0)
+        fail("apb.hex is shorter than meta.hex says");
+    end
+    slots[slot_count - 1] = '1;
+    $readmemh({case_folder, "slots.hex"}, slots, 0, slot_count - 1);
+    if (slots[slot_count - 1][143:135] != 0)
+      fail("slots.hex is shorter than meta.hex says");
+    if (!slots[0][128])
+      fail("slot 0 of the case has no ch_valid");
+
+    sample_limit = slot_count;
+    if ($value$plusargs("slots=%d", sample_limit) && sample_limit > slot_count)
+      sample_limit = slot_count;
+    $display("case %s: %0d writes, %0d slots, %0d compared, STATUS 0x%02h expected",
+             name, write_count, slot_count, sample_limit, status_expected);
+  endtask
+
+  task automatic configure_case();
+    logic [63:0] word;
+
+    extend_watchdog(300.0 * write_count + 10_000.0);
+    for (int i = 0; i < write_count; i++) begin
+      word = apb_writes[i];
+      expect_write(word[47:32], word[31:0], word[63:60], 1'b0);
+    end
+    check_registers();
+  endtask
+
+  // ========================================================================
+  // Channel stream
+  // ========================================================================
+
+  typedef enum logic [1:0] {
+    SOURCE_CASE,
+    SOURCE_FULL_SCALE,
+    SOURCE_ZERO
+  } source_t;
+
+  bit hold_bus     = 1'b0;
+  bit stream_stop  = 1'b0;
+  bit stream_busy  = 1'b0;
+  int missing_slot = -1;
+
+  // Slot word as in slots.hex. Past the case the stream carries zero
+  // samples on the cadence, so no cadence error is added while the
+  // results are read.
+  function automatic logic [143:0] stream_word(input source_t source, input int n);
+    logic [143:0] word;
+
+    word = '0;
+    word[128] = 1'b1;
+    if (source == SOURCE_CASE) begin
+      if (n < slot_count)
+        word = slots[n];
+      return word;
+    end
+    if (source == SOURCE_FULL_SCALE)
+      word[127:0] = {CHANNELS{16'h7F80}};
+    word[128] = (n != missing_slot);
+    return word;
+  endfunction
+
+  task automatic drive_stream(input source_t source, input int idle, input int strobes);
+    logic [143:0] word;
+    logic         valid;
+
+    for (int i = 0; i < idle && !stream_stop; i++) begin
+      @(negedge clk);
+      ch_valid   = 1'b0;
+      ch_data    = '0;
+      win_strobe = (strobes > 0 && i == idle / 2) || (strobes > 1 && i == idle / 2 + 2);
+    end
+
+    for (int n = 0; !stream_stop; n++) begin
+      word = stream_word(source, n);
+      for (int offset = 0; offset < 4; offset++) begin
+        @(negedge clk);
+        valid = (offset == 0) ? word[128] : (word[129] && word[131:130] == 2'(offset));
+        ch_valid   = valid;
+        ch_data    = (valid || hold_bus) ? word[127:0] : ~word[127:0];
+        win_strobe = word[132] && word[134:133] == 2'(offset);
+      end
+    end
+
+    @(negedge clk);
+    ch_valid    = 1'b0;
+    ch_data     = '0;
+    win_strobe  = 1'b0;
+    stream_busy = 1'b0;
+  endtask
+
+  task automatic start_stream(input source_t source, input int idle, input int strobes);
+    stream_stop = 1'b0;
+    stream_busy = 1'b1;
+    fork
+      drive_stream(source, idle, strobes);
+    join_none
+  endtask
+
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    while (stream_busy)
+      @(negedge clk);
+  endtask
+
+  // ========================================================================
+  // Case traffic
+  // ========================================================================
+
+  task automatic start_case();
+    expect_write(STATUS, 32'h7, 4'hF, 1'b0);
+    beam.load({case_folder, "expected.hex"}, sample_limit);
+    set_enable(1'b1);
+    start_stream(SOURCE_CASE, idle_cycles, early_strobe ? 1 : 0);
+  endtask
+
+  task automatic wait_samples(input int count);
+    realtime limit;
+
+    limit = $realtime + clk_period * (4.0 * count + idle_cycles + 400.0);
+    extend_watchdog(limit - $realtime + 10_000.0);
+    while (beam.resolved < count && $realtime < limit)
+      @(negedge clk);
+    if (beam.resolved < count)
+      fail($sformatf("%0d of %0d beam samples seen", beam.resolved, count));
+  endtask
+
+  task automatic finish_case();
+    logic [31:0] status;
+
+    wait_samples(sample_limit);
+    if (sample_limit == slot_count) begin
+      read_status(status);
+      if (status !== status_expected)
+        fail($sformatf("STATUS 0x%02h, expected 0x%02h", status, status_expected));
+    end
+    set_enable(1'b0);
+    stop_stream();
+    clk_cycles(64);
+    $display("compared %0d beam samples, %0d mismatches", beam.resolved, beam.mismatches);
+  endtask
+
+  task automatic test_case(input string name);
+    load_case(name);
+    configure_case();
+    start_case();
+    wait_samples(sample_limit);
+    // Throughput and power window
+    if (name == "workload" && sample_limit > 1) begin
+      $display("FIGURE cycles_per_beam_sample %0.3f",
+               real'(beam.last_sample - beam.first_sample) / real'(sample_limit - 1));
+      $display("FIGURE traffic_start_ns %0.0f", beam.start_time);
+      $display("FIGURE traffic_end_ns %0.0f", beam.end_time);
+    end
+    finish_case();
+  endtask
+
+  // ========================================================================
+  // APB test
+  // ========================================================================
+
+  localparam int UNMAPPED_COUNT = 16;
+
+  localparam logic [15:0] UNMAPPED [UNMAPPED_COUNT] = '{
+    16'h0014, 16'h0018, 16'h001C, 16'h0040, 16'h0044, 16'h0080, 16'h00FC, 16'h0200,
+    16'h0204, 16'h1000, 16'h4000, 16'h7FFC, 16'hC000, 16'hC020, 16'hE000, 16'hFFFC
+  };
+
+  function automatic logic [15:0] entry_address(input int band, input int segment, input int channel);
+    return TRAJECTORY + 16'(32'h1000 * band + 32'h20 * segment + 4 * channel);
+  endfunction
+
+  function automatic logic [15:0] random_register();
+    int pick;
+
+    pick = (random_word() & 32'h7FFFFFFF) % 10;
+    if (pick == 8)
+      return SEG_LEN;
+    if (pick == 9)
+      return SEG_COUNT;
+    return DELAY + 16'(4 * pick);
+  endfunction
+
+  task automatic test_apb();
+    logic [15:0] address;
+    logic [31:0] status;
+    int          segments [4] = '{0, 1, 86, 127};
+
+    // Inputs ignored while disabled
+    missing_slot = 5;
+    start_stream(SOURCE_FULL_SCALE, 10, 2);
+    clk_cycles(80);
+    stop_stream();
+    expect_read(STATUS, 32'h0, 1'b0);
+
+    // Reset values
+    shadow_reset();
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+    for (int a = int'(MONITOR); a < 'h200; a += 4)
+      expect_read(16'(a), 32'h0, 1'b0);
+
+    // Unused fields
+    expect_write(SEG_LEN, 32'hFFFF_FFFF, 4'hF, 1'b0);
+    expect_write(SEG_COUNT, 32'hFFFF_FFFF, 4'hF, 1'b0);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_write(DELAY + 16'(4 * c), 32'hFFFF_FFFF, 4'hF, 1'b0);
+    expect_write(STATUS, 32'hFFFF_FFFF, 4'hF, 1'b0);
+    expect_write(CTRL, 32'hFFFF_FFFE, 4'hF, 1'b0);
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+
+    // Byte strobes
+    expect_write(SEG_LEN, 32'h0000_0000, 4'hF, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0A5C, 4'h1, 1'b0);
+    expect_read(SEG_LEN, 32'h0000_005C, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0A00, 4'h2, 1'b0);
+    expect_read(SEG_LEN, 32'h0000_0A5C, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0000, 4'hC, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0000, 4'h0, 1'b0);
+    expect_read(SEG_LEN, 32'h0000_0A5C, 1'b0);
+    expect_write(CTRL, 32'h0000_0001, 4'h0, 1'b0);
+    expect_write(CTRL, 32'h0000_0001, 4'hE, 1'b0);
+    expect_read(CTRL, 32'h0, 1'b0);
+    for (int i = 0; i < 48; i++)
+      expect_write(random_register(), random_word(), 4'(random_word()), 1'b0);
+    check_registers();
+
+    // Read-only and unmapped addresses
+    expect_write(ID, 32'h0, 4'hF, 1'b1);
+    expect_read(ID, ID_VALUE, 1'b0);
+    expect_write(MONITOR, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    expect_write(16'h01FC, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    expect_read(MONITOR, 32'h0, 1'b0);
+    expect_read(16'h01FC, 32'h0, 1'b0);
+
+    // Trajectory loaded with byte strobes
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 4; s++)
+        for (int c = 0; c < CHANNELS; c++)
+          expect_write(entry_address(k, segments[s], c), random_word(), 4'hF, 1'b0);
+    for (int i = 0; i < 96; i++) begin
+      address = entry_address(i % 4, segments[(i / 4) % 4], (i / 16 + i) % CHANNELS);
+      expect_write(address, random_word(), 4'(random_word()), 1'b0);
+    end
+    check_trajectory();
+
+    // Unmapped accesses. Some alias a register or the trajectory if the
+    // decoder drops address bits.
+    for (int i = 0; i < UNMAPPED_COUNT; i++) begin
+      expect_read(UNMAPPED[i], 32'h0, 1'b1);
+      expect_write(UNMAPPED[i], 32'h0000_5A5A, 4'hF, 1'b1);
+    end
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+    expect_read(entry_address(0, 0, 0), trajectory_shadow[int'(entry_address(0, 0, 0))], 1'b0);
+    expect_read(entry_address(0, 0, 1), trajectory_shadow[int'(entry_address(0, 0, 1))], 1'b0);
+
+    // Static configuration locked while enabled
+    set_enable(1'b1);
+    expect_read(CTRL, 32'h1, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0123, 4'hF, 1'b1);
+    expect_write(SEG_COUNT, 32'h0000_0011, 4'hF, 1'b1);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_write(DELAY + 16'(4 * c), 32'h0000_0033, 4'h1, 1'b1);
+    expect_read(entry_address(0, 0, 0), 32'h0, 1'b1);
+    expect_read(entry_address(3, 127, 7), 32'h0, 1'b1);
+    expect_write(entry_address(0, 0, 0), 32'h1234_5678, 4'hF, 1'b1);
+    expect_write(entry_address(2, 86, 5), 32'h1234_5678, 4'h3, 1'b1);
+    expect_write(STATUS, 32'h7, 4'hF, 1'b0);
+    expect_write(CTRL, 32'h1, 4'hF, 1'b0);
+    check_registers();
+    set_enable(1'b0);
+    check_registers();
+    check_trajectory();
+
+    // Saturating weights on segment 0
+    for (int c = 0; c < CHANNELS; c++)
+      expect_write(DELAY + 16'(4 * c), 32'h0, 4'hF, 1'b0);
+    expect_write(SEG_LEN, 32'h0, 4'hF, 1'b0);
+    expect_write(SEG_COUNT, 32'h0, 4'hF, 1'b0);
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        expect_write(entry_address(k, 0, c), 32'h0080_17FF, 4'hF, 1'b0);
+
+    // Overlap, cadence and saturation events
+    missing_slot = 20;
+    expect_write(STATUS, 32'h7, 4'hF, 1'b0);
+    beam.load("", 0);
+    set_enable(1'b1);
+    start_stream(SOURCE_FULL_SCALE, 12, 2);
+    clk_cycles(4 * 64);
+    expect_read(STATUS, CADENCE_ERR | WIN_OVERLAP | SATURATION | STROBE_OFFSET, 1'b0);
+
+    // Clear during saturation
+    expect_write(STATUS, SATURATION, 4'hF, 1'b0);
+    read_status(status);
+    if (!status[2])
+      fail("SATURATION did not set again with saturated samples flowing");
+    expect_write(STATUS, 32'h7, 4'h0, 1'b0);
+    expect_read(STATUS, CADENCE_ERR | WIN_OVERLAP | SATURATION | STROBE_OFFSET, 1'b0);
+    set_enable(1'b0);
+    stop_stream();
+
+    // Write 1 to clear
+    expect_write(STATUS, CADENCE_ERR, 4'hF, 1'b0);
+    expect_read(STATUS, WIN_OVERLAP | SATURATION | STROBE_OFFSET, 1'b0);
+    expect_write(STATUS, STROBE_OFFSET, 4'hF, 1'b0);
+    expect_read(STATUS, WIN_OVERLAP | SATURATION | STROBE_OFFSET, 1'b0);
+    expect_write(STATUS, WIN_OVERLAP, 4'hF, 1'b0);
+    expect_read(STATUS, SATURATION | STROBE_OFFSET, 1'b0);
+    expect_write(STATUS, 32'hFFFF_FFFB, 4'hF, 1'b0);
+    expect_read(STATUS, SATURATION | STROBE_OFFSET, 1'b0);
+    expect_write(STATUS, SATURATION, 4'hF, 1'b0);
+    expect_read(STATUS, STROBE_OFFSET, 1'b0);
+
+    check_registers();
+    check_trajectory();
+    missing_slot = -1;
+  endtask
+
+  // ========================================================================
+  // Reset test
+  // ========================================================================
+
+  task automatic hold_inputs(input int cycles);
+    fork
+      begin
+        @(negedge clk);
+        ch_valid   = 1'b1;
+        ch_data    = {8{16'h7F80}};
+        win_strobe = 1'b1;
+        clk_cycles(cycles);
+        ch_valid   = 1'b0;
+        ch_data    = '0;
+        win_strobe = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Pulses rst_n for two core cycles, offset cycles into the access phase
+  // of a SEG_LEN write, if the access is still waiting then.
+  task automatic reset_during_write(input int offset);
+    logic [31:0] data;
+    logic        error;
+    logic        completed;
+    bit          pulsed;
+
+    pulsed = 1'b0;
+    fork
+      apb.transfer(1'b1, SEG_LEN, 32'h100 + offset, 4'hF, data, error, completed);
+      begin
+        wait_access_phase();
+        clk_cycles(offset);
+        if (!apb_pready) begin
+          #1.0 rst_n = 1'b0;
+          pulsed = 1'b1;
+          clk_cycles(2);
+          #1.0 rst_n = 1'b1;
+        end
+      end
+    join
+
+    if (!completed)
+      fail($sformatf("write with rst_n pulsed %0d cycles into the access was dropped", offset));
+    if (pulsed && offset == 0 && !error)
+      fail("write with rst_n pulsed at the start of the access ended without pslverr");
+    if (pulsed)
+      shadow_reset();
+    else if (!error)
+      shadow_write(SEG_LEN, 32'h100 + offset, 4'hF);
+    pclk_cycles(12);
+    expect_read(SEG_LEN, shadow[SEG_LEN[5:2]], 1'b0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic        error;
+    logic        completed;
+
+    load_case(case_name);
+    configure_case();
+    start_case();
+    wait_samples(sample_limit / 4 > 8 ? sample_limit / 4 : 8);
+
+    // Short presetn pulse during a read
+    fork
+      begin
+        apb.transfer(1'b0, ID, 32'h0, 4'h0, data, error, completed);
+        if (completed)
+          fail("read completed across a presetn pulse");
+      end
+      begin
+        wait_access_phase();
+        @(posedge pclk);
+        #1.0 presetn = 1'b0;
+        repeat (2) @(posedge pclk);
+        #1.0 presetn = 1'b1;
+      end
+    join
+    expect_read(ID, ID_VALUE, 1'b0);
+
+    // Long presetn pulse during a write
+    fork
+      begin
+        apb.transfer(1'b1, CTRL, 32'h1, 4'hF, data, error, completed);
+        if (completed)
+          fail("write completed across a presetn pulse");
+      end
+      begin
+        wait_access_phase();
+        #1.0 presetn = 1'b0;
+        repeat (20) @(posedge pclk);
+        #1.0 presetn = 1'b1;
+      end
+    join
+    expect_read(CTRL, 32'h1, 1'b0);
+    check_registers();
+    wait_samples(sample_limit);
+    if (sample_limit == slot_count) begin
+      read_status(data);
+      if (data !== status_expected)
+        fail($sformatf("STATUS 0x%02h after presetn pulses, expected 0x%02h", data, status_expected));
+    end
+
+    // Short rst_n pulse during a write. CTRL is the register written,
+    // because an execution after the reset would then show as beam output.
+    fork
+      begin
+        apb.transfer(1'b1, CTRL, 32'h1, 4'hF, data, error, completed);
+        if (!completed || !error)
+          fail("write across a short rst_n pulse ended without pslverr");
+      end
+      begin
+        wait_access_phase();
+        @(negedge clk);
+        #1.0 rst_n = 1'b0;
+        clk_cycles(2);
+        #1.0 rst_n = 1'b1;
+      end
+    join
+    shadow_reset();
+    pclk_cycles(10);
+    clk_cycles(64);
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+    stop_stream();
+
+    // Short rst_n pulses across the access. A pulse that falls after the
+    // core has taken the request can end without pslverr, so only the
+    // earliest pulse must give it. The write must never outlive the reset.
+    for (int offset = 0; offset < 12; offset++)
+      reset_during_write(offset);
+
+    // Registers and status set
+    expect_write(SEG_LEN, 32'h0000_0ABC, 4'hF, 1'b0);
+    expect_write(SEG_COUNT, 32'h0000_0055, 4'hF, 1'b0);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_write(DELAY + 16'(4 * c), 32'h11 * (c + 1), 4'hF, 1'b0);
+    beam.load("", 0);
+    missing_slot = 3;
+    set_enable(1'b1);
+    start_stream(SOURCE_ZERO, 10, 2);
+    clk_cycles(60);
+    stop_stream();
+    set_enable(1'b0);
+    expect_read(STATUS, CADENCE_ERR | WIN_OVERLAP | STROBE_OFFSET, 1'b0);
+    check_registers();
+
+    // Long rst_n pulse during a write
+    fork
+      begin
+        apb.transfer(1'b1, SEG_LEN, 32'h0000_0123, 4'hF, data, error, completed);
+        if (!completed || !error)
+          fail("write across a long rst_n pulse ended without pslverr");
+      end
+      begin
+        wait_access_phase();
+        @(negedge clk);
+        #1.0 rst_n = 1'b0;
+      end
+    join
+    shadow_reset();
+
+    // Accesses while in reset
+    pclk_cycles(4);
+    expect_read(CTRL, 32'h0, 1'b1);
+    expect_read(ID, 32'h0, 1'b1);
+    expect_write(DELAY, 32'h0000_0077, 4'hF, 1'b1);
+
+    // First cycle after release
+    hold_inputs(24);
+    clk_cycles(4);
+    @(posedge pclk);
+    #1.0 rst_n = 1'b1;
+    expect_write(DELAY + 16'h4, 32'h0000_0066, 4'hF, 1'b1);
+    clk_cycles(40);
+    pclk_cycles(10);
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+
+    // APB side keeps working
+    expect_write(DELAY + 16'h8, 32'h0000_005A, 4'hF, 1'b0);
+    check_registers();
+    expect_write(DELAY + 16'h8, 32'h0000_0000, 4'hF, 1'b0);
+
+    // Fresh start after the resets
+    missing_slot = -1;
+    configure_case();
+    start_case();
+    finish_case();
+  endtask
+
+  // ========================================================================
+  // Enable test
+  // ========================================================================
+
+  task automatic test_enable();
+    int first_pass;
+
+    load_case(case_name);
+    configure_case();
+
+    // Enabled and cleared with no samples
+    set_enable(1'b1);
+    clk_cycles(40);
+    set_enable(1'b0);
+    clk_cycles(40);
+
+    // First pass, cut short
+    first_pass = sample_limit / 2 > 1 ? sample_limit / 2 : 1;
+    start_case();
+    wait_samples(first_pass / 2);
+    expect_write(CTRL, 32'h1, 4'hF, 1'b0);
+    wait_samples(first_pass);
+    set_enable(1'b0);
+    clk_cycles(4 * 40);
+    stop_stream();
+    clk_cycles(40);
+
+    // Second pass from a fresh start
+    start_case();
+    finish_case();
+  endtask
+
+  // ========================================================================
+  // Sequence
+  // ========================================================================
+
+  int total_errors;
+
+  initial begin
+    ch_valid   = 1'b0;
+    ch_data    = '0;
+    win_strobe = 1'b0;
+    shadow_reset();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    hold_bus = (test_name == "workload");
+    $display("test %s, clk period %0.3f ns", test_name, clk_period);
+
+    // Reset release, presetn first
+    repeat (4) @(posedge pclk);
+    #1.0 presetn = 1'b1;
+    repeat (12) @(posedge clk);
+    #1.0 rst_n = 1'b1;
+    pclk_cycles(12);
+
+    case (test_name)
+      "apb":    test_apb();
+      "resets": test_resets();
+      "enable": test_enable();
+      default:  test_case(test_name);
+    endcase
+
+    clk_cycles(64);
+    if (beam.beams > 0) begin
+      $display("FIGURE pipeline_latency_cycles %0d", beam.latency_max);
+      if (beam.latency_min != beam.latency_max)
+        fail($sformatf("pipeline latency from %0d to %0d cycles", beam.latency_min, beam.latency_max));
+    end
+    $display("%0d APB transfers, longest access phase %0d pclk cycles", apb.transfers, apb.longest);
+
+    total_errors = errors + apb.errors + beam.errors;
+    if (total_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total_errors);
+    $finish;
+  end
+
+endmodule
