@@ -1,0 +1,29 @@
+// ==========================================================================
+// dbf_reset_sync.sv : reset synchronizer with scan bypass
+// ==========================================================================
+
+module dbf_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asynchronous assertion, release on the second edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The pin drives the flip-flops directly in scan so that shift is not held in reset
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+endmodule
