@@ -7,6 +7,9 @@ import math
 PROTO_TAPS = 16
 FRACTIONS = 64
 
+# Fractional-delay taps of the build, set from the first synthesis
+FD_TAPS = 4
+
 
 def round_away(value):
     return int(math.copysign(math.floor(abs(value) + 0.5), value))

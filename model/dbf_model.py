@@ -216,7 +216,7 @@ def accept_windows(marks, window_blocks):
 
 class Beamformer:
 
-    def __init__(self, registers, fd_taps=4):
+    def __init__(self, registers, fd_taps=dbf_coeffs.FD_TAPS):
         self.registers = registers
         self.fd_taps = fd_taps
         self.analysis = list(dbf_coeffs.ANALYSIS)
@@ -333,7 +333,7 @@ class Beamformer:
         return beam, status
 
 
-def run_case(writes, slots, early_strobe=False, fd_taps=4):
+def run_case(writes, slots, early_strobe=False, fd_taps=dbf_coeffs.FD_TAPS):
     registers = Registers()
     for address, data, strobe in writes:
         registers.write(address, data, strobe)
@@ -382,7 +382,7 @@ def check_case(folder, fd_taps):
 
 def main():
     parser = argparse.ArgumentParser(description="Megrim-DBF reference model")
-    parser.add_argument("--fd-taps", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--fd-taps", type=int, default=dbf_coeffs.FD_TAPS, choices=range(3, 7))
     parser.add_argument("--case", type=pathlib.Path, nargs="+", metavar="FOLDER",
                         help="rerun the model on test case folders and compare")
     arguments = parser.parse_args()

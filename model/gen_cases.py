@@ -364,8 +364,43 @@ def case_saturation():
     return case
 
 
+# Rails of the beam samples of one parity that sit at a clamp limit
+def rails_at_limit(beam, parity):
+    limits = (-(1 << 15), (1 << 15) - 1)
+    return [value for sample in beam[parity::2] for value in sample if value in limits]
+
+
+def case_saturation_odd():
+    rng = np.random.default_rng(108)
+    count = 400
+
+    # A real tone at fs/4 on both rails, with the phase that puts its zeros
+    # on the even beam samples after the 17-sample delay of the bank. Only
+    # the odd samples then reach the clamp, on both rails and in both
+    # directions as the weights of segments 1 to 3 rotate.
+    n = np.arange(count)
+    channels = [64.0 * np.sin(0.5 * math.pi * n) * (1 + 1j) + noise(rng, count, 3.0)
+                for _ in range(CHANNELS)]
+
+    entries = [(0,) + weight(0.5, 0.0), (0, 2047, -2048), (0, 2047, 2047), (0, -2048, 2047)]
+    trajectory = [[[entries[s]] * CHANNELS for s in range(4)] for _ in range(BANDS)]
+
+    case = Case("saturation_odd", idle_cycles=8)
+    case.writes = config_writes([0] * CHANNELS, 16, 4) + trajectory_writes(trajectory)
+    case.slots = slots_from_channels(channels)
+    place_strobe(case.slots, 100, 1)
+
+    # No even sample reaches a limit, so SATURATION comes from odd clamps alone
+    beam, status = model.run_case(case.writes, case.slots)
+    assert status & model.SATURATION, "saturation_odd: no clamp"
+    assert not rails_at_limit(beam, 0), "saturation_odd: an even sample reaches a limit"
+    assert set(rails_at_limit(beam, 1)) == {-(1 << 15), (1 << 15) - 1}
+    return case
+
+
 CASES = [case_workload, case_cadence, case_off_cadence, case_windows, case_seglen1,
-         case_delays, case_strobe_phase, case_band_edge, case_saturation]
+         case_delays, case_strobe_phase, case_band_edge, case_saturation,
+         case_saturation_odd]
 
 
 # --------------------------------------------------------------------------
@@ -415,7 +450,7 @@ def generate(case, fd_taps):
 def main():
     parser = argparse.ArgumentParser(description="Generate the Megrim-DBF test cases")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
-    parser.add_argument("--fd-taps", type=int, default=4, choices=range(3, 7),
+    parser.add_argument("--fd-taps", type=int, default=dbf_coeffs.FD_TAPS, choices=range(3, 7),
                         help="FD_TAPS of the RTL build")
     arguments = parser.parse_args()
 

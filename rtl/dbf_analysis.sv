@@ -15,12 +15,18 @@ module dbf_analysis (
   output logic               band_valid
 );
 
-  localparam logic signed [11:0] PROTOTYPE [16] = '{
-      12'sd5,  -12'sd2, -12'sd24, -12'sd51,
-    -12'sd17, 12'sd141, 12'sd389, 12'sd583,
-    12'sd583, 12'sd389, 12'sd141, -12'sd17,
-    -12'sd51, -12'sd24,  -12'sd2,   12'sd5
-  };
+  function automatic logic signed [11:0] prototype(input logic [3:0] tap);
+    case (tap)
+      4'd0, 4'd15: prototype = 12'sd5;
+      4'd1, 4'd14: prototype = -12'sd2;
+      4'd2, 4'd13: prototype = -12'sd24;
+      4'd3, 4'd12: prototype = -12'sd51;
+      4'd4, 4'd11: prototype = -12'sd17;
+      4'd5, 4'd10: prototype = 12'sd141;
+      4'd6, 4'd9:  prototype = 12'sd389;
+      default:     prototype = 12'sd583;
+    endcase
+  endfunction
 
   // Oldest entry read is tap 3 of branch 3
   localparam int DEPTH = 13;
@@ -106,7 +112,7 @@ module dbf_analysis (
     end else begin
       for (int l = 0; l < 4; l++) begin
         operand[l]     <= pick[l];
-        coefficient[l] <= PROTOTYPE[4 * l + int'(next_branch)];
+        coefficient[l] <= prototype(4'(4 * l) + {2'd0, next_branch});
       end
     end
   end
