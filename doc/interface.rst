@@ -79,8 +79,10 @@ starts in that cycle, or else the next slot (doc/spec.rst, section 5.3).
 The slave follows APB4. A transfer crosses to ``clk`` through a four-phase
 handshake, so ``apb_pready`` is low for several ``pclk`` cycles in every
 access phase (typically 6 to 10). ``apb_pslverr`` is valid only with
-``apb_pready`` high. ``apb_pprot`` is ignored. Register writes honour the
-byte strobes: a byte whose strobe is 0 is unchanged.
+``apb_pready`` high. ``apb_pprot`` and address bits 1:0 are ignored. Register writes honour
+the byte strobes: a byte whose strobe is 0 is unchanged. An access that
+starts within three ``pclk`` cycles after the core leaves reset can still
+end with ``apb_pslverr``.
 
 A transfer ends with ``apb_pslverr`` high and has no effect when:
 
@@ -160,7 +162,8 @@ Trajectory access against the sequencer      Cannot meet: the access ends with
                                              sequencer reads only while enabled
 ``STATUS`` write of 1 against a new event    The bit stays set
 ``CTRL`` write of 0 against samples in       Samples after the write are ignored; no
-flight                                       ``beam_valid`` follows the write
+flight                                       ``beam_valid`` follows the end of the
+                                             write (``apb_pready``)
 APB access against ``rst_n``                 ``apb_pslverr`` and no effect when the reset
                                              falls before the core takes the request, also
                                              when it falls and rises inside the access. A
@@ -196,4 +199,7 @@ core-in-reset state         ``clk``       ``pclk``      two-stage synchronizer
 
 The held registers have no reset and load only while the handshake is
 idle, so a reset of one side cannot change data that the other side is
-capturing.
+capturing. After ``presetn`` the bridge waits two ``pclk`` cycles before a
+new request. This covers the three ``clk`` cycles that the core needs to
+drop its acknowledge while ``clk`` runs at least 1.5 times as fast as
+``pclk``.

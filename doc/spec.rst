@@ -78,8 +78,8 @@ Event           Core domain (``clk``)                          APB domain (``pcl
 ==============  =============================================  ==============================================
 
 The core counts as in reset from the assertion of ``rst_n`` until its
-request synchronizer has shown the APB request low after the synchronized
-reset release. The core sends this state to the APB side through its own
+request synchronizer, once refilled after the synchronized release (two
+``clk`` cycles), shows the APB request low. The core sends this state to the APB side through its own
 synchronizer. A request that was pending across a short core reset is
 therefore never executed after the reset, and the bridge always ends it
 with ``apb_pslverr``.

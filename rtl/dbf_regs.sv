@@ -164,7 +164,7 @@ module dbf_regs (
         seg_count_m1 <= held_wdata[6:0];
       end
 
-      // Sticky status, a new event wins over a clear
+      // Sticky status, an event beats a clear in the same cycle
       cadence_bit    <= cadence_error | (cadence_bit & ~status_clear[0]);
       overlap_bit    <= window_overlap | (overlap_bit & ~status_clear[1]);
       saturation_bit <= sat_event | (saturation_bit & ~status_clear[2]);

@@ -1,0 +1,226 @@
+.. ==========================================================================
+.. floorplan.rst : Megrim-DBF floorplan and its derivation
+.. ==========================================================================
+
+==========================
+Megrim-DBF floorplan
+==========================
+
+1 Outline
+=========
+
+The block is a rectangle of 2995.20 x 1871.10 um (1.60:1), long side
+east-west. The core is inset by 15.36 um in x and 15.12 um in y, which
+puts it on the site grid (0.48 x 3.78 um) and leaves room for the pins
+to reach their first cells. The chip's monitor takes the north-east
+corner as a square keep-out of 748.80 x 748.44 um, exactly a tenth of the
+outline.
+
+The outline is sized from the first synthesis of the full RTL so that the
+placed standard-cell area before clock tree synthesis, with scan
+flip-flops and placement repair, fills about 50% of the core less the
+macros and the keep-out. The derivation is given in the table below.
+
+==========================================  ============  ==================================
+Item                                        Value         Source
+==========================================  ============  ==================================
+Cells of the first synthesis                127,604       12 macros and 6,826 buffers incl.
+Standard-cell area, synthesis buffers out   1.656 mm2     1.735 mm2 less 0.079 mm2
+Scan flip-flops                             13,196        all registers
+Scan area                                   0.192 mm2     13,196 x (63.50 - 48.99) um2
+Placement repair                            0.055 mm2     3% (fanout limit of 8)
+Placed cell area (estimate)                 1.903 mm2
+Free area at 50%                            3.806 mm2
+Macro area                                  1.061 mm2     8 x 57,521 + 4 x 150,103 um2
+Keep-out inside the core                    0.538 mm2     733.44 x 733.32 um
+Core area needed                            5.405 mm2
+Core area drawn                             5.457 mm2     2964.48 x 1840.86 um
+==========================================  ============  ==================================
+
+The measured figures of each placement are kept in the run records.
+Utilization is held between 47% and 53% by the floorplan check (section
+9). The final revision adds about 8% of logic and lands near 54% in the
+same outline.
+
+2 Macros
+========
+
+The macros are placed by script from their masters and instance paths:
+the first number in a delay line's path is its lane, and in a trajectory
+memory's path its band. Every macro is in orientation R0 or MX, since all
+its signal pins lie on Metal2 to Metal3 along one edge (the bottom edge in
+R0), and it is fixed on the site and row grid. The placement is given in
+the table below, with x and y the lower-left corner.
+
+=====  ======  =============  ===========  ===========  =========================
+Macro  Lane    Orientation    x (um)       y (um)       Pins face
+=====  ======  =============  ===========  ===========  =========================
+T0     band 0  MX             15.36        15.12        north, into the south gap
+T1     band 1  MX             899.52       15.12        north
+T2     band 2  R0             15.36        1663.20      south, into the north gap
+T3     band 3  R0             1411.68      1663.20      south
+D0     0       MX             15.36        563.22       channel 0
+D1     1       R0             15.36        790.02       channel 0
+D2     2       MX             444.96       563.22       channel 0
+D3     3       R0             444.96       790.02       channel 0
+D4     4       MX             15.36        937.44       channel 1
+D5     5       R0             15.36        1164.24      channel 1
+D6     6       MX             444.96       937.44       channel 1
+D7     7       R0             444.96       1164.24      channel 1
+=====  ======  =============  ===========  ===========  =========================
+
+The delay lines form two columns of two face-to-face pairs. Each pair
+shares a pin channel of 89.83 um with the pair beside it, so channel 0
+holds the pins of lanes 0 to 3 and channel 1 those of lanes 4 to 7. A
+channel carries 64 channel-bus pins at its west mouth (55 um at two
+Metal3 tracks), the deskew logic of four lanes (about 15,000 um2 in
+76,000 um2) and the hold buffers of 64 address pins. The array is centred
+between the trajectory rows, which leaves west gaps of 356.76 um below it
+and 361.99 um above it.
+
+T0 and T1 leave a gap of 99.68 um on the south edge for the test pins.
+T3 ends 50.24 um west of the keep-out. The trajectory pins face the lane
+band, and a strip of 20 um in front of them is kept free of lane fences
+for the capture registers and hold buffers.
+
+3 Channels and blockages
+========================
+
+Every channel narrower than 40 um between two macros, or between a macro
+and the core edge, gets a soft placement blockage. These are the 9.65 um
+gap between the delay-line columns, the 10.45 um gap between the
+delay-line rows and the 1.44 um strip above T2 and T3. Row pieces
+shorter than 20 um are removed, because no strap reaches their rails.
+
+The keep-out carries a hard placement blockage and a routing obstruction
+on every routing and cut layer. Its rows are removed, so no followpin
+rail is drawn there.
+
+4 Lane regions
+==============
+
+Each pair of lanes is held in an exclusive placement region (a fence)
+level with its delay-line channel, so that the lane outputs converge on
+the adder tree at the east end of the band. The deskew logic of every
+lane stays in its channel, outside the fences. The fences are given in
+the table below (x0 y0 x1 y1, um).
+
+==========  =====================================================  ==========
+Fence       Boxes                                                  Area (um2)
+==========  =====================================================  ==========
+lanes_0_1   15.36 226.46 2859.84 483.96                            732,464
+lanes_2_3   874.91 493.96 2859.84 862.97                           732,464
+lanes_4_5   874.91 872.97 2859.84 1112.66,                         732,464
+            874.91 1112.66 2236.40 1301.21
+lanes_6_7   15.36 1311.21 2236.40 1643.20                          737,363
+==========  =====================================================  ==========
+
+The bottom fence runs under the delay-line array and the top fence over
+it. The edges between the lower three are set so that they have equal
+areas. A column of 120 um at the east end, the strip east of T1 and the
+north gap between T2 and T3 are left to the adder tree, the synthesis
+bank, the APB registers and the trajectory broadcast. The fences are
+10 um apart, which leaves passages for cells of no lane.
+
+The global placer spreads a fence over its bounding box, so every fence
+is one rectangle, or two whose bounding box is closed by the keep-out.
+It also charges every placement blockage to each fence as fixed area,
+so during global placement the keep-out blockage is cut down to the part
+inside that bounding box and restored afterwards. Cells made after the
+floorplan join the fence they stand in before detailed placement. The
+fences are removed before clock tree synthesis, so that clock buffers
+are not pushed out of them.
+
+A fence must stay at or below 60% density before clock tree synthesis.
+Each pair holds about 0.41 mm2 of cells, which is 55% of its fence.
+
+5 Pins
+======
+
+Pins are placed in the written order of flow/pin_order.tcl, evenly over
+the stretch of edge that their group faces, at least two tracks apart.
+Pins on the west and east edges are on Metal3 and those on the south edge
+on Metal2. The groups are given in the table below.
+
+=================  =====  ===================================  =====  ==========
+Group              Edge   Stretch                              Pins   Layer
+=================  =====  ===================================  =====  ==========
+clk, rst_n         west   between T0 and D0                    2      Metal3
+ch_data, ch_valid  west   channel 0: lanes 0 to 3,             66     Metal3
+win_strobe                ch_valid and win_strobe
+ch_data            west   channel 1: lanes 4 to 7              64     Metal3
+test               south  between T0 and T1                    20     Metal2
+APB                south  east of T1                           94     Metal2
+beam               east   below the keep-out                   33     Metal3
+=================  =====  ===================================  =====  ==========
+
+Within a channel the pins of the lanes below the channel come first (south
+to north), then those of the lanes above it, so every bus enters level
+with its delay line.
+
+6 Power grid
+============
+
+The grid has Metal1 followpin rails and TopMetal1 straps, which are also
+the block's supply pins. The chip joins them from its TopMetal2 straps,
+and the block draws nothing on TopMetal2. The SRAM supplies (VDD!,
+VDDARRAY! and VSS!) come up on Metal4 columns and are crossed by Metal5
+straps, which join the TopMetal1 straps above them. The grid stops at the
+keep-out. The layers are given in the table below.
+
+=========  ===========  ==========  ==========  ==================================
+Layer      Direction    Width (um)  Pitch (um)  Use
+=========  ===========  ==========  ==========  ==================================
+Metal1     horizontal   0.44        3.78        followpin rails, via stacks to
+                                                TopMetal1
+Metal5     horizontal   2.2         25.2        over the SRAMs only, across their
+                                                Metal4 supply columns
+TopMetal1  vertical     2.2         75.6        block supply pins, VDD and VSS
+=========  ===========  ==========  ==========  ==================================
+
+The core has no Metal5 straps. The Metal1 rails reach a TopMetal1 strap
+every 37.8 um, and Metal5 is left to the east-west buses that cross the
+delay-line array.
+
+7 Routing
+=========
+
+Signals route on Metal2 to Metal5. The tracks of Metal1 to Metal5 follow
+the cell pin grid, 0.48 um in x and 0.42 um in y, and global routing
+reserves 30% of every layer.
+
+8 Scan
+======
+
+Every register is replaced by a scan flip-flop (sg13g2_sdfrbpq_1, or
+sg13g2_sdfrbp_1 where the inverted output is used) after the floorplan
+and before the power grid, with its scan enable on scan_en. After global
+placement the flip-flops of clk are cut into eight chains of equal length
+(scan_in[7:0] to scan_out[7:0]) and those of pclk form chain 8. Each
+domain is walked in serpentine bands of 40 um, so a chain links
+neighbours. The tie-low drivers of scan_out in the RTL are removed, and
+each chain input gets a buffer at its pin. No chain ends on the first
+stage of a synchronizer.
+
+9 Checks
+========
+
+The floorplan check (scripts/check_floorplan.tcl) reads the placed
+database and flow/config.mk and fails on:
+
+* utilization outside 47% to 53%;
+* any cell, row, wire, pin or grid shape in the keep-out;
+* a pin off the edge stretch of its group, or a port missing from the
+  pin order;
+* a macro in another orientation than R0 or MX, not fixed, or outside
+  the core;
+* a fence above 60% density, counting every cell whose centre lies in it;
+* signal routing set to other layers than Metal2 to Metal5, a signal wire
+  above Metal5, or grid on TopMetal2;
+* a scan chain that breaks, crosses a clock domain, ends on a
+  synchronizer's first stage, or leaves a scan flip-flop out.
+
+The flow check (flow/check_flow.tcl) reads the same database with the
+functional constraints and fails on an SDC object that matches nothing,
+an unconstrained endpoint, an illegal placement or unfixed macro, and an
+unconnected supply pin.
