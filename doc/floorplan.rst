@@ -109,8 +109,8 @@ the table below (x0 y0 x1 y1, um).
 Fence       Boxes                                                  Area (um2)
 ==========  =====================================================  ==========
 lanes_0_1   15.36 226.46 2859.84 483.96                            732,464
-lanes_2_3   874.91 493.96 2859.84 862.97                           732,464
-lanes_4_5   874.91 872.97 2859.84 1112.66,                         732,464
+lanes_2_3   874.91 493.96 2859.84 862.98                           732,464
+lanes_4_5   874.91 872.98 2859.84 1112.66,                         732,464
             874.91 1112.66 2236.40 1301.21
 lanes_6_7   15.36 1311.21 2236.40 1643.20                          737,363
 ==========  =====================================================  ==========
@@ -126,10 +126,10 @@ The global placer spreads a fence over its bounding box, so every fence
 is one rectangle, or two whose bounding box is closed by the keep-out.
 It also charges every placement blockage to each fence as fixed area,
 so during global placement the keep-out blockage is cut down to the part
-inside that bounding box and restored afterwards. Cells made after the
-floorplan join the fence they stand in before detailed placement. The
-fences are removed before clock tree synthesis, so that clock buffers
-are not pushed out of them.
+inside that bounding box and restored afterwards. Once global placement
+has placed the lanes, the groups are dissolved and the regions are kept
+as suggestions. Repair and clock buffers join no group, and detailed
+placement could otherwise find no site for them inside a full fence.
 
 A fence must stay at or below 60% density before clock tree synthesis.
 Each pair holds about 0.41 mm2 of cells, which is 55% of its fence.

@@ -420,3 +420,13 @@ Synthesis         2 samples x 8 taps x 2 = 32  21 x 12   4 (block)
 ================  ===========================  ========  ===========
 
 The block has 84 multipliers, against 42 in the first plan.
+
+The first synthesis gave 127,043 cells with the flow's own recipe and
+88,279 cells with Booth multipliers, ripple adders and Yosys's own ABC
+mapping (runs/s1_first_synthesis.rst and runs/s2_booth_synthesis.rst). The
+estimate of about 31,000 cells assumed 42 multipliers of about 400 cells
+each. With the bank oversampled and without a full-adder cell in the kit,
+the multipliers alone take about 50,000 cells and the flip-flops 13,900.
+No value of ``FD_TAPS`` comes near the estimate (three taps give 81,747
+cells and fail two of the model's checks), so four taps are kept and the
+function is whole.

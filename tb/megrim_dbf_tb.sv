@@ -483,11 +483,11 @@ module megrim_dbf_tb;
   // Case traffic
   // ========================================================================
 
-  task automatic start_case();
+  task automatic start_case(input int idle);
     expect_write(STATUS, 32'h7, 4'hF, 1'b0);
     beam.load({case_folder, "expected.hex"}, sample_limit);
     set_enable(1'b1);
-    start_stream(SOURCE_CASE, idle_cycles, early_strobe ? 1 : 0);
+    start_stream(SOURCE_CASE, idle, early_strobe ? 1 : 0);
   endtask
 
   task automatic wait_samples(input int count);
@@ -519,7 +519,7 @@ module megrim_dbf_tb;
   task automatic test_case(input string name);
     load_case(name);
     configure_case();
-    start_case();
+    start_case(idle_cycles);
     wait_samples(sample_limit);
     // Throughput and power window
     if (name == "workload" && sample_limit > 1) begin
@@ -529,6 +529,13 @@ module megrim_dbf_tb;
       $display("FIGURE traffic_end_ns %0.0f", beam.end_time);
     end
     finish_case();
+  endtask
+
+  // The second case clamps only odd beam samples, so SATURATION must come
+  // from those alone.
+  task automatic test_saturation();
+    test_case("saturation");
+    test_case("saturation_odd");
   endtask
 
   // ========================================================================
@@ -756,7 +763,7 @@ module megrim_dbf_tb;
 
     load_case(case_name);
     configure_case();
-    start_case();
+    start_case(idle_cycles);
     wait_samples(sample_limit / 4 > 8 ? sample_limit / 4 : 8);
 
     // Short presetn pulse during a read
@@ -883,7 +890,7 @@ module megrim_dbf_tb;
     // Fresh start after the resets
     missing_slot = -1;
     configure_case();
-    start_case();
+    start_case(idle_cycles);
     finish_case();
   endtask
 
@@ -905,7 +912,7 @@ module megrim_dbf_tb;
 
     // First pass, cut short
     first_pass = sample_limit / 2 > 1 ? sample_limit / 2 : 1;
-    start_case();
+    start_case(idle_cycles);
     wait_samples(first_pass / 2);
     expect_write(CTRL, 32'h1, 4'hF, 1'b0);
     wait_samples(first_pass);
@@ -914,8 +921,9 @@ module megrim_dbf_tb;
     stop_stream();
     clk_cycles(40);
 
-    // Second pass from a fresh start
-    start_case();
+    // Second pass from a fresh start. Slot 0 follows the enable at once, so
+    // lane history left from the first pass has no idle cycles to drain in.
+    start_case(0);
     finish_case();
   endtask
 
@@ -946,10 +954,11 @@ module megrim_dbf_tb;
     pclk_cycles(12);
 
     case (test_name)
-      "apb":    test_apb();
-      "resets": test_resets();
-      "enable": test_enable();
-      default:  test_case(test_name);
+      "apb":        test_apb();
+      "resets":     test_resets();
+      "enable":     test_enable();
+      "saturation": test_saturation();
+      default:      test_case(test_name);
     endcase
 
     clk_cycles(64);

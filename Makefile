@@ -1,0 +1,154 @@
+# ==========================================================================
+# Makefile : Megrim-DBF implementation flow
+# ==========================================================================
+
+# A stage runs again when the content of its inputs changes, not their
+# dates: each stage leaves a stamp named after a hash of its input files,
+# its part of flow/config.mk and the stamp of the stage before it.
+
+SHELL     := /bin/bash
+PROJECT   := $(abspath .)
+NUM_CORES ?= 8
+
+BASE    := $(PROJECT)/build/flow/base
+STAMPS  := $(BASE)/stamps
+RESULTS := $(BASE)/results/ihp-sg13g2/megrim_dbf/base
+REPORTS := $(BASE)/reports/ihp-sg13g2/megrim_dbf/base
+LOGS    := $(BASE)/logs/ihp-sg13g2/megrim_dbf/base
+CHECKS  := $(BASE)/checks
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BASE) NUM_CORES=$(NUM_CORES)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/megrim_dbf_func.sdc constraints/megrim_dbf_common.sdc
+
+# ==========================================================================
+# Stage hashes
+# ==========================================================================
+
+# Sections of flow/config.mk, by their ruled titles
+config_part = awk '/^\# =+$$/ {rule = 1; next} rule && /^\# / {name = substr($$0, 3)} {rule = 0} name ~ /^($(1))$$/' flow/config.mk
+
+# $(1) stamp before, $(2) files, $(3) config sections
+stage_hash = $(shell { echo $(1); cat $(2); $(call config_part,$(3)); } | sha256sum | cut -c1-16)
+
+FLOORPLAN_TCL := $(addprefix flow/,macros.tcl macro_place.tcl floorplan.tcl pins.tcl pin_order.tcl \
+                 tapcell.tcl pdn.tcl scan_replace.tcl tracks.tcl fastroute.tcl)
+
+PLACE_TCL     := $(addprefix flow/,keepout_release.tcl global_place.tcl scan_stitch.tcl resize.tcl)
+
+NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl,Design|Synthesis)
+SYNTH_HASH     := $(call stage_hash,$(NETLIST_HASH),$(SDC),Design)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL),Design|Floorplan)
+PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
+CTS_HASH       := $(call stage_hash,$(PLACE_HASH),flow/post_cts.tcl,Design|Clock tree)
+ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),,Design|Routing and finishing)
+FINAL_HASH     := $(call stage_hash,$(ROUTE_HASH),,Design|Routing and finishing)
+
+# Drops the stamps of a stage and of every stage after it
+define restart
+	mkdir -p $(STAMPS)
+	for stage in $(1); do rm -f $(STAMPS)/$$stage.*; done
+endef
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+.PHONY: synth floorplan place cts route final
+
+synth:     $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place:     $(STAMPS)/place.$(PLACE_HASH)
+cts:       $(STAMPS)/cts.$(CTS_HASH)
+route:     $(STAMPS)/route.$(ROUTE_HASH)
+final:     $(STAMPS)/final.$(FINAL_HASH)
+
+$(STAMPS)/netlist.$(NETLIST_HASH):
+	$(call restart,netlist synth floorplan place cts route final)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/synth.$(SYNTH_HASH): | $(STAMPS)/netlist.$(NETLIST_HASH)
+	$(call restart,synth floorplan place cts route final)
+	cp constraints/megrim_dbf_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
+	$(call restart,floorplan place cts route final)
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	$(call restart,place cts route final)
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
+	$(call restart,cts route final)
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
+	$(call restart,route final)
+	$(ORFS) do-grt do-route
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	$(call restart,final)
+	$(ORFS) do-finish
+	touch $@
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+.PHONY: check-flow check-floorplan early ci-flow
+
+# Constraints as read, unconstrained endpoints, macro legality and supplies
+check-flow: place
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_place.odb PROJECT_DIR=$(PROJECT) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/check_flow.tcl 2>&1 | tee $(CHECKS)/check_flow.log
+	grep -q "^check_flow: pass" $(CHECKS)/check_flow.log
+
+# Outline, keep-out, pins, macros, regions, chains and layers
+check-floorplan: place
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log
+	grep -q "^check_floorplan: pass" $(CHECKS)/check_floorplan.log
+
+early: place
+	signoff run signoff/megrim_dbf.toml --early $(RESULTS)/3_place.odb --out build/flow/early
+
+ci-flow: check-flow check-floorplan
+
+# ==========================================================================
+# Verification and CI
+# ==========================================================================
+
+.PHONY: ci bench mutants coverage model-check cases xprop
+
+bench:
+	signoff run signoff/megrim_dbf.toml --only lock,design,bench --out build/ci/bench
+
+mutants:
+	signoff run signoff/megrim_dbf.toml --only mutants --out build/ci/mutants
+
+coverage:
+	signoff run signoff/megrim_dbf.toml --only coverage --out build/ci/coverage
+
+model-check:
+	python3 model/check_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+xprop:
+	scripts/xprop_sim.sh
+
+# Test command of the README
+ci: bench mutants model-check xprop ci-flow early

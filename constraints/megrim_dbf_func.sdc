@@ -1,0 +1,28 @@
+# ==========================================================================
+# megrim_dbf_func.sdc : functional mode constraints
+# ==========================================================================
+
+set clk_period  8.695
+set pclk_period 20.0
+
+# Port budgets (ns)
+set channel_input 3.5
+set beam_output   4.3
+set apb_input     9.0
+set apb_output    9.0
+set other_share   0.4
+
+set held_ports {}
+
+# The flow reads a copy of this file from its results folder, so there the
+# shared part is found through the project path.
+set sdc_dir [file dirname [info script]]
+if {[info exists ::env(PROJECT_DIR)]} {
+    set sdc_dir $::env(PROJECT_DIR)/constraints
+}
+source $sdc_dir/megrim_dbf_common.sdc
+
+# Functional operation
+# test_mode is 0 whenever the beamformer runs, so the reset bypass of the
+# synchronizers is not a functional path.
+set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,108 @@
+# ==========================================================================
+# config.mk : ORFS settings of the megrim_dbf block
+# ==========================================================================
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+export DESIGN_NAME     = megrim_dbf
+export DESIGN_NICKNAME = megrim_dbf
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/megrim_dbf_func.sdc
+
+# The flow drops SDC_FILE after placement, so the hooks use this name.
+export BLOCK_SDC = $(SDC_FILE)
+
+# Kit SRAMs
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS  = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS       = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Setup at the slow corner, hold at both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/synth.tcl
+
+# Only the modules that synth_keep.tcl marks keep their hierarchy: the
+# size threshold is set above the whole design.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 100000000
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_DIR)/flow/synth_keep.tcl
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline, core and monitor keep-out (x1 y1 x2 y2, um), derived in
+# doc/floorplan.rst
+export DIE_AREA     = 0 0 2830.08 1780.38
+export CORE_AREA    = 15.36 15.12 2814.72 1765.26
+export KEEPOUT_AREA = 2130.24 1081.08 2830.08 1780.38
+
+# Utilization band of the placed design before the clock tree
+export UTILIZATION_BAND = 0.47 0.53
+
+export MAKE_TRACKS        = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_DIR)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export IO_PLACER_H        = Metal3
+export IO_PLACER_V        = Metal2
+
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PIN_ORDER            = $(PROJECT_DIR)/flow/pin_order.tcl
+export TAPCELL_TCL          = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/keepout_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/resize.tcl
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 0.05
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The kit's fanout limit of 8 holds on the tree too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 50
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# ==========================================================================
+# Routing and finishing
+# ==========================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,10 @@
+# ==========================================================================
+# resize.tcl : setup repair before detailed placement
+# ==========================================================================
+
+# Placement repair meets only slew, capacitance and the fanout limit, and
+# leaves the scan enable, the resets and the pipeline clear on long chains
+# of small buffers. One setup pass on the worst paths rebuilds them by
+# timing. The remaining endpoints are left to the repair after the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
