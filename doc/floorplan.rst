@@ -9,14 +9,13 @@ Megrim-DBF floorplan
 1 Outline
 =========
 
-The block is a rectangle of 2995.20 x 1871.10 um (1.60:1), long side
+The block is a rectangle of 2830.08 x 1780.38 um (1.59:1), long side
 east-west. The core is inset by 15.36 um in x and 15.12 um in y, which
 puts it on the site grid (0.48 x 3.78 um) and leaves room for the pins
 to reach their first cells. The chip's monitor takes the north-east
-corner as a square keep-out of 748.80 x 748.44 um, exactly a tenth of the
-outline.
+corner as a square keep-out of 699.84 x 699.30 um, 9.7% of the outline.
 
-The outline is sized from the first synthesis of the full RTL so that the
+The outline is sized from the synthesis of the full RTL so that the
 placed standard-cell area before clock tree synthesis, with scan
 flip-flops and placement repair, fills about 50% of the core less the
 macros and the keep-out. The derivation is given in the table below.
@@ -24,23 +23,25 @@ macros and the keep-out. The derivation is given in the table below.
 ==========================================  ============  ==================================
 Item                                        Value         Source
 ==========================================  ============  ==================================
-Cells of the first synthesis                127,604       12 macros and 6,826 buffers incl.
-Standard-cell area, synthesis buffers out   1.656 mm2     1.735 mm2 less 0.079 mm2
-Scan flip-flops                             13,196        all registers
-Scan area                                   0.192 mm2     13,196 x (63.50 - 48.99) um2
-Placement repair                            0.055 mm2     3% (fanout limit of 8)
-Placed cell area (estimate)                 1.903 mm2
-Free area at 50%                            3.806 mm2
+Cells of the synthesis                      88,279        macros and tie cells included
+Standard-cell area of the synthesis         1.475 mm2     run s2
+Scan flip-flops                             13,860        every register
+Scan area                                   0.201 mm2     13,860 x (63.50 - 48.99) um2
+Placement repair                            0.050 mm2     3% (fanout limit of 8)
+Placed cell area (estimate)                 1.726 mm2
 Macro area                                  1.061 mm2     8 x 57,521 + 4 x 150,103 um2
-Keep-out inside the core                    0.538 mm2     733.44 x 733.32 um
-Core area needed                            5.405 mm2
-Core area drawn                             5.457 mm2     2964.48 x 1840.86 um
+Keep-out inside the core                    0.468 mm2     684.48 x 684.18 um
+Core area drawn                             4.899 mm2     2799.36 x 1750.14 um
+Free area                                   3.370 mm2     core less macros and keep-out
+Utilization expected                        51.2%         1.726 / 3.370
 ==========================================  ============  ==================================
 
-The measured figures of each placement are kept in the run records.
-Utilization is held between 47% and 53% by the floorplan check (section
-9). The final revision adds about 8% of logic and lands near 54% in the
-same outline.
+The first synthesis, with the flow's own recipe, gave 1.736 mm2 and
+127,604 cells, and a first outline of 2995.20 x 1871.10 um was drawn from
+it (run s1). The measured figures of each placement are kept in the run
+records. Utilization is held between 47% and 53% by the floorplan check
+(section 9). The final revision adds about 8% of logic and is to land
+near 54% in the same outline.
 
 2 Macros
 ========
@@ -57,16 +58,16 @@ Macro  Lane    Orientation    x (um)       y (um)       Pins face
 =====  ======  =============  ===========  ===========  =========================
 T0     band 0  MX             15.36        15.12        north, into the south gap
 T1     band 1  MX             899.52       15.12        north
-T2     band 2  R0             15.36        1663.20      south, into the north gap
-T3     band 3  R0             1411.68      1663.20      south
-D0     0       MX             15.36        563.22       channel 0
-D1     1       R0             15.36        790.02       channel 0
-D2     2       MX             444.96       563.22       channel 0
-D3     3       R0             444.96       790.02       channel 0
-D4     4       MX             15.36        937.44       channel 1
-D5     5       R0             15.36        1164.24      channel 1
-D6     6       MX             444.96       937.44       channel 1
-D7     7       R0             444.96       1164.24      channel 1
+T2     band 2  R0             15.36        1572.48      south, into the north gap
+T3     band 3  R0             1295.52      1572.48      south
+D0     0       MX             15.36        517.86       channel 0
+D1     1       R0             15.36        744.66       channel 0
+D2     2       MX             444.96       517.86       channel 0
+D3     3       R0             444.96       744.66       channel 0
+D4     4       MX             15.36        892.08       channel 1
+D5     5       R0             15.36        1118.88      channel 1
+D6     6       MX             444.96       892.08       channel 1
+D7     7       R0             444.96       1118.88      channel 1
 =====  ======  =============  ===========  ===========  =========================
 
 The delay lines form two columns of two face-to-face pairs. Each pair
@@ -75,8 +76,8 @@ holds the pins of lanes 0 to 3 and channel 1 those of lanes 4 to 7. A
 channel carries 64 channel-bus pins at its west mouth (55 um at two
 Metal3 tracks), the deskew logic of four lanes (about 15,000 um2 in
 76,000 um2) and the hold buffers of 64 address pins. The array is centred
-between the trajectory rows, which leaves west gaps of 356.76 um below it
-and 361.99 um above it.
+between the trajectory rows, which leaves west gaps of 311.40 um below it
+and 316.63 um above it.
 
 T0 and T1 leave a gap of 99.68 um on the south edge for the test pins.
 T3 ends 50.24 um west of the keep-out. The trajectory pins face the lane
@@ -108,11 +109,11 @@ the table below (x0 y0 x1 y1, um).
 ==========  =====================================================  ==========
 Fence       Boxes                                                  Area (um2)
 ==========  =====================================================  ==========
-lanes_0_1   15.36 226.46 2859.84 483.96                            732,464
-lanes_2_3   874.91 493.96 2859.84 862.98                           732,464
-lanes_4_5   874.91 872.98 2859.84 1112.66,                         732,464
-            874.91 1112.66 2236.40 1301.21
-lanes_6_7   15.36 1311.21 2236.40 1643.20                          737,363
+lanes_0_1   15.36 226.46 2694.72 467.56                            645,997
+lanes_2_3   874.91 477.56 2694.72 832.54                           645,997
+lanes_4_5   874.91 842.54 2694.72 1071.08,                         645,997
+            874.91 1071.08 2120.24 1255.85
+lanes_6_7   15.36 1265.85 2120.24 1552.48                          603,322
 ==========  =====================================================  ==========
 
 The bottom fence runs under the delay-line array and the top fence over

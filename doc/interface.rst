@@ -139,6 +139,12 @@ STROBE_OFFSET    offset in samples (0 or 1) between the slot marked by the last
 ===============  ==============================================================
 
 A status bit set in the same cycle as a write of 1 to it stays set.
+STROBE_OFFSET is cleared by ``rst_n`` only. It keeps its value when
+``CTRL.ENABLE`` is cleared or set, until the next accepted strobe.
+
+A write of 1 to ``CTRL.ENABLE`` is in effect in the core when the transfer
+ends (``apb_pready``), so a ``ch_valid`` in the next ``clk`` cycle can
+define slot 0.
 
 4.4 Trajectory memory
 ---------------------

@@ -27,6 +27,7 @@ class Case:
     slots: list = field(default_factory=list)
     early_strobe: bool = False
     idle_cycles: int = 8
+    check: object = None
 
 
 # --------------------------------------------------------------------------
@@ -364,20 +365,29 @@ def case_saturation():
     return case
 
 
+CLAMP_LIMITS = (-(1 << 15), (1 << 15) - 1)
+
+
 # Rails of the beam samples of one parity that sit at a clamp limit
 def rails_at_limit(beam, parity):
-    limits = (-(1 << 15), (1 << 15) - 1)
-    return [value for sample in beam[parity::2] for value in sample if value in limits]
+    return [value for sample in beam[parity::2] for value in sample if value in CLAMP_LIMITS]
+
+
+# No even sample reaches a limit, so SATURATION comes from odd clamps alone
+def odd_clamps_only(beam, status):
+    assert status & model.SATURATION, "saturation_odd: no clamp"
+    assert not rails_at_limit(beam, 0), "saturation_odd: an even sample reaches a limit"
+    assert set(rails_at_limit(beam, 1)) == set(CLAMP_LIMITS), "saturation_odd: odd clamps in one direction"
 
 
 def case_saturation_odd():
     rng = np.random.default_rng(108)
     count = 400
 
-    # A real tone at fs/4 on both rails, with the phase that puts its zeros
-    # on the even beam samples after the 17-sample delay of the bank. Only
-    # the odd samples then reach the clamp, on both rails and in both
-    # directions as the weights of segments 1 to 3 rotate.
+    # A real tone at fs/4 on both rails, phased so that its zeros fall on the
+    # even beam samples after the 17-sample delay of the bank with four
+    # fractional-delay taps. Segments 1 to 3 rotate the weight, so the odd
+    # samples clamp on both rails in both directions.
     n = np.arange(count)
     channels = [64.0 * np.sin(0.5 * math.pi * n) * (1 + 1j) + noise(rng, count, 3.0)
                 for _ in range(CHANNELS)]
@@ -385,16 +395,10 @@ def case_saturation_odd():
     entries = [(0,) + weight(0.5, 0.0), (0, 2047, -2048), (0, 2047, 2047), (0, -2048, 2047)]
     trajectory = [[[entries[s]] * CHANNELS for s in range(4)] for _ in range(BANDS)]
 
-    case = Case("saturation_odd", idle_cycles=8)
+    case = Case("saturation_odd", idle_cycles=8, check=odd_clamps_only)
     case.writes = config_writes([0] * CHANNELS, 16, 4) + trajectory_writes(trajectory)
     case.slots = slots_from_channels(channels)
     place_strobe(case.slots, 100, 1)
-
-    # No even sample reaches a limit, so SATURATION comes from odd clamps alone
-    beam, status = model.run_case(case.writes, case.slots)
-    assert status & model.SATURATION, "saturation_odd: no clamp"
-    assert not rails_at_limit(beam, 0), "saturation_odd: an even sample reaches a limit"
-    assert set(rails_at_limit(beam, 1)) == {-(1 << 15), (1 << 15) - 1}
     return case
 
 
@@ -429,6 +433,8 @@ def generate(case, fd_taps):
     assert case.idle_cycles >= 8
 
     beam, status = model.run_case(case.writes, case.slots, case.early_strobe, fd_taps)
+    if case.check:
+        case.check(beam, status)
 
     # The bench keeps the cadence with zero samples after the last slot
     # until it has read STATUS. Those slots must not change the status.

@@ -25,3 +25,44 @@ sdc  = ["constraints/megrim_dbf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/megrim_dbf_shift.sdc"]
+
+# Scan is stitched by the flow into the ports that the RTL declares
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_in_reset"]
+reason = "four-phase request and acknowledge, and the core-in-reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_address", "u_apb.held_wdata", "u_apb.held_strobe", "u_apb.held_write"]
+reason = "held in pclk while the request is high; the core reads them only after its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.result_data", "u_regs.result_error"]
+reason = "held in clk while the acknowledge is high; the bridge reads them only after its acknowledge synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode routes the reset pins straight to the flip-flops in scan shift"
+
+# Activity for power: the traffic of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"

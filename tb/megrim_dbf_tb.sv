@@ -921,8 +921,9 @@ module megrim_dbf_tb;
     stop_stream();
     clk_cycles(40);
 
-    // Second pass from a fresh start. Slot 0 follows the enable at once, so
-    // lane history left from the first pass has no idle cycles to drain in.
+    // Second pass from a fresh start. Slot 0 follows the enable at once,
+    // because idle cycles before it would flush lane history left from the
+    // first pass and hide it.
     start_case(0);
     finish_case();
   endtask
