@@ -6,9 +6,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Booth multipliers and plain ripple adders. The flow's Kogge-Stone map and
-# its ABC scripts gave 127,000 and 205,000 cells, against 87,000 here.
-synth -top $::env(DESIGN_NAME) -flatten -booth
+# Booth multipliers and Han-Carlson carry trees, mapped by Yosys's own ABC
+# script. The flow's ABC scripts gave 127,000 and 205,000 cells, against
+# 88,000 here. Ripple adders save only 850 cells and leave carry chains of
+# 23 ns in the synthesis bank.
+synth -top $::env(DESIGN_NAME) -flatten -booth -extra-map +/choices/han-carlson.v
 chformal -remove
 delete t:\$print
 yosys rename -wire t:*DFF*

@@ -1,0 +1,59 @@
+.. ==========================================================================
+.. checks.rst : the project's own checks and their failing inputs
+.. ==========================================================================
+
+==========================
+Own checks and bad inputs
+==========================
+
+1 Checks
+========
+
+The project's own checks cover what the sign-off command does not. Each
+was run on the design and once on an input made to fail, as listed below.
+Flat timing across a hierarchy does not apply, since the block is signed
+off flat as one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Check
+     - What it holds
+     - Run on the design
+     - Bad input
+   * - ``model/check_model.py``
+     - the reference model against properties of the specification (gain,
+       flatness, images, band edge, integer and fractional delay)
+     - 8 of 8 pass
+     - ``--corrupt analysis``, ``synthesis`` and ``fraction`` each fail
+       (exit 1); ``FD_TAPS`` = 3 fails images and fractional delay
+   * - ``scripts/xprop_sim.sh``
+     - no control output (``beam_valid``, ``apb_pready``,
+       ``apb_pslverr``, ``scan_out``) unknown after reset, with unknown
+       data inputs and memories, in Icarus
+     - XPROP PASS, 1,765 cycles, 395 beam samples
+     - ``+skip_reset``: XPROP FAIL, 145,936 unknown samples
+   * - ``scripts/scan_shift_sim.sh``
+     - a pseudo-random pattern shifted through each of the nine chains of
+       the placed netlist at 25 MHz, with ``test_mode`` and ``scan_en`` at 1
+     - SCAN PASS, chains of 1,720 and 1,721 flip-flops on ``clk`` and 96
+       on ``pclk``, 256 bits compared on each (run P3, global placement)
+     - chain 3 given as 1,722 long: SCAN FAIL, 129 mismatches
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-out, pin sides, macro orientation, region density,
+       routing layers (doc/floorplan.rst, section 9)
+     - see the placement runs
+     - variant databases from ``make_variants.tcl`` (placement records)
+   * - ``flow/check_flow.tcl``
+     - unconstrained endpoints, unmatched constraints, macro legality,
+       unconnected supplies on the placed database
+     - see the placement runs
+     - see the placement records
+
+2 Not yet run
+=============
+
+Clock skew and insertion delay per clock, and the IR-drop share of
+doc/integration.rst, need a clock tree and a routed database, which no run
+has reached yet.
