@@ -56,9 +56,9 @@ export ABC_CLOCK_PERIOD_IN_PS  = 8695
 
 # Outline, core and monitor keep-out (x1 y1 x2 y2, um), derived in
 # doc/floorplan.rst
-export DIE_AREA     = 0 0 2830.08 1780.38
-export CORE_AREA    = 15.36 15.12 2814.72 1765.26
-export KEEPOUT_AREA = 2130.24 1081.08 2830.08 1780.38
+export DIE_AREA     = 0 0 2916.48 1833.30
+export CORE_AREA    = 15.36 15.12 2901.12 1818.18
+export KEEPOUT_AREA = 2185.44 1111.32 2916.48 1833.30
 
 # Utilization band of the placed design before the clock tree
 export UTILIZATION_BAND = 0.47 0.53

@@ -27,6 +27,11 @@ proc dbu {value} {
 lassign $::env(KEEPOUT_AREA) keepout_x0 keepout_y0 keepout_x1 keepout_y1
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
+# The followpin rails on the keep-out's lower edge are cut with the grid,
+# so the row below it stays empty along the keep-out.
+set row_height 3.78
+create_blockage -region [list $keepout_x0 [expr {$keepout_y0 - $row_height}] $keepout_x1 $keepout_y0]
+
 foreach layer [$tech getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} continue
     odb::dbObstruction_create $block $layer \

@@ -30,3 +30,6 @@ foreach blockage [$block getBlockages] {
 create_blockage -region $::env(KEEPOUT_AREA)
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Supplies of the port and scan buffers
+global_connect

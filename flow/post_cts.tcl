@@ -12,3 +12,6 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+
+# Supplies of the clock and repair buffers
+global_connect

@@ -8,3 +8,6 @@
 # timing. The remaining endpoints are left to the repair after the tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
+
+# Buffers from both repairs join the supplies
+global_connect

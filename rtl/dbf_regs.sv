@@ -25,7 +25,11 @@ module dbf_regs (
   output logic        enable,
   output logic [11:0] seg_len_m1,
   output logic [6:0]  seg_count_m1,
-  output logic [63:0] delay
+  output logic [63:0] delay,
+  output logic [13:2] core_address,
+  output logic [31:0] core_wdata,
+  output logic [3:0]  core_strobe,
+  output logic        core_write
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D474246;
@@ -50,7 +54,37 @@ module dbf_regs (
     .q     (request_seen)
   );
 
-  assign start      = request_seen & ~acknowledge & ~busy & ~core_in_reset;
+  // Held request, copied into clk
+  // The held registers cross on their own bound of 8 ns and are copied in
+  // the first cycle that the synchronized request is seen, so the decode
+  // below runs from clk registers. They are stable from the request's rise
+  // to its fall, and the synchronizer takes two cycles.
+  logic request_seen_q;
+  logic capture;
+
+  assign capture = request_seen & ~request_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_seen_q <= 1'b0;
+    else
+      request_seen_q <= request_seen;
+  end
+
+  logic [15:2] core_address_full;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      core_address_full <= held_address;
+      core_wdata        <= held_wdata;
+      core_strobe       <= held_strobe;
+      core_write        <= held_write;
+    end
+  end
+
+  assign core_address = core_address_full[13:2];
+
+  assign start      = request_seen & request_seen_q & ~acknowledge & ~busy & ~core_in_reset;
   assign finish_now = start & ~access_start;
 
   // After a reset the request synchronizer can refill with a request that was
@@ -81,7 +115,7 @@ module dbf_regs (
     end else if (access_start) begin
       busy         <= 1'b1;
       request_held <= 1'b1;
-      access_read  <= ~held_write;
+      access_read  <= ~core_write;
     end else if (busy && access_done) begin
       acknowledge <= request_held & request_seen;
       busy        <= 1'b0;
@@ -112,22 +146,22 @@ module dbf_regs (
   logic access_error;
   logic write_now;
 
-  assign sel_ctrl      = held_address[15:2] == 14'h0000;
-  assign sel_status    = held_address[15:2] == 14'h0001;
-  assign sel_seg_len   = held_address[15:2] == 14'h0002;
-  assign sel_seg_count = held_address[15:2] == 14'h0003;
-  assign sel_id        = held_address[15:2] == 14'h0004;
-  assign sel_delay     = held_address[15:5] == 11'h001;
-  assign sel_monitor   = held_address[15:8] == 8'h01;
-  assign sel_traj      = held_address[15:14] == 2'b10;
+  assign sel_ctrl      = core_address_full[15:2] == 14'h0000;
+  assign sel_status    = core_address_full[15:2] == 14'h0001;
+  assign sel_seg_len   = core_address_full[15:2] == 14'h0002;
+  assign sel_seg_count = core_address_full[15:2] == 14'h0003;
+  assign sel_id        = core_address_full[15:2] == 14'h0004;
+  assign sel_delay     = core_address_full[15:5] == 11'h001;
+  assign sel_monitor   = core_address_full[15:8] == 8'h01;
+  assign sel_traj      = core_address_full[15:14] == 2'b10;
 
   assign mapped        = sel_ctrl | sel_status | sel_seg_len | sel_seg_count | sel_id | sel_delay | sel_monitor | sel_traj;
   assign read_only     = sel_id | sel_monitor;
   assign static_config = sel_seg_len | sel_seg_count | sel_delay;
-  assign access_error  = ~mapped | (held_write & read_only) | (held_write & static_config & enable) | (sel_traj & enable);
+  assign access_error  = ~mapped | (core_write & read_only) | (core_write & static_config & enable) | (sel_traj & enable);
 
   assign access_start  = start & sel_traj & ~enable;
-  assign write_now     = start & held_write & ~access_error & ~sel_traj;
+  assign write_now     = start & core_write & ~access_error & ~sel_traj;
 
   // ========================================================================
   // Registers
@@ -139,7 +173,7 @@ module dbf_regs (
   logic       strobe_offset;
   logic [2:0] status_clear;
 
-  assign status_clear = (write_now & sel_status & held_strobe[0]) ? held_wdata[2:0] : 3'b000;
+  assign status_clear = (write_now & sel_status & core_strobe[0]) ? core_wdata[2:0] : 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,17 +185,17 @@ module dbf_regs (
       saturation_bit <= 1'b0;
       strobe_offset  <= 1'b0;
     end else begin
-      if (write_now && sel_ctrl && held_strobe[0]) begin
-        enable <= held_wdata[0];
+      if (write_now && sel_ctrl && core_strobe[0]) begin
+        enable <= core_wdata[0];
       end
-      if (write_now && sel_seg_len && held_strobe[0]) begin
-        seg_len_m1[7:0] <= held_wdata[7:0];
+      if (write_now && sel_seg_len && core_strobe[0]) begin
+        seg_len_m1[7:0] <= core_wdata[7:0];
       end
-      if (write_now && sel_seg_len && held_strobe[1]) begin
-        seg_len_m1[11:8] <= held_wdata[11:8];
+      if (write_now && sel_seg_len && core_strobe[1]) begin
+        seg_len_m1[11:8] <= core_wdata[11:8];
       end
-      if (write_now && sel_seg_count && held_strobe[0]) begin
-        seg_count_m1 <= held_wdata[6:0];
+      if (write_now && sel_seg_count && core_strobe[0]) begin
+        seg_count_m1 <= core_wdata[6:0];
       end
 
       // Sticky status, an event beats a clear in the same cycle
@@ -178,8 +212,8 @@ module dbf_regs (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         delay[8*c+7:8*c] <= 8'd0;
-      end else if (write_now && sel_delay && held_address[4:2] == c && held_strobe[0]) begin
-        delay[8*c+7:8*c] <= held_wdata[7:0];
+      end else if (write_now && sel_delay && core_address_full[4:2] == c && core_strobe[0]) begin
+        delay[8*c+7:8*c] <= core_wdata[7:0];
       end
     end
   end
@@ -208,7 +242,7 @@ module dbf_regs (
       read_value = ID_VALUE;
     end
     if (sel_delay) begin
-      read_value[7:0] = delay[8*held_address[4:2]+:8];
+      read_value[7:0] = delay[8*core_address_full[4:2]+:8];
     end
   end
 
@@ -216,7 +250,7 @@ module dbf_regs (
   // low, which keeps them stable while the bridge captures them.
   always_ff @(posedge clk) begin
     if (finish_now) begin
-      result_data  <= (held_write | access_error) ? 32'd0 : read_value;
+      result_data  <= (core_write | access_error) ? 32'd0 : read_value;
       result_error <= access_error;
     end else if (busy && access_done) begin
       result_data  <= access_read ? access_rdata : 32'd0;

@@ -52,13 +52,34 @@ module dbf_synthesis (
     logic signed [20:0] odd_im;
   } w_pair_t;
 
+  // Band 3 is registered before the transform, because it comes from the
+  // adder tree at the east end of the lanes. The history then shifts one
+  // cycle later, in the cycle of step 6.
   logic signed [18:0] band3_re;
   logic signed [18:0] band3_im;
+  logic               band3_odd;
   logic               block_done;
 
-  assign band3_re   = in_re;
-  assign band3_im   = in_im;
-  assign block_done = in_valid && in_band == 2'd3;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band3_re   <= '0;
+      band3_im   <= '0;
+      band3_odd  <= 1'b0;
+      block_done <= 1'b0;
+    end else if (clear) begin
+      band3_re   <= '0;
+      band3_im   <= '0;
+      band3_odd  <= 1'b0;
+      block_done <= 1'b0;
+    end else begin
+      block_done <= in_valid && in_band == 2'd3;
+      if (in_valid && in_band == 2'd3) begin
+        band3_re  <= in_re;
+        band3_im  <= in_im;
+        band3_odd <= in_block_odd;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Inverse DFT
@@ -128,8 +149,8 @@ module dbf_synthesis (
   w_pair_t w23_next [7];
 
   always_comb begin
-    w01_next[0] = in_block_odd ? dft_23 : dft_01;
-    w23_next[0] = in_block_odd ? dft_01 : dft_23;
+    w01_next[0] = band3_odd ? dft_23 : dft_01;
+    w23_next[0] = band3_odd ? dft_01 : dft_23;
     for (int i = 1; i < 6; i++) begin
       w01_next[i] = w01_history[i-1];
     end
@@ -167,8 +188,9 @@ module dbf_synthesis (
   // ------------------------------------------------------------------------
 
   // Step s reads block age 7-s for g[14-2s] (y[2m]) and g[15-2s] (y[2m+1]).
-  // The program starts in the cycle of band 1. Steps 0 to 4 therefore read
-  // the chains before band 3 shifts them and steps 5 to 7 after.
+  // The program starts in the cycle of band 1. Steps 0 to 5 therefore read
+  // the chains before band 3 shifts them and steps 6 and 7 after, so step 5
+  // finds age 2 one place earlier.
   logic       program_start;
   logic       step_valid;
   logic [2:0] step;
@@ -204,7 +226,7 @@ module dbf_synthesis (
       3'd2:    selected = w23_history[4];
       3'd3:    selected = w01_history[3];
       3'd4:    selected = w23_history[2];
-      3'd5:    selected = w01_history[2];
+      3'd5:    selected = w01_history[1];
       3'd6:    selected = w23_history[1];
       default: selected = w01_history[0];
     endcase

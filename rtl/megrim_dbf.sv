@@ -97,6 +97,10 @@ module megrim_dbf #(
   logic [31:0] held_wdata;
   logic [3:0]  held_strobe;
   logic        held_write;
+  logic [13:2] core_address;
+  logic [31:0] core_wdata;
+  logic [3:0]  core_strobe;
+  logic        core_write;
   logic        acknowledge;
   logic        core_in_reset;
   logic [31:0] result_data;
@@ -144,10 +148,10 @@ module megrim_dbf #(
     .seg_len_m1     (seg_len_m1),
     .seg_count_m1   (seg_count_m1),
     .access_start   (access_start),
-    .access_write   (held_write),
-    .access_address (held_address[13:2]),
-    .access_wdata   (held_wdata),
-    .access_strobe  (held_strobe),
+    .access_write   (core_write),
+    .access_address (core_address),
+    .access_wdata   (core_wdata),
+    .access_strobe  (core_strobe),
     .access_done    (access_done),
     .access_rdata   (access_rdata),
     .window_accept  (window_accept),
@@ -181,7 +185,11 @@ module megrim_dbf #(
     .enable         (enable),
     .seg_len_m1     (seg_len_m1),
     .seg_count_m1   (seg_count_m1),
-    .delay          (delay)
+    .delay          (delay),
+    .core_address   (core_address),
+    .core_wdata     (core_wdata),
+    .core_strobe    (core_strobe),
+    .core_write     (core_write)
   );
 
   dbf_apb u_apb (

@@ -322,8 +322,9 @@ proc scan_loads {net} {
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        # A functional output port on the same net is not part of the chain
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
                 lappend found $bterm
             }
         }
