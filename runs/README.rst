@@ -1,0 +1,89 @@
+.. ==========================================================================
+.. README.rst : table of the implementation runs
+.. ==========================================================================
+
+================
+Megrim-DBF runs
+================
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner with the parasitics of the stage reached, 5% derates
+and the specification's uncertainty. Area is the standard-cell area of the
+stage, macros excluded. A dash marks a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - s1
+     - synthesis, flow recipe
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.736
+     - s1_first_synthesis.rst
+   * - s2
+     - synthesis, Booth, ripple adders
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.475
+     - s2_booth_synthesis.rst
+   * - fp0
+     - floorplan and grid, macros alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fp0_macros.rst
+   * - p1
+     - global placement (s1 netlist, two-box fences); detailed placement failed
+     - -10.95
+     - -81,004.6
+     - not run
+     - -
+     - -
+     - 2.021
+     - p1_first_placement.rst
+   * - p2
+     - detailed placement (s1 netlist, rectangular fences)
+     - -3.41
+     - -13,339.3
+     - not run
+     - 814.7 (placer estimate)
+     - -
+     - 2.021
+     - p2_rectangular_fences.rst
+   * - p3
+     - placement repair (s2 netlist), stopped
+     - -14.92
+     - -23,735
+     - not run
+     - -
+     - -
+     - -
+     - p3_ripple_adders.rst
+   * - p4
+     - detailed placement (Han-Carlson adders)
+     - -4.43
+     - -929.65
+     - not run
+     - -
+     - -
+     - 1.807
+     - p4_han_carlson.rst
