@@ -46,13 +46,13 @@ Port                  Dir    Width  Description
 The port budgets in ``func`` mode are given below. Every budget counts from
 the mean clock arrival at the registers.
 
-=====================================  =======  ==========  ==========
-Ports                                  Clock    Input (ns)  Output (ns)
-=====================================  =======  ==========  ==========
-``ch_valid``, ``ch_data``, ``win_strobe``  ``clk``  3.5         -
-``beam_valid``, ``beam_data``          ``clk``  -           4.3
-``apb_*``                              ``pclk`` 9.0         9.0
-=====================================  =======  ==========  ==========
+=============================================  ========  ==========  ===========
+Ports                                          Clock     Input (ns)  Output (ns)
+=============================================  ========  ==========  ===========
+``ch_valid``, ``ch_data``, ``win_strobe``      ``clk``   3.5         -
+``beam_valid``, ``beam_data``                  ``clk``   -           4.3
+``apb_*``                                      ``pclk``  9.0         9.0
+=============================================  ========  ==========  ===========
 
 Inputs are driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and ``beam_*``
 20 fF. The minimum external delay is 0 ns for hold.
@@ -192,16 +192,18 @@ The crossings are listed below. Each is bounded by
 ``set_max_delay -ignore_clock_latency`` of 8 ns from its start points,
 with ``set_false_path -hold``.
 
-==========================  ============  ============  ====================================
-Signal                      From          To            Scheme
-==========================  ============  ============  ====================================
-request                     ``pclk``      ``clk``       two-stage synchronizer
-address, write data, strobe ``pclk``      ``clk``       held while the request is high
-acknowledge                 ``clk``       ``pclk``      two-stage synchronizer
-read data, error flag       ``clk``       ``pclk``      held while the acknowledge is high
-core-in-reset state         ``clk``       ``pclk``      two-stage synchronizer
-``rst_n``, ``presetn``      pin           own domain    reset synchronizer
-==========================  ============  ============  ====================================
+===========================  ==========  ==========  ==================================================
+Signal                       From        To          Scheme
+===========================  ==========  ==========  ==================================================
+request                      ``pclk``    ``clk``     two-stage synchronizer
+address, write data, strobe  ``pclk``    ``clk``     held while the request is high, copied into
+                                                     ``clk`` registers in the first cycle that the
+                                                     synchronizer shows it
+acknowledge                  ``clk``     ``pclk``    two-stage synchronizer
+read data, error flag        ``clk``     ``pclk``    held while the acknowledge is high
+core-in-reset state          ``clk``     ``pclk``    two-stage synchronizer
+``rst_n``, ``presetn``       pin         own domain  reset synchronizer
+===========================  ==========  ==========  ==================================================
 
 The held registers have no reset and load only while the handshake is
 idle, so a reset of one side cannot change data that the other side is

@@ -67,15 +67,15 @@ reach the flip-flops directly.
 
 The effect of each reset is given in the table below.
 
-==============  =============================================  ==============================================
-Event           Core domain (``clk``)                          APB domain (``pclk``)
-==============  =============================================  ==============================================
-``rst_n`` low   All core state and registers cleared,          An access ends with ``apb_pslverr`` and has
-                ``beam_valid`` low, samples and strobes        no effect while the core is in reset
-                ignored
-``presetn`` low Keeps running, registers keep their values     Bridge cleared, ``apb_pready`` low; a core
-                                                               access already started completes in the core
-==============  =============================================  ==============================================
+================  =============================================  ==============================================
+Event             Core domain (``clk``)                          APB domain (``pclk``)
+================  =============================================  ==============================================
+``rst_n`` low     All core state and registers cleared,          An access ends with ``apb_pslverr`` and has
+                  ``beam_valid`` low, samples and strobes        no effect while the core is in reset
+                  ignored
+``presetn`` low   Keeps running, registers keep their values     Bridge cleared, ``apb_pready`` low; a core
+                                                                 access already started completes in the core
+================  =============================================  ==============================================
 
 The core counts as in reset from the assertion of ``rst_n`` until its
 request synchronizer, once refilled after the synchronized release (two
@@ -132,19 +132,19 @@ programmed delays are in the data, not in this latency.
 The latency is budgeted as follows, with P the cycle in which slot 2m's
 ``ch_valid`` is at the port.
 
-==============================================  ========  ==============
-Stage                                           Cycles    Ready at
-==============================================  ========  ==============
-Input register                                  1         P+1
-Deskew write, read and capture register         3         P+4
-Analysis (last product, branch sum, DFT, round) 4         P+8
-Fractional delay of band 0                      4         P+12
-Weight of band 0                                4         P+16
-Band serialization (band k at +2k)              6         P+22
-Adder tree                                      3         P+25
-Synthesis and output register                   7         P+32
-Total                                           32
-==============================================  ========  ==============
+================================================  ========  ==============
+Stage                                             Cycles    Ready at
+================================================  ========  ==============
+Input register                                    1         P+1
+Deskew write, read and capture register           3         P+4
+Analysis (last product, branch sum, DFT, round)   4         P+8
+Fractional delay of band 0                        4         P+12
+Weight of band 0                                  4         P+16
+Band serialization (band k at +2k)                6         P+22
+Adder tree                                        3         P+25
+Synthesis and output register                     7         P+32
+Total                                             32
+================================================  ========  ==============
 
 The limit is 40 cycles (block specification, Targets). The eight spare
 cycles are kept for the SRAM and multiplier paths.
@@ -197,7 +197,7 @@ For block m, branch p (0 to 3) and band k (0 to 3)::
 
 The products are exact (8-bit by 12-bit). Band k is centred on k fs/4 and
 the factor (-1)^(km) moves it to zero frequency. The sign is applied before
-the rounding. The sum of |h| bounds |v_k| to 1212, so v_k fits 12 bits
+the rounding. The sum of the magnitudes of h bounds the magnitude of v_k to 1212, so v_k fits 12 bits
 without a clamp.
 
 4.3 Fractional delay
@@ -231,7 +231,8 @@ f      c_f[0..3]
 63     -1, 9, 1024, -8
 =====  =========================
 
-The largest row sum of |c_f| (1210 for four taps) bounds |z_k| to 1432,
+The largest row sum of the magnitudes of c_f (1210 for four taps) bounds
+the magnitude of z_k to 1432,
 so z_k fits 12 bits without a clamp.
 
 The filter carries only the envelope delay. The carrier phase of the band
@@ -294,8 +295,8 @@ A constant I input A on one channel, with delay 0, fraction 0 and weight
 Eight coherent channels at full scale (127) give 16,256, about half the
 output range, so a weight up to 2.0 or a rotated complex input can reach
 the saturation. With all weights at 1.0, fraction 0 and all delays equal,
-the magnitude response of the bank is flat within 0.7 dB for |f| up to
-0.4 fs, and its aliases are below -48 dB. The delay is exact only within
+the magnitude response of the bank is flat within 0.7 dB for frequencies
+up to 0.4 fs, and its aliases are below -48 dB. The delay is exact only within
 one band: where two bands overlap, a fractional delay is in error by up to
 about 0.15 input samples, and band 2, which straddles fs/2, cannot carry a
 delay that is not a whole number of input samples on both of its sides.
@@ -375,15 +376,12 @@ The 12 macros are used as follows. Every macro sits behind a wrapper that
 ties ``A_DLY`` and ``B_DLY`` to 1, ties the BIST inputs inactive and holds
 the memory enables low while ``test_mode`` is 1.
 
-============  =====  ==================================  ===================  ===============
-Macro         Count  Kit cell                            Size (um)            Use
-============  =====  ==================================  ===================  ===============
-D0 to D7      8      ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97      deskew, port A
-                                                                              writes, port B
-                                                                              reads
-T0 to T3      4      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34      trajectory, one
-                                                                              per band
-============  =====  ==================================  ===================  ===============
+============  =====  ====================================  ================  ========================================
+Macro         Count  Kit cell                              Size (um)         Use
+============  =====  ====================================  ================  ========================================
+D0 to D7      8      ``RM_IHPSG13_2P_256x16_c2_bm_bist``   419.95 x 136.97   deskew, port A writes, port B reads
+T0 to T3      4      ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34   trajectory, one per band
+============  =====  ====================================  ================  ========================================
 
 At the slow corner the read access is 5.2 ns for the 2P macro and 6.6 ns
 for the 1P macro against a period of 8.695 ns. Read data are captured by a

@@ -19,15 +19,15 @@ setup repair pass after placement repair.
 The figures after detailed placement are given below (slow corner,
 placement parasitics, ideal clocks, 5% derates, 0.26 ns uncertainty).
 
-==========================  ============
-Figure                      p4
-==========================  ============
-Worst setup slack           -4.43 ns
-Total negative slack        -929.65 ns
-Repair buffers              13,322
-Utilization (doc/floorplan.rst definition)  53.6%
-Lane fence density          55.1% to 59.4%
-==========================  ============
+===========================================  ============
+Figure                                       p4
+===========================================  ============
+Worst setup slack                            -4.43 ns
+Total negative slack                         -929.65 ns
+Repair buffers                               13,322
+Utilization (doc/floorplan.rst definition)   53.6%
+Lane fence density                           55.1% to 59.4%
+===========================================  ============
 
 The failing endpoints by unit were counted with an STA script on
 ``3_place.odb``: 264 endpoints in the synthesis history (worst -4.43 ns),
