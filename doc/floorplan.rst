@@ -9,39 +9,38 @@ Megrim-DBF floorplan
 1 Outline
 =========
 
-The block is a rectangle of 2830.08 x 1780.38 um (1.59:1), long side
+The block is a rectangle of 2916.48 x 1833.30 um (1.59:1), long side
 east-west. The core is inset by 15.36 um in x and 15.12 um in y, which
 puts it on the site grid (0.48 x 3.78 um) and leaves room for the pins
 to reach their first cells. The chip's monitor takes the north-east
-corner as a square keep-out of 699.84 x 699.30 um, 9.7% of the outline.
+corner as a keep-out of 731.04 x 721.98 um, 9.9% of the outline.
 
-The outline is sized from the synthesis of the full RTL so that the
-placed standard-cell area before clock tree synthesis, with scan
-flip-flops and placement repair, fills about 50% of the core less the
-macros and the keep-out. The derivation is given in the table below.
+The outline is sized so that the placed standard-cell area before clock
+tree synthesis, with scan flip-flops and placement repair, fills 50% of
+the core less the macros and the keep-out. The derivation is given in the
+table below. The repair figure is the one measured in run p3.
 
 ==========================================  ============  ==================================
 Item                                        Value         Source
 ==========================================  ============  ==================================
-Cells of the synthesis                      88,279        macros and tie cells included
-Standard-cell area of the synthesis         1.475 mm2     run s2
+Cells of the synthesis                      89,393        macros and tie cells included
+Standard-cell area of the synthesis         1.485 mm2     2.545 mm2 less the macros
 Scan flip-flops                             13,860        every register
 Scan area                                   0.201 mm2     13,860 x (63.50 - 48.99) um2
-Placement repair                            0.050 mm2     3% (fanout limit of 8)
-Placed cell area (estimate)                 1.726 mm2
+Placement repair                            0.122 mm2     13,322 buffers and sizing (p3)
+Placed cell area                            1.808 mm2     measured in p3
+Free area needed at 50%                     3.615 mm2
 Macro area                                  1.061 mm2     8 x 57,521 + 4 x 150,103 um2
-Keep-out inside the core                    0.468 mm2     684.48 x 684.18 um
-Core area drawn                             4.899 mm2     2799.36 x 1750.14 um
-Free area                                   3.370 mm2     core less macros and keep-out
-Utilization expected                        51.2%         1.726 / 3.370
+Keep-out inside the core                    0.506 mm2     715.68 x 706.86 um
+Core area needed                            5.182 mm2
+Core area drawn                             5.203 mm2     2885.76 x 1803.06 um
 ==========================================  ============  ==================================
 
 The first synthesis, with the flow's own recipe, gave 1.736 mm2 and
 127,604 cells, and a first outline of 2995.20 x 1871.10 um was drawn from
-it (run s1). The measured figures of each placement are kept in the run
-records. Utilization is held between 47% and 53% by the floorplan check
-(section 9). The final revision adds about 8% of logic and is to land
-near 54% in the same outline.
+it (run s1). Utilization is held between 47% and 53% by the floorplan
+check (section 9). The final revision adds about 8% of logic and is to
+land near 54% in the same outline.
 
 2 Macros
 ========
@@ -58,16 +57,16 @@ Macro  Lane    Orientation    x (um)       y (um)       Pins face
 =====  ======  =============  ===========  ===========  =========================
 T0     band 0  MX             15.36        15.12        north, into the south gap
 T1     band 1  MX             899.52       15.12        north
-T2     band 2  R0             15.36        1572.48      south, into the north gap
-T3     band 3  R0             1295.52      1572.48      south
-D0     0       MX             15.36        517.86       channel 0
-D1     1       R0             15.36        744.66       channel 0
-D2     2       MX             444.96       517.86       channel 0
-D3     3       R0             444.96       744.66       channel 0
-D4     4       MX             15.36        892.08       channel 1
-D5     5       R0             15.36        1118.88      channel 1
-D6     6       MX             444.96       892.08       channel 1
-D7     7       R0             444.96       1118.88      channel 1
+T2     band 2  R0             15.36        1625.40      south, into the north gap
+T3     band 3  R0             1350.72      1625.40      south
+D0     0       MX             15.36        544.32       channel 0
+D1     1       R0             15.36        771.12       channel 0
+D2     2       MX             444.96       544.32       channel 0
+D3     3       R0             444.96       771.12       channel 0
+D4     4       MX             15.36        918.54       channel 1
+D5     5       R0             15.36        1145.34      channel 1
+D6     6       MX             444.96       918.54       channel 1
+D7     7       R0             444.96       1145.34      channel 1
 =====  ======  =============  ===========  ===========  =========================
 
 The delay lines form two columns of two face-to-face pairs. Each pair
@@ -76,8 +75,8 @@ holds the pins of lanes 0 to 3 and channel 1 those of lanes 4 to 7. A
 channel carries 64 channel-bus pins at its west mouth (55 um at two
 Metal3 tracks), the deskew logic of four lanes (about 15,000 um2 in
 76,000 um2) and the hold buffers of 64 address pins. The array is centred
-between the trajectory rows, which leaves west gaps of 311.40 um below it
-and 316.63 um above it.
+between the trajectory rows, which leaves west gaps of 337.86 um below it
+and 343.09 um above it.
 
 T0 and T1 leave a gap of 99.68 um on the south edge for the test pins.
 T3 ends 50.24 um west of the keep-out. The trajectory pins face the lane
@@ -95,7 +94,9 @@ shorter than 20 um are removed, because no strap reaches their rails.
 
 The keep-out carries a hard placement blockage and a routing obstruction
 on every routing and cut layer. Its rows are removed, so no followpin
-rail is drawn there.
+rail is drawn there. The rail on its lower edge would lie half inside it
+and is cut with the grid, so the row below the keep-out gets a hard
+blockage over the keep-out's width and holds no cell.
 
 4 Lane regions
 ==============
@@ -109,11 +110,11 @@ the table below (x0 y0 x1 y1, um).
 ==========  =====================================================  ==========
 Fence       Boxes                                                  Area (um2)
 ==========  =====================================================  ==========
-lanes_0_1   15.36 226.46 2694.72 467.56                            645,997
-lanes_2_3   874.91 477.56 2694.72 832.54                           645,997
-lanes_4_5   874.91 842.54 2694.72 1071.08,                         645,997
-            874.91 1071.08 2120.24 1255.85
-lanes_6_7   15.36 1265.85 2120.24 1552.48                          603,322
+lanes_0_1   15.36 226.46 2781.12 477.20                            693,483
+lanes_2_3   874.91 487.20 2781.12 851.00                           693,483
+lanes_4_5   874.91 861.00 2781.12 1101.32,                         693,483
+            874.91 1101.32 2175.44 1282.31
+lanes_6_7   15.36 1292.31 2175.44 1605.40                          676,299
 ==========  =====================================================  ==========
 
 The bottom fence runs under the delay-line array and the top fence over
