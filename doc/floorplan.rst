@@ -15,32 +15,38 @@ puts it on the site grid (0.48 x 3.78 um) and leaves room for the pins
 to reach their first cells. The chip's monitor takes the north-east
 corner as a keep-out of 731.04 x 721.98 um, 9.9% of the outline.
 
-The outline is sized so that the placed standard-cell area before clock
-tree synthesis, with scan flip-flops and placement repair, fills 50% of
-the core less the macros and the keep-out. The derivation is given in the
-table below. The repair figure is the one measured in run p3.
+The outline is sized from the synthesis of the full RTL so that the
+placed standard-cell area before clock tree synthesis, with scan
+flip-flops and placement repair, fills 50% of the core less the macros
+and the keep-out. The derivation is given in the table below, with the
+repair area measured in run p4.
 
 ==========================================  ============  ==================================
 Item                                        Value         Source
 ==========================================  ============  ==================================
-Cells of the synthesis                      89,393        macros and tie cells included
-Standard-cell area of the synthesis         1.485 mm2     2.545 mm2 less the macros
-Scan flip-flops                             13,860        every register
-Scan area                                   0.201 mm2     13,860 x (63.50 - 48.99) um2
-Placement repair                            0.122 mm2     13,322 buffers and sizing (p3)
-Placed cell area                            1.808 mm2     measured in p3
-Free area needed at 50%                     3.615 mm2
+Cells of the synthesis                      89,579        macros and tie cells included
+Standard-cell area of the synthesis         1.491 mm2     run p5
+Scan flip-flops                             13,994        every register
+Scan area                                   0.203 mm2     13,994 x (63.50 - 48.99) um2
+Placement repair                            0.125 mm2     13,415 buffers (run p5)
+Placed cell area                            1.818 mm2     measured, run p5
 Macro area                                  1.061 mm2     8 x 57,521 + 4 x 150,103 um2
 Keep-out inside the core                    0.506 mm2     715.68 x 706.86 um
-Core area needed                            5.182 mm2
 Core area drawn                             5.203 mm2     2885.76 x 1803.06 um
+Free area                                   3.637 mm2     core less macros and keep-out
+Utilization                                 50.0%         1.818 / 3.637, run p5
 ==========================================  ============  ==================================
 
 The first synthesis, with the flow's own recipe, gave 1.736 mm2 and
-127,604 cells, and a first outline of 2995.20 x 1871.10 um was drawn from
-it (run s1). Utilization is held between 47% and 53% by the floorplan
-check (section 9). The final revision adds about 8% of logic and is to
-land near 54% in the same outline.
+127,043 cells, and a first outline of 2995.20 x 1871.10 um was drawn from
+it (run s1). The outline of 2830.08 x 1780.38 um that followed the Booth
+synthesis left out the repair buffers and measured 53.6% (run p4).
+Utilization is held between 47% and 53% by the floorplan check
+(section 9). The final revision adds about 8% of logic and is to land
+near 54% in the same outline.
+
+The row under the keep-out's lower edge carries a placement blockage,
+because the grid cuts the followpin rails on that edge (run p4).
 
 2 Macros
 ========

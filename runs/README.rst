@@ -87,3 +87,15 @@ give.
      - -
      - 1.807
      - p4_han_carlson.rst
+   * - p5
+     - detailed placement (registered transform input, 50% outline)
+     - -2.07
+     - -454.19
+     - not run
+     - 790 (placer estimate)
+     - -
+     - 1.818
+     - p5_placement.rst
+
+The project's own checks and their failing inputs are recorded in
+checks.rst.

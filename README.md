@@ -8,11 +8,14 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout](runs/layout.png)
+![Placed layout, run p5: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
 
-**Status: not signed off.** The RTL passes its testbench. The layout has
-reached placement only, and the open items are listed in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off.** The RTL passes its testbench (eleven runs,
+100% of lines and 99.7% of branches, 29 of 30 and 20 of 20 mutants
+caught). The layout has reached detailed placement with 50.0%
+utilization, and its worst setup slack at the slow corner is still
+-2.07 ns. Every sign-off check that needs the routed database is open in
+`signoff/pending`, with its cause.
 
 ## Targets
 
@@ -21,13 +24,20 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 cycles per beam sample | 4.0 | bench `+test=workload` |
-| Latency beyond filter and programmed delay | at most 40 cycles, constant | 32, constant in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns) | placed worst slack: see runs/ | P1 |
-| Cells | about 31,000 | see runs/ | S1 |
-| Utilization at RTL freeze | 50% | see runs/ | P1 |
-| Static IR drop | 2% per rail | not yet run | - |
-| Signal layers | Metal2 to Metal5 | set in the flow | - |
+| Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
+| Latency beyond filter and programmed delay | at most 40 cycles, constant | 32 cycles, the same in every run | bench, all runs |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.07 ns after placement, no clock tree yet | p5 |
+| Hold | slow and fast corners | not run | - |
+| Cells | about 31,000 | 89,579 synthesized (see doc/spec.rst, section 10) | p5 |
+| Utilization at RTL freeze | 50% | 50.0% after placement | p5 |
+| Static IR drop | 2% per rail | not run | - |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow, not routed yet | - |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p5 |
+
+The cell count is 2.9 times the estimate. The four sub-bands are
+decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
+the multipliers to 84, and the kit has no full-adder cell. The figure is
+under the sign-off bar of 93,000 synthesized cells.
 
 ## Layout of the repository
 
@@ -53,6 +63,40 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 NumPy. Only `SIGNOFF PASS` from `signoff run signoff/megrim_dbf.toml` is
 sign-off.
 
+## Own checks
+
+These scripts cover what the sign-off command does not measure. Each was
+seen to fail on a bad input (runs/checks.rst).
+
+| Script | Holds |
+|---|---|
+| `model/check_model.py` | the reference model against the specification's gain, flatness, image, band-edge and delay properties |
+| `scripts/xprop_sim.sh` | no control output unknown after reset (four-state, Icarus) |
+| `scripts/scan_shift_sim.sh` | a pattern shifted through each of the nine scan chains of the placed netlist |
+| `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides, macro orientation, region density, chains, routing layers |
+| `flow/check_flow.tcl` | unconstrained endpoints, unmatched constraints, macro legality, unconnected supplies |
+
+Flat timing across a hierarchy does not apply: the block is signed off
+flat as one level. Clock skew and insertion delay per clock, and the
+block's share of the IR-drop limit, wait for a clock tree and a routed
+database.
+
+## Known weaknesses
+
+* One mutant survives: the datapath clock-gate enable stuck at 1. It keeps
+  the clock running while the block is disabled, which changes no port and
+  only costs power.
+* The `resets` bench run demands `apb_pslverr` for a write in the first
+  cycle after `rst_n` is released, which is stricter than
+  doc/interface.rst, section 4.1.
+* No run uses an unaligned APB address, though address bits 1:0 are
+  specified as ignored.
+* The APB bridge relies on `clk` running at least 1.5 times as fast as
+  `pclk` after a `presetn` (doc/interface.rst, section 5).
+* Band 0's trajectory memory is read every cycle from enable until slot 0.
+* A fractional delay is exact only within one band; where bands overlap the
+  error reaches about 0.15 input samples (doc/spec.rst, section 4.7).
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is:
@@ -60,14 +104,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
-the mutants, the model self-check, the flow through global placement with
-its checks, `signoff run --early` on the placed database and the floorplan
-check. Other targets:
+the mutants, the model self-check, the four-state check, the flow through
+detailed placement with the flow and floorplan checks, and
+`signoff run --early` on the placed database. Other targets:
 
 | Target | Action |
 |---|---|
 | `make synth`, `floorplan`, `place` | flow stages, each redone when its inputs' content changes |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
+| `make coverage` | line and branch coverage of the bench |
+| `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
