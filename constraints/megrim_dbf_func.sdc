@@ -26,3 +26,9 @@ source $sdc_dir/megrim_dbf_common.sdc
 # test_mode is 0 whenever the beamformer runs, so the reset bypass of the
 # synchronizers is not a functional path.
 set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds scan_en at 0 in this mode too. The flow leaves it free, so
+# that its hold repair also covers the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
