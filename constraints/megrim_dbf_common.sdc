@@ -15,10 +15,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# Scan shift holds the test pins at 1. The functional mode leaves them
-# free, so that shift paths are timed and repaired there too.
+# Scan shift holds the test pins at 1 and the functional mode at 0. The
+# flow leaves scan_en free in the functional mode, so that shift paths are
+# timed and repaired there too.
 foreach port $held_ports {
-    set_case_analysis 1 [get_ports $port]
+    set_case_analysis $held_value [get_ports $port]
 }
 
 # ==========================================================================
@@ -74,6 +75,10 @@ set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[8]}]
 # Test pins
 # ==========================================================================
 
+set test_ports [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_side -max [expr {$other_share * $clk_period}] $test_ports
+set_input_delay {*}$core_side -min 0.0 $test_ports
+
 set free_test_ports {}
 foreach port {test_mode scan_en} {
     if {$port ni $held_ports} {
@@ -81,14 +86,10 @@ foreach port {test_mode scan_en} {
     }
 }
 if {[llength $free_test_ports]} {
-    set test_ports [get_ports $free_test_ports]
-    set_input_delay {*}$core_side -max [expr {$other_share * $clk_period}] $test_ports
-    set_input_delay {*}$core_side -min 0.0 $test_ports
-
-    # test_mode and scan_en are budgeted against clk and also reach the
-    # APB registers, so their paths into pclk are bounded like a crossing.
-    set_max_delay -ignore_clock_latency 8.0 -from $test_ports -to [get_clocks pclk]
-    set_false_path -hold -from $test_ports -to [get_clocks pclk]
+    # A free test pin is budgeted against clk and also reaches the APB
+    # registers, so its paths into pclk are bounded like a crossing.
+    set_max_delay -ignore_clock_latency 8.0 -from [get_ports $free_test_ports] -to [get_clocks pclk]
+    set_false_path -hold -from [get_ports $free_test_ports] -to [get_clocks pclk]
 }
 
 # ==========================================================================

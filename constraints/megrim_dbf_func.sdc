@@ -12,7 +12,14 @@ set apb_input     9.0
 set apb_output    9.0
 set other_share   0.4
 
-set held_ports {}
+# test_mode is 0 whenever the beamformer runs. Sign-off holds scan_en at 0
+# too, and the flow leaves it free so that its hold repair also covers the
+# shift paths.
+set held_ports {test_mode}
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    lappend held_ports scan_en
+}
+set held_value 0
 
 # The flow reads a copy of this file from its results folder, so there the
 # shared part is found through the project path.
@@ -21,14 +28,3 @@ if {[info exists ::env(PROJECT_DIR)]} {
     set sdc_dir $::env(PROJECT_DIR)/constraints
 }
 source $sdc_dir/megrim_dbf_common.sdc
-
-# Functional operation
-# test_mode is 0 whenever the beamformer runs, so the reset bypass of the
-# synchronizers is not a functional path.
-set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds scan_en at 0 in this mode too. The flow leaves it free, so
-# that its hold repair also covers the shift paths.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}

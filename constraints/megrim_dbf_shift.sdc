@@ -13,6 +13,7 @@ set apb_output    16.0
 set other_share   0.4
 
 set held_ports {test_mode scan_en}
+set held_value 1
 
 set sdc_dir [file dirname [info script]]
 if {[info exists ::env(PROJECT_DIR)]} {
