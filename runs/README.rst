@@ -96,6 +96,15 @@ give.
      - -
      - 1.818
      - p5_placement.rst
+   * - p6
+     - clock tree (p5 database)
+     - -2.49
+     - -912.09
+     - 978 hold buffers, not timed at sign-off
+     - -
+     - -
+     - -
+     - p6_clock_tree.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst.

@@ -38,7 +38,8 @@ off flat as one level.
      - a pseudo-random pattern shifted through each of the nine chains of
        the placed netlist at 25 MHz, with ``test_mode`` and ``scan_en`` at 1
      - SCAN PASS, chains of 1,720 and 1,721 flip-flops on ``clk`` and 96
-       on ``pclk``, 256 bits compared on each (run P3, global placement)
+       on ``pclk`` (run p3, global placement), and chains of 1,732 and 96
+       on the placed netlist of p5; 256 bits compared on each
      - chain 3 given as 1,722 long: SCAN FAIL, 129 mismatches
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-out, pin sides, macro orientation, region density,
