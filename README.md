@@ -13,8 +13,9 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: not signed off.** The RTL passes its testbench (eleven runs,
 100% of lines and 99.7% of branches, 29 of 30 and 20 of 20 mutants
 caught). The layout has reached detailed placement with 50.0%
-utilization, and its worst setup slack at the slow corner is still
--2.07 ns. Every sign-off check that needs the routed database is open in
+utilization and a first clock tree, and its worst setup slack at the slow
+corner is still -2.07 ns after placement and -2.49 ns after the tree,
+whose gated branches are not balanced (3.49 ns of skew). Every sign-off check that needs the routed database is open in
 `signoff/pending`, with its cause.
 
 ## Targets
@@ -26,8 +27,8 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 32 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.07 ns after placement, no clock tree yet | p5 |
-| Hold | slow and fast corners | not run | - |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.07 ns after placement; -2.49 ns after a first clock tree with 3.49 ns of skew | p5, p6 |
+| Hold | slow and fast corners | 978 hold buffers inserted at the first tree; not yet timed by the sign-off | p6 |
 | Cells | about 31,000 | 89,579 synthesized (see doc/spec.rst, section 10) | p5 |
 | Utilization at RTL freeze | 50% | 50.0% after placement | p5 |
 | Static IR drop | 2% per rail | not run | - |
