@@ -9,9 +9,9 @@ Megrim-DBF design review
 1 Findings
 ==========
 
-The plan was reviewed twice before the RTL was written, from the
-requirements and the plan alone. Each finding below was worked through a
-concrete case. The table gives the failing case, its severity, the fix that
+The findings below come from two reviews of the plan, made from the
+requirements and the plan alone before the RTL was written (R1 to R9, and
+N1 to N4 from the second). Each finding is stated with its concrete case. The table gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
