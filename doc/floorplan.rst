@@ -139,8 +139,9 @@ has placed the lanes, the groups are dissolved and the regions are kept
 as suggestions. Repair and clock buffers join no group, and detailed
 placement could otherwise find no site for them inside a full fence.
 
-A fence must stay at or below 60% density before clock tree synthesis.
-Each pair holds about 0.41 mm2 of cells, which is 55% of its fence.
+A fence must stay at or below 60% density before clock tree synthesis,
+counting every cell whose centre lies in it. In run p5 the four fences
+held 52.1% to 53.6%.
 
 5 Pins
 ======
@@ -230,5 +231,6 @@ database and flow/config.mk and fails on:
 
 The flow check (flow/check_flow.tcl) reads the same database with the
 functional constraints and fails on an SDC object that matches nothing,
-an unconstrained endpoint, an illegal placement or unfixed macro, and an
-unconnected supply pin.
+an unconstrained endpoint, an illegal cell placement, a macro that is not
+fixed, off the site and row grid, outside the core or over another macro,
+and an unconnected supply pin.

@@ -69,9 +69,30 @@ if {[catch {check_placement -verbose} message]} {
     fail placement $message
 }
 
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
-        fail placement "macro [$inst getName] is not fixed"
+# Macros: fixed, inside the core, on the site and row grid and clear of
+# each other. check_placement judges only the standard cells.
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set site   [[lindex [$block getRows] 0] getSite]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {![$inst isFixed]} {
+        fail placement "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail placement "macro $name is outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+        fail placement "macro $name is off the site and row grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set with [$other getBBox]
+        if {[$box xMin] < [$with xMax] && [$with xMin] < [$box xMax] && [$box yMin] < [$with yMax] && [$with yMin] < [$box yMax]} {
+            fail placement "macro $name overlaps [$other getName]"
+        }
     }
 }
 

@@ -53,18 +53,18 @@ give.
      - fp0_macros.rst
    * - p1
      - global placement (s1 netlist, two-box fences); detailed placement failed
-     - -10.95
-     - -81,004.6
-     - not run
      - -
      - -
-     - 2.021
+     - -
+     - -
+     - -
+     - 1.960
      - p1_first_placement.rst
    * - p2
      - detailed placement (s1 netlist, rectangular fences)
-     - -3.41
+     - -3.41 (-10.95 before the setup pass)
      - -13,339.3
-     - not run
+     - -0.37, not repaired
      - 814.7 (placer estimate)
      - -
      - 2.021
@@ -91,7 +91,7 @@ give.
      - detailed placement (registered transform input, 50% outline)
      - -2.07
      - -454.19
-     - not run
+     - -0.40, not repaired
      - 790 (placer estimate)
      - -
      - 1.818
@@ -107,4 +107,5 @@ give.
      - p6_clock_tree.rst
 
 The project's own checks and their failing inputs are recorded in
-checks.rst.
+checks.rst, and the floorplan and flow checks on faulty copies of the p5
+database in p5_bad_inputs.rst.

@@ -43,14 +43,21 @@ off flat as one level.
      - chain 3 given as 1,722 long: SCAN FAIL, 129 mismatches
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-out, pin sides, macro orientation, region density,
-       routing layers (doc/floorplan.rst, section 9)
-     - see the placement runs
-     - variant databases from ``make_variants.tcl`` (placement records)
+       chains, routing layers (doc/floorplan.rst, section 9)
+     - pass on the database of p5
+     - each fails on a copy of the p5 database with one fault: a cell in the
+       keep-out, ``scan_en`` moved to the north edge, a delay line turned
+       to R180 and moved out of the core, lanes 2 and 3 packed to 78% in
+       their region, a chain cut, a utilization band of 30% to 40%, and
+       TopMetal1 as the top routing layer
    * - ``flow/check_flow.tcl``
      - unconstrained endpoints, unmatched constraints, macro legality,
        unconnected supplies on the placed database
-     - see the placement runs
-     - see the placement records
+     - pass on the database of p5
+     - each fails on one fault: a register with its clock cut (one unclocked
+       pin, five unconstrained endpoints), an SDC naming a register that
+       does not exist, a delay line moved off the grid onto its neighbour,
+       and a register's supply pins disconnected
 
 2 Not yet run
 =============
