@@ -16,7 +16,9 @@ caught). The layout has reached detailed placement with 50.0%
 utilization and a first clock tree, and its worst setup slack at the slow
 corner is still -2.07 ns after placement and -2.49 ns after the tree,
 whose gated branches are not balanced (3.49 ns of skew). Every sign-off check that needs the routed database is open in
-`signoff/pending`, with its cause.
+`signoff/pending`, with its cause. The hand-off views (GDS, LEF, Liberty,
+final netlist, SPEF) are not built yet, and the flight revision with its
+power monitor is not started.
 
 ## Targets
 
