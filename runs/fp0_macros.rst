@@ -56,8 +56,6 @@ script had placed.
 3 Picture
 =========
 
-The macros with their Metal5 straps, the TopMetal1 straps and the
-keep-out (red) are shown below.
-
-.. image:: fp0_floorplan.png
-   :width: 800
+The picture of this run was drawn by a renderer outside the repository
+and is not kept. The picture of run p5 (runs/layout.png) is drawn by
+scripts/layout_dump.tcl and scripts/layout_picture.py.

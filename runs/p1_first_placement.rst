@@ -63,5 +63,6 @@ repair join the fence they stand in before detailed placement. The
 utilization of this run after repair was 50.8% (1.960 mm2 of cells in
 3.859 mm2), inside the band.
 
-.. image:: p1_global_place.png
-   :width: 800
+The picture of this run was drawn by a renderer outside the repository
+and is not kept. The picture of run p5 (runs/layout.png) is drawn by
+scripts/layout_dump.tcl and scripts/layout_picture.py.

@@ -115,9 +115,6 @@ The target of about -0.43 ns at placement is missed by about 3 ns.
 5 Picture
 =========
 
-The lanes of each fence are coloured (lanes 0 and 1 blue, 2 and 3 green,
-4 and 5 orange, 6 and 7 purple), the other cells grey and the keep-out
-red.
-
-.. image:: p2_placement.png
-   :width: 800
+The picture of this run was drawn by a renderer outside the repository
+and is not kept. The picture of run p5 (runs/layout.png) is drawn by
+scripts/layout_dump.tcl and scripts/layout_picture.py.
