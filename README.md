@@ -8,13 +8,14 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout, run p5: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
+![Placed layout, run p7: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
 
 **Status: not signed off.** The RTL passes its testbench (eleven runs,
 100% of lines and 99.7% of branches, 29 of 30 and 20 of 20 mutants
 caught). The layout has reached detailed placement with 50.0%
 utilization and a first clock tree, and its worst setup slack at the slow
-corner is still -2.07 ns after placement and -2.49 ns after the tree,
+corner is still -2.15 ns after placement (p7, total -169.6 ns) and
+-2.49 ns after the first tree on p5,
 whose gated branches are not balanced (3.49 ns of skew). Every sign-off check that needs the routed database is open in
 `signoff/pending`, with its cause. The hand-off views (GDS, LEF, Liberty,
 final netlist, SPEF) are not built yet, and the flight revision with its
@@ -29,7 +30,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 32 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.07 ns after placement; -2.49 ns after a first clock tree with 3.49 ns of skew | p5, p6 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.15 ns after placement (TNS -169.6 ns); -2.49 ns after a first clock tree with 3.49 ns of skew | p7, p6 |
 | Hold | slow and fast corners | 978 hold buffers inserted at the first tree; not yet timed by the sign-off | p6 |
 | Cells | about 31,000 | 89,579 synthesized (see doc/spec.rst, section 10) | p5 |
 | Utilization at RTL freeze | 50% | 50.0% after placement | p5 |
