@@ -13,11 +13,11 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: not signed off.** The RTL passes its testbench (eleven runs,
 100% of lines and 99.7% of branches, 29 of 30 and 20 of 20 mutants
 caught). The layout has reached detailed placement with 50.0%
-utilization and a first clock tree, and its worst setup slack at the slow
-corner is still -2.15 ns after placement (p7, total -169.6 ns) and
--2.49 ns after the first tree on p5,
-whose gated branches are not balanced (3.49 ns of skew). Every sign-off check that needs the routed database is open in
-`signoff/pending`, with its cause. The hand-off views (GDS, LEF, Liberty,
+utilization and a first clock tree. Its worst setup slack at the slow
+corner is still -2.15 ns after placement (p7, total -169.6 ns), and
+-2.49 ns after the first tree on p5, whose gated branches are not
+balanced (3.49 ns of skew). Every sign-off check that needs the routed
+database is open in `signoff/pending`, with its cause. The hand-off views (GDS, LEF, Liberty,
 final netlist, SPEF) are not built yet, and the flight revision with its
 power monitor is not started.
 
