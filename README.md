@@ -110,7 +110,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
 the mutants, the model self-check, the four-state check, the flow through
 detailed placement with the flow and floorplan checks, and
-`signoff run --early` on the placed database. Other targets:
+`signoff run --early` on the placed database. On a clean clone of the
+commit before run p7, `bash .ci/run` took 46 minutes and closed with
+`ci: 7 passed, 0 failed`; most of it is the flow through placement. Other targets:
 
 | Target | Action |
 |---|---|
