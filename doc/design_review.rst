@@ -32,7 +32,7 @@ runs are named by their ``+test`` argument.
      - The first ``ch_valid`` after enable starts a fixed four-cycle
        cadence. A missing sample is processed as zero and an off-cadence
        ``ch_valid`` is dropped, both flagged. ``beam_valid`` follows every
-       slot at 32 cycles.
+       slot at 33 cycles.
      - ``cadence`` (missing sample, off-cadence sample, pause of 14 slots),
        every run's latency assertion
    * - R2

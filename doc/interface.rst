@@ -62,7 +62,7 @@ Inputs are driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and ``beam_*``
 
 The cadence rules are in doc/spec.rst, section 3. In short, the first
 ``ch_valid`` after enable starts a four-cycle cadence. ``beam_valid`` is
-high for one cycle for every slot, 32 cycles after the slot's first cycle,
+high for one cycle for every slot, 33 cycles after the slot's first cycle,
 whether or not a sample arrived in the slot. The beam bus has no ready.
 
 ``win_strobe`` is taken in any cycle while enabled and marks the slot that

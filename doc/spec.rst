@@ -122,9 +122,9 @@ sub-band rate is fs/2. Block 0 holds only slot 0, since slot -1 is zero.
 -----------
 
 Each slot gives one beam sample. ``beam_valid`` is high for one cycle for
-slot n in cycle C0 + 4n + 32, and ``beam_data`` then holds y[n]. The
+slot n in cycle C0 + 4n + 33, and ``beam_data`` then holds y[n]. The
 pipeline latency from a slot's ``ch_valid`` to its ``beam_valid`` is
-therefore 32 cycles for every slot. Cycles are counted at the ports:
+therefore 33 cycles for every slot. Cycles are counted at the ports:
 ``ch_valid`` and ``beam_valid`` are each counted in the cycle that ends with
 the rising edge that samples them. The filters' group delays and the
 programmed delays are in the data, not in this latency.
@@ -142,12 +142,14 @@ Fractional delay of band 0                        4         P+12
 Weight of band 0                                  4         P+16
 Band serialization (band k at +2k)                6         P+22
 Adder tree                                        3         P+25
-Synthesis and output register                     7         P+32
-Total                                             32
+Synthesis and output register                     8         P+33
+Total                                             33
 ================================================  ========  ==============
 
-The limit is 40 cycles (block specification, Targets). The eight spare
-cycles are kept for the SRAM and multiplier paths.
+The limit is 40 cycles (block specification, Targets). One spare cycle
+splits each synthesis product at bit 10 of its operand, because the whole
+12 x 21 bit product missed the period by 1.8 ns after placement (run p7).
+The seven spare cycles left are kept for the SRAM and multiplier paths.
 
 4 Datapath
 ==========
@@ -428,3 +430,13 @@ the multipliers alone take about 50,000 cells and the flip-flops 13,900.
 No value of ``FD_TAPS`` comes near the estimate (three taps give 81,747
 cells and fail two of the model's checks), so four taps are kept and the
 function is whole.
+
+Yosys's ABC mapping with a delay target builds the adders of the synthesis
+bank and the adder tree as carry chains (an 18-bit sum took 35 gates and
+8.3 ns after placement in run p7). The top level, which holds these two
+units, is therefore mapped with ABC's standard-cell mapper and gate sizing
+(``map -B 0.9``, ``upsize``, ``dnsize``), which made a 12 x 21 bit product
+23% faster for 25% more logic in a trial. The lanes keep the delay-target
+mapping, because the same mapper there gives 102,985 cells, over the
+sign-off ceiling of 93,000 logic cells. The netlist of run s3 has 92,764
+logic cells (92,790 with buffers and ties).

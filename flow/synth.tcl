@@ -20,6 +20,7 @@ opt -purge
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+abc -script "+strash;dch;map,-B,0.9;topo;upsize,-c;dnsize,-c" {*}$lib_args {*}$lib_dont_use_args $::env(DESIGN_NAME)
 abc -D $::env(ABC_CLOCK_PERIOD_IN_PS) {*}$lib_args {*}$lib_dont_use_args
 splitnets
 opt_clean -purge

@@ -53,8 +53,8 @@ module dbf_synthesis (
   } w_pair_t;
 
   // Band 3 is registered before the transform, because it comes from the
-  // adder tree at the east end of the lanes. The history then shifts one
-  // cycle later, in the cycle of step 6.
+  // adder tree at the east end of the lanes, and the butterflies are
+  // registered once more. The history then shifts in the cycle of step 6.
   logic signed [18:0] band3_re;
   logic signed [18:0] band3_im;
   logic               band3_odd;
@@ -104,7 +104,7 @@ module dbf_synthesis (
     end
   end
 
-  // Radix-2 butterflies with band 3 taken from the input
+  // Radix-2 butterflies, registered in the cycle after band 3
   logic signed [19:0] sum_02_re;
   logic signed [19:0] sum_02_im;
   logic signed [19:0] difference_02_re;
@@ -113,15 +113,47 @@ module dbf_synthesis (
   logic signed [19:0] sum_13_im;
   logic signed [19:0] difference_13_re;
   logic signed [19:0] difference_13_im;
+  logic               butterfly_odd;
+  logic               butterfly_done;
 
-  assign sum_02_re        = band_re[0] + band_re[2];
-  assign sum_02_im        = band_im[0] + band_im[2];
-  assign difference_02_re = band_re[0] - band_re[2];
-  assign difference_02_im = band_im[0] - band_im[2];
-  assign sum_13_re        = band_re[1] + band3_re;
-  assign sum_13_im        = band_im[1] + band3_im;
-  assign difference_13_re = band_re[1] - band3_re;
-  assign difference_13_im = band_im[1] - band3_im;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_02_re        <= '0;
+      sum_02_im        <= '0;
+      difference_02_re <= '0;
+      difference_02_im <= '0;
+      sum_13_re        <= '0;
+      sum_13_im        <= '0;
+      difference_13_re <= '0;
+      difference_13_im <= '0;
+      butterfly_odd    <= 1'b0;
+      butterfly_done   <= 1'b0;
+    end else if (clear) begin
+      sum_02_re        <= '0;
+      sum_02_im        <= '0;
+      difference_02_re <= '0;
+      difference_02_im <= '0;
+      sum_13_re        <= '0;
+      sum_13_im        <= '0;
+      difference_13_re <= '0;
+      difference_13_im <= '0;
+      butterfly_odd    <= 1'b0;
+      butterfly_done   <= 1'b0;
+    end else begin
+      butterfly_done <= block_done;
+      if (block_done) begin
+        sum_02_re        <= band_re[0] + band_re[2];
+        sum_02_im        <= band_im[0] + band_im[2];
+        difference_02_re <= band_re[0] - band_re[2];
+        difference_02_im <= band_im[0] - band_im[2];
+        sum_13_re        <= band_re[1] + band3_re;
+        sum_13_im        <= band_im[1] + band3_im;
+        difference_13_re <= band_re[1] - band3_re;
+        difference_13_im <= band_im[1] - band3_im;
+        butterfly_odd    <= band3_odd;
+      end
+    end
+  end
 
   // w0 to w3 of an even block
   w_pair_t dft_01;
@@ -149,8 +181,8 @@ module dbf_synthesis (
   w_pair_t w23_next [7];
 
   always_comb begin
-    w01_next[0] = band3_odd ? dft_23 : dft_01;
-    w23_next[0] = band3_odd ? dft_01 : dft_23;
+    w01_next[0] = butterfly_odd ? dft_23 : dft_01;
+    w23_next[0] = butterfly_odd ? dft_01 : dft_23;
     for (int i = 1; i < 6; i++) begin
       w01_next[i] = w01_history[i-1];
     end
@@ -165,7 +197,7 @@ module dbf_synthesis (
         w01_history[i] <= '0;
       end else if (clear) begin
         w01_history[i] <= '0;
-      end else if (block_done) begin
+      end else if (butterfly_done) begin
         w01_history[i] <= w01_next[i];
       end
     end
@@ -177,7 +209,7 @@ module dbf_synthesis (
         w23_history[i] <= '0;
       end else if (clear) begin
         w23_history[i] <= '0;
-      end else if (block_done) begin
+      end else if (butterfly_done) begin
         w23_history[i] <= w23_next[i];
       end
     end
@@ -188,9 +220,9 @@ module dbf_synthesis (
   // ------------------------------------------------------------------------
 
   // Step s reads block age 7-s for g[14-2s] (y[2m]) and g[15-2s] (y[2m+1]).
-  // The program starts in the cycle of band 1. Steps 0 to 5 therefore read
-  // the chains before band 3 shifts them and steps 6 and 7 after, so step 5
-  // finds age 2 one place earlier.
+  // The program starts in the cycle of band 1, and the new block enters the
+  // chains two cycles after band 3. Steps 0 to 6 therefore read the chains
+  // before the shift, one place earlier than the age, and step 7 after it.
   logic       program_start;
   logic       step_valid;
   logic [2:0] step;
@@ -227,7 +259,7 @@ module dbf_synthesis (
       3'd3:    selected = w01_history[3];
       3'd4:    selected = w23_history[2];
       3'd5:    selected = w01_history[1];
-      3'd6:    selected = w23_history[1];
+      3'd6:    selected = w23_history[0];
       default: selected = w01_history[0];
     endcase
   end
@@ -265,6 +297,55 @@ module dbf_synthesis (
   // Multiply and accumulate
   // ------------------------------------------------------------------------
 
+  // Each product is split at bit 10 of the operand and its halves are added
+  // a cycle later. One 12 x 21 multiply does not fit a cycle with its wires.
+  typedef struct packed {
+    logic signed [22:0] high;
+    logic signed [22:0] low;
+  } partial_t;
+
+  function automatic partial_t split_product(input logic signed [11:0] coefficient,
+                                             input logic signed [20:0] value);
+    split_product.high = coefficient * $signed(value[20:10]);
+    split_product.low  = coefficient * $signed({1'b0, value[9:0]});
+  endfunction
+
+  function automatic logic signed [PRODUCT_WIDTH-1:0] join_product(input partial_t partial);
+    join_product = (PRODUCT_WIDTH'(partial.high) <<< 10) + PRODUCT_WIDTH'(partial.low);
+  endfunction
+
+  logic     partial_first;
+  logic     partial_last;
+  partial_t partial_even_re;
+  partial_t partial_even_im;
+  partial_t partial_odd_re;
+  partial_t partial_odd_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_first   <= 1'b0;
+      partial_last    <= 1'b0;
+      partial_even_re <= '0;
+      partial_even_im <= '0;
+      partial_odd_re  <= '0;
+      partial_odd_im  <= '0;
+    end else if (clear) begin
+      partial_first   <= 1'b0;
+      partial_last    <= 1'b0;
+      partial_even_re <= '0;
+      partial_even_im <= '0;
+      partial_odd_re  <= '0;
+      partial_odd_im  <= '0;
+    end else begin
+      partial_first   <= operand_first;
+      partial_last    <= operand_last;
+      partial_even_re <= split_product(even_tap, operand.even_re);
+      partial_even_im <= split_product(even_tap, operand.even_im);
+      partial_odd_re  <= split_product(odd_tap, operand.odd_re);
+      partial_odd_im  <= split_product(odd_tap, operand.odd_im);
+    end
+  end
+
   logic                            product_first;
   logic                            product_last;
   logic signed [PRODUCT_WIDTH-1:0] product_even_re;
@@ -288,12 +369,12 @@ module dbf_synthesis (
       product_odd_re  <= '0;
       product_odd_im  <= '0;
     end else begin
-      product_first   <= operand_first;
-      product_last    <= operand_last;
-      product_even_re <= even_tap * operand.even_re;
-      product_even_im <= even_tap * operand.even_im;
-      product_odd_re  <= odd_tap * operand.odd_re;
-      product_odd_im  <= odd_tap * operand.odd_im;
+      product_first   <= partial_first;
+      product_last    <= partial_last;
+      product_even_re <= join_product(partial_even_re);
+      product_even_im <= join_product(partial_even_im);
+      product_odd_re  <= join_product(partial_odd_re);
+      product_odd_im  <= join_product(partial_odd_im);
     end
   end
 

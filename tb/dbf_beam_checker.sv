@@ -12,7 +12,7 @@ module dbf_beam_checker (
   input  logic [31:0] beam_data
 );
 
-  localparam int LATENCY      = 32;
+  localparam int LATENCY      = 33;
   localparam int SLOT_CYCLES  = 4;
   localparam int GIVE_UP      = 64;
   localparam int MAX_SAMPLES  = 65536;
