@@ -151,5 +151,5 @@ xprop:
 	scripts/xprop_sim.sh
 
 # Test command of the README; make stops at the first failing step
-ci: bench mutants model-check xprop ci-flow early
-	@echo "ci: 7 passed, 0 failed"
+ci: bench mutants coverage model-check xprop ci-flow early
+	@echo "ci: 8 passed, 0 failed"

@@ -13,6 +13,7 @@
     "rtl/dbf_weight.sv",
     "rtl/dbf_lane.sv",
     "rtl/dbf_sum.sv",
+    "rtl/dbf_product.sv",
     "rtl/dbf_synthesis.sv",
     "rtl/dbf_cadence.sv",
     "rtl/dbf_sequencer.sv",
@@ -22,27 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "megrim_dbf_tb",
-    "files": ["tb/dbf_apb_master.sv", "tb/dbf_beam_checker.sv", "tb/megrim_dbf_tb.sv"],
+    "files": [
+      "tb/dbf_apb_master.sv",
+      "tb/dbf_beam_checker.sv",
+      "tb/megrim_dbf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=cadence", "+test=windows", "+test=seglen1",
-                 "+test=delays", "+test=strobe_phase", "+test=band_edge", "+test=saturation",
-                 "+test=apb", "+test=resets +case=windows", "+test=enable +case=off_cadence"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cadence",
+      "+test=windows",
+      "+test=seglen1",
+      "+test=delays",
+      "+test=strobe_phase",
+      "+test=band_edge",
+      "+test=saturation",
+      "+test=apb",
+      "+test=resets +case=windows",
+      "+test=enable +case=off_cadence"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dbf_model.py",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/megrim_dbf_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_beam_sample", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/megrim_dbf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_beam_sample",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -61,6 +61,24 @@ No clock groups are declared. Every crossing is bounded from its named start
 points by ``set_max_delay -ignore_clock_latency`` of at most 8 ns with
 ``set_false_path -hold`` (doc/interface.rst, section 5).
 
+The clock trees are built by the flow with the project's own settings
+(doc/floorplan.rst). Their targets are given in the table below, with
+arrivals at the slow corner including the 5% derate. The skew is the spread
+of arrivals over every register and SRAM clock pin of the clock, because it
+comes off the period of every path between branches.
+``scripts/clock_report.tcl`` measures both figures.
+
+=========  ==========  ===============
+Clock      Skew        Insertion delay
+=========  ==========  ===============
+``clk``    0.30 ns     4.0 ns
+``pclk``   0.30 ns     4.0 ns
+=========  ==========  ===============
+
+The insertion delay follows from the die, since the tree of ``clk`` crosses
+2.9 mm with repeaters. The port budgets count from the mean arrival of the
+tree (doc/interface.rst, section 2).
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. While ``test_mode`` is 1 the raw reset pins
 reach the flip-flops directly.

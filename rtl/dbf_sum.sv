@@ -69,6 +69,9 @@ module dbf_sum (
     end
   end
 
+  // The sums have no clear, because the valid flags decide what the
+  // synthesis bank takes.
+
   // Level 1: lane pairs
   logic signed [16:0] pair_re [4];
   logic signed [16:0] pair_im [4];
@@ -76,9 +79,6 @@ module dbf_sum (
   for (genvar i = 0; i < 4; i++) begin : g_pair
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_re[i] <= '0;
-        pair_im[i] <= '0;
-      end else if (clear) begin
         pair_re[i] <= '0;
         pair_im[i] <= '0;
       end else begin
@@ -97,9 +97,6 @@ module dbf_sum (
       if (!rst_n) begin
         quad_re[i] <= '0;
         quad_im[i] <= '0;
-      end else if (clear) begin
-        quad_re[i] <= '0;
-        quad_im[i] <= '0;
       end else begin
         quad_re[i] <= pair_re[2*i] + pair_re[2*i+1];
         quad_im[i] <= pair_im[2*i] + pair_im[2*i+1];
@@ -116,9 +113,6 @@ module dbf_sum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_re <= '0;
-      out_im <= '0;
-    end else if (clear) begin
       out_re <= '0;
       out_im <= '0;
     end else begin

@@ -60,24 +60,28 @@ module dbf_synthesis (
   logic               band3_odd;
   logic               block_done;
 
+  // Data registers of the bank have no clear. Each is written before it is
+  // used in every block after a clear, and only the valid and step flags
+  // decide what reaches the beam.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      band3_re   <= '0;
-      band3_im   <= '0;
-      band3_odd  <= 1'b0;
       block_done <= 1'b0;
     end else if (clear) begin
-      band3_re   <= '0;
-      band3_im   <= '0;
-      band3_odd  <= 1'b0;
       block_done <= 1'b0;
     end else begin
       block_done <= in_valid && in_band == 2'd3;
-      if (in_valid && in_band == 2'd3) begin
-        band3_re  <= in_re;
-        band3_im  <= in_im;
-        band3_odd <= in_block_odd;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band3_re  <= '0;
+      band3_im  <= '0;
+      band3_odd <= 1'b0;
+    end else if (in_valid && in_band == 2'd3) begin
+      band3_re  <= in_re;
+      band3_im  <= in_im;
+      band3_odd <= in_block_odd;
     end
   end
 
@@ -92,9 +96,6 @@ module dbf_synthesis (
   for (genvar k = 0; k < 3; k++) begin : g_band
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        band_re[k] <= '0;
-        band_im[k] <= '0;
-      end else if (clear) begin
         band_re[k] <= '0;
         band_im[k] <= '0;
       end else if (in_valid && in_band == k) begin
@@ -118,40 +119,35 @@ module dbf_synthesis (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_02_re        <= '0;
-      sum_02_im        <= '0;
-      difference_02_re <= '0;
-      difference_02_im <= '0;
-      sum_13_re        <= '0;
-      sum_13_im        <= '0;
-      difference_13_re <= '0;
-      difference_13_im <= '0;
-      butterfly_odd    <= 1'b0;
-      butterfly_done   <= 1'b0;
+      butterfly_done <= 1'b0;
     end else if (clear) begin
-      sum_02_re        <= '0;
-      sum_02_im        <= '0;
-      difference_02_re <= '0;
-      difference_02_im <= '0;
-      sum_13_re        <= '0;
-      sum_13_im        <= '0;
-      difference_13_re <= '0;
-      difference_13_im <= '0;
-      butterfly_odd    <= 1'b0;
-      butterfly_done   <= 1'b0;
+      butterfly_done <= 1'b0;
     end else begin
       butterfly_done <= block_done;
-      if (block_done) begin
-        sum_02_re        <= band_re[0] + band_re[2];
-        sum_02_im        <= band_im[0] + band_im[2];
-        difference_02_re <= band_re[0] - band_re[2];
-        difference_02_im <= band_im[0] - band_im[2];
-        sum_13_re        <= band_re[1] + band3_re;
-        sum_13_im        <= band_im[1] + band3_im;
-        difference_13_re <= band_re[1] - band3_re;
-        difference_13_im <= band_im[1] - band3_im;
-        butterfly_odd    <= band3_odd;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_02_re        <= '0;
+      sum_02_im        <= '0;
+      difference_02_re <= '0;
+      difference_02_im <= '0;
+      sum_13_re        <= '0;
+      sum_13_im        <= '0;
+      difference_13_re <= '0;
+      difference_13_im <= '0;
+      butterfly_odd    <= 1'b0;
+    end else if (block_done) begin
+      sum_02_re        <= band_re[0] + band_re[2];
+      sum_02_im        <= band_im[0] + band_im[2];
+      difference_02_re <= band_re[0] - band_re[2];
+      difference_02_im <= band_im[0] - band_im[2];
+      sum_13_re        <= band_re[1] + band3_re;
+      sum_13_im        <= band_im[1] + band3_im;
+      difference_13_re <= band_re[1] - band3_re;
+      difference_13_im <= band_im[1] - band3_im;
+      butterfly_odd    <= band3_odd;
     end
   end
 
@@ -191,11 +187,28 @@ module dbf_synthesis (
     end
   end
 
+  // Only the valid bits are cleared. An entry left over from before the
+  // clear reads as zero at the operand select, which saves a gate on each
+  // of the 1,092 history bits.
+  logic [5:0] w01_valid;
+  logic [6:0] w23_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w01_valid <= '0;
+      w23_valid <= '0;
+    end else if (clear) begin
+      w01_valid <= '0;
+      w23_valid <= '0;
+    end else if (butterfly_done) begin
+      w01_valid <= {w01_valid[4:0], 1'b1};
+      w23_valid <= {w23_valid[5:0], 1'b1};
+    end
+  end
+
   for (genvar i = 0; i < 6; i++) begin : g_w01
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        w01_history[i] <= '0;
-      end else if (clear) begin
         w01_history[i] <= '0;
       end else if (butterfly_done) begin
         w01_history[i] <= w01_next[i];
@@ -206,8 +219,6 @@ module dbf_synthesis (
   for (genvar i = 0; i < 7; i++) begin : g_w23
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        w23_history[i] <= '0;
-      end else if (clear) begin
         w23_history[i] <= '0;
       end else if (butterfly_done) begin
         w23_history[i] <= w23_next[i];
@@ -250,17 +261,18 @@ module dbf_synthesis (
 
   // Operand selection
   w_pair_t selected;
+  logic    selected_valid;
 
   always_comb begin
     case (step)
-      3'd0:    selected = w23_history[6];
-      3'd1:    selected = w01_history[5];
-      3'd2:    selected = w23_history[4];
-      3'd3:    selected = w01_history[3];
-      3'd4:    selected = w23_history[2];
-      3'd5:    selected = w01_history[1];
-      3'd6:    selected = w23_history[0];
-      default: selected = w01_history[0];
+      3'd0:    {selected_valid, selected} = {w23_valid[6], w23_history[6]};
+      3'd1:    {selected_valid, selected} = {w01_valid[5], w01_history[5]};
+      3'd2:    {selected_valid, selected} = {w23_valid[4], w23_history[4]};
+      3'd3:    {selected_valid, selected} = {w01_valid[3], w01_history[3]};
+      3'd4:    {selected_valid, selected} = {w23_valid[2], w23_history[2]};
+      3'd5:    {selected_valid, selected} = {w01_valid[1], w01_history[1]};
+      3'd6:    {selected_valid, selected} = {w23_valid[0], w23_history[0]};
+      default: {selected_valid, selected} = {w01_valid[0], w01_history[0]};
     endcase
   end
 
@@ -275,21 +287,24 @@ module dbf_synthesis (
     if (!rst_n) begin
       operand_first <= 1'b0;
       operand_last  <= 1'b0;
-      operand       <= '0;
-      even_tap      <= '0;
-      odd_tap       <= '0;
     end else if (clear) begin
       operand_first <= 1'b0;
       operand_last  <= 1'b0;
-      operand       <= '0;
-      even_tap      <= '0;
-      odd_tap       <= '0;
     end else begin
       operand_first <= step_valid && step == 3'd0;
       operand_last  <= step_valid && step == 3'd7;
-      operand       <= selected;
-      even_tap      <= tap(4'd14 - {step, 1'b0});
-      odd_tap       <= tap(4'd15 - {step, 1'b0});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand  <= '0;
+      even_tap <= '0;
+      odd_tap  <= '0;
+    end else begin
+      operand  <= selected_valid ? selected : '0;
+      even_tap <= tap(4'd14 - {step, 1'b0});
+      odd_tap  <= tap(4'd15 - {step, 1'b0});
     end
   end
 
@@ -298,21 +313,49 @@ module dbf_synthesis (
   // ------------------------------------------------------------------------
 
   // Each product is split at bit 10 of the operand and its halves are added
-  // a cycle later. One 12 x 21 multiply does not fit a cycle with its wires.
+  // a cycle later. One 12 x 21 bit multiply does not fit a cycle with its
+  // wires.
   typedef struct packed {
     logic signed [22:0] high;
     logic signed [22:0] low;
   } partial_t;
 
-  function automatic partial_t split_product(input logic signed [11:0] coefficient,
-                                             input logic signed [20:0] value);
-    split_product.high = coefficient * $signed(value[20:10]);
-    split_product.low  = coefficient * $signed({1'b0, value[9:0]});
-  endfunction
-
   function automatic logic signed [PRODUCT_WIDTH-1:0] join_product(input partial_t partial);
     join_product = (PRODUCT_WIDTH'(partial.high) <<< 10) + PRODUCT_WIDTH'(partial.low);
   endfunction
+
+  partial_t multiply_even_re;
+  partial_t multiply_even_im;
+  partial_t multiply_odd_re;
+  partial_t multiply_odd_im;
+
+  dbf_product product_even_re_split (
+    .coefficient (even_tap),
+    .value       (operand.even_re),
+    .high        (multiply_even_re.high),
+    .low         (multiply_even_re.low)
+  );
+
+  dbf_product product_even_im_split (
+    .coefficient (even_tap),
+    .value       (operand.even_im),
+    .high        (multiply_even_im.high),
+    .low         (multiply_even_im.low)
+  );
+
+  dbf_product product_odd_re_split (
+    .coefficient (odd_tap),
+    .value       (operand.odd_re),
+    .high        (multiply_odd_re.high),
+    .low         (multiply_odd_re.low)
+  );
+
+  dbf_product product_odd_im_split (
+    .coefficient (odd_tap),
+    .value       (operand.odd_im),
+    .high        (multiply_odd_im.high),
+    .low         (multiply_odd_im.low)
+  );
 
   logic     partial_first;
   logic     partial_last;
@@ -323,26 +366,28 @@ module dbf_synthesis (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_first   <= 1'b0;
-      partial_last    <= 1'b0;
-      partial_even_re <= '0;
-      partial_even_im <= '0;
-      partial_odd_re  <= '0;
-      partial_odd_im  <= '0;
+      partial_first <= 1'b0;
+      partial_last  <= 1'b0;
     end else if (clear) begin
-      partial_first   <= 1'b0;
-      partial_last    <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last  <= 1'b0;
+    end else begin
+      partial_first <= operand_first;
+      partial_last  <= operand_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       partial_even_re <= '0;
       partial_even_im <= '0;
       partial_odd_re  <= '0;
       partial_odd_im  <= '0;
     end else begin
-      partial_first   <= operand_first;
-      partial_last    <= operand_last;
-      partial_even_re <= split_product(even_tap, operand.even_re);
-      partial_even_im <= split_product(even_tap, operand.even_im);
-      partial_odd_re  <= split_product(odd_tap, operand.odd_re);
-      partial_odd_im  <= split_product(odd_tap, operand.odd_im);
+      partial_even_re <= multiply_even_re;
+      partial_even_im <= multiply_even_im;
+      partial_odd_re  <= multiply_odd_re;
+      partial_odd_im  <= multiply_odd_im;
     end
   end
 
@@ -355,22 +400,24 @@ module dbf_synthesis (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_first   <= 1'b0;
-      product_last    <= 1'b0;
-      product_even_re <= '0;
-      product_even_im <= '0;
-      product_odd_re  <= '0;
-      product_odd_im  <= '0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
     end else if (clear) begin
-      product_first   <= 1'b0;
-      product_last    <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+    end else begin
+      product_first <= partial_first;
+      product_last  <= partial_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_even_re <= '0;
       product_even_im <= '0;
       product_odd_re  <= '0;
       product_odd_im  <= '0;
     end else begin
-      product_first   <= partial_first;
-      product_last    <= partial_last;
       product_even_re <= join_product(partial_even_re);
       product_even_im <= join_product(partial_even_im);
       product_odd_re  <= join_product(partial_odd_re);
@@ -379,8 +426,7 @@ module dbf_synthesis (
   end
 
   // Sums run freely between blocks and restart on the first product of a
-  // block. They stay at zero before the first block because the history is
-  // zero.
+  // block
   logic                        sum_ready;
   logic signed [SUM_WIDTH-1:0] sum_even_re;
   logic signed [SUM_WIDTH-1:0] sum_even_im;
@@ -399,11 +445,6 @@ module dbf_synthesis (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_even_re <= '0;
-      sum_even_im <= '0;
-      sum_odd_re  <= '0;
-      sum_odd_im  <= '0;
-    end else if (clear) begin
       sum_even_re <= '0;
       sum_even_im <= '0;
       sum_odd_re  <= '0;
@@ -458,18 +499,20 @@ module dbf_synthesis (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_pending <= '0;
-      odd_data    <= '0;
-      odd_clamped <= 1'b0;
     end else if (clear) begin
       odd_pending <= '0;
-      odd_data    <= '0;
-      odd_clamped <= 1'b0;
     end else begin
       odd_pending <= {odd_pending[2:0], sum_ready};
-      if (sum_ready) begin
-        odd_data    <= {odd_re_rounded[15:0], odd_im_rounded[15:0]};
-        odd_clamped <= odd_re_rounded[16] | odd_im_rounded[16];
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_data    <= '0;
+      odd_clamped <= 1'b0;
+    end else if (sum_ready) begin
+      odd_data    <= {odd_re_rounded[15:0], odd_im_rounded[15:0]};
+      odd_clamped <= odd_re_rounded[16] | odd_im_rounded[16];
     end
   end
 
