@@ -434,10 +434,11 @@ Unit              Products per block           Width     Multipliers
 Analysis          16 taps x 2 rails = 32       8 x 12    4
 Fractional delay  4 bands x 4 taps x 2 = 32    12 x 12   4
 Weight            4 bands x 4 = 16             12 x 12   2
-Synthesis         2 samples x 8 taps x 2 = 32  21 x 12   4 (block)
+Synthesis         2 samples x 8 taps x 2 = 32  11 x 12   8 (block)
 ================  ===========================  ========  ===========
 
-The block has 84 multipliers, against 42 in the first plan.
+The block has 88 multipliers, against 42 in the first plan. Each synthesis
+product is split at bit 10 of its 21-bit operand (section 3.3).
 
 The first synthesis gave 127,043 cells with the flow's own recipe and
 88,279 cells with Booth multipliers, ripple adders and Yosys's own ABC
@@ -449,12 +450,14 @@ No value of ``FD_TAPS`` comes near the estimate (three taps give 81,747
 cells and fail two of the model's checks), so four taps are kept and the
 function is whole.
 
-Yosys's ABC mapping with a delay target builds the adders of the synthesis
-bank and the adder tree as carry chains (an 18-bit sum took 35 gates and
-8.3 ns after placement in run p7). The top level, which holds these two
-units, is therefore mapped with ABC's standard-cell mapper and gate sizing
-(``map -B 0.9``, ``upsize``, ``dnsize``), which made a 12 x 21 bit product
-23% faster for 25% more logic in a trial. The lanes keep the delay-target
-mapping, because the same mapper there gives 102,985 cells, over the
-sign-off ceiling of 93,000 logic cells. The netlist of run s3 has 92,764
-logic cells (92,790 with buffers and ties).
+The generic ABC pass inside Yosys's ``synth`` turns the prefix adders into
+carry chains (an 18-bit sum took 35 gates and 8.3 ns after placement in run
+p7). The synthesis bank and the adder tree therefore skip that pass and
+are mapped by ABC's standard-cell mapper with gate sizing (``map -B 0.9``,
+``upsize``, ``dnsize``), which kept a 20-bit add and subtract pair at 10
+gates (1.6 ns at the slow corner without wires) in a trial, against 23. The
+lanes, the synthesis products (``dbf_product``) and the control keep the
+delay-target mapping, because the mapper there would give more than the
+sign-off ceiling of 93,000 logic cells (102,985 cells with it on the whole
+top level and the lanes). The netlist of run p9 has 92,401 logic cells
+(92,427 with buffers and ties) and 14,365 registers.
