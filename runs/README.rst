@@ -105,6 +105,24 @@ give.
      - -
      - -
      - p6_clock_tree.rst
+   * - p7
+     - detailed placement (repair chains removed, second setup pass)
+     - -2.15
+     - -169.64
+     - not repaired
+     - -
+     - -
+     - 1.818
+     - p7_second_repair.rst
+   * - p8
+     - placement repair (pipelined bank, top level on the mapper), stopped
+     - -2.15
+     - -274.08
+     - not run
+     - -
+     - -
+     - -
+     - p8_trial_mapping.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
