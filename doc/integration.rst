@@ -67,7 +67,11 @@ The chip's TopMetal2 horizontal straps must cross the block's TopMetal1
 straps, and a via stack must be placed at every crossing. The IR-drop
 analysis of the block feeds it only at these crossings, with the chip's
 TopMetal2 straps at a pitch of 100 um, one pair of ``VDD`` and ``VSS``
-straps per pitch.
+straps per pitch. In block coordinates the ``VDD`` straps are centred at
+y = 50 + 100k um and the ``VSS`` straps at y = 100 + 100k um. The feed
+points are listed in ``signoff/megrim_dbf.sources.toml``, which
+``scripts/feed_points.py`` writes from the grid of the database. None lies
+over the keep-out.
 
 The static IR-drop limit of 2% per rail (block specification, Targets) is
 shared between the levels, since their drops add. The sign-off bar of the

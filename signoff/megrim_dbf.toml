@@ -2,7 +2,7 @@
 # megrim_dbf.toml : sign-off configuration of the base revision
 # ==========================================================================
 
-include = "signoff/megrim_dbf.limits.toml"
+include = ["signoff/megrim_dbf.limits.toml", "signoff/megrim_dbf.sources.toml"]
 design  = "design.json"
 patience = 4
 
