@@ -38,12 +38,16 @@ FLOORPLAN_TCL := $(addprefix flow/,macros.tcl macro_place.tcl floorplan.tcl pins
 
 PLACE_TCL     := $(addprefix flow/,keepout_release.tcl global_place.tcl scan_stitch.tcl resize.tcl)
 
+CTS_TCL       := $(addprefix flow/,pre_cts.tcl post_cts.tcl)
+
+ROUTE_TCL     := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl pre_detail_route.tcl)
+
 NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl,Design|Synthesis)
 SYNTH_HASH     := $(call stage_hash,$(NETLIST_HASH),$(SDC),Design)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL),Design|Floorplan)
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
-CTS_HASH       := $(call stage_hash,$(PLACE_HASH),flow/post_cts.tcl,Design|Clock tree)
-ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),,Design|Routing and finishing)
+CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
+ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(ROUTE_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
@@ -98,14 +102,14 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call restart,final)
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # ==========================================================================
 # Checks
 # ==========================================================================
 
-.PHONY: check-flow check-floorplan early ci-flow
+.PHONY: check-flow check-floorplan clock-report early ci-flow
 
 # Constraints as read, unconstrained endpoints, macro legality and supplies
 check-flow: place
@@ -125,6 +129,37 @@ early: place
 	signoff run signoff/megrim_dbf.toml --early $(RESULTS)/3_place.odb --out build/flow/early
 
 ci-flow: check-flow check-floorplan
+
+# Skew and insertion delay of each clock on the tree
+clock-report: cts
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_init -threads $(NUM_CORES) \
+	    scripts/clock_report.tcl 2>&1 | tee $(CHECKS)/clock_report.log
+	grep -q "^clock_report: pass" $(CHECKS)/clock_report.log
+
+# ==========================================================================
+# Sign-off, outside CI
+# ==========================================================================
+
+.PHONY: signoff own-checks
+
+# The project's own scripts on the finished layout. Each runs even when an
+# earlier one fails, and the target fails if any did.
+own-checks: final
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	scripts/xprop_sim.sh || status=1; \
+	scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
+	exit $$status
+
+# Every level from the checkout to GDS, the own scripts, then the whole
+# sign-off run
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/megrim_dbf.toml -D base=$(BASE) --out build/signoff/megrim_dbf -j $(NUM_CORES) || status=1; \
+	exit $$status
 
 # ==========================================================================
 # Verification and CI

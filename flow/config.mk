@@ -94,15 +94,27 @@ export HOLD_SLACK_MARGIN     = 0.05
 # Clock tree
 # ==========================================================================
 
-# The kit's fanout limit of 8 holds on the tree too.
+# The kit's fanout limit of 8 holds on the tree too. Repeaters every
+# 200 um rather than 100 take a third of the levels out of the gated trees
+# and halve the spread of arrivals within each of them.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 50
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # ==========================================================================
 # Routing and finishing
 # ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
+
+# Timing is repaired in the tree step only, and post_global_route.tcl
+# repairs antennas in place of the flow's own pass.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,5 +1,130 @@
 # ==========================================================================
-# post_cts.tcl : constraints on the built tree, then timing repair
+# post_cts.tcl : SRAM clocks, branch balance, then timing repair
+# ==========================================================================
+
+set block         [ord::get_db_block]
+set fanout_limit  8
+set clock_buffer  sg13g2_buf_16
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Clock nets of the registers that a net reaches through buffers
+proc capture_clock_nets {net depth} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst  [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![[$inst getMaster] isBlock]} {
+            lappend nets [$clock getNet]
+        } elseif {$depth > 0 && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+            lappend nets {*}[capture_clock_nets [output_net $inst] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# ==========================================================================
+# SRAM clocks
+# ==========================================================================
+
+# pre_cts.tcl took the SRAM clock pins off the clock nets. Each pin joins
+# the nearest leaf that clocks the SRAM's own capture registers, so the
+# SRAM and those registers see the same arrival. A full leaf gets a twin
+# buffer on its parent net instead.
+set twins 0
+foreach record $::sram_clock_pins {
+    lassign $record inst_name pin_name old_net
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set leaves {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend leaves {*}[capture_clock_nets [$output getNet] 2]
+        }
+    }
+
+    set best      NULL
+    set best_full NULL
+    set best_distance 1e12
+    set full_distance 1e12
+    foreach leaf [lsort -unique $leaves] {
+        set driver [driver_of $leaf]
+        if {$driver eq "NULL" || ![is_buffer $driver]} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {[sink_count $leaf] < $fanout_limit && $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+        if {$distance < $full_distance} {
+            set best_full $leaf
+            set full_distance $distance
+        }
+    }
+
+    if {$best ne "NULL"} {
+        $iterm connect $best
+        puts "SRAM clock $inst_name/$pin_name on leaf [$best getName]"
+        continue
+    }
+
+    set parent NULL
+    if {$best_full ne "NULL"} {
+        set driver [driver_of $best_full]
+        set parent [[$driver findITerm A] getNet]
+    }
+    if {$parent eq "NULL" || [sink_count $parent] >= $fanout_limit} {
+        $iterm connect [$block findNet $old_net]
+        puts "WARNING: no register leaf for $inst_name/$pin_name, left on $old_net"
+        continue
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_$twins]
+    $twin setLocation $pin_x $pin_y
+    $twin setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_net_$twins]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm X] connect $net
+    $iterm connect $net
+    incr twins
+    puts "SRAM clock $inst_name/$pin_name on twin of [$driver getName]"
+}
+
+# ==========================================================================
+# Branch balance
 # ==========================================================================
 
 # Port budgets count from the tree's mean arrival, so the constraints are
@@ -7,8 +132,98 @@
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 
+# Sinks of each branch: the registers behind one clock gate, or the free
+# registers of a clock. The walk also notes, for each branch, the pins
+# below which only that branch hangs.
+proc walk_clock {net branch} {
+    set below {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [$inst getName]/[[$iterm getMTerm] getName]
+        if {[is_buffer $inst]} {
+            set sub {}
+            if {[output_net $inst] ne "NULL"} {
+                set sub [walk_clock [output_net $inst] $branch]
+            }
+        } elseif {[string match *lgcp* [[$inst getMaster] getName]]} {
+            set sub [walk_clock [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } else {
+            lappend ::branch_sinks($branch) $pin
+            set sub [list $branch]
+        }
+        lappend loads [list $pin $sub]
+        lappend below {*}$sub
+    }
+    set below [lsort -unique $below]
+    if {[llength $below] > 1} {
+        foreach load $loads {
+            lassign $load pin sub
+            if {[llength $sub] == 1} {
+                lappend ::branch_roots([lindex $sub 0]) $pin
+            }
+        }
+    }
+    return $below
+}
+
+proc median_arrival {pins} {
+    set values [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# The tree builder leaves the gated branches up to 1 ns apart. Buffers
+# ahead of each early branch bring its median arrival to that of the
+# latest branch of the clock. The first round rounds down, so that no
+# branch overshoots.
+set stage_delay 0.1
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach clock [all_clocks] {
+        array unset ::branch_sinks
+        array unset ::branch_roots
+        foreach source [get_property $clock sources] {
+            walk_clock [$block findNet [get_full_name $source]] [get_name $clock]
+        }
+        set medians {}
+        foreach branch [array names ::branch_sinks] {
+            dict set medians $branch [median_arrival $::branch_sinks($branch)]
+        }
+        set target [tcl::mathfunc::max {*}[dict values $medians]]
+        foreach branch [dict keys $medians] {
+            set deficit [expr {$target - [dict get $medians $branch]}]
+            set count [expr {$round == 0 ? int($deficit / (1.1 * $stage_delay)) : int(round($deficit / $stage_delay))}]
+            puts [format "Branch %-28s median %.3f ns, short by %.3f ns, %d buffers" $branch [dict get $medians $branch] $deficit $count]
+            if {$count <= 0 || ![info exists ::branch_roots($branch)]} continue
+            foreach pin $::branch_roots($branch) {
+                for {set i 0} {$i < $count} {incr i} {
+                    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] \
+                        -buffer_name clock_delay -net_name clock_delay
+                    incr added
+                }
+            }
+        }
+    }
+    incr inserted $added
+    if {$added == 0} break
+}
+puts "Branch balance buffers: $inserted"
+
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_latency -digits 3
+
+# ==========================================================================
+# Timing repair
+# ==========================================================================
+
+# Setup is repaired on every failing endpoint, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
 detailed_placement
 check_placement -verbose

@@ -6,10 +6,14 @@ include = ["signoff/megrim_dbf.limits.toml", "signoff/megrim_dbf.sources.toml"]
 design  = "design.json"
 patience = 4
 
+# Flow work folder, as the Makefile's BASE (signoff run ... -D base=FOLDER)
+[vars]
+base = "build/flow/base"
+
 [files]
-synth = "build/flow/base/results/ihp-sg13g2/megrim_dbf/base/1_2_yosys.v"
-odb   = "build/flow/base/results/ihp-sg13g2/megrim_dbf/base/6_final.odb"
-gds   = "build/flow/base/results/ihp-sg13g2/megrim_dbf/base/6_final.gds"
+synth = "$base/results/ihp-sg13g2/megrim_dbf/base/1_2_yosys.v"
+odb   = "$base/results/ihp-sg13g2/megrim_dbf/base/6_final.odb"
+gds   = "$base/results/ihp-sg13g2/megrim_dbf/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

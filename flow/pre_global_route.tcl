@@ -1,0 +1,71 @@
+# ==========================================================================
+# pre_global_route.tcl : layer capacity and SRAM edge antennas
+# ==========================================================================
+
+# Layer capacity
+# The lanes' logic below the delay-line array reaches channel 0 only past
+# the columns' east ends and through the gap between them, and Metal5 is
+# the only layer across the SRAMs. With 0.65, 0.5 and 0.15 on Metal2 to
+# Metal5, 1,010 overflows stayed there, and 84 with 0.4, 0.3 and 0.15, so
+# Metal3 to Metal5 keep less in reserve here.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# The tree builder gives its trunk nets double width and spacing. Global
+# routing could not fit them past the delay-line columns (usage 200 where
+# the capacity was 1), so every net is routed on the default rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# ==========================================================================
+# SRAM edge antennas
+# ==========================================================================
+
+# The SRAM abstracts carry no antenna values, so check_antennas cannot see
+# a net that crosses a macro edge. Every SRAM input gets a diode beside its
+# pin, and every gate that an SRAM drives gets one beside it.
+set block [ord::get_db_block]
+set ::antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::antenna_count  0
+
+proc add_antenna {net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::antenna_master sram_antenna_$::antenna_count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::antenna_count
+}
+
+set height [$::antenna_master getHeight]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                add_antenna $net $x [expr {[$box yMin] - $height}]
+            } else {
+                add_antenna $net $x [$box yMax]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_antenna $net $x $y
+            }
+        }
+    }
+}
+puts "SRAM edge antennas: $::antenna_count"
+
+global_connect
+detailed_placement
+check_placement -verbose
