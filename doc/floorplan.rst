@@ -9,32 +9,34 @@ Megrim-DBF floorplan
 1 Outline
 =========
 
-The block is a rectangle of 2916.48 x 1833.30 um (1.59:1), long side
+The block is a rectangle of 2944.32 x 1852.20 um (1.59:1), long side
 east-west. The core is inset by 15.36 um in x and 15.12 um in y, which
 puts it on the site grid (0.48 x 3.78 um) and leaves room for the pins
 to reach their first cells. The chip's monitor takes the north-east
-corner as a keep-out of 731.04 x 721.98 um, 9.9% of the outline.
+corner as a keep-out of 738.24 x 729.54 um, 9.9% of the outline.
 
-The outline is sized from the synthesis of the full RTL so that the
-placed standard-cell area before clock tree synthesis, with scan
+The outline is set from the frozen RTL (doc/spec.rst, section 11) so that
+the placed standard-cell area before clock tree synthesis, with scan
 flip-flops and placement repair, fills 50% of the core less the macros
-and the keep-out. The derivation is given in the table below, with the
-repair area measured in run p4.
+and the keep-out. The derivation is given in the table below. The repair
+area was measured in run p9, in the earlier outline of 2916.48 x 1833.30
+um, where the same netlist filled 51.3%. Run p10 places it in this
+outline.
 
 ==========================================  ============  ==================================
 Item                                        Value         Source
 ==========================================  ============  ==================================
-Cells of the synthesis                      89,579        macros and tie cells included
-Standard-cell area of the synthesis         1.491 mm2     run p5
-Scan flip-flops                             13,994        every register
-Scan area                                   0.203 mm2     13,994 x (63.50 - 48.99) um2
-Placement repair                            0.125 mm2     13,415 buffers (run p5)
-Placed cell area                            1.818 mm2     measured, run p5
+Cells of the synthesis                      92,427        macros and tie cells included
+Standard-cell area of the synthesis         1.535 mm2     run p9
+Scan flip-flops                             14,365        every register
+Scan area                                   0.208 mm2     14,365 x (63.50 - 48.99) um2
+Placement repair                            0.123 mm2     run p10
+Placed cell area                            1.866 mm2     measured, run p10
 Macro area                                  1.061 mm2     8 x 57,521 + 4 x 150,103 um2
-Keep-out inside the core                    0.506 mm2     715.68 x 706.86 um
-Core area drawn                             5.203 mm2     2885.76 x 1803.06 um
-Free area                                   3.637 mm2     core less macros and keep-out
-Utilization                                 50.0%         1.818 / 3.637, run p5
+Keep-out inside the core                    0.516 mm2     722.88 x 714.42 um
+Core area drawn                             5.308 mm2     2913.60 x 1821.96 um
+Free area                                   3.731 mm2     core less macros and keep-out
+Utilization                                 50.0%         1.866 / 3.731, run p10
 ==========================================  ============  ==================================
 
 The first synthesis, with the flow's own recipe, gave 1.736 mm2 and
@@ -63,16 +65,16 @@ Macro  Lane    Orientation    x (um)       y (um)       Pins face
 =====  ======  =============  ===========  ===========  =========================
 T0     band 0  MX             15.36        15.12        north, into the south gap
 T1     band 1  MX             899.52       15.12        north
-T2     band 2  R0             15.36        1625.40      south, into the north gap
-T3     band 3  R0             1350.72      1625.40      south
-D0     0       MX             15.36        544.32       channel 0
-D1     1       R0             15.36        771.12       channel 0
-D2     2       MX             444.96       544.32       channel 0
-D3     3       R0             444.96       771.12       channel 0
-D4     4       MX             15.36        918.54       channel 1
-D5     5       R0             15.36        1145.34      channel 1
-D6     6       MX             444.96       918.54       channel 1
-D7     7       R0             444.96       1145.34      channel 1
+T2     band 2  R0             15.36        1644.30      south, into the north gap
+T3     band 3  R0             1371.36      1644.30      south
+D0     0       MX             15.36        555.66       channel 0
+D1     1       R0             15.36        782.46       channel 0
+D2     2       MX             444.96       555.66       channel 0
+D3     3       R0             444.96       782.46       channel 0
+D4     4       MX             15.36        929.88       channel 1
+D5     5       R0             15.36        1156.68      channel 1
+D6     6       MX             444.96       929.88       channel 1
+D7     7       R0             444.96       1156.68      channel 1
 =====  ======  =============  ===========  ===========  =========================
 
 The delay lines form two columns of two face-to-face pairs. Each pair
@@ -81,8 +83,8 @@ holds the pins of lanes 0 to 3 and channel 1 those of lanes 4 to 7. A
 channel carries 64 channel-bus pins at its west mouth (55 um at two
 Metal3 tracks), the deskew logic of four lanes (about 15,000 um2 in
 76,000 um2) and the hold buffers of 64 address pins. The array is centred
-between the trajectory rows, which leaves west gaps of 337.86 um below it
-and 343.09 um above it.
+between the trajectory rows, which leaves west gaps of 349.20 um below it
+and 350.65 um above it.
 
 T0 and T1 leave a gap of 99.68 um on the south edge for the test pins.
 T3 ends 50.24 um west of the keep-out. The trajectory pins face the lane
@@ -116,11 +118,11 @@ the table below (x0 y0 x1 y1, um).
 ==========  =====================================================  ==========
 Fence       Boxes                                                  Area (um2)
 ==========  =====================================================  ==========
-lanes_0_1   15.36 226.46 2781.12 477.20                            693,483
-lanes_2_3   874.91 487.20 2781.12 851.00                           693,483
-lanes_4_5   874.91 861.00 2781.12 1101.32,                         693,483
-            874.91 1101.32 2175.44 1282.31
-lanes_6_7   15.36 1292.31 2175.44 1605.40                          676,299
+lanes_0_1   15.36 226.46 2808.96 480.99                            711,058
+lanes_2_3   874.91 490.99 2808.96 858.64                           711,059
+lanes_4_5   874.91 868.64 2808.96 1112.66,                         711,058
+            874.91 1112.66 2196.08 1293.65
+lanes_6_7   15.36 1303.65 2196.08 1624.30                          699,248
 ==========  =====================================================  ==========
 
 The bottom fence runs under the delay-line array and the top fence over
@@ -140,8 +142,8 @@ as suggestions. Repair and clock buffers join no group, and detailed
 placement could otherwise find no site for them inside a full fence.
 
 A fence must stay at or below 60% density before clock tree synthesis,
-counting every cell whose centre lies in it. In run p5 the four fences
-held 52.1% to 53.6%.
+counting every cell whose centre lies in it. In run p10 the four fences
+held 50.5% to 51.9%.
 
 5 Pins
 ======

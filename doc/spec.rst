@@ -461,3 +461,28 @@ delay-target mapping, because the mapper there would give more than the
 sign-off ceiling of 93,000 logic cells (102,985 cells with it on the whole
 top level and the lanes). The netlist of run p9 has 92,401 logic cells
 (92,427 with buffers and ties) and 14,365 registers.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the state of run p9 (``rtl/`` as of the commit that
+split the mapping of the synthesis bank). The outline is set from the
+placed, scan-inserted netlist of that RTL at 50% utilization
+(doc/floorplan.rst). Any later change of the RTL needs a reason from a
+report, a review finding or a failing test, and is recorded with it in
+runs/.
+
+The changes that led to the freeze, each with its report, are given below.
+
+=========================================  ==========================================
+Change                                     Reason
+=========================================  ==========================================
+Butterflies of the synthesis transform     transform two carry trees deep, -2.15 ns
+registered                                 after placement (run p7)
+Synthesis products split at bit 10,        12 x 21 bit product 9.0 ns after
+one cycle of latency                       placement, -1.79 ns (run p7)
+Synthesis bank and adder tree mapped       ripple carries from the generic ABC pass,
+without the generic ABC pass               -2.15 ns on one 20-bit sum (run p8)
+History and data registers of the bank     logic cells over the sign-off ceiling of
+without clear                              93,000 with the new mapping (run p9)
+=========================================  ==========================================

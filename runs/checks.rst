@@ -58,10 +58,19 @@ off flat as one level.
        pin, five unconstrained endpoints), an SDC naming a register that
        does not exist, a delay line moved off the grid onto its neighbour,
        and a register's supply pins disconnected
+   * - ``scripts/clock_report.tcl``
+     - arrival spread (skew) and insertion delay of ``clk`` and ``pclk``
+       over every register and SRAM clock pin, against doc/spec.rst,
+       section 2
+     - fails on the tree of p9 (``clk`` spread 0.724 ns over 0.30 ns);
+       ``pclk`` within its limits
+     - fails on the first tree (p6: ``clk`` spread 1.738 ns, insertion
+       5.080 ns), on a missing database or SPEF, and on a copy of the
+       constraints that disables the root buffer (13,876 sinks without a
+       propagated arrival)
 
 2 Not yet run
 =============
 
-Clock skew and insertion delay per clock, and the IR-drop share of
-doc/integration.rst, need a clock tree and a routed database, which no run
-has reached yet.
+The IR-drop share of doc/integration.rst needs the power of the routed
+database, which the whole sign-off run of p9 gives.

@@ -1,0 +1,123 @@
+.. ==========================================================================
+.. p9_first_route.rst : frozen RTL, clock tree and routing, first pass
+.. ==========================================================================
+
+==========================================
+p9 Frozen RTL through clock tree and route
+==========================================
+
+1 Run
+=====
+
+The netlist of the frozen RTL (doc/spec.rst, section 11) in the outline of
+run p5. The synthesis bank and the adder tree are mapped without Yosys's
+generic ABC pass, the products are split, and the bank's data registers
+have no clear. The clock tree hangs each SRAM clock pin on the leaf of its
+capture registers and balances the gated branches against the free one
+(``flow/pre_cts.tcl``, ``flow/post_cts.tcl``). Placement ran on four
+threads, the tree and routing on six.
+
+2 Synthesis and placement
+=========================
+
+The netlist and the placed design are given below.
+
+===========================================  ==============
+Figure                                       p9
+===========================================  ==============
+Cells (logic cells for sign-off)             92,427 (92,401)
+Registers                                    14,365
+Placed standard-cell area                    1.864 mm2
+Utilization (doc/floorplan.rst definition)   51.3%
+Lane region density, highest                 0.534
+Worst setup slack, placed                    -1.20 ns
+Total negative slack, placed                 -115.3 ns
+Failing endpoints, placed                    557
+===========================================  ==============
+
+Placed figures are at the slow corner with placement parasitics and ideal
+clocks, with ``scan_en`` free as the flow times it. The worst paths are now
+in the lanes: a 12 x 12 bit product of the weight stage (-1.20 ns), the
+analysis transform (-0.96 ns) and the fractional-delay products (-0.78 ns).
+Each starts with a chain of drive-1 fanout buffers and ends on a gate that
+drives a long wire. The synthesis transform, its products and the adder
+tree, which failed by up to 2.15 ns in p7, are within 1.1 ns.
+
+3 Clock tree
+============
+
+The tree figures are given below, from the flow's log and from
+``scripts/clock_report.tcl`` (slow corner, 5% derate, placement
+parasitics).
+
+===========================================  ============  ============
+Figure                                       p6            p9
+===========================================  ============  ============
+``clk`` arrival spread, all sinks            1.738 ns      0.724 ns
+``clk`` arrival spread, SRAM clock pins      1.455 ns      0.370 ns
+``clk`` insertion delay, latest              5.080 ns      3.997 ns
+``pclk`` arrival spread                      0.152 ns      0.267 ns
+Branch balance buffers                       -             13
+Hold buffers                                 978           1,046
+Worst setup slack (``scan_en`` held)         -             -1.12 ns
+Total negative slack (``scan_en`` held)      -             -73.64 ns
+Worst hold slack, slow corner                -             +0.038 ns
+===========================================  ============  ============
+
+The branch medians of ``clk`` end within 0.12 ns of each other, but the
+free branch spreads on its own: the earliest and the latest sinks are both
+registers of the sequencer's trajectory word (3.273 and 3.997 ns), so the
+0.30 ns skew target is missed by the free branch, not by the gates. The
+clock report fails on it:
+
+.. code-block:: text
+
+   Clock clk
+     sinks       count      min     mean      max   spread
+     registers   14227    3.273    3.531    3.997    0.724
+     SRAM           20    3.474    3.619    3.843    0.370
+
+The setup repair after the tree stopped with 801 endpoints failing in the
+flow's own view, whose worst path ends on a scan-enable pin
+(``u_apb.held_wdata[23]/SCE``, -1.19 ns). With ``scan_en`` held at 0, as
+sign-off times the functional mode, 264 endpoints fail, worst -1.12 ns in
+the lane analysis transform.
+
+4 Global routing
+================
+
+Global routing used the layer adjustments of ``flow/pre_global_route.tcl``
+(0.3, 0.2, 0.1 and 0.1 on Metal2 to Metal5), with the tree's non-default
+rules removed, because the stricter adjustments left up to 1,010
+overflows at the delay-line columns in trials on the p7 placement. The
+figures are given below.
+
+===========================================  ==============
+Figure                                       p9
+===========================================  ==============
+Overflow                                     0
+Metal2, Metal3, Metal4, Metal5 usage         43.1%, 47.4%, 9.2%, 10.6%
+Wire length                                  8.89 m
+Vias                                         864,879
+Antenna violations after repair              0 (58 diodes, 6 jumpers)
+Worst setup slack (``scan_en`` held)         -7.65 ns
+Total negative slack (``scan_en`` held)      -735.8 ns
+Worst hold slack                             -0.598 ns
+===========================================  ==============
+
+The flow's timing repair on the global routes was switched off for this
+run, because it had not finished in 15 minutes in the trial. The routes
+then showed what placement had not: a ``nand4_1`` of the register decode
+drives 0.41 pF with a slew of 7.37 ns.
+
+.. code-block:: text
+
+   Startpoint: u_regs.core_address_full[13]$_DFFE_PP_
+   Endpoint: u_regs.result_data[6]$_DFFE_PP_
+     7    0.41    7.37    5.78   11.37 v _1159_/Y (sg13g2_nand4_1)
+     1    0.18    3.40    6.09   17.46 ^ _1842_/Y (sg13g2_a21oi_1)
+    -7.65   slack (VIOLATED)
+
+The repair is switched on again for run p10. The route recipe also ran
+global routing twice (26 minutes each), since the flow's ``do-route``
+includes it, and now calls ``do-route`` alone.
