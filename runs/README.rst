@@ -123,6 +123,24 @@ give.
      - -
      - -
      - p8_trial_mapping.rst
+   * - p9
+     - P9_STAGE
+     - P9_WNS
+     - P9_TNS
+     - P9_HOLD
+     - 0 (global route)
+     - P9_DRC
+     - 1.864 (placed)
+     - p9_first_route.rst
+   * - p10
+     - clock tree in the outline at 50%; global routing with repair failed (GRT-0232)
+     - -0.95 (tree), -0.78 (global route, flow's view)
+     - -37.42 (tree)
+     - +0.055 slow after the tree, 1,193 hold buffers
+     - 0 before repair
+     - -
+     - 1.866 (placed)
+     - p10_frozen_outline.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

@@ -105,6 +105,21 @@ Total negative slack (``scan_en`` held)      -735.8 ns
 Worst hold slack                             -0.598 ns
 ===========================================  ==============
 
+The router's congestion reports show where the overflow of the early
+iterations sat: at the east mouth of delay-line channel 0 (x 857 to 864 um),
+where the sequencer's write data, the deskew read data, the adder tree and
+several clock trunks all pass the columns. The report of iteration 15, the
+last one with any overflow, holds a single gcell:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:traj_load[2] net:u_sequencer.u_traj_sram0.wdata[0]
+           net:g_lane[2].u_lane/deskew/line.read_data[1] net:u_sum/_0267_ ...
+           net:clknet_2_0_1_clk_regs net:clknet_5_2_0_sum_clk ...
+     comment: capacity:27 usage:28 overflow:1
+     bbox = (856.8000, 705.6000) - (864.0000, 712.8000)
+
 The flow's timing repair on the global routes was switched off for this
 run, because it had not finished in 15 minutes in the trial. The routes
 then showed what placement had not: a ``nand4_1`` of the register decode
@@ -121,3 +136,29 @@ drives 0.41 pF with a slew of 7.37 ns.
 The repair is switched on again for run p10. The route recipe also ran
 global routing twice (26 minutes each), since the flow's ``do-route``
 includes it, and now calls ``do-route`` alone.
+
+5 Detailed routing
+==================
+
+Detailed routing ran on ten threads, stopped after five iterations
+(``DETAILED_ROUTE_END_ITERATION`` of 4), with fill placed before it. The
+violations fell as given below.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          43,306
+1          16,829
+2          15,213
+3          238
+4          3 (Metal2 spacing)
+=========  ==========
+
+The routing took 58 minutes with a peak of 7.2 GB, and left 6.82 m of
+wire (Metal2 2.14 m, Metal3 3.23 m, Metal4 0.66 m, Metal5 0.79 m) and
+833,114 vias. The flow's antenna repair after routing then placed diodes
+that found no free site, since fill had taken every one, and detailed
+placement stopped the stage (DPL-0036) before the database was written.
+No routed database, GDS or sign-off run came from p9. The antenna repair
+after routing is switched off for p10, which keeps the repair on the
+global routes.
