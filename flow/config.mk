@@ -56,9 +56,9 @@ export ABC_CLOCK_PERIOD_IN_PS  = 8695
 
 # Outline, core and monitor keep-out (x1 y1 x2 y2, um), derived in
 # doc/floorplan.rst
-export DIE_AREA     = 0 0 2916.48 1833.30
-export CORE_AREA    = 15.36 15.12 2901.12 1818.18
-export KEEPOUT_AREA = 2185.44 1111.32 2916.48 1833.30
+export DIE_AREA     = 0 0 2944.32 1852.20
+export CORE_AREA    = 15.36 15.12 2928.96 1837.08
+export KEEPOUT_AREA = 2206.08 1122.66 2944.32 1852.20
 
 # Utilization band of the placed design before the clock tree
 export UTILIZATION_BAND = 0.47 0.53
