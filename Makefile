@@ -97,7 +97,7 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(call restart,route final)
-	$(ORFS) do-grt do-route
+	$(ORFS) do-route
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)

@@ -112,9 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 
-# Timing is repaired in the tree step only, and post_global_route.tcl
-# repairs antennas in place of the flow's own pass.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, load and setup on the global routes, because a
+# route can be much longer than placement estimated (run p9: a nand4_1 on
+# 0.41 pF, -7.65 ns). post_global_route.tcl repairs antennas in place of
+# the flow's own pass.
 export SKIP_ANTENNA_REPAIR     = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,10 +2,8 @@
 # post_global_route.tcl : antenna repair on the global routes
 # ==========================================================================
 
-# No timing repair runs here. The tree step leaves hold met with its
-# margin, and repair_design on the global-route parasitics legalized the
-# whole block after every few buffers (more than 15 minutes at 110,000
-# cells), so slew and load stay as placement repaired them.
+# The flow has repaired slew, load, setup and hold on the global routes
+# before this hook runs (flow/config.mk).
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
