@@ -118,4 +118,10 @@ export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 # the flow's own pass.
 export SKIP_ANTENNA_REPAIR     = 1
 
+# Fill is placed before detailed routing (pre_detail_route.tcl), so the
+# diodes of the flow's antenna repair after routing find no site and
+# detailed placement fails (DPL-0036, run p9). Antennas are repaired on the
+# global routes only.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
