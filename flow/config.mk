@@ -112,10 +112,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 
-# The flow repairs slew, load and setup on the global routes, because a
-# route can be much longer than placement estimated (run p9: a nand4_1 on
-# 0.41 pF, -7.65 ns). post_global_route.tcl repairs antennas in place of
-# the flow's own pass.
+# No timing repair runs on the global routes. In run p10 it brought the
+# worst slack from a register decode on a 0.41 pF route (-7.65 ns in p9)
+# to -0.78 ns, but its 1,041 buffers left the incremental global route in
+# congestion it could not clear (GRT-0232). post_global_route.tcl repairs
+# antennas in place of the flow's own pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 
 # Fill is placed before detailed routing (pre_detail_route.tcl), so the

@@ -8,18 +8,17 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout, run p7: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
+![Routed layout, run p9: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
 
-**Status: not signed off.** The RTL passes its testbench (eleven runs,
-100% of lines and 99.7% of branches, 29 of 30 and 20 of 20 mutants
-caught). The layout has reached detailed placement with 50.0%
-utilization and a first clock tree. Its worst setup slack at the slow
-corner is still -2.15 ns after placement (p7, total -169.6 ns), and
--2.49 ns after the first tree on p5, whose gated branches are not
-balanced (3.49 ns of skew). Every sign-off check that needs the routed
-database is open in `signoff/pending`, with its cause. The hand-off views (GDS, LEF, Liberty,
-final netlist, SPEF) are not built yet, and the flight revision with its
-power monitor is not started.
+**Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11)
+and passes its testbench (eleven runs, 100% of lines and 99.8% of
+branches, 29 of 30 and 20 of 20 mutants caught). The outline is set from
+the frozen netlist at 50.0% utilization (run p10). The first full pass
+(run p9, in the previous outline) went through clock tree, global and
+detailed routing to GDS and a whole sign-off run, which is not clean:
+SUMMARY_P9. Every miss stands in `signoff/pending` with its figure and
+cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
+built, and the flight revision with its power monitor is not started.
 
 ## Targets
 
@@ -29,19 +28,19 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
-| Latency beyond filter and programmed delay | at most 40 cycles, constant | 32 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -2.15 ns after placement (TNS -169.6 ns); -2.49 ns after a first clock tree with 3.49 ns of skew | p7, p6 |
-| Hold | slow and fast corners | 978 hold buffers inserted at the first tree; not yet timed by the sign-off | p6 |
-| Cells | about 31,000 | 89,579 synthesized (see doc/spec.rst, section 10) | p5 |
-| Utilization at RTL freeze | 50% | 50.0% after placement | p5 |
-| Static IR drop | 2% per rail | not run | - |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow, not routed yet | - |
-| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p5 |
+| Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | TIMING_ROW | p10, p9 |
+| Hold | slow and fast corners | HOLD_ROW | p9 |
+| Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
+| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
+| Static IR drop | 2% per rail | IR_ROW | p9 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5; DRC_ROW | p9 |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p9 |
 
-The cell count is 2.9 times the estimate. The four sub-bands are
+The cell count is 3.0 times the estimate. The four sub-bands are
 decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
-the multipliers to 84, and the kit has no full-adder cell. The figure is
-under the sign-off bar of 93,000 synthesized cells.
+the multipliers, and the kit has no full-adder cell. The figure is under
+the sign-off ceiling of 93,000 logic cells with 599 to spare.
 
 ## Layout of the repository
 
@@ -77,13 +76,14 @@ seen to fail on a bad input (runs/checks.rst).
 | `model/check_model.py` | the reference model against the specification's gain, flatness, image, band-edge and delay properties |
 | `scripts/xprop_sim.sh` | no control output unknown after reset (four-state, Icarus) |
 | `scripts/scan_shift_sim.sh` | a pattern shifted through each of the nine scan chains of the placed netlist |
-| `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides, macro orientation, region density, chains, routing layers |
+| `scripts/check_floorplan.tcl` | utilization as doc/floorplan.rst defines it, keep-out, pin sides, macro placement and orientation against the plan, region density, chains, routing layers |
+| `scripts/clock_report.tcl` | arrival spread (skew) and insertion delay of each clock over its registers and SRAM clock pins |
 | `flow/check_flow.tcl` | unconstrained endpoints, unmatched constraints, macro legality, unconnected supplies |
 
-Flat timing across a hierarchy does not apply: the block is signed off
-flat as one level. Clock skew and insertion delay per clock, and the
-block's share of the IR-drop limit, wait for a clock tree and a routed
-database.
+Flat timing across a hierarchy does not apply: the block is one level and
+is signed off flat. `scripts/feed_points.py` writes the IR-drop feed points
+of doc/integration.rst into `signoff/megrim_dbf.sources.toml`; it is a
+generator, not a check.
 
 ## Known weaknesses
 
@@ -108,15 +108,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
-the mutants, the model self-check, the four-state check, the flow through
-detailed placement with the flow and floorplan checks, and
-`signoff run --early` on the placed database. On a clean clone of the
-commit before run p7, `bash .ci/run` took 46 minutes and closed with
-`ci: 7 passed, 0 failed`; most of it is the flow through placement. Other targets:
+the mutants, the coverage (from RTL freeze on), the model self-check, the
+four-state check, the flow through detailed placement with the flow and
+floorplan checks, and `signoff run --early` on the placed database, and
+closes with `ci: 8 passed, 0 failed`. CI_TIME Other targets:
 
 | Target | Action |
 |---|---|
-| `make synth`, `floorplan`, `place` | flow stages, each redone when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder) |
+| `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI |
+| `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
 | `make coverage` | line and branch coverage of the bench |
