@@ -2,7 +2,7 @@
 # megrim_dbf.sources.toml : IR feed points, from scripts/feed_points.py
 # ==========================================================================
 
-# Written from build/scripts/p6/3_place.odb. Run the generator again after a
+# Written from build/next/p10/results/ihp-sg13g2/megrim_dbf/base/4_cts.odb. Run the generator again after a
 # change of the power grid.
 
 [power]
@@ -511,8 +511,6 @@ sources.VDD = [
     ["TopMetal1", 2107.960, 1550.000],
     ["TopMetal1", 2107.960, 1650.000],
     ["TopMetal1", 2107.960, 1750.000],
-    ["TopMetal1", 2160.800, 1650.000],
-    ["TopMetal1", 2160.800, 1750.000],
     ["TopMetal1", 2183.560, 50.000],
     ["TopMetal1", 2183.560, 150.000],
     ["TopMetal1", 2183.560, 250.000],
@@ -524,6 +522,13 @@ sources.VDD = [
     ["TopMetal1", 2183.560, 850.000],
     ["TopMetal1", 2183.560, 950.000],
     ["TopMetal1", 2183.560, 1050.000],
+    ["TopMetal1", 2183.560, 1150.000],
+    ["TopMetal1", 2183.560, 1250.000],
+    ["TopMetal1", 2183.560, 1350.000],
+    ["TopMetal1", 2183.560, 1450.000],
+    ["TopMetal1", 2183.560, 1550.000],
+    ["TopMetal1", 2183.560, 1650.000],
+    ["TopMetal1", 2183.560, 1750.000],
     ["TopMetal1", 2259.160, 50.000],
     ["TopMetal1", 2259.160, 150.000],
     ["TopMetal1", 2259.160, 250.000],
@@ -1147,6 +1152,8 @@ sources.VSS = [
     ["TopMetal1", 2145.760, 1600.000],
     ["TopMetal1", 2145.760, 1700.000],
     ["TopMetal1", 2145.760, 1800.000],
+    ["TopMetal1", 2169.920, 1700.000],
+    ["TopMetal1", 2169.920, 1800.000],
     ["TopMetal1", 2221.360, 100.000],
     ["TopMetal1", 2221.360, 200.000],
     ["TopMetal1", 2221.360, 300.000],
@@ -1246,4 +1253,15 @@ sources.VSS = [
     ["TopMetal1", 2826.160, 900.000],
     ["TopMetal1", 2826.160, 1000.000],
     ["TopMetal1", 2826.160, 1100.000],
+    ["TopMetal1", 2901.760, 100.000],
+    ["TopMetal1", 2901.760, 200.000],
+    ["TopMetal1", 2901.760, 300.000],
+    ["TopMetal1", 2901.760, 400.000],
+    ["TopMetal1", 2901.760, 500.000],
+    ["TopMetal1", 2901.760, 600.000],
+    ["TopMetal1", 2901.760, 700.000],
+    ["TopMetal1", 2901.760, 800.000],
+    ["TopMetal1", 2901.760, 900.000],
+    ["TopMetal1", 2901.760, 1000.000],
+    ["TopMetal1", 2901.760, 1100.000],
 ]

@@ -13,11 +13,13 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11)
 and passes its testbench (eleven runs, 100% of lines and 99.8% of
 branches, 29 of 30 and 20 of 20 mutants caught). The outline is set from
-the frozen netlist at 50.0% utilization (run p10). The first full pass
-(run p9, in the previous outline) went through clock tree, global and
-detailed routing to GDS and a whole sign-off run, which is not clean:
-SUMMARY_P9. Every miss stands in `signoff/pending` with its figure and
-cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
+the frozen netlist at 50.0% utilization (run p10). In that outline the
+design is placed and has its clock tree, but global routing with timing
+repair stopped on congestion. The first full pass, run p9 in the previous
+outline, routed globally without overflow and in detail to three Metal2
+spacing violations; its finished database and sign-off run are recorded
+in runs/p9_first_route.rst as they come. Every miss stands in
+`signoff/pending` with its figure and cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
 built, and the flight revision with its power monitor is not started.
 
 ## Targets
@@ -29,13 +31,13 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | TIMING_ROW | p10, p9 |
-| Hold | slow and fast corners | HOLD_ROW | p9 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -0.78 ns after placement (target about -0.43 ns), -0.95 ns after the clock tree (TNS -37.4 ns); -7.65 ns at global route without repair | p10, p9 |
+| Hold | slow and fast corners | +0.055 ns at the slow corner after the tree, 1,193 hold buffers; fast corner not yet timed on a routed database | p10 |
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
-| Static IR drop | 2% per rail | IR_ROW | p9 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5; DRC_ROW | p9 |
-| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p9 |
+| Static IR drop | 2% per rail | not yet run on a routed database; feed points at the chip's strap crossings (doc/integration.rst) | - |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5, detailed routing to 3 Metal2 spacing violations | p9 |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
 decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
@@ -111,7 +113,9 @@ It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
 the mutants, the coverage (from RTL freeze on), the model self-check, the
 four-state check, the flow through detailed placement with the flow and
 floorplan checks, and `signoff run --early` on the placed database, and
-closes with `ci: 8 passed, 0 failed`. CI_TIME Other targets:
+closes with `ci: 8 passed, 0 failed`. Its last timed run, on a clean clone
+before the coverage was added, took 46 minutes, most of it in the flow
+through placement. Other targets:
 
 | Target | Action |
 |---|---|
