@@ -94,3 +94,5 @@ array from south to north and 92 join channel 1 to the north strip. A
 routing channel of 30 to 40 um between the columns, and regions that keep
 each channel's deskew logic and the adder-tree registers in place, are the
 next floorplan change.
+
+The picture of this run, after the clock tree, is runs/layout.png.

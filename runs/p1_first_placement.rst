@@ -64,5 +64,6 @@ utilization of this run after repair was 50.8% (1.960 mm2 of cells in
 3.859 mm2), inside the band.
 
 The picture of this run was drawn by a renderer outside the repository
-and is not kept. The picture of run p5 (runs/layout.png) is drawn by
+and is not kept. The pictures of runs p7 (runs/p7_layout.png) and p10
+(runs/layout.png) are drawn by
 scripts/layout_dump.tcl and scripts/layout_picture.py.

@@ -43,7 +43,7 @@ stored bands through the synthesis transform into the history:
    Endpoint: u_synthesis.w23_history[583]$_DFFE_PN0P_
    -2.15   slack (VIOLATED)
 
-The picture of this run is runs/layout.png.
+The picture of this run is runs/p7_layout.png.
 
 3 Next
 ======
