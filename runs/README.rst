@@ -124,12 +124,12 @@ give.
      - -
      - p8_trial_mapping.rst
    * - p9
-     - detailed routing (previous outline), 5 iterations; the stage then failed in antenna repair, rerun without it
+     - GDS and whole sign-off run (previous outline); detailed routing in 6 iterations
      - -1.12 (tree), -7.65 (global route, no repair)
      - -73.64 (tree), -735.8 (global route)
      - +0.038 slow after the tree, -0.598 at global route; 1,046 hold buffers
      - 0 (global route)
-     - 3 router violations (Metal2 spacing)
+     - 0 router violations; 99 antenna nets
      - 1.864 (placed)
      - p9_first_route.rst
    * - p10

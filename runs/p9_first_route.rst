@@ -140,9 +140,13 @@ includes it, and now calls ``do-route`` alone.
 5 Detailed routing
 ==================
 
-Detailed routing ran on ten threads, stopped after five iterations
+Detailed routing first ran on ten threads, stopped after five iterations
 (``DETAILED_ROUTE_END_ITERATION`` of 4), with fill placed before it. The
-violations fell as given below.
+flow's antenna repair after routing then placed diodes that found no free
+site, since fill had taken every one, and detailed placement stopped the
+stage (DPL-0036) before the database was written. The stage was run again
+on fourteen threads with that repair switched off and one more iteration
+allowed. The violations fell as given below, the same in both runs.
 
 =========  ==========
 Iteration  Violations
@@ -152,13 +156,11 @@ Iteration  Violations
 2          15,213
 3          238
 4          3 (Metal2 spacing)
+5          0
 =========  ==========
 
-The routing took 58 minutes with a peak of 7.2 GB, and left 6.82 m of
+The second run took 48 minutes with a peak of 7.6 GB, and left 6.82 m of
 wire (Metal2 2.14 m, Metal3 3.23 m, Metal4 0.66 m, Metal5 0.79 m) and
-833,114 vias. The flow's antenna repair after routing then placed diodes
-that found no free site, since fill had taken every one, and detailed
-placement stopped the stage (DPL-0036) before the database was written.
-No routed database, GDS or sign-off run came from p9. The antenna repair
-after routing is switched off for p10, which keeps the repair on the
-global routes.
+833,114 vias. The antenna check after routing found 99 nets and 108 pins
+over the ratio, which the repair on the global routes had not foreseen
+and which are not repaired.

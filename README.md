@@ -16,9 +16,9 @@ branches, 29 of 30 and 20 of 20 mutants caught). The outline is set from
 the frozen netlist at 50.0% utilization (run p10). In that outline the
 design is placed and has its clock tree, but global routing with timing
 repair stopped on congestion. The first full pass, run p9 in the previous
-outline, routed globally without overflow and in detail to three Metal2
-spacing violations; its finished database and sign-off run are recorded
-in runs/p9_first_route.rst as they come. Every miss stands in
+outline, routed globally without overflow and in detail without router
+violations, and went on to GDS and a whole sign-off run
+(runs/p9_first_route.rst). Every miss stands in
 `signoff/pending` with its figure and cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
 built, and the flight revision with its power monitor is not started.
 
@@ -36,7 +36,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
 | Static IR drop | 2% per rail | not yet run on a routed database; feed points at the chip's strap crossings (doc/integration.rst) | - |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5, detailed routing to 3 Metal2 spacing violations | p9 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5, detailed routing without router violations; 99 antenna nets not repaired | p9 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
