@@ -201,7 +201,7 @@ for {set round 0} {$round < 3} {incr round} {
             foreach pin $::branch_roots($branch) {
                 for {set i 0} {$i < $count} {incr i} {
                     insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] \
-                        -buffer_name clock_delay -net_name clock_delay
+                        -buffer_name clock_delay -net_name clock_delay_net
                     incr added
                 }
             }

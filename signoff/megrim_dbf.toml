@@ -37,6 +37,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
 
+# APB inputs that the interface ignores
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the interface ignores apb_pprot and address bits 1:0 (doc/interface.rst, sections 1 and 4)"
+
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
