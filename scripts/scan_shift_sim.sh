@@ -27,8 +27,17 @@ openroad -exit -no_init "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1
 lengths=$(awk '/^chain/ {printf "+length%s=%s ", $2, $4}' "$report")
 [ "$(echo "$lengths" | wc -w)" -eq 9 ] || { echo "scan_shift_sim: expected 9 chains in $report"; exit 1; }
 
+# Run-time copy of the cell models in which each flip-flop's Q has 0.1 ns
+# of delay. With zero delays, a clock tree of buffers lets a flip-flop late
+# on the tree take its neighbour's new value in the same edge.
+awk '/^module sg13g2_s?dfr/ {flop = 1} /^endmodule/ {flop = 0}
+     flop && /^[ \t]*buf \(Q, / {sub(/buf \(Q, /, "buf #0.1 (Q, ")} {print}' \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_q_delay.v"
+grep -q "buf #0.1 (Q, " "$out/sg13g2_stdcell_q_delay.v" \
+    || { echo "scan_shift_sim: no flip-flop output found in the cell models"; exit 1; }
+
 iverilog -g2012 -gno-specify -o "$out/scan.vvp" -s megrim_dbf_scan_tb -DFUNCTIONAL \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$out/sg13g2_stdcell_q_delay.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

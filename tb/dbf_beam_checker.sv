@@ -92,9 +92,14 @@ module dbf_beam_checker (
     pending.delete();
   endfunction
 
+  // Outputs are judged only once rst_n has been low. Before that the
+  // registers hold whatever the simulator starts them with.
+  bit reset_seen = 1'b0;
+
   // Slot 0 from the port
   always @(posedge clk) begin
     if (!rst_n) begin
+      reset_seen = 1'b1;
       state = OFF;
       pending.delete();
     end else if (state == ARMED && ch_valid) begin
@@ -124,7 +129,7 @@ module dbf_beam_checker (
     if (!rst_n) begin
       if (beam_valid)
         fail("beam_valid high while rst_n is low");
-    end else begin
+    end else if (reset_seen) begin
       if (beam_valid) begin
         beams++;
         if (pending.size() == 0) begin
