@@ -164,3 +164,75 @@ wire (Metal2 2.14 m, Metal3 3.23 m, Metal4 0.66 m, Metal5 0.79 m) and
 833,114 vias. The antenna check after routing found 99 nets and 108 pins
 over the ratio, which the repair on the global routes had not foreseen
 and which are not repaired.
+
+6 Finishing and sign-off
+========================
+
+The flow's finishing stage wrote the final database, parasitics and GDS.
+The Verilog written from that database declared a wire and a cell of the
+same name for each of the 13 branch-balance buffers (``clock_delayN``),
+which stopped the sign-off's netlist checks in Yosys. The nets were
+renamed by ``flow/eco/rename_clock_delay_nets.tcl`` on the final database,
+without touching its wiring, and ``flow/post_cts.tcl`` now gives them
+their own names. The whole sign-off run then used the renamed database
+with the bench fix described below, on twelve threads.
+
+The verdicts are given below. A check marked pass failed only because
+``signoff/pending`` still listed it, and its row has been removed.
+
+============  ========  ==========================================================
+Check         Verdict   Figure or cause
+============  ========  ==========================================================
+lock          pass
+design        pass
+size          pass      92,401 logic cells
+structure     pass      with ``apb_paddr[1:0]`` and ``apb_pprot`` allowed as unread
+bench         pass      15 of 15
+coverage      pass      100% lines, 99.8% branches
+mutants       pass      29 of 30, 20 of 20
+gatesim       pass      22 runs on the synthesized and final netlists
+equiv         pass      final netlist against the synthesized one, ``scan_en`` = 0
+crossings     pass
+placement     pass
+macros        pass
+grid          pass
+routing       pass      no router violation
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+power         pass      on the workload's activity (figure in the run's report)
+ir            pass      0.19% on ``VDD`` (2.23 mV) and ``VSS`` (2.28 mV), fed at the
+                        616 and 621 strap crossings of doc/integration.rst
+lvs           pass      SRAMs as black boxes
+antenna       fail      99 nets, worst ratio 246 against 200 on Metal3
+electrical    fail      679 pins over the slew limit at the slow corner (worst
+                        12.19 ns), 200 over the load limit (worst 756 fF)
+slack         fail      setup -16.3 ns slow, -5.15 ns typical; hold -0.243 ns slow,
+                        -0.264 ns fast; recovery -3.29 ns
+clocks        fail      port skew 0.814 ns (limit 0.5 ns), clock slew 383 ps
+                        (limit 150 ps) at the typical corner
+rtl           pass      1,505 of 47,002 compare points rest on 20,000 random
+                        cycles rather than a proof
+drc           open      the deck had not finished when this record was written
+record        open      no runs/signoff.csv, see signoff/pending
+============  ========  ==========================================================
+
+The gate-level runs first failed at time 0 on every netlist, because the
+bench judged ``beam_valid`` before any reset while the simulator started
+every register at 1. The beam checker now judges outputs only once
+``rst_n`` has been low, and the 22 gate-level runs pass (they were run
+again on their own after the fix). The setup, slew and load misses come
+from the routes that nothing repaired after global routing: the worst
+path is the register decode of section 4, now at -16.3 ns with extracted
+parasitics. The hold misses are channel-bus inputs whose registers sit
+late on the tree, which the port skew figure also shows.
+
+The scan shift simulation (``scripts/scan_shift_sim.sh``) failed on the
+routed netlist with 1,029 mismatches in zero delay, since a register late
+on the clock tree took its neighbour's new value. With 0.1 ns on each
+flip-flop output in a run-time copy of the cell models it passes through
+all nine chains.
+
+The picture of the routed database is runs/p9_layout.png.

@@ -18,7 +18,10 @@ design is placed and has its clock tree, but global routing with timing
 repair stopped on congestion. The first full pass, run p9 in the previous
 outline, routed globally without overflow and in detail without router
 violations, and went on to GDS and a whole sign-off run
-(runs/p9_first_route.rst). Every miss stands in
+(runs/p9_first_route.rst). That run passes the bench, coverage, mutants,
+gate-level simulation, equivalence, RTL match, crossings, LVS, power and
+IR drop, and fails slack, slew and load, clock skew at the ports and
+antennas, all on routes that no repair followed after global routing. Every miss stands in
 `signoff/pending` with its figure and cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
 built, and the flight revision with its power monitor is not started.
 
@@ -31,12 +34,12 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -0.78 ns after placement (target about -0.43 ns), -0.95 ns after the clock tree (TNS -37.4 ns); -7.65 ns at global route without repair | p10, p9 |
-| Hold | slow and fast corners | +0.055 ns at the slow corner after the tree, 1,193 hold buffers; fast corner not yet timed on a routed database | p10 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -0.78 ns after placement (target about -0.43 ns), -0.95 ns after the clock tree (TNS -37.4 ns); routed in the previous outline -16.3 ns, with no repair after global routing | p10, p9 |
+| Hold | slow and fast corners | routed: -0.243 ns slow, -0.264 ns fast, on channel-bus inputs; +0.055 ns after the tree in the frozen outline | p9, p10 |
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
-| Static IR drop | 2% per rail | not yet run on a routed database; feed points at the chip's strap crossings (doc/integration.rst) | - |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow on Metal2 to Metal5, detailed routing without router violations; 99 antenna nets not repaired | p9 |
+| Static IR drop | 2% per rail | 0.19% on VDD and on VSS, fed at the chip's strap crossings (doc/integration.rst) | p9 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5; LVS clean; 99 antenna nets not repaired; DRC deck not finished | p9 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
