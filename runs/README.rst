@@ -125,11 +125,11 @@ give.
      - p8_trial_mapping.rst
    * - p9
      - GDS and whole sign-off run (previous outline); detailed routing in 6 iterations
-     - -1.12 (tree), -7.65 (global route, no repair)
-     - -73.64 (tree), -735.8 (global route)
-     - +0.038 slow after the tree, -0.598 at global route; 1,046 hold buffers
+     - -1.12 (tree), -16.3 (routed, sign-off)
+     - -73.64 (tree), -1,281 (routed, sign-off)
+     - routed -0.243 slow, -0.264 fast; 1,046 hold buffers
      - 0 (global route)
-     - 0 router violations; 99 antenna nets
+     - 0 router violations, LVS clean, 99 antenna nets; DRC deck not finished
      - 1.864 (placed)
      - p9_first_route.rst
    * - p10

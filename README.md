@@ -80,7 +80,7 @@ seen to fail on a bad input (runs/checks.rst).
 |---|---|
 | `model/check_model.py` | the reference model against the specification's gain, flatness, image, band-edge and delay properties |
 | `scripts/xprop_sim.sh` | no control output unknown after reset (four-state, Icarus) |
-| `scripts/scan_shift_sim.sh` | a pattern shifted through each of the nine scan chains of the placed netlist |
+| `scripts/scan_shift_sim.sh` | a pattern shifted through each of the nine scan chains of the placed or routed netlist |
 | `scripts/check_floorplan.tcl` | utilization as doc/floorplan.rst defines it, keep-out, pin sides, macro placement and orientation against the plan, region density, chains, routing layers |
 | `scripts/clock_report.tcl` | arrival spread (skew) and insertion delay of each clock over its registers and SRAM clock pins |
 | `flow/check_flow.tcl` | unconstrained endpoints, unmatched constraints, macro legality, unconnected supplies |
@@ -128,6 +128,6 @@ through placement. Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
 | `make coverage` | line and branch coverage of the bench |
-| `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed database |
+| `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed or routed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
