@@ -39,8 +39,12 @@ off flat as one level.
        the placed netlist at 25 MHz, with ``test_mode`` and ``scan_en`` at 1
      - SCAN PASS, chains of 1,720 and 1,721 flip-flops on ``clk`` and 96
        on ``pclk`` (run p3, global placement), and chains of 1,732 and 96
-       on the placed netlist of p5; 256 bits compared on each
-     - chain 3 given as 1,722 long: SCAN FAIL, 129 mismatches
+       on the placed netlist of p5; 256 bits compared on each. SCAN PASS
+       on the routed netlist of p9, with 0.1 ns on every flip-flop output
+       in a run-time copy of the cell models (in zero delay the clock tree
+       gave 1,029 mismatches)
+     - chain 3 given as 1,722 long: SCAN FAIL, 129 mismatches; on p9,
+       chain 3 given 10 flip-flops short: SCAN FAIL, 135 mismatches
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-out, pin sides, macro orientation, region density,
        chains, routing layers (doc/floorplan.rst, section 9)
