@@ -215,7 +215,9 @@ clocks        fail      port skew 0.814 ns (limit 0.5 ns), clock slew 383 ps
                         (limit 150 ps) at the typical corner
 rtl           pass      1,505 of 47,002 compare points rest on 20,000 random
                         cycles rather than a proof
-drc           open      the deck had not finished when this record was written
+drc           open      the kit's decks for LU.a and LU.d found 0 errors; the
+                        main deck and three others had not finished after 64
+                        minutes, when this record was written
 record        open      no runs/signoff.csv, see signoff/pending
 ============  ========  ==========================================================
 
