@@ -92,6 +92,14 @@ generator, not a check.
 
 ## Known weaknesses
 
+* The delay-line columns leave a gap of 9.65 um, and 282 nets cross the
+  array. The global-route overflow of every trial sat at the east mouth of
+  channel 0, and the repair on the global routes ended in congestion
+  (runs/p10_frozen_outline.rst).
+* The free branch of `clk` spreads over 0.72 ns, against a target of
+  0.30 ns (scripts/clock_report.tcl).
+* The sign-off's RTL match rests on random simulation for 1,505 of its
+  47,002 compare points (run p9).
 * One mutant survives: the datapath clock-gate enable stuck at 1. It keeps
   the clock running while the block is disabled, which changes no port and
   only costs power.
