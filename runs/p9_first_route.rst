@@ -215,8 +215,8 @@ clocks        fail      port skew 0.814 ns (limit 0.5 ns), clock slew 383 ps
                         (limit 150 ps) at the typical corner
 rtl           pass      1,505 of 47,002 compare points rest on 20,000 random
                         cycles rather than a proof
-drc           open      the kit's decks for LU.a and LU.d found 0 errors; the
-                        main deck and three others had not finished after 64
+drc           open      five of the kit's extra decks found 0 errors; the main
+                        deck and the tiled deck had not finished after 86
                         minutes, when this record was written
 record        open      no runs/signoff.csv, see signoff/pending
 ============  ========  ==========================================================

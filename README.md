@@ -39,7 +39,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
 | Static IR drop | 2% per rail | 0.19% on VDD and on VSS, fed at the chip's strap crossings (doc/integration.rst) | p9 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5; LVS clean; 99 antenna nets not repaired; DRC deck not finished | p9 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5; LVS clean; 99 antenna nets not repaired; five extra DRC decks clean, main deck not finished | p9 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
