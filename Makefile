@@ -158,8 +158,31 @@ own-checks: final
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/megrim_dbf.toml -D base=$(BASE) --out build/signoff/megrim_dbf -j $(NUM_CORES) || status=1; \
+	signoff run signoff/megrim_dbf.toml -D base=$(BASE) --out build/signoff/megrim_dbf -j $(NUM_CORES) \
+	    $(if $(RECORD),--record) || status=1; \
 	exit $$status
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Abstract LEF, a Liberty timing model for each corner, the routed netlist,
+# its parasitics and the GDS of the finished block, under build/views.
+# Each timing model is written in a session of its own: with several
+# corners loaded, the fast model takes the slow clock-to-output.
+VIEWS      := $(PROJECT)/build/views
+TYP_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	    $(ORFS) CORNERS=$$corner TYP_LIB_FILES="$(TYP_LIBS)" do-generate_abstract || exit 1; \
+	    cp $(RESULTS)/megrim_dbf_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
 
 # ==========================================================================
 # Verification and CI

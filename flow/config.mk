@@ -112,12 +112,14 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 
-# No timing repair runs on the global routes. In run p10 it brought the
-# worst slack from a register decode on a 0.41 pF route (-7.65 ns in p9)
-# to -0.78 ns, but its 1,041 buffers left the incremental global route in
-# congestion it could not clear (GRT-0232). post_global_route.tcl repairs
-# antennas in place of the flow's own pass.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, load, setup and hold are repaired on the global routes. In run p10
+# this repair brought the worst slack from a register decode on a 0.41 pF
+# route (-7.65 ns in p9) to -0.78 ns, but its 1,041 buffers left the
+# incremental global route in congestion it could not clear (GRT-0232) at
+# the east mouth of delay-line channel 0. The columns now stand 39.4 um
+# apart (macro_place.tcl). post_global_route.tcl repairs antennas in place
+# of the flow's own pass.
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
 
 # Fill is placed before detailed routing (pre_detail_route.tcl), so the

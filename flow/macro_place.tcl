@@ -58,8 +58,14 @@ place_on_grid $t3 [expr {$keepout_x0 - $keepout_clearance - $trajectory_width}] 
 # Two columns of two face-to-face pairs. Lanes 2p and 2p+1 share the pin
 # channel of pair p, with the even lane below it (MX) and the odd lane
 # above it (R0). Pairs 0 and 1 sit in the lower row, 2 and 3 in the upper.
+# The columns stand 39.4 um apart: the macros block Metal2 to Metal4, and
+# the 9.65 um gap of runs p9 and p10 left the 282 nets that cross the
+# array to the east mouth of channel 0, where global routing overflowed
+# and the repair on the global routes stopped on congestion (p10). The gap
+# stays under the 40 um at which floorplan.tcl sets a soft blockage, so it
+# is kept for routing and buffers.
 set channel    90.0
-set column_gap 10.0
+set column_gap 39.5
 set row_gap    10.0
 
 set array_height [expr {4 * $delay_height + 2 * $channel + $row_gap}]

@@ -218,6 +218,103 @@ estimate_parasitics -placement
 report_clock_latency -digits 3
 
 # ==========================================================================
+# Port registers
+# ==========================================================================
+
+# Sign-off wants every register on a port path within 500 ps of its
+# clock's mean arrival at each corner (run p9: 0.814 ns on 12 of 179
+# channel-bus registers). The mean is the one that the SDC's port budgets
+# use (/opt/signoff/sdc.tcl, ::clock_arrival::measure). An early register
+# gets a chain of small buffers ahead of its clock pin; a late one moves
+# to the net above its leaf buffer while that net has room under the
+# fanout limit. The window is kept narrower than 500 ps for the changes
+# of routing.
+set port_window  0.30
+set port_target  0.10
+set port_buffer  sg13g2_buf_2
+set ::port_skip  {clk pclk rst_n presetn test_mode scan_en}
+
+proc port_registers {} {
+    set inputs  [lmap port [all_inputs] {
+        set name [get_name $port]
+        if {$name in $::port_skip || [string match scan_in* $name]} continue
+        set port
+    }]
+    set outputs [lmap port [all_outputs] {
+        if {[string match scan_out* [get_name $port]]} continue
+        set port
+    }]
+    set found {}
+    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+                        [all_fanin -to $outputs -startpoints_only -flat]] {
+        if {[$pin is_top_level_port]} continue
+        dict set found [get_full_name [$pin instance]] 1
+    }
+    return $found
+}
+
+# {register {deviation_ns clock_pin}}: the largest distance from the mean
+# over the corners, signed, with the clock pin as an STA object
+proc port_deviations {clock registers} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set result {}
+    dict for {pin corners} $pins {
+        set inst [get_full_name [$pin instance]]
+        if {![dict exists $registers $inst]} continue
+        set worst 0.0
+        dict for {corner time} $corners {
+            set offset [expr {($time - [dict get $means $corner]) * 1e9}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+        dict set result $inst [list $worst $pin]
+    }
+    return $result
+}
+
+set port_regs [port_registers]
+puts "Port registers: [dict size $port_regs]"
+set port_buffers 0
+set port_moves   0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach clock {clk pclk} {
+        set deviations [port_deviations $clock $port_regs]
+        set worst 0.0
+        dict for {inst record} $deviations {
+            lassign $record offset pin
+            if {abs($offset) > abs($worst)} { set worst $offset }
+            if {$offset < -$port_window} {
+                set count [expr {max(1, int((-$offset - $port_target) / ($round == 0 ? 0.12 : 0.10)))}]
+                for {set i 0} {$i < $count} {incr i} {
+                    insert_buffer -buffer_cell $port_buffer -load_pins $pin \
+                        -buffer_name port_clock_delay -net_name port_clock_net
+                }
+                incr port_buffers $count
+                incr changed
+            } elseif {$offset > $port_window} {
+                set iterm  [sta::sta_to_db_pin $pin]
+                set driver [driver_of [$iterm getNet]]
+                if {$driver eq "NULL" || ![is_buffer $driver]} continue
+                set parent [[$driver findITerm A] getNet]
+                if {$parent eq "NULL" || [sink_count $parent] >= $fanout_limit} continue
+                $iterm connect $parent
+                incr port_moves
+                incr changed
+            }
+        }
+        puts [format "Port registers of %s, round %d: %d, worst %.3f ns from the mean" \
+            $clock $round [dict size $deviations] $worst]
+    }
+    if {$changed == 0} break
+}
+puts "Port register clock buffers: $port_buffers, moves up the tree: $port_moves"
+
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
+# ==========================================================================
 # Timing repair
 # ==========================================================================
 

@@ -2,8 +2,8 @@
 # post_global_route.tcl : antenna repair on the global routes
 # ==========================================================================
 
-# No timing repair runs here (flow/config.mk). Slew, load, setup and hold
-# stay as the tree step left them.
+# The flow has repaired slew, load, setup and hold on the global routes
+# before this hook (SKIP_INCREMENTAL_REPAIR = 0 in flow/config.mk).
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
