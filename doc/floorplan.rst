@@ -69,12 +69,12 @@ T2     band 2  R0             15.36        1644.30      south, into the north ga
 T3     band 3  R0             1371.36      1644.30      south
 D0     0       MX             15.36        555.66       channel 0
 D1     1       R0             15.36        782.46       channel 0
-D2     2       MX             444.96       555.66       channel 0
-D3     3       R0             444.96       782.46       channel 0
+D2     2       MX             474.72       555.66       channel 0
+D3     3       R0             474.72       782.46       channel 0
 D4     4       MX             15.36        929.88       channel 1
 D5     5       R0             15.36        1156.68      channel 1
-D6     6       MX             444.96       929.88       channel 1
-D7     7       R0             444.96       1156.68      channel 1
+D6     6       MX             474.72       929.88       channel 1
+D7     7       R0             474.72       1156.68      channel 1
 =====  ======  =============  ===========  ===========  =========================
 
 The delay lines form two columns of two face-to-face pairs. Each pair
@@ -86,6 +86,16 @@ Metal3 tracks), the deskew logic of four lanes (about 15,000 um2 in
 between the trajectory rows, which leaves west gaps of 349.20 um below it
 and 350.65 um above it.
 
+The columns stand 39.41 um apart. The macros block Metal2 to Metal4, so
+every net that crosses the array on those layers goes through this gap
+or round the east end of the columns. In runs p9 and p10 the gap was
+9.65 um: the 282 nets that cross the array (141 between channel 0 and
+the strip under D0 and D2, 49 from south to north, 92 between channel 1
+and the north strip) met at the east mouth of channel 0, where global
+routing overflowed in every trial and the incremental global route after
+the repair stopped on congestion (p10). Run p11 is the first with the
+wider gap; it costs the lane fences 29.76 um of width.
+
 T0 and T1 leave a gap of 99.68 um on the south edge for the test pins.
 T3 ends 50.24 um west of the keep-out. The trajectory pins face the lane
 band, and a strip of 20 um in front of them is kept free of lane fences
@@ -95,7 +105,7 @@ for the capture registers and hold buffers.
 ========================
 
 Every channel narrower than 40 um between two macros, or between a macro
-and the core edge, gets a soft placement blockage. These are the 9.65 um
+and the core edge, gets a soft placement blockage. These are the 39.41 um
 gap between the delay-line columns, the 10.45 um gap between the
 delay-line rows and the 1.44 um strip above T2 and T3. Row pieces
 shorter than 20 um are removed, because no strap reaches their rails.
@@ -118,10 +128,10 @@ the table below (x0 y0 x1 y1, um).
 ==========  =====================================================  ==========
 Fence       Boxes                                                  Area (um2)
 ==========  =====================================================  ==========
-lanes_0_1   15.36 226.46 2808.96 480.99                            711,058
-lanes_2_3   874.91 490.99 2808.96 858.64                           711,059
-lanes_4_5   874.91 868.64 2808.96 1112.66,                         711,058
-            874.91 1112.66 2196.08 1293.65
+lanes_0_1   15.36 226.46 2808.96 477.84                            702,262
+lanes_2_3   904.67 487.84 2808.96 856.62                           702,262
+lanes_4_5   904.67 866.62 2808.96 1112.66,                         702,262
+            904.67 1112.66 2196.08 1293.65
 lanes_6_7   15.36 1303.65 2196.08 1624.30                          699,248
 ==========  =====================================================  ==========
 

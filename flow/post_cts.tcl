@@ -245,28 +245,42 @@ proc port_registers {} {
         set port
     }]
     set found {}
-    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                        [all_fanin -to $outputs -startpoints_only -flat]] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[$pin is_top_level_port]} continue
         dict set found [get_full_name [$pin instance]] 1
     }
     return $found
 }
 
-# {register {deviation_ns clock_pin}}: the largest distance from the mean
-# over the corners, signed, with the clock pin as an STA object
-proc port_deviations {clock registers} {
+# The clock's mean arrival at each corner over all its registers, and the
+# clock pins of its port registers. The mean is measured once: the few
+# port registers that change below move it by a few picoseconds.
+proc port_clock {clock registers} {
     lassign [::clock_arrival::measure $clock] name pins means
-    set result {}
+    set ports {}
     dict for {pin corners} $pins {
-        set inst [get_full_name [$pin instance]]
-        if {![dict exists $registers $inst]} continue
+        if {[dict exists $registers [get_full_name [$pin instance]]]} {
+            lappend ports $pin
+        }
+    }
+    return [list $means $ports]
+}
+
+# {clock_pin deviation_ns}: the largest distance from the mean over the
+# corners, signed
+proc port_deviations {clock means pins} {
+    sta::worst_slack_cmd max
+    set result {}
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set times  [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
         set worst 0.0
-        dict for {corner time} $corners {
+        dict for {corner time} [dict get $times $clock] {
             set offset [expr {($time - [dict get $means $corner]) * 1e9}]
             if {abs($offset) > abs($worst)} { set worst $offset }
         }
-        dict set result $inst [list $worst $pin]
+        lappend result $pin $worst
     }
     return $result
 }
@@ -275,14 +289,14 @@ set port_regs [port_registers]
 puts "Port registers: [dict size $port_regs]"
 set port_buffers 0
 set port_moves   0
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set changed 0
-    foreach clock {clk pclk} {
-        set deviations [port_deviations $clock $port_regs]
+estimate_parasitics -placement
+foreach clock {clk pclk} {
+    lassign [port_clock $clock $port_regs] means pins
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
         set worst 0.0
-        dict for {inst record} $deviations {
-            lassign $record offset pin
+        foreach {pin offset} [port_deviations $clock $means $pins] {
             if {abs($offset) > abs($worst)} { set worst $offset }
             if {$offset < -$port_window} {
                 set count [expr {max(1, int((-$offset - $port_target) / ($round == 0 ? 0.12 : 0.10)))}]
@@ -303,10 +317,10 @@ for {set round 0} {$round < 4} {incr round} {
                 incr changed
             }
         }
-        puts [format "Port registers of %s, round %d: %d, worst %.3f ns from the mean" \
-            $clock $round [dict size $deviations] $worst]
+        puts [format "Port registers of %s, round %d: %d, worst %.3f ns from the mean, %d changed" \
+            $clock $round [llength $pins] $worst $changed]
+        if {$changed == 0} break
     }
-    if {$changed == 0} break
 }
 puts "Port register clock buffers: $port_buffers, moves up the tree: $port_moves"
 
