@@ -48,7 +48,8 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL),Design|Floorp
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
-FINAL_HASH     := $(call stage_hash,$(ROUTE_HASH),,Design|Routing and finishing)
+ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco.tcl,Design|Routing and finishing)
+FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
 define restart
@@ -60,47 +61,58 @@ endef
 # Stages
 # ==========================================================================
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place:     $(STAMPS)/place.$(PLACE_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
+eco:       $(STAMPS)/eco.$(ECO_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/netlist.$(NETLIST_HASH):
-	$(call restart,netlist synth floorplan place cts route final)
+	$(call restart,netlist synth floorplan place cts route eco final)
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(STAMPS)/netlist.$(NETLIST_HASH)
-	$(call restart,synth floorplan place cts route final)
+	$(call restart,synth floorplan place cts route eco final)
 	cp constraints/megrim_dbf_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	$(call restart,floorplan place cts route final)
+	$(call restart,floorplan place cts route eco final)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	$(call restart,place cts route final)
+	$(call restart,place cts route eco final)
 	$(ORFS) do-place
 	touch $@
 
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
-	$(call restart,cts route final)
+	$(call restart,cts route eco final)
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
-	$(call restart,route final)
+	$(call restart,route eco final)
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+# Repair on the extracted routes and incremental routing (flow/eco.tcl).
+# It reads the routed and filled database, which the route stage keeps,
+# and its result becomes the final stage's input.
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	$(call restart,eco final)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	$(call restart,final)
 	$(ORFS) do-finish do-gds
 	touch $@

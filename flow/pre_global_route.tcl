@@ -23,6 +23,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # ==========================================================================
+# Scan enable
+# ==========================================================================
+
+# The flow leaves scan_en free so that hold repair covers the shift paths
+# (constraints/megrim_dbf_func.sdc). Sign-off holds it constant in both
+# modes, so its own paths to the 14,365 scan-enable pins are timed in no
+# sign-off mode. Their setup is set false here, for the repair on the
+# global routes only: after the tree, setup repair spent 2,000 of its
+# 3,500 passes on a scan-enable pin of u_apb at -1.01 ns (run p11). Hold on
+# these paths stays timed.
+set_false_path -setup -from [get_ports scan_en]
+
+# ==========================================================================
 # SRAM edge antennas
 # ==========================================================================
 

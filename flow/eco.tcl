@@ -1,0 +1,141 @@
+# ==========================================================================
+# eco.tcl : repair on the routed database, then incremental routing
+# ==========================================================================
+
+# The repair on the global routes works from estimated parasitics. This
+# stage extracts the routed database with the flow's OpenRCX rules, repairs
+# slew, load, setup and hold on the extracted parasitics, and routes again
+# only the nets whose pins changed or moved. It reads 5_3_fillcell.odb (the
+# routed and filled database) and writes 5_4_eco.odb, which the Makefile
+# copies to 5_route.odb for the final stage. Run through the flow's
+# Makefile (make run RUN_SCRIPT=...), so that the flow's settings hold.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# As on the global routes (pre_global_route.tcl): scan_en is held at
+# sign-off, so its own setup paths are left out of the repair.
+set_false_path -setup -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::spef
+    read_spef $::spef
+}
+
+proc figures {label} {
+    puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+    puts [format "eco %s: slew %d, load %d, fanout %d violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+}
+
+extract
+figures "routed"
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# Master, location and nets of every cell before the repair
+set before {}
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
+# Only new and resized cells move: the rest is locked around legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new, resized, moved or removed cell lose their wires
+set touched {}
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master x y
+        lassign [$inst getLocation] now_x now_y
+        if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name record} $before {
+    if {[dict exists $present $name]} continue
+    foreach net_name [lindex $record 3] {
+        dict set touched $net_name 1
+    }
+}
+set rewired 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more than before, $rewired nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ==========================================================================
+# Fill and detailed routing
+# ==========================================================================
+
+# Fill goes in before detailed routing, as in pre_detail_route.tcl
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+extract
+figures "after the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -92,10 +92,15 @@ generator, not a check.
 
 ## Known weaknesses
 
-* The delay-line columns leave a gap of 9.65 um, and 282 nets cross the
-  array. The global-route overflow of every trial sat at the east mouth of
-  channel 0, and the repair on the global routes ended in congestion
-  (runs/p10_frozen_outline.rst).
+* `scan_en` is held constant in both sign-off modes, so its own paths to
+  the 14,365 scan-enable pins are timed in no mode; only the flow times
+  them, and it sets their setup false on the global routes
+  (flow/pre_global_route.tcl). A tester must let `scan_en` settle for
+  several cycles before each capture and shift.
+* The flow's tree-stage report (4_cts_final.rpt) is written before the
+  clock-tree hook reads the constraints again, so its port slacks count
+  from an ideal clock. scripts/stage_timing.tcl gives the figures of the
+  run records.
 * The free branch of `clk` spreads over 0.72 ns, against a target of
   0.30 ns (scripts/clock_report.tcl).
 * The sign-off's RTL match rests on random simulation for 1,505 of its
