@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Setup is bounded to 300 passes: on the global routes of p11 the whole
+# repair of setup and hold took 44 minutes and left the lane analysis,
+# a logic-depth limit, at -0.77 ns.
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 300 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
 # Only new and resized cells move: the rest is locked around legalization

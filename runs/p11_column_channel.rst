@@ -1,0 +1,90 @@
+.. ==========================================================================
+.. p11_column_channel.rst : routing channel between the delay-line columns
+.. ==========================================================================
+
+=================================================
+p11 Routing channel between the delay-line columns
+=================================================
+
+1 Run
+=====
+
+The frozen netlist (doc/spec.rst, section 11) in the frozen outline of
+run p10, with three changes:
+
+* The delay-line columns stand 39.41 um apart instead of 9.65 um
+  (flow/macro_place.tcl; doc/floorplan.rst, section 2). The lane fences
+  east of the array lose 29.76 um of width.
+* The flow's slew, load, setup and hold repair on the global routes runs
+  again (SKIP_INCREMENTAL_REPAIR = 0), with the setup of scan_en's own
+  paths set false for it (flow/pre_global_route.tcl).
+* After the tree, registers on port paths are brought within 0.30 ns of
+  their clock's mean arrival (flow/post_cts.tcl, section Port registers).
+
+Synthesis ran again from the committed RTL on a new machine, and gave the
+netlist of p9 and p10. Placement ran on 14 threads, the tree on 7, global
+routing on 9.
+
+2 Placement and clock tree
+==========================
+
+===================================================  ============  ============
+Figure                                               p10           p11
+===================================================  ============  ============
+Utilization (doc/floorplan.rst definition)           50.0%         50.0%
+Lane region density, highest                         0.519         0.518
+Worst setup slack, placed (flow's view)              -0.78 ns      -0.98 ns
+Total negative slack, placed (flow's view)           -9.78 ns      -94.79 ns
+``clk`` arrival spread                               0.728 ns      0.597 ns
+``clk`` latest insertion delay                       4.033 ns      3.900 ns
+``pclk`` arrival spread                              -             0.177 ns
+Port registers off the mean, after the tree          -             0.236 ns
+Hold buffers at the tree                             1,193         1,037
+Setup after the tree (scan_en held), worst, total    -             -0.981 ns, -54.94 ns
+Setup endpoints failing after the tree               -             285
+Hold after the tree (scan_en held)                   +0.055 ns     -0.066 ns
+===================================================  ============  ============
+
+The placed figures are the flow's (3_detailed_place.rpt: slow corner,
+placement parasitics, ideal clocks, scan_en free). The tree figures are
+from scripts/clock_report.tcl and scripts/stage_timing.tcl, which reads
+the functional constraints with scan_en held at 0 as sign-off does; the
+flow's own tree report is written before flow/post_cts.tcl reads the
+constraints again. On the placed database stage_timing.tcl reads
+-1.294 ns and -88.79 ns where the flow's report reads -0.98 ns; the cause
+of that difference was not found.
+
+The placed worst paths are the lane analysis transform (lane 7, quarter
+to band sample, -0.98 ns), the fractional-delay and weight products and
+the synthesis partial products. The wider channel moves the lane fences
+29.76 um east and costs the placed slack 0.2 ns against p10.
+
+The port-register section found 163 registers of ``clk`` and 87 of
+``pclk`` on port paths, the worst 0.236 ns from its clock's mean, and
+changed none of them.
+
+3 Global routing with repair
+============================
+
+===================================================  ============
+Figure                                               p11
+===================================================  ============
+Overflow, first global route                         0 (after 3 extra iterations)
+Metal2 / Metal3 / Metal4 / Metal5 usage              43.1% / 46.4% / 7.9% / 8.5%
+Slew, fanout and load repair                         444 buffers in 114 nets
+Setup repair                                         463 buffers, 128 removed, 711 resized
+Worst setup slack after setup repair                 -0.773 ns, 10 endpoints
+Hold repair                                          328 buffers
+Incremental global routes after the repairs          no overflow, no GRT-0232
+Antenna repair                                       510 violations, 0 after five rounds
+Worst setup / hold after antennas                    -0.897 ns / -0.207 ns
+Total negative setup slack after antennas            -5.85 ns
+Stage time                                           66 minutes (repair 44)
+===================================================  ============
+
+All figures are the flow's (slow and fast corners, global-route
+parasitics, scan_en free). The incremental global routes that stopped p10
+passed with the channel. The repair left 12 pins of the trajectory SRAMs
+at up to 2.96 ns of slew against 0.60 ns: net ``net17433`` is driven by a
+drive-1 fanout buffer at the lane band's west end and runs to the data
+pins of T0 and T1. The lane analysis stays the worst setup path.
