@@ -32,9 +32,10 @@ proc figures {label} {
     puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
         [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-    puts [format "eco %s: slew %d, load %d, fanout %d violations" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-        [sta::max_fanout_violation_count]]
+    # The fanout count is left out: sta::max_fanout_violation_count
+    # crashed here on the extracted database (signal 11 in CheckFanouts).
+    puts [format "eco %s: slew %d, load %d violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 extract
@@ -118,7 +119,11 @@ foreach net_name [dict keys $touched] {
         incr rewired
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more than before, $rewired nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { incr added }
+}
+puts "eco: $added cells added, $rewired nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

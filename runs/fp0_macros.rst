@@ -58,5 +58,5 @@ script had placed.
 
 The picture of this run was drawn by a renderer outside the repository
 and is not kept. The pictures of runs p7 (runs/p7_layout.png) and p10
-(runs/layout.png) are drawn by
+(runs/p10_layout.png) are drawn by
 scripts/layout_dump.tcl and scripts/layout_picture.py.

@@ -95,4 +95,4 @@ routing channel of 30 to 40 um between the columns, and regions that keep
 each channel's deskew logic and the adder-tree registers in place, are the
 next floorplan change.
 
-The picture of this run, after the clock tree, is runs/layout.png.
+The picture of this run, after the clock tree, is runs/p10_layout.png.

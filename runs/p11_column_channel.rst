@@ -88,3 +88,34 @@ passed with the channel. The repair left 12 pins of the trajectory SRAMs
 at up to 2.96 ns of slew against 0.60 ns: net ``net17433`` is driven by a
 drive-1 fanout buffer at the lane band's west end and runs to the data
 pins of T0 and T1. The lane analysis stays the worst setup path.
+
+4 Detailed routing
+==================
+
+Detailed routing ran on nine threads with fill placed before it, and
+ended without router violations after five iterations:
+
+=========  ==========  ==========
+Iteration  p9          p11
+=========  ==========  ==========
+0          43,306      43,980
+1          16,829      18,687
+2          15,213      16,842
+3          238         304
+4          3           0
+5          0           -
+=========  ==========  ==========
+
+The router took 80 minutes (90 with pin access) with a peak of 6.5 GB,
+and left 6.78 m of wire (Metal2 2.20 m, Metal3 3.25 m, Metal4 0.65 m,
+Metal5 0.67 m) and 838,947 vias. The antenna check after routing found
+127 nets and 148 pins over the ratio, against 0 on the global routes after
+their repair; they are not repaired (signoff/pending, antenna).
+
+The make process of the route stage was stopped by a process pattern
+meant for a second work folder while the router ran; the router went on
+and wrote 5_2_route.odb with the result above. The stage's remaining
+steps (the flow's fill-cell step and the copies to 5_route.odb and
+5_route.sdc) were then run with the flow's own targets
+(do-5_3_fillcell, do-5_route, do-5_route.sdc), and the stage's stamp set
+by hand.

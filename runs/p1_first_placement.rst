@@ -65,5 +65,5 @@ utilization of this run after repair was 50.8% (1.960 mm2 of cells in
 
 The picture of this run was drawn by a renderer outside the repository
 and is not kept. The pictures of runs p7 (runs/p7_layout.png) and p10
-(runs/layout.png) are drawn by
+(runs/p10_layout.png) are drawn by
 scripts/layout_dump.tcl and scripts/layout_picture.py.

@@ -117,5 +117,5 @@ The target of about -0.43 ns at placement is missed by about 3 ns.
 
 The picture of this run was drawn by a renderer outside the repository
 and is not kept. The pictures of runs p7 (runs/p7_layout.png) and p10
-(runs/layout.png) are drawn by
+(runs/p10_layout.png) are drawn by
 scripts/layout_dump.tcl and scripts/layout_picture.py.

@@ -8,7 +8,7 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout with the clock tree in the frozen outline, run p10: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
+![Routed layout in the frozen outline, run p11: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11)
 and passes its testbench (eleven runs, 100% of lines and 99.8% of
