@@ -6,9 +6,13 @@
 # stage extracts the routed database with the flow's OpenRCX rules, repairs
 # slew, load, setup and hold on the extracted parasitics, and routes again
 # only the nets whose pins changed or moved. It reads 5_3_fillcell.odb (the
-# routed and filled database) and writes 5_4_eco.odb, which the Makefile
-# copies to 5_route.odb for the final stage. Run through the flow's
-# Makefile (make run RUN_SCRIPT=...), so that the flow's settings hold.
+# routed and filled database) and writes 5_4_eco.odb beside it. Run it
+# through the flow's Makefile (make run RUN_SCRIPT=...; the project's
+# 'make eco'), so that the flow's settings hold.
+#
+# Status (run p11): the repair ran; detailed routing then stopped on 49
+# nets whose wires were left with non-orthogonal segments (DRT-1010), so
+# the stage is outside the chain of stages until that is found.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc

@@ -142,6 +142,16 @@ give.
      - 1.866 (placed)
      - p10_frozen_outline.rst
 
+   * - p11
+     - GDS and whole sign-off run in the frozen outline; 39.4 um channel between the delay-line columns; repair on the global routes; detailed routing in 5 iterations
+     - -0.98 (placed, flow), -0.981 (tree), -0.897 (global route, flow), -1.98 (routed, sign-off, slow)
+     - -54.94 (tree), -5.85 (global route, flow), -60.07 (routed, sign-off, slow)
+     - routed: slow met, -0.028 fast; 1,037 + 328 hold buffers
+     - 0 (global route, before and after repair)
+     - 0 router violations; 127 antenna nets; DRC and LVS in section 5 of the record
+     - 1.864 (placed)
+     - p11_column_channel.rst
+
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
 database in p5_bad_inputs.rst.

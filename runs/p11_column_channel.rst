@@ -119,3 +119,32 @@ steps (the flow's fill-cell step and the copies to 5_route.odb and
 5_route.sdc) were then run with the flow's own targets
 (do-5_3_fillcell, do-5_route, do-5_route.sdc), and the stage's stamp set
 by hand.
+
+6 Repair on the extracted routes (ECO stage, not finished)
+==========================================================
+
+flow/eco.tcl ran on a copy of the routed database (build/flow/e, four
+threads). It extracted the routes with the flow's OpenRCX rules, repaired,
+and legalized only new and resized cells:
+
+===================================================  ==================
+Figure (flow's view, scan_en setup false)            p11, ECO copy
+===================================================  ==================
+Setup before the repair, worst and total             -1.111 ns, -10.58 ns
+Hold before the repair                               -0.022 ns
+Slew and load violations before the repair           36 and 37
+Slew, load and fanout repair                         127 buffers in 107 nets
+Setup repair (300 passes)                            20 resized; -0.402 ns, 2 endpoints
+Hold repair                                          63 buffers
+Nets to route again                                  203
+===================================================  ==================
+
+Detailed routing then stopped at its first iteration on 49 nets whose
+wires held non-orthogonal segments (DRT-1010), among them net40 and the
+output nets beam_data[14] and beam_data[27]. Those nets were not in the
+set whose wires the script destroys, so the segments came from another
+step of the session; which one was not found. The stage is therefore kept
+out of the chain of stages (make eco writes 5_4_eco.odb beside the routed
+database), and the final database of p11 is the route stage's. The first
+attempt also crashed in sta::max_fanout_violation_count (signal 11), which
+the script no longer calls.

@@ -13,17 +13,23 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11)
 and passes its testbench (eleven runs, 100% of lines and 99.8% of
 branches, 29 of 30 and 20 of 20 mutants caught). The outline is set from
-the frozen netlist at 50.0% utilization (run p10). In that outline the
-design is placed and has its clock tree, but global routing with timing
-repair stopped on congestion. The first full pass, run p9 in the previous
-outline, routed globally without overflow and in detail without router
-violations, and went on to GDS and a whole sign-off run
-(runs/p9_first_route.rst). That run passes the bench, coverage, mutants,
-gate-level simulation, equivalence, RTL match, crossings, LVS, power and
-IR drop, and fails slack, slew and load, clock skew at the ports and
-antennas, all on routes that no repair followed after global routing. Every miss stands in
-`signoff/pending` with its figure and cause. The hand-off views other than GDS (LEF, Liberty, SPEF) are not
-built, and the flight revision with its power monitor is not started.
+the frozen netlist at 50.0% utilization (run p10). Run p11 takes the
+frozen netlist in that outline to GDS, with a 39.4 um routing channel
+between the delay-line columns and the flow's repair on the global
+routes: global routing without overflow, detailed routing without router
+violations, and a whole sign-off run in both modes
+(runs/p11_column_channel.rst). That run passes the bench, coverage,
+mutants, gate-level simulation, equivalence, crossings, placement,
+macros, grid, routing, parasitics, corners, power and IR drop, and fails
+setup at the slow corner (-1.98 ns on 157 endpoints; the typical corner
+meets), hold at the fast corner (-0.028 ns on 5 endpoints), reset
+recovery (-0.136 ns), slew and load (104 and 78 pins at the slow corner),
+clock slew (167 ps on 4 pins) and antennas (127 nets). Every miss stands
+in `signoff/pending` with its figure and cause. The hand-off views (LEF,
+Liberty per corner, netlist, SPEF, GDS) are written by `make views`. A
+repair stage on the extracted routes (`make eco`) repaired the slew, load
+and hold misses in a copy but did not finish its routing. The flight
+revision with its power monitor is not started.
 
 ## Targets
 
@@ -34,10 +40,10 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | worst slack -0.78 ns after placement (target about -0.43 ns), -0.95 ns after the clock tree (TNS -37.4 ns); routed in the previous outline -16.3 ns, with no repair after global routing | p10, p9 |
-| Hold | slow and fast corners | routed: -0.243 ns slow, -0.264 ns fast, on channel-bus inputs; +0.055 ns after the tree in the frozen outline | p9, p10 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: -1.98 ns at the slow corner (157 endpoints, TNS -60.1 ns), typical corner met; placed -0.98 ns in the flow's view (target about -0.43 ns) | p11 |
+| Hold | slow and fast corners | routed, sign-off: slow met, -0.028 ns at the fast corner on 5 endpoints | p11 |
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
-| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10 |
+| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10, p11 |
 | Static IR drop | 2% per rail | 0.19% on VDD and on VSS, fed at the chip's strap crossings (doc/integration.rst) | p9 |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5; LVS clean; 99 antenna nets not repaired; five extra DRC decks clean, main deck not finished | p9 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
@@ -101,8 +107,16 @@ generator, not a check.
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The free branch of `clk` spreads over 0.72 ns, against a target of
-  0.30 ns (scripts/clock_report.tcl).
+* The free branch of `clk` spreads over 0.597 ns, against a target of
+  0.30 ns (scripts/clock_report.tcl, run p11).
+* The repair on the global routes left drive-1 gates on routes of about
+  200 fF: the worst setup path at sign-off (synthesis bank, -1.98 ns)
+  runs through two of them, and the trajectory SRAMs' data pins see up to
+  3.16 ns of slew from a drive-1 fanout buffer (run p11). The repair on
+  the extracted routes (`make eco`) fixed such nets in a copy, but its
+  detailed routing stopped on non-orthogonal wires (DRT-1010).
+* The route stage leaves 127 nets over the antenna ratio (worst 361 on
+  Metal3): antennas are repaired on the global routes only (run p11).
 * The sign-off's RTL match rests on random simulation for 1,505 of its
   47,002 compare points (run p9).
 * One mutant survives: the datapath clock-gate enable stuck at 1. It keeps
@@ -136,7 +150,9 @@ through placement. Other targets:
 | Target | Action |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder) |
-| `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI |
+| `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
+| `make views` | hand-off views of the finished block under `build/views`: abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF and GDS |
+| `make eco` | repair on the extracted routes and incremental routing (flow/eco.tcl); outside the chain of stages, see Known weaknesses |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
