@@ -153,7 +153,8 @@ placement could otherwise find no site for them inside a full fence.
 
 A fence must stay at or below 60% density before clock tree synthesis,
 counting every cell whose centre lies in it. In run p10 the four fences
-held 50.5% to 51.9%.
+held 50.5% to 51.9%, and in run p11, with the narrower fences, 51.2% to
+51.8%.
 
 5 Pins
 ======

@@ -49,17 +49,21 @@ figures "routed"
 # Repair
 # ==========================================================================
 
-# Master, location and nets of every cell before the repair
-set before {}
-foreach inst [$block getInsts] {
-    set nets {}
+# Master, location and the net on each signal pin of every cell. Pin
+# swapping changes the last without the others.
+proc cell_state {inst} {
+    set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets [$net getName]
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
         }
     }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 remove_fillers
@@ -89,27 +93,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every new, resized, moved or removed cell lose their wires
+# Nets of every new, resized, moved, re-pinned or removed cell lose their
+# wires: those on its pins now and those on its pins before
 set touched {}
 set present {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name  [$inst getName]
+    set state [cell_state $inst]
     dict set present $name 1
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master x y
-        lassign [$inst getLocation] now_x now_y
-        if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
+        if {[dict get $before $name] eq $state} continue
+        foreach {pin net_name} [lindex [dict get $before $name] 3] {
+            dict set touched $net_name 1
         }
+    }
+    foreach {pin net_name} [lindex $state 3] {
+        dict set touched $net_name 1
     }
 }
 dict for {name record} $before {
     if {[dict exists $present $name]} continue
-    foreach net_name [lindex $record 3] {
+    foreach {pin net_name} [lindex $record 3] {
         dict set touched $net_name 1
     }
 }

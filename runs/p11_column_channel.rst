@@ -120,6 +120,65 @@ steps (the flow's fill-cell step and the copies to 5_route.odb and
 (do-5_3_fillcell, do-5_route, do-5_route.sdc), and the stage's stamp set
 by hand.
 
+5 Finishing and sign-off
+========================
+
+The flow's finishing stage wrote the final database, parasitics, netlist
+and GDS (6_final.*). The netlist declares no name as both a wire and a
+cell. The whole sign-off run in both modes (signoff run
+signoff/megrim_dbf.toml -D base=build/flow/base --record, ten cores)
+gave, check by check:
+
+=============  =======  ========================================================
+Check          Verdict  Figure
+=============  =======  ========================================================
+lock, design   pass
+bench          pass     15 of 15 items
+coverage       pass
+mutants        pass
+gatesim        pass     22 of 22 items
+equiv          pass     compared with scan_en = 0
+rtl            pass     1,504 of 47,002 compare points by 20,000 random cycles
+crossings      pass
+placement      pass
+macros         pass
+grid           pass
+routing        pass     router's checker, opens, shorts, wires inside the die
+parasitics     pass
+corners        pass
+sdc            pass
+constrained    pass
+exceptions     pass
+power          pass     workload activity, glitch power left out
+ir             pass     0.18% on VDD, 0.18% on VSS, at the chip's strap crossings
+lvs            pass     0 mismatches; the SRAMs are black boxes
+slack          open     setup slow -1.985 ns (157 endpoints, TNS -60.07 ns);
+                        hold fast -0.028 ns (5 endpoints, func and shift);
+                        recovery slow -0.136 ns (32 endpoints); typical met
+clocks         open     port skew met; clock slew 167.08 ps on 4 pins at the
+                        typical corner (limit 150 ps)
+electrical     open     slow corner: slew on 104 pins (worst 3.156 ns at a
+                        trajectory SRAM data pin, limit 0.595 ns), load on 78
+                        pins (worst 492.9 fF at an output-port buffer, limit
+                        300 fF); typical 14 and 37, fast 12 and 13
+antenna        open     127 nets (worst ratio 360.93 on Metal3, limit 200)
+=============  =======  ========================================================
+
+The worst setup path runs in the synthesis bank, from ``band_im[6]`` to
+``sum_02_im[11]``: two drive-1 gates (``a21oi_1``) each drive about
+200 fF of route and take 2.14 and 2.76 ns. The next are a register read
+decode in u_regs (-1.62 ns), a synthesis butterfly (-1.47 ns) and the
+lane analysis (-1.39 ns). The global-route estimate had these nets
+shorter, so the repair there did not size them. The reset recovery
+misses are on u_core_reset.stage2 to lane 6's fractional-delay line.
+The port registers, which missed by 0.814 ns in p9, are now within the
+limit.
+
+The own checks on the routed database: the scan shift simulation passes
+all nine chains (256 bits each, scripts/scan_shift_sim.sh), and the
+floorplan check passes (utilization 50.0%, regions 0.512 to 0.518). The
+clock report fails on its own skew target (0.597 ns against 0.30 ns).
+
 6 Repair on the extracted routes (ECO stage, not finished)
 ==========================================================
 
