@@ -10,9 +10,11 @@
 # through the flow's Makefile (make run RUN_SCRIPT=...; the project's
 # 'make eco'), so that the flow's settings hold.
 #
-# Status (run p11): the repair ran; detailed routing then stopped on 49
-# nets whose wires were left with non-orthogonal segments (DRT-1010), so
-# the stage is outside the chain of stages until that is found.
+# Status (run p11): the repair ran; detailed routing then stopped on
+# non-orthogonal segments (DRT-1010), first on 49 nets, then on 33 once
+# the nets of re-pinned cells were routed again too. The 33 all end on an
+# SRAM pin or a port. The stage stays outside the chain of stages until a
+# run of it finishes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -117,6 +119,25 @@ dict for {name record} $before {
         dict set touched $net_name 1
     }
 }
+# The router reads back none of its own off-grid segments at the SRAM
+# pins and at the block's ports (DRT-1010, non-orthogonal wire, run p11),
+# so every net on a macro pin or a port is routed again too.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+    }
+}
+
 set rewired 0
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]

@@ -200,9 +200,14 @@ Nets to route again                                  203
 
 Detailed routing then stopped at its first iteration on 49 nets whose
 wires held non-orthogonal segments (DRT-1010), among them net40 and the
-output nets beam_data[14] and beam_data[27]. Those nets were not in the
-set whose wires the script destroys, so the segments came from another
-step of the session; which one was not found. The stage is therefore kept
+output nets beam_data[14] and beam_data[27]. A second attempt also
+routed again the nets of cells whose pins had been swapped (1,964 nets
+in all); it stopped on 33 such nets. Every one of their 33 segments ends
+on an SRAM pin edge (y = 1644.43, 1156.81 or 692.5 um) or at a port on
+the die edge (y = 0.42 or x = 2943.84 um): the router does not read back
+its own off-grid access to those pins. A third attempt, which routes
+every net on a macro pin or a port again, was started at the end of the
+session; its result is not part of this record. The stage is therefore kept
 out of the chain of stages (make eco writes 5_4_eco.odb beside the routed
 database), and the final database of p11 is the route stage's. The first
 attempt also crashed in sta::max_fanout_violation_count (signal 11), which
