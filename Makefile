@@ -110,9 +110,9 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # Repair on the extracted routes and incremental routing (flow/eco.tcl),
 # outside the chain of stages: it reads the routed and filled database and
 # writes 5_4_eco.odb beside it. In run p11 it repaired slew, load, setup
-# and hold, then detailed routing stopped on 49 nets with non-orthogonal
-# wires (DRT-1010), so the final stage still reads the route stage's
-# database (runs/p11_column_channel.rst, section 6).
+# and hold, then detailed routing stopped on non-orthogonal wires at SRAM
+# pins and ports (DRT-1010), so the final stage still reads the route
+# stage's database (runs/p11_column_channel.rst, section 6).
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call restart,eco)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
