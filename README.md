@@ -24,7 +24,9 @@ macros, grid, routing, parasitics, corners, power and IR drop, and fails
 setup at the slow corner (-1.98 ns on 157 endpoints; the typical corner
 meets), hold at the fast corner (-0.028 ns on 5 endpoints), reset
 recovery (-0.136 ns), slew and load (104 and 78 pins at the slow corner),
-clock slew (167 ps on 4 pins) and antennas (127 nets). Every miss stands
+clock slew (167 ps on 4 pins) and antennas (127 nets). Its DRC decks had
+not finished when this revision was written, so the run is not yet
+recorded in `runs/signoff.csv`. Every miss stands
 in `signoff/pending` with its figure and cause. The hand-off views (LEF,
 Liberty per corner, netlist, SPEF, GDS) are written by `make views`. A
 repair stage on the extracted routes (`make eco`) repaired the slew, load
@@ -44,8 +46,8 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Hold | slow and fast corners | routed, sign-off: slow met, -0.028 ns at the fast corner on 5 endpoints | p11 |
 | Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um | p10, p11 |
-| Static IR drop | 2% per rail | 0.19% on VDD and on VSS, fed at the chip's strap crossings (doc/integration.rst) | p9 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5; LVS clean; 99 antenna nets not repaired; five extra DRC decks clean, main deck not finished | p9 |
+| Static IR drop | 2% per rail | 0.18% on VDD and on VSS, fed at the chip's strap crossings (doc/integration.rst) | p11 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing without router violations on Metal2 to Metal5, sign-off routing check passed; LVS clean; 127 antenna nets not repaired; DRC of the frozen outline not finished (on p9's GDS five extra decks clean, main deck not finished) | p11, p9 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
