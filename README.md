@@ -145,9 +145,11 @@ It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
 the mutants, the coverage (from RTL freeze on), the model self-check, the
 four-state check, the flow through detailed placement with the flow and
 floorplan checks, and `signoff run --early` on the placed database, and
-closes with `ci: 8 passed, 0 failed`. Its last timed run, on a clean clone
-before the coverage was added, took 46 minutes, most of it in the flow
-through placement. Other targets:
+closes with `ci: 8 passed, 0 failed`. Its last timed run, `.ci/run` on a
+clean clone of commit 05a4329 with an empty HOME and `NUM_CORES=6`, passed
+in 51 minutes while flow runs shared the machine, most of it in the flow
+through placement; that is well over the aim of about 20 minutes. Other
+targets:
 
 | Target | Action |
 |---|---|
