@@ -17,8 +17,8 @@ orientation so that the channel bus faces the front end on the west side.
 2 Hand-off views
 ================
 
-The hand-off views of each revision are built by ``make`` from a clean
-checkout. The table below lists them.
+The hand-off views of each revision are built by ``make views`` from a
+clean checkout, into ``build/views``. The table below lists them.
 
 =========================  ==============================================
 View                       Source
@@ -27,14 +27,20 @@ GDS                        flow final stage (``6_final.gds``)
 LEF abstract               written from the final database
 Liberty (slow, typ, fast)  written from the final database, one corner a run
 Netlist                    final netlist with scan
-SPEF                       extracted by the sign-off run, per corner
+SPEF                       the flow's OpenRCX extraction (``6_final.spef``);
+                           the sign-off run writes one per corner
 SDC                        ``constraints/megrim_dbf_func.sdc`` and
                            ``constraints/megrim_dbf_shift.sdc``
 =========================  ==============================================
 
 Each timing view is written in a session that has only its own corner
 loaded, since a session with several corners gives the fast view the slow
-clock-to-output delays and hides hold misses at the chip level.
+clock-to-output delays and hides hold misses at the chip level. In the
+views of run p11 the clock-to-output of ``apb_prdata[0]`` spans 2.77 to
+4.10 ns in the slow view and 1.18 to 1.72 ns in the fast one. The models
+are written from the functional constraints, whose driving cell on every
+input, the clock ports included, is counted into their arcs; a chip that
+drives the clocks otherwise should allow for that.
 
 3 Clocks and resets
 ===================
