@@ -162,6 +162,11 @@ electrical     open     slow corner: slew on 104 pins (worst 3.156 ns at a
                         pins (worst 492.9 fF at an output-port buffer, limit
                         300 fF); typical 14 and 37, fast 12 and 13
 antenna        open     127 nets (worst ratio 360.93 on Metal3, limit 200)
+drc            open     extra decks LU.a and LU.d: 0 errors; four extra decks
+                        and the main deck not finished when this record was
+                        written (the run checks four decks at a time, each on
+                        one core, and each took 28 minutes or more)
+record         open     written at the end of the run, so not yet
 =============  =======  ========================================================
 
 The worst setup path runs in the synthesis bank, from ``band_im[6]`` to
@@ -206,8 +211,12 @@ in all); it stopped on 33 such nets. Every one of their 33 segments ends
 on an SRAM pin edge (y = 1644.43, 1156.81 or 692.5 um) or at a port on
 the die edge (y = 0.42 or x = 2943.84 um): the router does not read back
 its own off-grid access to those pins. A third attempt, which routes
-every net on a macro pin or a port again, was started at the end of the
-session; its result is not part of this record. The stage is therefore kept
+every net on a macro pin or a port again (4,388 nets), passed the point
+where the first two stopped, with no DRT-1010. Its first routing
+iteration then reached 80% with 893,102 violations after 15 minutes on
+eight threads, against 43,980 for the whole first iteration of the
+route stage, and was still running when this record was written; its
+result is not part of this record. The stage is therefore kept
 out of the chain of stages (make eco writes 5_4_eco.odb beside the routed
 database), and the final database of p11 is the route stage's. The first
 attempt also crashed in sta::max_fanout_violation_count (signal 11), which
