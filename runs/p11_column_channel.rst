@@ -127,12 +127,15 @@ The flow's finishing stage wrote the final database, parasitics, netlist
 and GDS (6_final.*). The netlist declares no name as both a wire and a
 cell. The whole sign-off run in both modes (signoff run
 signoff/megrim_dbf.toml -D base=build/flow/base --record, ten cores)
-gave, check by check:
+gave, check by check, up to the time of this record (rebuilt and frozen
+are not applicable; levels, goals and faults had not reported):
 
 =============  =======  ========================================================
 Check          Verdict  Figure
 =============  =======  ========================================================
 lock, design   pass
+size           pass
+structure      pass
 bench          pass     15 of 15 items
 coverage       pass
 mutants        pass

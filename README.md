@@ -19,8 +19,9 @@ between the delay-line columns and the flow's repair on the global
 routes: global routing without overflow, detailed routing without router
 violations, and a whole sign-off run in both modes
 (runs/p11_column_channel.rst). That run passes the bench, coverage,
-mutants, gate-level simulation, equivalence, crossings, placement,
-macros, grid, routing, parasitics, corners, power and IR drop, and fails
+mutants, gate-level simulation, equivalence, RTL match, crossings, size,
+structure, placement, macros, grid, routing, parasitics, corners, power,
+IR drop and LVS, and fails
 setup at the slow corner (-1.98 ns on 157 endpoints; the typical corner
 meets), hold at the fast corner (-0.028 ns on 5 endpoints), reset
 recovery (-0.136 ns), slew and load (104 and 78 pins at the slow corner),
