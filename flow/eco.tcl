@@ -10,11 +10,11 @@
 # through the flow's Makefile (make run RUN_SCRIPT=...; the project's
 # 'make eco'), so that the flow's settings hold.
 #
-# Status (run p11): the repair ran; detailed routing then stopped on
-# non-orthogonal segments (DRT-1010), first on 49 nets, then on 33 once
-# the nets of re-pinned cells were routed again too. The 33 all end on an
-# SRAM pin or a port. The stage stays outside the chain of stages until a
-# run of it finishes.
+# Nets whose wires stay are read back by the router as they are: on a
+# copy of p11, 283 nets spread over the block lost their wires and were
+# routed again in three iterations with no violation left
+# (runs/p12_slew_target.rst, section 4). Earlier attempts that routed every
+# net on an SRAM pin or a port again did not converge (run p11, section 6).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 # As on the global routes (pre_global_route.tcl): scan_en is held at
 # sign-off, so its own setup paths are left out of the repair.
 set_false_path -setup -from [get_ports scan_en]
+source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_4_eco_extracted.spef
@@ -70,6 +71,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Antennas on the detailed routes, diodes only: the fill is out, so each
+# diode finds a site beside its gate. Their nets are routed again below.
+repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
 
 # Setup is bounded to 300 passes: on the global routes of p11 the whole
 # repair of setup and hold took 44 minutes and left the lane analysis,
@@ -119,25 +124,6 @@ dict for {name record} $before {
         dict set touched $net_name 1
     }
 }
-# The router reads back none of its own off-grid segments at the SRAM
-# pins and at the block's ports (DRT-1010, non-orthogonal wire, run p11),
-# so every net on a macro pin or a port is routed again too.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-    }
-}
-
 set rewired 0
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]

@@ -326,13 +326,17 @@ puts "Port register clock buffers: $port_buffers, moves up the tree: $port_moves
 
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
+source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 estimate_parasitics -placement
 
 # ==========================================================================
 # Timing repair
 # ==========================================================================
 
-# Setup is repaired on every failing endpoint, then hold at both corners
+# Slews to the flow's target first (repair_targets.tcl): the tree's
+# legalization moved cells since placement. Then setup on every failing
+# endpoint, then hold at both corners.
+repair_design -verbose -match_cell_footprint
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 

@@ -35,6 +35,9 @@ foreach net [[ord::get_db_block] getNets] {
 # these paths stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
+# The flow's slew target holds for the repair on the global routes too
+source $::env(PROJECT_DIR)/flow/repair_targets.tcl
+
 # ==========================================================================
 # SRAM edge antennas
 # ==========================================================================

@@ -1,6 +1,14 @@
 # ==========================================================================
-# resize.tcl : setup repair before detailed placement
+# resize.tcl : slew and setup repair before detailed placement
 # ==========================================================================
+
+# The flow's repair_design has met the kit's limits. A second pass meets
+# the flow's own slew target (repair_targets.tcl). Applied from the start,
+# the target flags 84,000 pins and the pass had not ended after 35
+# minutes; after the stock pass it flags 5,186 and takes a few minutes.
+source $::env(PROJECT_DIR)/flow/repair_targets.tcl
+estimate_parasitics -placement
+repair_design -verbose -match_cell_footprint
 
 # Placement repair meets only slew, capacitance and the fanout limit, and
 # leaves the scan enable, the resets and the pipeline clear on long chains
@@ -20,5 +28,11 @@ if {[llength $chains] > 0} {
     repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
 }
 
-# Buffers from both repairs join the supplies
+# The setup repair and the removal of chains can leave slews over the
+# target: one more pass of repair_design (on p11's placement it cleared
+# 210 pins over the trajectory SRAMs' limit that the first pass left).
+estimate_parasitics -placement
+repair_design -verbose -match_cell_footprint
+
+# Buffers from every repair join the supplies
 global_connect

@@ -1,0 +1,99 @@
+.. ==========================================================================
+.. p12_slew_target.rst : repair to the flow's own slew target
+.. ==========================================================================
+
+==========================================
+p12 Repair to the flow's own slew target
+==========================================
+
+1 Run
+=====
+
+The frozen netlist (doc/spec.rst, section 11) in the frozen outline and
+floorplan of run p11 (the floorplan stage is p11's, copied), with one
+change to the flow: every repair works to a slew of 1.0 ns
+(flow/repair_targets.tcl) in place of the kit's 2.51 ns.
+
+* Placement (flow/resize.tcl): after the flow's repair_design, a second
+  repair_design to the target, the setup pass as before, and a last
+  repair_design.
+* After the tree (flow/post_cts.tcl): repair_design to the target before
+  the setup and hold repair.
+* Global routes (flow/pre_global_route.tcl): the flow's own repair reads
+  the target.
+* ECO stage (flow/eco.tcl): the target, and diodes on the detailed routes.
+
+The constraints that sign-off reads are unchanged: the target is the
+flow's alone.
+
+The work folder is build/flow/p12 (``make final BASE=build/flow/p12``),
+eight threads for every stage.
+
+2 Why: the stock repair leaves drive-1 gates on long routes
+===========================================================
+
+In run p11 the worst placed path (lane 7, analysis quarter to band sample,
+-0.98 ns) spent 1.58 ns in one xnor2_1 driving 0.16 pF at a slew of
+2.05 ns, inside the kit's limit of 2.51 ns; the next ones (lane 1's
+weight, the synthesis partial products) had the same shape: fanout trees
+of buf_1 at 0.7 to 0.9 ns a stage and o21ai_1 driving 0.1 pF. After
+routing, sign-off's worst path (synthesis bank, -1.985 ns) ran through
+two a21oi_1 on about 200 fF each.
+
+The placement repair was tried on p11's global placement
+(3_3_place_gp.odb), with placement parasitics, in the flow's view and
+before detailed placement (scripts under build/exp, not kept; one thread
+each):
+
+=====================================================  =========  =========  ===========  =========
+Step                                                   WNS (ns)   TNS (ns)   Slew pins    Cells
+=====================================================  =========  =========  ===========  =========
+Stock repair_design (kit limits)                       -6.320     -20,727    214          107,673
+then the setup pass of resize.tcl (as p11)             -0.916     -116.5     210          107,686
+then repair_design again                               -0.916     -114.1     0            107,846
+Stock, then repair_design to 1.0 ns (5,186 pins over)  -1.856     -895.4     22           109,211
+then the setup pass                                    -0.186     -0.7       22           109,219
+Stock, then repair_design to 0.75 ns (7,875 over)      -1.686     -144.2     33           110,304
+then the setup pass                                    -0.274     -1.9       33           110,318
+=====================================================  =========  =========  ===========  =========
+
+Slew pins count the pins over the kit's limits, or over the target where
+one is set. The 214 and 210 are the trajectory SRAMs' data pins (limit
+0.595 ns), fed from one write-data register per bit across both SRAM
+rows; a second repair_design clears them. A target of 0.75 ns set before
+the stock pass flagged 84,197 pins, and that pass had not ended after
+35 minutes; it was stopped. The target of 1.0 ns gave the best slack for
+the fewest cells (1,546 over p11's placement, 1.4%).
+
+3 Placement and clock tree
+==========================
+
+Not yet run when this record was started.
+
+4 Incremental detailed routing
+==============================
+
+Whether the router keeps the wires it is given was tried on a copy of
+p11's routed database (5_3_fillcell.odb): every 400th signal net (283
+nets) lost its wires, the incremental global route gave them guides, and
+detailed_route ran three iterations on three threads:
+
+=========================================  ===============  ================
+Iteration                                  guides kept      guides of the
+                                                            untouched nets
+                                                            cleared
+=========================================  ===============  ================
+0                                          276              385
+1                                          16               21
+2                                          15               19
+After the last repair                      0                6
+Time (pin access 11 min, not included)     30 min           30 min
+=========================================  ===============  ================
+
+So the router reads back the wires of the other 113,281 nets, SRAM pins
+and ports included, and reroutes only what it must. Iterations 0 and 1
+visit the whole die, so even a small change costs about half an hour on
+three threads. flow/eco.tcl now routes again only the nets whose cells
+changed; the earlier attempts of run p11 (section 6 there) stopped on
+non-orthogonal wires or, when every net on an SRAM pin or a port was
+routed again, did not converge.
