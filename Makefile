@@ -72,18 +72,18 @@ eco:       $(STAMPS)/eco.$(ECO_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/netlist.$(NETLIST_HASH):
-	$(call restart,netlist synth floorplan place cts route eco final)
+	$(call restart,netlist synth floorplan gplace place cts route eco final)
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(STAMPS)/netlist.$(NETLIST_HASH)
-	$(call restart,synth floorplan place cts route eco final)
+	$(call restart,synth floorplan gplace place cts route eco final)
 	cp constraints/megrim_dbf_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	$(call restart,floorplan place cts route eco final)
+	$(call restart,floorplan gplace place cts route eco final)
 	$(ORFS) do-floorplan
 	touch $@
 
@@ -122,7 +122,7 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # Checks
 # ==========================================================================
 
-.PHONY: check-flow check-floorplan clock-report early ci-flow
+.PHONY: check-flow check-floorplan clock-report early gplace ci-flow ci-early
 
 # Constraints as read, unconstrained endpoints, macro legality and supplies
 check-flow: place
@@ -141,7 +141,30 @@ check-floorplan: place
 early: place
 	signoff run signoff/megrim_dbf.toml --early $(RESULTS)/3_place.odb --out build/flow/early
 
-ci-flow: check-flow check-floorplan
+# CI stops the flow at global placement, with scan stitched and the I/O
+# placed (3_3_place_gp.odb), legalized without repair (flow/ci_legalize.tcl),
+# and runs the same checks there
+gplace: $(STAMPS)/gplace.$(PLACE_HASH)
+
+$(STAMPS)/gplace.$(PLACE_HASH): flow/ci_legalize.tcl | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/gplace.*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_ci_legal
+	touch $@
+
+GPLACED := $(RESULTS)/3_ci_legal.odb
+
+ci-flow: gplace
+	mkdir -p $(CHECKS)
+	CHECK_ODB=$(GPLACED) PROJECT_DIR=$(PROJECT) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/check_flow.tcl 2>&1 | tee $(CHECKS)/ci_check_flow.log
+	grep -q "^check_flow: pass" $(CHECKS)/ci_check_flow.log
+	CHECK_ODB=$(GPLACED) CHECK_CONFIG=flow/config.mk \
+	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/ci_check_floorplan.log
+	grep -q "^check_floorplan: pass" $(CHECKS)/ci_check_floorplan.log
+
+ci-early: gplace
+	signoff run signoff/megrim_dbf.toml --early $(GPLACED) --out build/flow/ci_early
 
 # Skew and insertion delay of each clock on the tree
 clock-report: cts
@@ -201,7 +224,7 @@ views: final
 # Verification and CI
 # ==========================================================================
 
-.PHONY: ci bench mutants coverage model-check cases xprop
+.PHONY: ci ci-steps bench mutants coverage model-check cases xprop
 
 bench:
 	signoff run signoff/megrim_dbf.toml --only lock,design,bench --out build/ci/bench
@@ -222,5 +245,9 @@ xprop:
 	scripts/xprop_sim.sh
 
 # Test command of the README; make stops at the first failing step
-ci: bench mutants coverage model-check xprop ci-flow early
+# The sign-off checks run beside the flow, three targets at a time
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-steps
 	@echo "ci: 8 passed, 0 failed"
+
+ci-steps: bench mutants coverage model-check xprop ci-flow ci-early

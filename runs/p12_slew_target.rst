@@ -65,10 +65,34 @@ the stock pass flagged 84,197 pins, and that pass had not ended after
 35 minutes; it was stopped. The target of 1.0 ns gave the best slack for
 the fewest cells (1,546 over p11's placement, 1.4%).
 
-3 Placement and clock tree
-==========================
+3 Placement
+===========
 
-Not yet run when this record was started.
+===================================================  ============  ============
+Figure                                               p11           p12
+===================================================  ============  ============
+Utilization (doc/floorplan.rst definition)           50.0%         50.8%
+Lane region density, highest                         0.518         0.525
+Worst setup slack, placed (flow's view)              -0.98 ns      -0.22 ns
+Total negative slack, placed (flow's view)           -94.79 ns     -1.46 ns
+Worst setup slack, placed (sign-off's view)          -0.977 ns     -0.218 ns
+Total negative slack, placed (sign-off's view)       -35.85 ns     -1.46 ns
+Failing setup endpoints, placed (sign-off's view)    148           15
+Placement stage time                                 18 min (14)   30 min (8)
+===================================================  ============  ============
+
+The flow's figures are 3_detailed_place.rpt (slow corner, placement
+parasitics, ideal clocks, scan_en free); sign-off's view is
+scripts/stage_timing.tcl (scan_en held at 0). The worst placed endpoint is
+lane 1's weight output (out_im[10], -0.22 ns). The floorplan check
+(scripts/check_floorplan.tcl) passes on the placed database. The resize
+step took 16 minutes of the 30 (7 in p11 at 14 threads).
+
+stage_timing.tcl read -1.294 ns on p11's placement where the flow read
+-0.98 ns (run p11, section 2). The cause: the script read the cells'
+Liberty from the kit's libs.ref (revision 0.1.4), while the flow and
+sign-off read the platform's copy (revision 0.1.3). With the platform's
+copy it reads -0.977 ns on p11, as the flow does.
 
 4 Incremental detailed routing
 ==============================

@@ -21,9 +21,13 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set libs    [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set srams   {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
+# The cells' Liberty is the flow's (platforms/ihp-sg13g2/lib, revision
+# 0.1.3), which sign-off reads too; the kit's libs.ref holds revision 0.1.4,
+# whose tables differ. Run p11's figures were read with the kit's copy.
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 define_corners slow fast
-read_liberty -corner slow $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $libs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach sram $srams {
     read_liberty -corner slow $libs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
     read_liberty -corner fast $libs/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
