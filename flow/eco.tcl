@@ -70,11 +70,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Antennas on the detailed routes, diodes only: the fill is out, so each
 # diode finds a site beside its gate. Their nets are routed again below.
+# Called inside the incremental global route, the repair made its end
+# legalize every cell (run p12, section 5), so it comes first.
 repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
+
+global_route -start_incremental
 
 # Setup is bounded to 300 passes: on the global routes of p11 the whole
 # repair of setup and hold took 44 minutes and left the lane analysis,
@@ -140,7 +143,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $rewired nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The routed design is full where the repair adds cells: the incremental
+# global route stopped on congestion (GRT-0232) with 7,318 nets (run p12,
+# section 5). The detailed router resolves what the guides overfill.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ==========================================================================
 # Fill and detailed routing

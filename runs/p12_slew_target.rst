@@ -94,7 +94,35 @@ Liberty from the kit's libs.ref (revision 0.1.4), while the flow and
 sign-off read the platform's copy (revision 0.1.3). With the platform's
 copy it reads -0.977 ns on p11, as the flow does.
 
-4 Incremental detailed routing
+4 Clock tree
+============
+
+===================================================  ============  ============
+Figure                                               p11           p12
+===================================================  ============  ============
+``clk`` arrival spread (all sinks)                   0.597 ns      0.698 ns
+``clk`` latest insertion delay                       3.900 ns      4.059 ns
+``pclk`` arrival spread                              0.177 ns      0.128 ns
+Port registers off the mean, worst                   0.236 ns      0.170 ns
+Hold buffers at the tree                             1,037         1,232
+Setup after the tree (sign-off's view), worst, total -0.981 ns,    -0.128 ns,
+                                                     -54.94 ns     -0.26 ns
+Setup endpoints failing after the tree               285           4
+Hold after the tree (sign-off's view)                -0.066 ns     -0.027 ns
+Stage time                                           24 min (7)    22 min (8)
+===================================================  ============  ============
+
+Arrivals are from scripts/clock_report.tcl (slow corner, late, with the
+constraints' derating), slacks from scripts/stage_timing.tcl. The clock
+report fails on both of its own targets: spread 0.698 ns against 0.30 ns
+(the latest sinks are u_sequencer's trajectory word registers at
+4.059 ns, the earliest lane 3's deskew registers at 3.361 ns) and
+insertion 4.059 ns against 4.00 ns. In the flow's own view, which leaves
+scan_en free, the setup repair after the tree again stopped on a
+scan-enable pin (u_apb.held_wdata[2]/SCE, -1.028 ns), as in p11; sign-off
+does not time that path.
+
+5 Incremental detailed routing
 ==============================
 
 Whether the router keeps the wires it is given was tried on a copy of
