@@ -17,7 +17,9 @@ REPORTS := $(BASE)/reports/ihp-sg13g2/megrim_dbf/base
 LOGS    := $(BASE)/logs/ihp-sg13g2/megrim_dbf/base
 CHECKS  := $(BASE)/checks
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# -j1: the flow's goals run in order even when this make runs targets side
+# by side (make ci)
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BASE) NUM_CORES=$(NUM_CORES)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -172,6 +172,31 @@ drc            open     extra decks LU.a and LU.d: 0 errors; four extra decks
 record         open     written at the end of the run, so not yet
 =============  =======  ========================================================
 
+That run was ended by the stop of its session before its DRC decks
+finished. A second whole run on the same databases and commit (0161ef9),
+on eight cores with ``--record``, ran to its end in 9,350 s
+(runs/p11_signoff_whole.txt, an excerpt of its console output). Every
+check gave the same verdict and figures as above, and:
+
+=============  =======  ========================================================
+Check          Verdict  Figure
+=============  =======  ========================================================
+drc            clean    the main deck (front end, back end, wells) and all six
+                        extra decks: 0 markers; density not checked (no fill
+                        layers are drawn). The check printed FAIL only because
+                        the pending row for drc had nothing left under it
+record         written  18 figures in runs/signoff.csv; printed FAIL only
+                        because the pending row for record had nothing left
+                        under it
+goals          pass     3 of 3
+levels, faults n/a      no hardened macro, no listed fault
+=============  =======  ========================================================
+
+Its verdict line reads SIGNOFF FAIL, from those two stale pending rows;
+they are removed from signoff/pending. With them gone the same results
+give SIGNOFF OPEN: antenna, slack, clocks and electrical stay open with
+the figures above.
+
 The worst setup path runs in the synthesis bank, from ``band_im[6]`` to
 ``sum_02_im[11]``: two drive-1 gates (``a21oi_1``) each drive about
 200 fF of route and take 2.14 and 2.76 ns. The next are a register read
