@@ -127,6 +127,43 @@ dict for {name record} $before {
         dict set touched $net_name 1
     }
 }
+# The repair edits wires as it edits nets: on p11's copy, 18 nets that
+# kept their cells ended in a non-orthogonal Metal2 segment to an SRAM pin
+# edge, and the router stopped on them (DRT-1010, run p12, section 5).
+# Every wire is decoded, and a net with such a segment is routed again.
+proc has_diagonal {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne {} && [lindex $point 0] != [lindex $previous 0] \
+                    && [lindex $point 1] != [lindex $previous 1]} {
+                return 1
+            }
+            set previous $point
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        }
+    }
+}
+set diagonal 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [has_diagonal $wire]} {
+        dict set touched [$net getName] 1
+        incr diagonal
+    }
+}
+puts "eco: $diagonal more nets with non-orthogonal segments"
+
 set rewired 0
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
@@ -155,6 +192,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Fill goes in before detailed routing, as in pre_detail_route.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Decoded once more after the incremental global route: on p11's copy the
+# nets with non-orthogonal segments were found only after it (run p12,
+# section 5). Their wires go; their guides stay.
+set diagonal 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [has_diagonal $wire]} {
+        odb::dbWire_destroy $wire
+        incr diagonal
+    }
+}
+puts "eco: $diagonal nets with non-orthogonal segments after the global route"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter 64 -verbose 1

@@ -147,11 +147,10 @@ the mutants, the coverage (from RTL freeze on), the model self-check, the
 four-state check, the flow through global placement (legalized without
 repair, flow/ci_legalize.tcl) with the flow and floorplan checks, and
 `signoff run --early` on that placement, three targets at a time, and
-closes with `ci: 8 passed, 0 failed`. The last timed run before the flow
-was cut to global placement, `.ci/run` on a clean clone of commit 05a4329
-with an empty HOME and `NUM_CORES=6`, passed in 51 minutes while flow
-runs shared the machine; that is well over the aim of about 20 minutes.
-Other targets:
+closes with `ci: 8 passed, 0 failed`. Its last timed run, `.ci/run` on a
+clean clone of commit 7ff0c7c with an empty HOME and `NUM_CORES=6`,
+passed in 18 minutes 21 seconds while flow runs shared the machine (51
+minutes before the flow was cut to global placement). Other targets:
 
 | Target | Action |
 |---|---|
