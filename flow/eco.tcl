@@ -127,6 +127,55 @@ dict for {name record} $before {
         dict set touched $net_name 1
     }
 }
+# The router chooses the SRAM pins' access points again, and a new or
+# moved cell beside an SRAM edge changes them: the wire of an unchanged
+# net then ends off its pin's new access point, and the router stops on
+# the non-orthogonal segment that it builds to join them (DRT-1010, 18
+# nets on p11's copy, run p12, section 5). Nets on SRAM pins within 20 um
+# of a changed cell are therefore routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set near_sram 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        foreach box $changed_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+                dict set touched [$net getName] 1
+                incr near_sram
+                break
+            }
+        }
+    }
+}
+# Ports likewise (run p11, section 6: beam_data[14] and [27])
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    foreach box $changed_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+            dict set touched [$net getName] 1
+            incr near_sram
+            break
+        }
+    }
+}
+puts "eco: $near_sram more nets on SRAM pins or ports near changed cells"
+
 # The repair edits wires as it edits nets: on p11's copy, 18 nets that
 # kept their cells ended in a non-orthogonal Metal2 segment to an SRAM pin
 # edge, and the router stopped on them (DRT-1010, run p12, section 5).

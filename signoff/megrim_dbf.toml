@@ -71,6 +71,13 @@ from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode routes the reset pins straight to the flip-flops in scan shift"
 
+# The kit's extra DRC rules found 0 markers on run p11's GDS (runs/p11_signoff_whole.txt),
+# and took over two hours of that run's 2.6 (six decks on one core each, the main deck 20
+# minutes). A release of a block over 10,000 cells leaves them out ('signoff help decks'),
+# and so do the whole runs from p12 on; the main deck runs in full.
+[decks]
+extra_rules = false
+
 # Activity for power: the traffic of the workload run
 [power]
 workload = "test=workload"
