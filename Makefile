@@ -51,7 +51,7 @@ PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placem
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(ROUTE_HASH),,Design|Routing and finishing)
-ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco.tcl,Design|Routing and finishing)
+ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/repair_targets.tcl,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
 define restart
@@ -117,6 +117,7 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # stage's database (runs/p11_column_channel.rst, section 6).
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call restart,eco)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

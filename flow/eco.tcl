@@ -12,9 +12,9 @@
 #
 # Nets whose wires stay are read back by the router as they are: on a
 # copy of p11, 283 nets spread over the block lost their wires and were
-# routed again in three iterations with no violation left
-# (runs/p12_slew_target.rst, section 4). Earlier attempts that routed every
-# net on an SRAM pin or a port again did not converge (run p11, section 6).
+# routed again in three iterations with no violation left. The router
+# misreads wires that extraction has ordered, so the parasitics come from a
+# session of their own (flow/eco_extract.tcl); run p12, section 6.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -28,12 +28,9 @@ source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_4_eco_extracted.spef
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::spef
-    read_spef $::spef
-}
+# Parasitics of the routed database, extracted in a session of its own
+# (flow/eco_extract.tcl)
+read_spef $spef
 
 proc figures {label} {
     puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
@@ -45,7 +42,6 @@ proc figures {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-extract
 figures "routed"
 
 # ==========================================================================
@@ -74,7 +70,7 @@ remove_fillers
 # Antennas on the detailed routes, diodes only: the fill is out, so each
 # diode finds a site beside its gate. Their nets are routed again below.
 # Called inside the incremental global route, the repair made its end
-# legalize every cell (run p12, section 5), so it comes first.
+# legalize every cell (run p12, section 6), so it comes first.
 repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
 
 global_route -start_incremental
@@ -127,59 +123,11 @@ dict for {name record} $before {
         dict set touched $net_name 1
     }
 }
-# The router chooses the SRAM pins' access points again, and a new or
-# moved cell beside an SRAM edge changes them: the wire of an unchanged
-# net then ends off its pin's new access point, and the router stops on
-# the non-orthogonal segment that it builds to join them (DRT-1010, 18
-# nets on p11's copy, run p12, section 5). Nets on SRAM pins within 20 um
-# of a changed cell are therefore routed again too.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-set near_sram 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
-        foreach box $changed_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
-                dict set touched [$net getName] 1
-                incr near_sram
-                break
-            }
-        }
-    }
-}
-# Ports likewise (run p11, section 6: beam_data[14] and [27])
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    lassign [$bterm getFirstPinLocation] found x y
-    if {!$found} continue
-    foreach box $changed_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
-            dict set touched [$net getName] 1
-            incr near_sram
-            break
-        }
-    }
-}
-puts "eco: $near_sram more nets on SRAM pins or ports near changed cells"
-
-# The repair edits wires as it edits nets: on p11's copy, 18 nets that
-# kept their cells ended in a non-orthogonal Metal2 segment to an SRAM pin
-# edge, and the router stopped on them (DRT-1010, run p12, section 5).
-# Every wire is decoded, and a net with such a segment is routed again.
+# A wire with a non-orthogonal segment stops the router (DRT-1010). Every
+# wire is decoded, and a net with such a segment is routed again. (On
+# p11's copy none was found: the segments that stopped the router were
+# built by the router itself from wires that extraction had ordered, which
+# flow/eco_extract.tcl now keeps out of this session; run p12, section 6.)
 proc has_diagonal {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -231,7 +179,7 @@ puts "eco: $added cells added, $rewired nets to route again"
 
 # The routed design is full where the repair adds cells: the incremental
 # global route stopped on congestion (GRT-0232) with 7,318 nets (run p12,
-# section 5). The detailed router resolves what the guides overfill.
+# section 6). The detailed router resolves what the guides overfill.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ==========================================================================
@@ -242,9 +190,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Decoded once more after the incremental global route: on p11's copy the
-# nets with non-orthogonal segments were found only after it (run p12,
-# section 5). Their wires go; their guides stay.
+# Decoded once more after the incremental global route
 set diagonal 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -263,8 +209,13 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-extract
-figures "after the ECO"
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Figures on the new routes, extracted after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+figures "after the ECO"
+

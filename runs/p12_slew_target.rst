@@ -122,7 +122,39 @@ scan_en free, the setup repair after the tree again stopped on a
 scan-enable pin (u_apb.held_wdata[2]/SCE, -1.028 ns), as in p11; sign-off
 does not time that path.
 
-5 Incremental detailed routing
+5 Global routing with repair
+============================
+
+===================================================  ============  ============
+Figure                                               p11           p12
+===================================================  ============  ============
+Overflow, first global route                         0 (3 extra    0 (6 extra
+                                                     iterations)   iterations)
+Metal2 / Metal3 / Metal4 / Metal5 usage              43.1 / 46.4 / 43.6 / 47.1 /
+                                                     7.9 / 8.5%    7.7 / 8.3%
+Slew, fanout and load repair                         444 buffers   166 buffers
+                                                     in 114 nets   in 174 nets
+Setup repair                                         463 buffers,  385 buffers,
+                                                     128 removed,  82 removed,
+                                                     711 resized   701 resized
+Worst setup slack after setup repair                 -0.773 ns     -0.140 ns
+Hold repair, worst after                             328 buffers   -0.004 ns
+                                                                   (RSZ-0064)
+Antenna repair                                       510, 0 left   399, 0 left
+                                                                   (376 diodes,
+                                                                   506 jumpers)
+Worst setup / hold after antennas                    -0.897 /      -0.216 /
+                                                     -0.207 ns     -0.110 ns
+Total negative setup slack after antennas            -5.85 ns      -1.02 ns
+Stage time                                           66 min (9)    76 min (8)
+===================================================  ============  ============
+
+All figures are the flow's (slow and fast corners, global-route
+parasitics, scan_en's setup false, its hold timed). The hold repair, on
+408 endpoints, stopped at -0.004 ns against its margin of 0.05 ns on a
+trajectory-control scan input (u_sequencer.segment_block[2]/SCD).
+
+6 Incremental detailed routing
 ==============================
 
 Whether the router keeps the wires it is given was tried on a copy of
