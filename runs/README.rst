@@ -151,6 +151,15 @@ give.
      - 0 router violations; 127 antenna nets; DRC and LVS in section 5 of the record
      - 1.864 (placed)
      - p11_column_channel.rst
+   * - p12
+     - GDS and whole sign-off run; every repair to the flow's 1.0 ns slew target; detailed routing in 6 iterations
+     - -0.218 (placed, sign-off's view), -0.128 (tree), -0.216 (global route, flow); routed in the record, section 8
+     - -1.46 (placed), -0.26 (tree), -1.02 (global route, flow)
+     - tree: -0.027; 1,232 hold buffers
+     - 0 (global route, before and after repair)
+     - 0 router violations; 82 antenna nets; sign-off in section 8 of the record
+     - 1.894 (placed)
+     - p12_slew_target.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

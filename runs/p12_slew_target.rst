@@ -154,8 +154,8 @@ parasitics, scan_en's setup false, its hold timed). The hold repair, on
 408 endpoints, stopped at -0.004 ns against its margin of 0.05 ns on a
 trajectory-control scan input (u_sequencer.segment_block[2]/SCD).
 
-6 Incremental detailed routing
-==============================
+6 Incremental detailed routing and the ECO stage
+================================================
 
 Whether the router keeps the wires it is given was tried on a copy of
 p11's routed database (5_3_fillcell.odb): every 400th signal net (283
@@ -176,8 +176,80 @@ Time (pin access 11 min, not included)     30 min           30 min
 
 So the router reads back the wires of the other 113,281 nets, SRAM pins
 and ports included, and reroutes only what it must. Iterations 0 and 1
-visit the whole die, so even a small change costs about half an hour on
-three threads. flow/eco.tcl now routes again only the nets whose cells
-changed; the earlier attempts of run p11 (section 6 there) stopped on
-non-orthogonal wires or, when every net on an SRAM pin or a port was
-routed again, did not converge.
+visit the whole die, so even a small change costs about half an hour.
+
+The ECO stage (flow/eco.tcl, make eco) was then run on the same copy of
+p11, with the 1.0 ns target, on four or five threads:
+
+=======  ==================================================  ==========================================
+Attempt  Change                                              Outcome
+=======  ==================================================  ==========================================
+4        target 1.0 ns; diodes on the detailed routes;        1,154 buffers in 981 nets, 513 resized;
+         only changed nets routed again                      setup -1.111 to -0.598 ns, 69 hold buffers,
+                                                             271 diodes; 1,494 cells, 7,318 nets; the
+                                                             incremental global route legalized all
+                                                             118,597 cells, then stopped (GRT-0232)
+5        antenna repair before the incremental route;        the router stopped on 18 nets at SRAM pin
+         -allow_congestion                                   edges (DRT-1010, non-orthogonal wire)
+6, 7     every wire decoded before and after the global      no wire held a non-orthogonal segment; the
+         route                                               router stopped on the same nets
+8        nets on SRAM pins and ports within 20 um of a       8,828 nets; 12 nets stopped the router
+         changed cell routed again
+9        extraction in a session of its own                  no DRT-1010; router violations 23,233 /
+         (flow/eco_extract.tcl)                              3,751 / 3,173 / 19 / 5 ... 0 in 41 min;
+                                                             162 antenna nets; setup -4.352 ns,
+                                                             TNS -488.5 ns, hold -0.204 ns, 1,542 slew
+                                                             and 72 load pins (flow's view, extracted)
+=======  ==================================================  ==========================================
+
+The cause of attempts 5 to 8: a dump of net17583's and net1523's wires
+before and after extract_parasitics (script under build/exp, not kept)
+shows separate two-point paths before, and after it one ordered path:
+track point, corner, off-grid SRAM pin. The router's DRT-1010 names the
+segment from the track point to the pin, which skips the corner. The
+experiment of the table above ran no extraction, and its 283 nets routed
+clean.
+
+Attempt 9 routed without router violations, but its timing on the new
+routes is much worse than before the ECO (-4.352 ns against -1.111 ns)
+and it left more antenna nets (162 against 127). The cause was not found
+by the time of this record. On the ECO's database and its own SPEF, in a
+session of their own, the worst endpoints are u_synthesis/operand[65],
+[78] and [82] at -4.35 to -4.22 ns; their paths were not yet read. The stage
+stays outside the chain of stages, and p12's final database is the route
+stage's.
+
+7 Detailed routing and finishing
+================================
+
+=========  ==========  ==========
+Iteration  p11         p12
+=========  ==========  ==========
+0          43,980      44,026
+1          18,687      17,830
+2          16,842      15,961
+3          304         272
+4          0           2
+5          -           0
+=========  ==========  ==========
+
+===================================================  ============  ============
+Figure                                               p11           p12
+===================================================  ============  ============
+Detailed routing, time                               80 min (9)    89 min (8)
+Wire length                                          6.78 m        6.74 m
+Vias                                                 838,947       844,805
+Antenna nets after routing                           127           82
+Design area, final report (core utilization)         -             3.149 mm2 (59%)
+===================================================  ============  ============
+
+The finishing stage wrote 6_final.odb, .v, .spef and the GDS (13 minutes
+of report). The picture is runs/p12_layout.png (scripts/layout_dump.tcl
+and scripts/layout_picture.py on 6_final.odb): lanes in blue, green, gold
+and purple, adder tree and synthesis bank in red, control in grey, macros
+in slate, the keep-out in pink.
+
+8 Sign-off
+==========
+
+Not finished when this record was started.
