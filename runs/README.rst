@@ -153,11 +153,11 @@ give.
      - p11_column_channel.rst
    * - p12
      - GDS and whole sign-off run; every repair to the flow's 1.0 ns slew target; detailed routing in 6 iterations
-     - -0.218 (placed, sign-off's view), -0.128 (tree), -0.216 (global route, flow); routed in the record, section 8
-     - -1.46 (placed), -0.26 (tree), -1.02 (global route, flow)
-     - tree: -0.027; 1,232 hold buffers
+     - -0.218 (placed, sign-off's view), -0.128 (tree), -0.216 (global route, flow), -0.321 (routed, sign-off, slow)
+     - -1.46 (placed), -0.26 (tree), -1.02 (global route, flow), -5.65 (routed, sign-off, slow)
+     - routed: slow met, -0.005 typical, -0.053 fast; 1,232 hold buffers at the tree
      - 0 (global route, before and after repair)
-     - 0 router violations; 82 antenna nets; sign-off in section 8 of the record
+     - 0 router violations; DRC main deck 0 markers; LVS clean; 82 antenna nets
      - 1.894 (placed)
      - p12_slew_target.rst
 

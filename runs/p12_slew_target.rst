@@ -252,4 +252,77 @@ in slate, the keep-out in pink.
 8 Sign-off
 ==========
 
-Not finished when this record was started.
+The whole sign-off run in both modes (signoff run signoff/megrim_dbf.toml
+-D base=build/flow/p12 --out build/signoff/p12 -j 10 --record, on commit
+f71a5ec with the pending rows of this revision; the extra DRC decks left out, see signoff/megrim_dbf.toml) gave:
+
+=============  =======  ========================================================
+Check          Verdict  Figure
+=============  =======  ========================================================
+lock, design   pass
+size           pass
+structure      pass
+bench          pass     15 of 15 items
+coverage       pass
+crossings      pass
+equiv          pass     compared with scan_en = 0
+placement      pass
+grid           pass
+parasitics     pass
+corners        pass
+macros         pass
+gatesim        pass     22 of 22 items
+constrained    pass
+sdc            pass
+power          pass     workload activity, glitch power left out
+routing        pass
+mutants        pass
+slack          open     setup slow -0.321 ns (35 endpoints, TNS -5.65 ns), typ
+                        and fast met; hold fast -0.053 ns (5 endpoints), typ
+                        -0.005 ns (1), slow met; recovery and removal met
+clocks         open     clock slew 220.41 ps on 1 pin at the typical corner
+                        (limit 150 ps); port skew met
+electrical     open     slow corner: slew on 7 pins (worst 0.731 ns at a
+                        delay-line SRAM's B_MEN, limit 0.595 ns), load on 33
+                        pins (worst 103.1 fF at a trajectory SRAM's A_DOUT,
+                        limit 64 fF); typical 1 and 15, fast 0 and 3
+antenna        open     82 nets (worst cumulative ratio 588.15 on Metal2,
+                        limit 200)
+ir             pass     0.153% on VDD, 0.358% on VSS (limit 2%), fed at the
+                        chip's strap crossings
+lvs            pass     0 opens, 0 shorts, 295,116 instances, 115,581 nets and
+                        281 ports compared; the SRAMs are black boxes
+drc            pass     main deck (590 rules): 0 markers; the extra decks left
+                        out; density not checked
+rtl            pass
+goals          pass     3 of 3
+record         n/a      18 figures written to runs/signoff.csv, not compared
+=============  =======  ========================================================
+
+The verdict is SIGNOFF OPEN: 25 checks pass, and antenna, slack, clocks
+and electrical are open, each with its row in signoff/pending. The run
+took 2,638 s; runs/p12_signoff_whole.txt is an excerpt of its console
+output. Per mode and corner:
+
+=====  ======  ==========================  ==========================  ===========
+Mode   Corner  Setup (ns)                  Hold (ns)                   Recovery
+=====  ======  ==========================  ==========================  ===========
+func   slow    -0.321 (35, TNS -5.65)      +0.061                      +0.984
+func   typ     +3.120                      -0.005 (1)                  +3.993
+func   fast    +4.059                      -0.053 (5, TNS -0.114)      +5.658
+shift  slow    +5.825                      +0.061                      +1.286
+shift  typ     +6.723                      -0.005 (1)                  +4.050
+shift  fast    +7.181                      -0.053 (5, TNS -0.114)      +5.612
+=====  ======  ==========================  ==========================  ===========
+=============  =======  ========================================================
+
+Against p11 the setup miss at the slow corner fell from -1.985 ns on 157
+endpoints (TNS -60.07 ns) to -0.321 ns on 35 (TNS -5.65 ns), the reset
+recovery miss (-0.136 ns) is gone, and slew and load fell from 104 and 78
+pins to 7 and 33. The worst setup path runs from u_sequencer's trajectory
+pair register to lane 5's staged weight (``traj_pair[1]`` to
+``staged[32]``); the hold misses run from u_synthesis's w01 history into
+lane 7's deskew scan input (``fill_count[0]/SCD``). The load misses sit on
+the trajectory SRAMs' data outputs (limit 64 fF), whose routes run to the
+lanes, and the slew misses on the delay-line SRAMs' B_MEN pins (limit
+0.595 ns): the flow's 1.0 ns target is looser than those pins' own limits.
