@@ -38,7 +38,7 @@ stage_hash = $(shell { echo $(1); cat $(2); $(call config_part,$(3)); } | sha256
 FLOORPLAN_TCL := $(addprefix flow/,macros.tcl macro_place.tcl floorplan.tcl pins.tcl pin_order.tcl \
                  tapcell.tcl pdn.tcl scan_replace.tcl tracks.tcl fastroute.tcl)
 
-PLACE_TCL     := $(addprefix flow/,keepout_release.tcl global_place.tcl scan_stitch.tcl resize.tcl repair_targets.tcl)
+PLACE_TCL     := $(addprefix flow/,keepout_release.tcl global_place.tcl sram_pins.tcl scan_stitch.tcl resize.tcl repair_targets.tcl)
 
 CTS_TCL       := $(addprefix flow/,pre_cts.tcl post_cts.tcl)
 

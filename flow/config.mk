@@ -87,8 +87,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/keepout_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/resize.tcl
-export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 0.05
+
+# Setup margins from the loss to sign-off's slow corner in run p12: 0.19 ns
+# from the tree (-0.128 to -0.321 ns) and 0.11 ns from the global routes
+# (-0.216 ns). The flow's repair on the global routes reads
+# SETUP_SLACK_MARGIN, post_cts.tcl reads CTS_SETUP_MARGIN. Loads are
+# repaired 20% under their limits, for the SRAM outputs' 64 fF.
+export SETUP_SLACK_MARGIN    = 0.1
+export CTS_SETUP_MARGIN      = 0.2
+export CAP_MARGIN            = 20
 
 # ==========================================================================
 # Clock tree

@@ -29,6 +29,7 @@ foreach blockage [$block getBlockages] {
 }
 create_blockage -region $::env(KEEPOUT_AREA)
 
+source [file join [file dirname [info script]] sram_pins.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Supplies of the port and scan buffers

@@ -336,8 +336,14 @@ estimate_parasitics -placement
 # Slews to the flow's target first (repair_targets.tcl): the tree's
 # legalization moved cells since placement. Then setup on every failing
 # endpoint, then hold at both corners.
-repair_design -verbose -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_design -verbose -match_cell_footprint -cap_margin $::env(CAP_MARGIN)
+
+# The scan enable's setup is left to the global routes, as there: in run
+# p11 this pass spent 2,000 of its 3,500 moves on one scan-enable pin.
+# The setup margin is the loss from this stage to sign-off in run p12
+# (flow/config.mk).
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
 detailed_placement

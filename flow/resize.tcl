@@ -8,7 +8,7 @@
 # minutes; after the stock pass it flags 5,186 and takes a few minutes.
 source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 estimate_parasitics -placement
-repair_design -verbose -match_cell_footprint
+repair_design -verbose -match_cell_footprint -cap_margin $::env(CAP_MARGIN)
 
 # Placement repair meets only slew, capacitance and the fanout limit, and
 # leaves the scan enable, the resets and the pipeline clear on long chains
@@ -32,7 +32,7 @@ if {[llength $chains] > 0} {
 # target: one more pass of repair_design (on p11's placement it cleared
 # 210 pins over the trajectory SRAMs' limit that the first pass left).
 estimate_parasitics -placement
-repair_design -verbose -match_cell_footprint
+repair_design -verbose -match_cell_footprint -cap_margin $::env(CAP_MARGIN)
 
 # Buffers from every repair join the supplies
 global_connect

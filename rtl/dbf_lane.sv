@@ -16,8 +16,7 @@ module dbf_lane #(
   input  logic [15:0]  sample,
   input  logic [7:0]   delay,
   input  logic [255:0] traj_word,
-  input  logic [7:0]   traj_pair,
-  input  logic [3:0]   traj_load,
+  input  logic [3:0]   traj_hit,
   output logic         out_valid,
   output logic [1:0]   out_band,
   output logic         out_block_odd,
@@ -25,8 +24,7 @@ module dbf_lane #(
   output logic [15:0]  out_im
 );
 
-  localparam logic [1:0] PAIR = 2'(LANE / 2);
-  localparam int         HALF = LANE % 2;
+  localparam int HALF = LANE % 2;
 
   // ------------------------------------------------------------------------
   // Block schedule
@@ -70,9 +68,9 @@ module dbf_lane #(
       staged[1] <= 30'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (traj_load[s] && traj_pair[2*s +: 2] == PAIR)
+        if (traj_hit[s])
           staged[s] <= traj_word[64*s + 32*HALF +: 30];
-        else if (traj_load[s+2] && traj_pair[2*(s+2) +: 2] == PAIR)
+        else if (traj_hit[s+2])
           staged[s] <= traj_word[64*(s+2) + 32*HALF +: 30];
       end
     end

@@ -26,8 +26,7 @@ module dbf_sequencer (
   output logic         window_offset,
   output logic         window_overlap,
   output logic [255:0] traj_word,
-  output logic [7:0]   traj_pair,
-  output logic [3:0]   traj_load
+  output logic [15:0]  traj_hit
 );
 
   // ========================================================================
@@ -235,9 +234,8 @@ module dbf_sequencer (
 
   logic [3:0][63:0] capture;
   logic [3:0]       load_stage1;
-  logic [3:0]       load_stage2;
   logic [3:0][1:0]  pair_stage1;
-  logic [3:0][1:0]  pair_stage2;
+  logic [3:0][3:0]  hit_stage2;
 
   // Capture at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,25 +246,30 @@ module dbf_sequencer (
     end
   end
 
+  // Delivery flags, decoded one stage early
+  // Each lane pair gets its own flag per band slot rather than the pair
+  // number, so the compare leaves the path to the staging registers and each
+  // flag drives two lanes instead of eight (slow-corner setup, run p12).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_stage1 <= 4'd0;
-      load_stage2 <= 4'd0;
       pair_stage1 <= '0;
-      pair_stage2 <= '0;
+      hit_stage2  <= '0;
     end else begin
       load_stage1 <= band_read & {4{enable}};
-      load_stage2 <= load_stage1;
       for (int k = 0; k < 4; k++) begin
         pair_stage1[k] <= word_address[k][1:0];
       end
-      pair_stage2 <= pair_stage1;
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          hit_stage2[p][k] <= load_stage1[k] && (pair_stage1[k] == 2'(p));
+        end
+      end
     end
   end
 
   assign traj_word = capture;
-  assign traj_pair = pair_stage2;
-  assign traj_load = load_stage2;
+  assign traj_hit  = hit_stage2;
 
   // ========================================================================
   // Register access

@@ -115,8 +115,7 @@ module megrim_dbf #(
   logic        sat_event;
 
   logic [255:0] traj_word;
-  logic [7:0]   traj_pair;
-  logic [3:0]   traj_load;
+  logic [15:0]  traj_hit;
 
   dbf_cadence u_cadence (
     .clk           (clk),
@@ -158,8 +157,7 @@ module megrim_dbf #(
     .window_offset  (window_offset),
     .window_overlap (window_overlap),
     .traj_word      (traj_word),
-    .traj_pair      (traj_pair),
-    .traj_load      (traj_load)
+    .traj_hit       (traj_hit)
   );
 
   dbf_regs u_regs (
@@ -248,8 +246,7 @@ module megrim_dbf #(
       .sample        (ch_data_q[16*c+15:16*c]),
       .delay         (delay[8*c+7:8*c]),
       .traj_word     (traj_word),
-      .traj_pair     (traj_pair),
-      .traj_load     (traj_load),
+      .traj_hit      (traj_hit[4*(c/2) +: 4]),
       .out_valid     (lane_valid[c]),
       .out_band      (lane_band[c]),
       .out_block_odd (lane_block_odd[c]),

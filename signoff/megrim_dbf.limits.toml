@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on the planned size: twice the 31,000-cell estimate
-cells = 62000
+# Ceiling on the planned size: twice the corrected estimate. The frozen
+# base netlist has 92,401 logic cells against the first estimate of 31,000,
+# and the flight revision's power monitor adds about 8%, so about 100,000.
+cells = 200000
 
 [limits]
 ir_drop_pct = 2.0
@@ -74,3 +76,10 @@ max = 40
 figure = "pipeline_latency_spread_cycles"
 value = "bench_max_pipeline_latency_cycles - bench_min_pipeline_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 2944.32 x 1852.20 um, from 50% utilization
+# of the frozen base netlist. The flight revision closes in the same outline.
+[[goal]]
+figure = "die_area_um2"
+min = 5453400
+max = 5453500
