@@ -12,7 +12,10 @@ set apb_input     16.0
 set apb_output    16.0
 set other_share   0.4
 
-set held_ports {test_mode scan_en}
+# scan_en is left free here, so that its own tree to every scan flip-flop
+# is timed at the shift clock, for shift and capture alike. The functional
+# mode holds it at 0.
+set held_ports {test_mode}
 set held_value 1
 
 set sdc_dir [file dirname [info script]]
@@ -20,3 +23,10 @@ if {[info exists ::env(PROJECT_DIR)]} {
     set sdc_dir $::env(PROJECT_DIR)/constraints
 }
 source $sdc_dir/megrim_dbf_common.sdc
+
+# scan_en into pclk
+# The shared file bounds a free test pin's paths into pclk by 8 ns, which
+# fits its functional budget (3.5 ns). At the shift clock its budget is
+# 16 ns, so the bound is that budget plus the same 4.5 ns for its tree.
+set_max_delay -ignore_clock_latency [expr {$other_share * $clk_period + 4.5}] \
+    -from [get_ports scan_en] -to [get_clocks pclk]

@@ -137,3 +137,15 @@ runs are named by their ``+test`` argument.
      - A trajectory read or write while enabled ends with
        ``apb_pslverr`` and never reaches the SRAM.
      - ``apb`` (trajectory read and write during an active window)
+   * - T1
+     - Timing report of run p12: the trajectory pair number fans out to
+       all eight lanes and is compared in each before the staging
+       registers, -0.321 ns at the slow corner on 10 endpoints of lane 5.
+     - medium
+     - The sequencer registers one delivery flag per lane pair and band
+       slot a cycle early, so each lane loads on its own flag (doc/spec.rst,
+       section 5.4). No entry moves in time.
+     - every bench run on the changed RTL (15 of 15 passed, ``make bench``
+       at commit f62b476); ``seglen1``, ``windows`` and ``workload``
+       exercise every slot and pair
+

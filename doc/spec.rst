@@ -370,6 +370,11 @@ Every lane captures band k's entry for block m in band k's own slot and
 carries it with the data through the fractional delay and the weight, so
 consecutive blocks in different segments never share an entry register.
 
+The sequencer delivers each word with one flag per lane pair and band
+slot, registered in the cycle before delivery. A lane loads its staging
+register on its own pair's flag, without comparing a pair number, and
+each flag drives two lanes.
+
 6 Control
 =========
 
@@ -458,9 +463,15 @@ are mapped by ABC's standard-cell mapper with gate sizing (``map -B 0.9``,
 gates (1.6 ns at the slow corner without wires) in a trial, against 23. The
 lanes, the synthesis products (``dbf_product``) and the control keep the
 delay-target mapping, because the mapper there would give more than the
-sign-off ceiling of 93,000 logic cells (102,985 cells with it on the whole
-top level and the lanes). The netlist of run p9 has 92,401 logic cells
-(92,427 with buffers and ties) and 14,365 registers.
+sign-off ceiling of the time, 93,000 logic cells (102,985 cells with it on
+the whole top level and the lanes). The netlist of run p9 has 92,401 logic
+cells (92,427 with buffers and ties) and 14,365 registers.
+
+The planned size in the locked limits has since been corrected to the
+measured one. The ceiling is now 200,000 cells, twice the base netlist
+with the flight revision's monitor, so it no longer decides the mapping.
+A mapping change is judged by its timing and by the utilization it leaves
+the flight revision in the frozen outline (doc/floorplan.rst).
 
 11 RTL freeze
 =============
@@ -485,4 +496,15 @@ Synthesis bank and adder tree mapped       ripple carries from the generic ABC p
 without the generic ABC pass               -2.15 ns on one 20-bit sum (run p8)
 History and data registers of the bank     logic cells over the sign-off ceiling of
 without clear                              93,000 with the new mapping (run p9)
+=========================================  ==========================================
+
+One change followed the freeze. It moves no entry in time, so the model
+and the testbench are unchanged.
+
+=========================================  ==========================================
+Change                                     Reason
+=========================================  ==========================================
+Trajectory delivery decoded per lane       worst routed path, -0.321 ns at the slow
+pair, one stage ahead of the staging       corner from the pair number to lane 5's
+registers (section 5.4)                    staging registers (run p12)
 =========================================  ==========================================

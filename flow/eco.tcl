@@ -75,12 +75,18 @@ repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
 
 global_route -start_incremental
 
-# Setup is bounded to 300 passes: on the global routes of p11 the whole
-# repair of setup and hold took 44 minutes and left the lane analysis,
-# a logic-depth limit, at -0.77 ns.
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 300 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+# Setup by sizing and pin swaps only, hold by buffers at the endpoints.
+# A net that the repair makes has no extracted parasitics, so the repair
+# sees it without wire: attempt 9 on p11's copy buffered long nets with
+# drive-1 buffers on 0.45 to 0.74 pF and came out at -4.35 ns
+# (runs/e12_eco_sizing.rst). Sizing keeps every net and its parasitics, and a hold buffer
+# sits at its endpoint. Setup is bounded to 300 passes. The margins are
+# small, since the parasitics are the routed ones.
+set setup_margin 0.03
+set hold_margin  0.02
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 300 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
 # Only new and resized cells move: the rest is locked around legalization
 set locked {}
