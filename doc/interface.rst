@@ -87,7 +87,8 @@ end with ``apb_pslverr``.
 A transfer ends with ``apb_pslverr`` high and has no effect when:
 
 * the address is unmapped;
-* it writes a read-only register or the reserved monitor space;
+* it writes a read-only register, or the monitor space in the base
+  revision (section 4.6 gives the flight revision);
 * it writes ``DELAY``, ``SEG_LEN`` or ``SEG_COUNT`` while ``CTRL.ENABLE``
   is 1;
 * it reads or writes the trajectory memory while ``CTRL.ENABLE`` is 1;
@@ -114,7 +115,7 @@ Address             Name               Access  Fields
 0x000C              ``SEG_COUNT``      RW      [6:0] COUNT_M1, segment count - 1
 0x0010              ``ID``             RO      0x4D474246
 0x0020 + 4c         ``DELAY[c]``       RW      [7:0] integer delay of channel c (0 to 7) in samples, 0 to 255
-0x0100 to 0x01FC    monitor space      RO      reads 0 in the base revision
+0x0100 to 0x01FC    monitor space      RO      reads 0 in the base revision, section 4.6
 0x8000 to 0xBFFC    trajectory         RW      see section 4.4
 ==================  =================  ======  ==========================================
 
@@ -183,6 +184,81 @@ APB access against ``presetn``               The bridge is cleared; a core acces
 Strobe during a window                       Ignored, ``WIN_OVERLAP`` set
 Two strobes that mark the same slot          The first is accepted, the second is an
                                              overlap
+===========================================  ===========================================
+
+4.6 Monitor registers
+---------------------
+
+In the flight revision the monitor space holds the registers of the power
+monitor (doc/spec.rst, section 12). They are given below. Every other
+address of the monitor space reads 0. All monitor registers reset to 0
+with ``rst_n`` and keep their values through ``presetn``.
+
+==================  =================  ======  ==========================================
+Address             Name               Access  Fields
+==================  =================  ======  ==========================================
+0x0100              ``MON_CTRL``       RW      [0] ENABLE
+0x0104              ``MON_STATUS``     RW1C    [0] BUSY (read-only),
+                                               [1] OVERLAP (write 1 to clear),
+                                               [2] CADENCE_ERR (read-only),
+                                               [31:16] COUNT (read-only)
+0x0108              ``MON_OFFSET``     RW      [15:0] OFFSET, slots from the marked slot
+                                               to the first slot of the window
+0x010C              ``MON_LEN``        RW      [15:0] LEN_M1, window length - 1 in slots
+0x0120 + 4c         ``MON_RESULT[c]``  RO      [31:0] sum of I^2 + Q^2 of channel c
+                                               (0 to 7) over the last completed window
+==================  =================  ======  ==========================================
+
+The fields of ``MON_STATUS`` are given below.
+
+===============  ==============================================================
+Field            Meaning
+===============  ==============================================================
+BUSY             a strobe has been taken and its window has not completed
+OVERLAP          a strobe ignored because it marks a slot of the window in
+                 progress or of its offset
+CADENCE_ERR      the window of the held results has a slot without a sample
+                 or with an off-cadence ``ch_valid``
+COUNT            windows completed since ``rst_n``, modulo 65536
+===============  ==============================================================
+
+A monitor transfer ends with ``apb_pslverr`` and has no effect when it
+writes ``MON_OFFSET`` or ``MON_LEN`` while ``MON_CTRL.ENABLE`` is 1, or
+when it writes ``MON_RESULT[c]`` or an unused address of the monitor
+space. Writes honour the byte strobes as in section 4.1. A write to
+``MON_CTRL`` is in effect in the core when the transfer ends
+(``apb_pready``), so a strobe in the next ``clk`` cycle meets the new
+value. The timing of the held results and of ``BUSY`` is given in
+doc/spec.rst, section 12.4.
+
+4.7 Monitor requests that meet
+------------------------------
+
+The outcome where a monitor request meets another event is given below.
+
+===========================================  ===========================================
+Case                                         Outcome
+===========================================  ===========================================
+Strobe during a window or its offset         Ignored by the monitor, ``OVERLAP`` set
+Two strobes that mark the same slot          The first is taken, the second is an
+                                             overlap
+``MON_CTRL`` write of 1 against a strobe     A strobe after the end of the transfer is
+                                             taken. One during the transfer can be
+                                             taken or ignored.
+``MON_CTRL`` write of 0 against the end of   The window completes if its results load
+a window                                     before the write takes effect and is
+                                             abandoned otherwise. No window completes
+                                             after the end of the transfer, and a
+                                             partial sum is never held.
+``MON_STATUS`` write of 1 to ``OVERLAP``     The bit stays set
+against a new overlap
+Read of ``MON_RESULT[c]`` or ``MON_STATUS``  The read returns the whole register from
+against the end of a window                  before or from after the load
+``MON_OFFSET`` or ``MON_LEN`` write          Cannot meet, because the write ends with
+against a window                             ``apb_pslverr`` while ``MON_CTRL.ENABLE``
+                                             is 1
+``CTRL.ENABLE`` cleared during a window      The window is abandoned and
+                                             ``MON_CTRL.ENABLE`` is kept
 ===========================================  ===========================================
 
 5 Clock-domain crossings

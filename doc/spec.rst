@@ -508,3 +508,184 @@ Trajectory delivery decoded per lane       worst routed path, -0.321 ns at the s
 pair, one stage ahead of the staging       corner from the pair number to lane 5's
 registers (section 5.4)                    staging registers (run p12)
 =========================================  ==========================================
+
+12 Flight revision
+==================
+
+The flight revision adds a power monitor (``dbf_powermon``) for the
+internal calibration pulses. Over a window of slots started by the window
+strobe, it sums I squared plus Q squared of each channel's samples and
+holds the eight sums of the last completed window for APB. The ports, the
+beamformer and ``beam_data`` are those of the base revision. The monitor
+is added by a patch in eco/ to a copy of the frozen RTL (section 11), so
+``rtl/`` stays the base revision. The flight revision is to close in the
+outline, pins and macro placement of the base, with the same targets. Its
+registers are given in doc/interface.rst, section 4.6.
+
+12.1 Tap point
+--------------
+
+The monitor takes each channel's sample as it enters the lane, after
+the input register and before the deskew. This is x_c[n] of section 3.1,
+and a slot without a sample enters as zero. The calibration plan measures
+the power of the calibration pulses per channel as the front end delivers
+them. The deskew moves a channel by whole samples and leaves that power
+unchanged, but a tap after it would shift each channel's window by its
+own ``DELAY[c]`` and read zeros for the first ``DELAY[c]`` slots after
+enable (section 4.1). The raw input also keeps the squarer and
+accumulator of every lane beside the channel-bus pins on the west edge,
+in the delay-line channels with the deskew logic (doc/floorplan.rst,
+section 2).
+
+12.2 Window
+-----------
+
+The monitor is armed while ``MON_CTRL.ENABLE`` and ``CTRL.ENABLE`` are
+both 1. An armed monitor without a window in progress takes the next
+window strobe. A strobe that marks slot n (section 5.3) starts a window
+of L slots, from slot a = n + F to slot b = a + L - 1. F is
+``MON_OFFSET`` (0 to 65535) and L is ``MON_LEN.LEN_M1`` + 1 (1 to
+65536). A slot holds one sample of every channel, so L is also the
+window length in samples. The monitor is busy from the taken strobe
+until the window completes.
+
+A strobe that marks a slot at or before slot b of the window in progress,
+including the slots of its offset, is ignored by the monitor and sets
+``MON_STATUS.OVERLAP``. A strobe that marks slot b + 1 is taken. A strobe
+while the monitor is not armed is ignored without a flag. A strobe never
+restarts a window, and every result covers exactly L slots. The monitor
+judges each strobe by its own window alone. A strobe that the sequencer
+ignores as an overlap can start a monitor window, and the reverse.
+
+The monitor is restarted by clearing ``MON_CTRL.ENABLE`` and setting it
+again. Clearing it abandons a window in progress and discards its partial
+sums. The held results, ``COUNT`` and ``OVERLAP`` are kept. The next
+strobe taken after ``ENABLE`` is set again starts a new window, whatever
+the slots of the abandoned one. Writing 1 while ``ENABLE`` is 1 changes
+nothing. ``MON_OFFSET`` and ``MON_LEN`` are written only while
+``MON_CTRL.ENABLE`` is 0, so a window never changes its offset or length.
+
+12.3 Accumulation
+-----------------
+
+For channel c, the window from slot a to slot b gives::
+
+    P_c = sum over n = a..b of  (I_c[n]^2 + Q_c[n]^2)
+
+with x_c[n] = I_c[n] + j Q_c[n] as in section 3.1. A slot without
+``ch_valid`` in its first cycle is one of the L slots and adds zero. An
+off-cadence ``ch_valid`` is dropped and adds nothing. Both set
+``STATUS.CADENCE_ERR`` as in the base revision. Either of them in a slot
+from a to b also sets the window's ``MON_STATUS.CADENCE_ERR``, which is
+held with its results. An off-cadence ``ch_valid`` belongs to the slot in
+whose cycles it falls.
+
+The accumulator width follows from the largest sum, as given below.
+
+=================================  ====================  ============
+Quantity                           Largest value         Width (bits)
+=================================  ====================  ============
+I^2 or Q^2 (I or Q = -128)         16,384 = 2^14         15
+I^2 + Q^2                          32,768 = 2^15         16
+Slots in a window (L)              65,536 = 2^16
+P_c over the longest window        2^15 x 2^16 = 2^31    32
+=================================  ====================  ============
+
+Every accumulator and result is 32 bits wide and unsigned, and never
+saturates or wraps. The largest sum (0x80000000) is reached only by a
+full window of -128 - j128.
+
+12.4 Results
+------------
+
+When the last slot of a window has been added, the eight sums are copied
+into the held results (``MON_RESULT[c]``), ``MON_STATUS.COUNT`` is
+incremented and ``MON_STATUS.CADENCE_ERR`` takes the window's flag. All
+of these change together in one ``clk`` cycle, at most 8 cycles after the
+last cycle of slot b, and ``BUSY`` falls in the same cycle. ``BUSY``
+rises at most 4 cycles after the taken strobe is at the port.
+
+A read always returns the held copy, so a read during a window returns
+the last completed window. ``COUNT`` counts completed windows from
+``rst_n``, modulo 65536. Before the first window completes, the results
+and ``COUNT`` read 0. No monitor register changes when it is read.
+
+The eight results take eight transfers, and a window can complete
+between them. Software reads ``MON_STATUS`` before and after the
+results, and the results belong to one window when both reads give the
+same ``COUNT``. An abandoned window leaves ``COUNT`` unchanged.
+
+12.5 Control and resets
+-----------------------
+
+The monitor runs on ``clk``, and its registers sit in the core register
+file behind the bridge of doc/interface.rst, section 5. It adds no
+clock-domain crossing. The outcome of each event for a window in
+progress is given below.
+
+===========================  =======================  ==================================
+Event                        Window in progress       Registers and held results
+===========================  =======================  ==================================
+``MON_CTRL.ENABLE`` cleared  Abandoned                Kept
+``CTRL.ENABLE`` cleared      Abandoned                Kept, ``MON_CTRL.ENABLE`` included
+``rst_n`` low                Abandoned                Cleared to 0
+``presetn`` low              Continues, completes     Kept, and loaded when the window
+                                                      completes
+===========================  =======================  ==================================
+
+``MON_CTRL.ENABLE`` can be written whether or not ``CTRL.ENABLE`` is set.
+Clearing ``CTRL.ENABLE`` stops the cadence (section 6), and the monitor
+abandons its window as if ``MON_CTRL.ENABLE`` had been cleared. The
+monitor is armed again when the block is next enabled, and its next
+window starts from a strobe after that enable, with slots counted from
+the new slot 0. A held result is therefore never a sum across two runs
+of the block.
+
+``presetn`` alone clears the bridge and nothing of the monitor. A monitor
+access that the core has already started completes in the core, and its
+result is not returned (doc/interface.rst, section 4.5). Because no
+monitor register changes when read, an abandoned read loses nothing.
+
+``rst_n`` alone clears every monitor register, the held results and
+``COUNT``, and abandons the window. Accesses end with ``apb_pslverr``
+while the core is in reset, as for every register.
+
+12.6 Size estimate
+------------------
+
+The estimate below counts the monitor's cells with figures of the base
+netlist. A partial-product bit costs about 4.5 cells, from the 50,000
+cells of the 11,040 partial-product bits of the multipliers in section
+10, and an 8 x 8 square folds to 36 such bits. A slot's sample stays for
+four cycles, so one squarer per lane serves I and Q in turn. The
+accumulator adds two 15-bit squares per slot, and its upper 17 bits only
+carry an increment.
+
+====================================  ==========  =====  =========  =====
+Unit                                  Cells each  Count  Registers  Cells
+====================================  ==========  =====  =========  =====
+Squarer, 8 x 8 signed                 165         8      0          1,320
+Q hold and operand select             16          8      64         128
+Accumulator adder, 32 bits            100         8      0          800
+Accumulator with clear                64          8      256        512
+Held result with load                 64          8      256        512
+Window counter, strobe, registers     300         1      70         300
+Read multiplexer, 12 words            300         1      0          300
+Total                                                    646        3,872
+====================================  ==========  =====  =========  =====
+
+The monitor adds about 3,900 cells to the 92,401 logic cells of the
+frozen base (section 10), which is 4.2% against the 8% of the block
+specification. At the base netlist's average of 10.65 um2 per logic cell
+and 63.50 um2 per scan flip-flop it takes about 0.075 mm2, and
+0.081 mm2 with placement repair at the 7% of run p10. The utilization of
+the outline then rises from 50.0% to about 52.2% (doc/floorplan.rst,
+section 1), where the block specification expects about 54% for the
+final revision.
+
+The squarer, operand registers and accumulator of a lane take about
+5,800 um2 and are placed in the delay-line channel beside the lane's
+deskew logic. Each channel then holds about 38,000 um2 of cells in
+76,000 um2 (50%), within the 60% local density of doc/design_review.rst,
+finding R8. The held results, the window control and the read
+multiplexer are placed with the register file.

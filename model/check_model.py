@@ -33,6 +33,12 @@ def beamformer(registers):
     return instance
 
 
+def power_monitor():
+    if corruption == "accumulator":
+        return model.PowerMonitor(accumulator_bits=31)
+    return model.PowerMonitor()
+
+
 def configure(fraction=0, weights=None, delays=None):
     registers = model.Registers()
     for channel, delay in enumerate(delays or [0] * CHANNELS):
@@ -246,28 +252,122 @@ def check_fractional_delay():
                           + f" (f / 32 within 0.025 at f 32, 0.05 otherwise), all bands f 32 {combined:.3f}")
 
 
+# Random samples with full-scale values, missing slots, off-cadence
+# ch_valid and strobes at every cycle offset
+def monitor_stream(seed, count):
+    rng = np.random.default_rng(seed)
+    values = rng.integers(-128, 128, (count, CHANNELS, 2))
+    values[rng.uniform(size=(count, CHANNELS, 2)) < 0.05] = -128
+    slots = []
+    for n in range(count):
+        slot = Slot(samples=[(int(i), int(q)) for i, q in values[n]], present=bool(rng.uniform() > 0.01))
+        if rng.uniform() < 0.01:
+            slot.extra_valid = int(rng.integers(1, 4))
+        if rng.uniform() < 0.03:
+            slot.strobe = int(rng.integers(0, 4))
+        slots.append(slot)
+    return slots
+
+
+# Windows found from the strobes and summed slot by slot, apart from the model
+def brute_force_windows(slots, early_strobe, offset, length):
+    windows = []
+    end = -1
+    for n in model.marked_slots(slots, early_strobe):
+        if n <= end:
+            continue
+        first = n + offset
+        end = first + length - 1
+        if end >= len(slots):
+            break
+        span = slots[first:end + 1]
+        results = []
+        for channel in range(CHANNELS):
+            results.append(sum(slot.samples[channel][0] ** 2 + slot.samples[channel][1] ** 2
+                               for slot in span if slot.present))
+        cadence_error = any(not slot.present or slot.extra_valid is not None for slot in span)
+        windows.append((first, end, cadence_error, results))
+    return windows
+
+
+def run_monitor(slots, early_strobe, offset, length):
+    monitor = power_monitor()
+    monitor.write(model.MONITOR_OFFSET_ADDRESS, offset)
+    monitor.write(model.MONITOR_LENGTH_ADDRESS, length - 1)
+    monitor.write(model.MONITOR_CTRL_ADDRESS, 1)
+    _, windows = monitor.run(slots, early_strobe)
+    return monitor, windows
+
+
+def check_monitor():
+    slots = monitor_stream(14, 20000)
+    settings = [(0, 1), (0, 2), (3, 1), (1, 7), (7, 50), (0, 300), (40, 1100)]
+    compared = 0
+    differing = 0
+    for offset, length in settings:
+        _, windows = run_monitor(slots, True, offset, length)
+        found = [(window.first, window.last, window.cadence_error, window.results) for window in windows]
+        expected = brute_force_windows(slots, True, offset, length)
+        compared += len(expected)
+        differing += sum(a != b for a, b in zip(found, expected)) + abs(len(found) - len(expected))
+
+    # Longest window at full scale, largest offset and COUNT past 65535
+    longest = 1 << 16
+    full_scale = Slot(samples=[(-128, -128)] * CHANNELS)
+    monitor, _ = run_monitor([full_scale] * longest, True, 0, longest)
+    results = [monitor.read(model.MONITOR_RESULT_ADDRESS + 4 * channel) for channel in range(CHANNELS)]
+    longest_exact = results == [1 << 31] * CHANNELS
+
+    far = [Slot() for _ in range(longest)]
+    far[longest - 2] = Slot(samples=[(1, 0)] * CHANNELS)
+    far[longest - 1] = Slot(samples=[(3, -4)] * CHANNELS)
+    monitor, _ = run_monitor(far, True, longest - 1, 1)
+    offset_exact = monitor.held == [25] * CHANNELS
+
+    strobes = [Slot(strobe=0) for _ in range(longest + 1)]
+    monitor, windows = run_monitor(strobes, False, 0, 1)
+    wraps = len(windows) == longest + 1 and monitor.read(model.MONITOR_STATUS_ADDRESS) >> model.MONITOR_COUNT_SHIFT == 1
+
+    passed = differing == 0 and compared > 0 and longest_exact and offset_exact and wraps
+    return passed, (f"{compared} windows in {len(settings)} settings against the brute-force sum, "
+                    f"{differing} differ, longest window at full scale {results[0]:#010x} "
+                    f"(expected 0x80000000), offset 65535 {'exact' if offset_exact else 'wrong'}, "
+                    f"COUNT {'wraps to 1' if wraps else 'does not wrap'} after 65,537 windows")
+
+
 def main():
     global corruption
     parser = argparse.ArgumentParser(description="Check the Megrim-DBF model against its specified properties")
-    parser.add_argument("--corrupt", choices=["analysis", "synthesis", "fraction"],
-                        help="change one coefficient of a table, to show that the checks fail")
+    parser.add_argument("--corrupt", choices=["analysis", "synthesis", "fraction", "accumulator"],
+                        help="change one coefficient of a table, or narrow the monitor's accumulator, "
+                             "to show that the checks fail")
+    parser.add_argument("--only", nargs="+", metavar="CHECK", help="run only these checks")
     arguments = parser.parse_args()
     corruption = arguments.corrupt
 
-    gains, images = sweep()
+    swept = {}
+
+    def swept_gains():
+        if not swept:
+            swept["gains"], swept["images"] = sweep()
+        return swept["gains"], swept["images"]
+
     checks = [
         ("dc_gain",          check_dc_gain),
-        ("flatness",         lambda: check_flatness(gains)),
-        ("images",           lambda: check_images(images)),
+        ("flatness",         lambda: check_flatness(swept_gains()[0])),
+        ("images",           lambda: check_images(swept_gains()[1])),
         ("band_centres",     check_band_centres),
         ("weight_rotation",  check_weight_rotation),
         ("band_edge",        check_band_edge),
         ("integer_delay",    check_integer_delay),
         ("fractional_delay", check_fractional_delay),
+        ("monitor",          check_monitor),
     ]
 
     failures = 0
     for name, check in checks:
+        if arguments.only and name not in arguments.only:
+            continue
         passed, text = check()
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {name:<17} {text}")

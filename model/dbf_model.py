@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import argparse
+import collections
 import pathlib
 import sys
 from dataclasses import dataclass, field
@@ -26,6 +27,24 @@ CADENCE_ERR    = 1 << 0
 WIN_OVERLAP    = 1 << 1
 SATURATION     = 1 << 2
 STROBE_OFFSET  = 1 << 4
+
+# Monitor registers of the flight revision
+MONITOR_ADDRESS         = 0x0100
+MONITOR_END             = 0x01FC
+MONITOR_CTRL_ADDRESS    = 0x0100
+MONITOR_STATUS_ADDRESS  = 0x0104
+MONITOR_OFFSET_ADDRESS  = 0x0108
+MONITOR_LENGTH_ADDRESS  = 0x010C
+MONITOR_RESULT_ADDRESS  = 0x0120
+
+# Monitor status fields
+MONITOR_BUSY         = 1 << 0
+MONITOR_OVERLAP      = 1 << 1
+MONITOR_CADENCE_ERR  = 1 << 2
+MONITOR_COUNT_SHIFT  = 16
+MONITOR_COUNT_MASK   = 0xFFFF
+
+ACCUMULATOR_BITS     = 32
 
 
 # --------------------------------------------------------------------------
@@ -341,6 +360,191 @@ def run_case(writes, slots, early_strobe=False, fd_taps=dbf_coeffs.FD_TAPS):
 
 
 # --------------------------------------------------------------------------
+# Power monitor of the flight revision
+# --------------------------------------------------------------------------
+
+@dataclass
+class Access:
+    slot: int
+    address: int
+    write: bool = False
+    data: int = 0
+    strobe: int = 0xF
+
+
+@dataclass
+class Window:
+    first: int
+    last: int
+    count: int
+    cadence_error: bool
+    results: list
+
+
+def is_monitor_address(address):
+    return MONITOR_ADDRESS <= address <= MONITOR_END
+
+
+def result_channel(address):
+    channel = (address - MONITOR_RESULT_ADDRESS) // 4
+    if 0 <= channel < CHANNELS and address % 4 == 0:
+        return channel
+    return None
+
+
+# Power I^2 + Q^2 of one channel as the lane takes it
+def slot_power(slot, channel):
+    if not slot.present:
+        return 0
+    i, q = slot.samples[channel]
+    return i * i + q * q
+
+
+def slot_cadence_error(slot):
+    return not slot.present or slot.extra_valid is not None
+
+
+class PowerMonitor:
+
+    def __init__(self, accumulator_bits=ACCUMULATOR_BITS):
+        self.accumulator_mask = (1 << accumulator_bits) - 1
+        self.enable = False
+        self.offset = 0
+        self.length_m1 = 0
+        self.overlap = False
+        self.count = 0
+        self.held = [0] * CHANNELS
+        self.held_cadence_error = False
+        self.abandon()
+
+    def abandon(self):
+        self.busy = False
+        self.first = None
+        self.last = None
+        self.sums = [0] * CHANNELS
+        self.cadence_error = False
+
+    # Returns the error flag of the transfer
+    def write(self, address, data, strobe=0xF):
+        mask = 0
+        for byte in range(2):
+            if strobe >> byte & 1:
+                mask |= 0xFF << (8 * byte)
+
+        if address == MONITOR_CTRL_ADDRESS:
+            if strobe & 1:
+                if self.enable and not data & 1:
+                    self.abandon()
+                self.enable = bool(data & 1)
+            return False
+        if address == MONITOR_STATUS_ADDRESS:
+            if strobe & 1 and data & MONITOR_OVERLAP:
+                self.overlap = False
+            return False
+        if address in (MONITOR_OFFSET_ADDRESS, MONITOR_LENGTH_ADDRESS):
+            if self.enable:
+                return True
+            if address == MONITOR_OFFSET_ADDRESS:
+                self.offset = (self.offset & ~mask) | (data & mask)
+            else:
+                self.length_m1 = (self.length_m1 & ~mask) | (data & mask)
+            return False
+        if is_monitor_address(address):
+            return True
+        raise ValueError(f"no monitor register at 0x{address:04x}")
+
+    def read(self, address):
+        if address == MONITOR_CTRL_ADDRESS:
+            return int(self.enable)
+        if address == MONITOR_STATUS_ADDRESS:
+            return (self.count << MONITOR_COUNT_SHIFT
+                    | MONITOR_CADENCE_ERR * self.held_cadence_error
+                    | MONITOR_OVERLAP * self.overlap
+                    | MONITOR_BUSY * self.busy)
+        if address == MONITOR_OFFSET_ADDRESS:
+            return self.offset
+        if address == MONITOR_LENGTH_ADDRESS:
+            return self.length_m1
+        if result_channel(address) is not None:
+            return self.held[result_channel(address)]
+        if is_monitor_address(address):
+            return 0
+        raise ValueError(f"no monitor register at 0x{address:04x}")
+
+    # Returns the read data and the error flag
+    def access(self, access):
+        if access.write:
+            return 0, self.write(access.address, access.data, access.strobe)
+        return self.read(access.address), False
+
+    # Strobe that marks slot n
+    def mark(self, n):
+        if not self.enable:
+            return
+        if self.busy:
+            self.overlap = True
+            return
+        self.busy = True
+        self.first = n + self.offset
+        self.last = self.first + self.length_m1
+
+    def add(self, n, slot):
+        if not self.busy or n < self.first:
+            return None
+        if slot_cadence_error(slot):
+            self.cadence_error = True
+        for channel in range(CHANNELS):
+            self.sums[channel] = (self.sums[channel] + slot_power(slot, channel)) & self.accumulator_mask
+        if n < self.last:
+            return None
+
+        # Window complete
+        self.held = list(self.sums)
+        self.held_cadence_error = self.cadence_error
+        self.count = (self.count + 1) & MONITOR_COUNT_MASK
+        window = Window(self.first, self.last, self.count, self.cadence_error, self.held)
+        self.abandon()
+        return window
+
+    # An access listed at slot s acts on the state after slot s - 1
+    def run(self, slots, early_strobe=False, accesses=()):
+        marks = collections.Counter(marked_slots(slots, early_strobe))
+        queue = collections.deque(sorted(accesses, key=lambda access: access.slot))
+        responses = []
+        windows = []
+
+        for n, slot in enumerate(slots):
+            while queue and queue[0].slot <= n:
+                access = queue.popleft()
+                responses.append((access,) + self.access(access))
+            for _ in range(marks[n]):
+                self.mark(n)
+            window = self.add(n, slot)
+            if window:
+                windows.append(window)
+
+        for access in queue:
+            responses.append((access,) + self.access(access))
+        return responses, windows
+
+
+def configure_monitor(writes, accumulator_bits=ACCUMULATOR_BITS):
+    monitor = PowerMonitor(accumulator_bits)
+    for address, data, strobe in writes:
+        if is_monitor_address(address) and monitor.write(address, data, strobe):
+            raise ValueError(f"monitor configuration write at 0x{address:04x} ends with an error")
+    return monitor
+
+
+# The beam is that of the base revision
+def run_flight_case(writes, slots, early_strobe=False, accesses=(), fd_taps=dbf_coeffs.FD_TAPS):
+    base_writes = [write for write in writes if not is_monitor_address(write[0])]
+    beam, status = run_case(base_writes, slots, early_strobe, fd_taps)
+    responses, windows = configure_monitor(writes).run(slots, early_strobe, accesses)
+    return beam, status, responses, windows
+
+
+# --------------------------------------------------------------------------
 # Test case files
 # --------------------------------------------------------------------------
 
@@ -380,6 +584,48 @@ def check_case(folder, fd_taps):
     return passed
 
 
+def load_flight_case(folder):
+    meta, writes, slots = load_case(folder)
+    accesses = []
+    for word in read_hex(folder / "monitor.hex"):
+        access = Access(slot=word >> 64 & 0xFFFFFFFF, address=word >> 32 & 0xFFFF, write=bool(word >> 56 & 1),
+                        data=word & 0xFFFFFFFF, strobe=word >> 60 & 0xF)
+        accesses.append((access, word >> 57 & 1))
+    windows = []
+    for word in read_hex(folder / "windows.hex"):
+        results = [word >> (32 * channel) & 0xFFFFFFFF for channel in range(CHANNELS)]
+        windows.append(Window(first=word >> 320 & 0xFFFFFFFF, last=word >> 288 & 0xFFFFFFFF,
+                              count=word >> 272 & 0xFFFF, cadence_error=bool(word >> 256 & 1),
+                              results=results))
+    return meta, writes, slots, accesses, windows
+
+
+def check_flight_case(folder, fd_taps):
+    meta, writes, slots, listed, expected_windows = load_flight_case(folder)
+    expected = read_hex(folder / "expected.hex")
+    accesses = [access for access, _ in listed]
+    beam, status, responses, windows = run_flight_case(writes, slots, bool(meta[3]), accesses, fd_taps)
+    words = [(re & 0xFFFF) << 16 | (im & 0xFFFF) for re, im in beam]
+    mismatches = sum(a != b for a, b in zip(words, expected))
+
+    # A write lists its write data, a read its expected read data
+    access_mismatches = 0
+    for (access, error), (_, data, observed_error) in zip(listed, responses):
+        if error != observed_error or (not access.write and data != access.data):
+            access_mismatches += 1
+    window_mismatches = sum(a != b for a, b in zip(windows, expected_windows))
+
+    passed = (meta[0] == len(writes) and meta[1] == len(slots) == len(expected)
+              and meta[5] == len(listed) and meta[6] == len(expected_windows) == len(windows)
+              and mismatches == 0 and status == meta[2]
+              and access_mismatches == 0 and window_mismatches == 0)
+    print(f"{'PASS' if passed else 'FAIL'}  {folder.name:<16} {len(slots):5d} slots  "
+          f"{mismatches} mismatches  status 0x{status:02x} against 0x{meta[2]:02x}  "
+          f"{len(windows)} windows, {window_mismatches} differ  "
+          f"{len(listed)} accesses, {access_mismatches} differ")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Megrim-DBF reference model")
     parser.add_argument("--fd-taps", type=int, default=dbf_coeffs.FD_TAPS, choices=range(3, 7))
@@ -388,7 +634,12 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.case:
-        results = [check_case(folder, arguments.fd_taps) for folder in arguments.case]
+        results = []
+        for folder in arguments.case:
+            if (folder / "monitor.hex").exists():
+                results.append(check_flight_case(folder, arguments.fd_taps))
+            else:
+                results.append(check_case(folder, arguments.fd_taps))
         sys.exit(0 if all(results) else 1)
 
     print("analysis  ", " ".join(f"{c:5d}" for c in dbf_coeffs.ANALYSIS))
