@@ -25,8 +25,9 @@ if {[info exists ::env(PROJECT_DIR)]} {
 source $sdc_dir/megrim_dbf_common.sdc
 
 # scan_en into pclk
-# The shared file bounds a free test pin's paths into pclk by 8 ns, which
-# fits its functional budget (3.5 ns). At the shift clock its budget is
-# 16 ns, so the bound is that budget plus the same 4.5 ns for its tree.
-set_max_delay -ignore_clock_latency [expr {$other_share * $clk_period + 4.5}] \
+# The shared file bounds a free test pin's paths into pclk by 8 ns. Its
+# input delay counts from clk's mean arrival, about 3.2 ns after the clock
+# port, so at the shift clock's budget of 16 ns the bound is that budget
+# plus the same 8 ns for the clock's latency and the pin's own tree.
+set_max_delay -ignore_clock_latency [expr {$other_share * $clk_period + 8.0}] \
     -from [get_ports scan_en] -to [get_clocks pclk]

@@ -36,6 +36,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
+# Wire parasitics of each corner, as sign-off scales them
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # ==========================================================================
 # Synthesis
 # ==========================================================================
@@ -89,13 +92,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/resize.tcl
 export HOLD_SLACK_MARGIN     = 0.05
 
-# Setup margins from the loss to sign-off's slow corner in run p12: 0.19 ns
-# from the tree (-0.128 to -0.321 ns) and 0.11 ns from the global routes
-# (-0.216 ns). The flow's repair on the global routes reads
-# SETUP_SLACK_MARGIN, post_cts.tcl reads CTS_SETUP_MARGIN. Loads are
-# repaired 20% under their limits, for the SRAM outputs' 64 fF.
-export SETUP_SLACK_MARGIN    = 0.1
-export CTS_SETUP_MARGIN      = 0.2
+# Setup margins, from run p12 (runs/p13_corner_rc.rst). With nominal
+# wires the slow corner read -0.128 ns after the tree, -0.216 ns on the
+# global routes and +0.044 ns on the extracted routes, against sign-off's
+# -0.321 ns with 12% more capacitance. With each corner's wires
+# (layer_rc.tcl) the global routes read on the pessimistic side of
+# sign-off, so their repair (SETUP_SLACK_MARGIN) takes no margin. The
+# placement estimate read 0.09 ns better than the global routes, so the
+# repair after the tree (post_cts.tcl) takes 0.1 ns. Loads are repaired
+# 20% under their limits, for the SRAM outputs' 64 fF.
+export SETUP_SLACK_MARGIN    = 0
+export CTS_SETUP_MARGIN      = 0.1
 export CAP_MARGIN            = 20
 
 # ==========================================================================

@@ -26,11 +26,12 @@ set_false_path -setup -from [get_ports scan_en]
 source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 
 set block [ord::get_db_block]
-set spef  $::env(RESULTS_DIR)/5_4_eco_extracted.spef
 
 # Parasitics of the routed database, extracted in a session of its own
-# (flow/eco_extract.tcl)
-read_spef $spef
+# (flow/eco_extract.tcl), a copy for each corner
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_extracted.spef] {
+    read_spef -corner $corner $spef
+}
 
 proc figures {label} {
     puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
@@ -222,6 +223,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+spef_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_after.spef] {
+    read_spef -corner $corner $spef
+}
 figures "after the ECO"
 

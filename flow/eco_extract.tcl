@@ -14,3 +14,6 @@ load_design 5_3_fillcell.odb 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+
+# A copy for each corner, its capacitance scaled (layer_rc.tcl)
+spef_corners $::env(RESULTS_DIR)/5_4_eco_extracted.spef

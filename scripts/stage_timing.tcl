@@ -33,7 +33,10 @@ foreach sram $srams {
     read_liberty -corner fast $libs/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Wires of each corner, as the flow estimates them (flow/layer_rc.tcl)
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $project/flow/layer_rc.tcl
 
 # Sign-off's view: scan_en held at 0
 set ::env(SIGNOFF_MODE) func
