@@ -50,8 +50,8 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL),Design|Floorp
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
-FINAL_HASH     := $(call stage_hash,$(ROUTE_HASH),,Design|Routing and finishing)
 ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/repair_targets.tcl,Design|Routing and finishing)
+FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
 define restart
@@ -104,21 +104,20 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
-	$(call restart,final)
-	$(ORFS) do-finish do-gds
-	touch $@
-
-# Repair on the extracted routes and incremental routing (flow/eco.tcl),
-# outside the chain of stages: it reads the routed and filled database and
-# writes 5_4_eco.odb beside it. In run p11 it repaired slew, load, setup
-# and hold, then detailed routing stopped on non-orthogonal wires at SRAM
-# pins and ports (DRT-1010), so the final stage still reads the route
-# stage's database (runs/p11_column_channel.rst, section 6).
+# Repair on the extracted routes and incremental routing (flow/eco.tcl).
+# It reads the routed and filled database and writes 5_4_eco.odb beside
+# it, which the final stage takes in place of the route stage's.
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
-	$(call restart,eco)
+	$(call restart,eco final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	$(call restart,final)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # ==========================================================================
