@@ -1,0 +1,147 @@
+.. ==========================================================================
+.. p13_corner_rc.rst : corner wires, pin strip and ECO in the chain
+.. ==========================================================================
+
+=====================================================
+p13 Corner wires, SRAM pin strip and ECO in the chain
+=====================================================
+
+1 Run
+=====
+
+Run p12's whole sign-off left setup at -0.321 ns on 35 endpoints, hold
+at -0.053 ns on 5, 40 slew and load pins at SRAM pins, one clock pin and
+82 antenna nets (runs/p12_slew_target.rst, section 8). Run p13 takes
+each class to its cause. It starts from synthesis, since one cause is in
+the RTL, and keeps p12's outline, floorplan scripts, tree settings and
+slew target. The work folder is build/flow/p13 (``make final
+BASE=build/flow/p13``), eight threads for every stage.
+
+2 Causes
+========
+
+2.1 The flow's wires at the slow corner
+---------------------------------------
+
+The routed database of p12 (5_3_fillcell.odb) was timed at the slow
+corner alone in three sessions that differ in one input each
+(scripts/spef_slack.tcl, logs in build/exp/corr).
+
+==============================================  ==========  ==========
+Parasitics, constraints and Liberty             WNS (ns)    TNS (ns)
+==============================================  ==========  ==========
+Sign-off's SPEF, sign-off's SDC and Liberty     -0.321      -5.690
+Flow's extraction, sign-off's SDC and Liberty   +0.044      0.000
+Sign-off's SPEF, flow's SDC and Liberty         -0.321      -5.656
+==============================================  ==========  ==========
+
+The two extractions are the same file but for their headers. Sign-off
+writes ``*C_UNIT 1.12 PF`` into its slow corner's SPEF and ``0.88 PF``
+into its fast corner's, that is, it times the slow corner with 12% more
+wire capacitance and the fast one with 12% less. The flow's extraction
+and every estimate of the flow (the platform's setRC.tcl) are nominal.
+So each repair of p12 saw the slow corner's wires 12% light, which cost
+0.365 ns on the worst path, and its fast corner's 12% heavy, which hid
+hold misses. The margins of the flow cannot stand in for this, since the
+error grows with each net's wire.
+
+The fix is flow/layer_rc.tcl, which the flow reads in place of the
+platform's file (LAYER_PARASITICS_FILE): it reads the platform's values
+and sets them for each corner with the capacitance scaled by 1.12 and
+0.88. The ECO stage reads its extraction through a copy for each corner
+with the same scale in the SPEF header. scripts/stage_timing.tcl reads
+the same file.
+
+With the nominal wires, p12 read -0.128 ns after the tree and -0.216 ns
+on the global routes, and its extracted routes +0.044 ns. The global
+routes were thus 0.26 ns pessimistic against the extraction at equal
+capacitance, and with each corner's wires they should stay on the
+pessimistic side of sign-off: their repair takes no setup margin
+(SETUP_SLACK_MARGIN = 0). The placement estimate read 0.09 ns better
+than the global routes, so the repair after the tree takes 0.1 ns
+(CTS_SETUP_MARGIN).
+
+2.2 Setup
+---------
+
+Of p12's 35 failing endpoints at the slow corner, in sign-off's report:
+
+=======================================================  =========  ==========
+Group                                                    Endpoints  Worst (ns)
+=======================================================  =========  ==========
+Trajectory pair number to lane 5's staging registers     10         -0.321
+Pipeline clear to lane 2's staging registers             17         -0.112
+Synthesis butterfly phase to the history registers       4          -0.319
+Lane 1's weight product to its output                    4          -0.264
+Register address to read data, synthesis operand         2          -0.082
+=======================================================  =========  ==========
+
+The first group is the trajectory broadcast that the requirements name as
+a risk: two bits of pair number per band slot reached all eight lanes and
+were compared in each ahead of the 60 staging registers' enables. The
+sequencer now registers one flag per lane pair and band slot in the cycle
+before delivery (rtl/dbf_sequencer.sv), so each flag drives two lanes and
+the compare leaves the path. No entry moves in time, the bench passes
+unchanged (15 of 15 runs), and the change is recorded in doc/spec.rst,
+sections 5.4 and 11, and doc/design_review.rst (T1). The staging
+registers' logic is also shallower for the second group. The other groups
+are ordinary repair work, which now sees the slow corner's wires.
+
+2.3 Hold
+--------
+
+All five misses are one scan path, u_synthesis/w01_history[290] into
+lane 7's deskew fill_count[0]/SCD, next to each other on a chain stitched
+by location. The flow repaired hold on the global routes to -0.004 ns in
+its view (within its 0.05 ns margin), and the diodes' legalization that
+followed moved cells, after which the flow read -0.110 ns. With the fast
+corner's wires 12% heavy in the flow, sign-off read the path 0.05 ns
+worse still. In p13 hold is repaired again after the antenna repair on
+the global routes (flow/post_global_route.tcl), the fast corner's wires
+are scaled, and the ECO stage repairs hold on the extracted routes.
+
+2.4 Slew and load at SRAM pins
+------------------------------
+
+The trajectory SRAM output with the highest load (A_DOUT[22] of
+trajectory SRAM 3, 103.1 fF against 64) drove a capture register placed
+352 um along the macro edge, pulled towards the lanes that read it; the
+same holds for the delay-line outputs (B_DOUT[5] of lane 0, 261 um). The
+memory enables over their 0.595 ns limit (B_MEN of lane 4) are driven by
+drive-1 gates. flow/sram_pins.tcl, after global placement, sets every
+register that an SRAM output drives in front of its pin, and puts a
+buf_4 at each memory enable pin. Loads are repaired 20% under their
+limits (CAP_MARGIN).
+
+2.5 Antennas
+------------
+
+The 82 nets broke the ratio after detailed routing by a median of 262
+against 200 (worst 588), on Metal3 in 62 cases: the detailed routes
+changed layers from the global ones, which had been repaired with a 30%
+margin. The repair on the global routes now takes a 60% margin, and the
+ECO stage places diodes on the detailed routes after removing the fill.
+
+2.6 Scan enable
+---------------
+
+Both sign-off modes held scan_en. The shift mode now leaves it free
+(constraints/megrim_dbf_shift.sdc), so its tree is timed at the shift
+clock, and the bound of its paths into pclk counts the clock latency that
+its budget starts from. On p12's database the shift mode then read
+-1.338 ns into the APB registers with the bound at 20.5 ns, and met
+setup with 24.0 ns (build/signoff/p12_shift, p12_shift2). The flow keeps
+scan_en's setup false from the tree on: in the functional mode it is held
+at 0, and its budget there is not a requirement.
+
+2.7 The ECO stage
+-----------------
+
+Attempt 9 on p11's copy came out at -4.35 ns. Its worst paths ran through
+buffers that the ECO's repair_design had added, buf_1 cells driving 0.45
+to 0.74 pF (fanout19230, fanout19130). A net that the repair makes has no
+extracted parasitics, so the repair judged each new buffer without its
+wire. The stage now repairs setup by sizing and pin swaps only, which keep
+every net and its parasitics, and hold with buffers at the endpoints
+(runs/e12_eco_sizing.rst). It is part of the chain: ``make final`` takes
+its database.
