@@ -70,7 +70,8 @@
       "+test=saturation",
       "+test=apb",
       "+test=resets +case=windows",
-      "+test=enable +case=off_cadence"
+      "+test=enable +case=off_cadence",
+      "+test=unaligned +case=windows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -83,7 +83,8 @@ runs are named by their ``+test`` argument.
        while the handshake is idle. Only request, acknowledge and
        synchronizers are reset.
      - ``resets`` (each reset alone in mid-transfer and mid-traffic, an
-       access in the first cycle after each reset)
+       access in the first cycle after each reset, writes at 32 offsets
+       across the core's exit from reset)
    * - R8
      - The lane region of the first plan is 71% full before the clock tree
        while the east of the block is 29% full.

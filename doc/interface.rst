@@ -79,10 +79,10 @@ starts in that cycle, or else the next slot (doc/spec.rst, section 5.3).
 The slave follows APB4. A transfer crosses to ``clk`` through a four-phase
 handshake, so ``apb_pready`` is low for several ``pclk`` cycles in every
 access phase (typically 6 to 10). ``apb_pslverr`` is valid only with
-``apb_pready`` high. ``apb_pprot`` and address bits 1:0 are ignored. Register writes honour
-the byte strobes: a byte whose strobe is 0 is unchanged. An access that
-starts within three ``pclk`` cycles after the core leaves reset can still
-end with ``apb_pslverr``.
+``apb_pready`` high. ``apb_pprot`` and address bits 1:0 are ignored, so an
+access at any byte address of a register or trajectory word acts exactly
+as one at the word's aligned address. Register writes honour the byte
+strobes: a byte whose strobe is 0 is unchanged.
 
 A transfer ends with ``apb_pslverr`` high and has no effect when:
 
@@ -92,11 +92,44 @@ A transfer ends with ``apb_pslverr`` high and has no effect when:
 * it writes ``DELAY``, ``SEG_LEN`` or ``SEG_COUNT`` while ``CTRL.ENABLE``
   is 1;
 * it reads or writes the trajectory memory while ``CTRL.ENABLE`` is 1;
-* the core is in reset when the transfer reaches it (section 4.5).
+* the core is in reset when the bridge takes the transfer.
 
-While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An
-access that starts while the bridge leaves reset waits and completes
-normally. An error read returns 0.
+An error read returns 0.
+
+The core is in reset from the fall of ``rst_n`` until the fifth rising edge
+of ``clk`` after ``rst_n`` rises. If the core's request synchronizer shows
+the APB request high at that edge, the core stays in reset until the first
+later edge at which the synchronizer shows it low. The bridge sees this
+state through a two-stage synchronizer, so it judges a transfer by the
+state at the rising ``pclk`` edge that ends the transfer's setup phase.
+When the core leaves reset within the synchronizer's resolution of that
+edge, the transfer can end either way, but never with ``apb_pslverr``
+after taking effect.
+
+The result of a transfer during and after each reset is given in the table
+below.
+
+============================================  ==================================================
+Transfer                                      Result
+============================================  ==================================================
+Setup phase ends while the core is in reset   ``apb_pslverr`` and no effect, at the third rising
+                                              ``pclk`` edge of the access phase; a read
+                                              returns 0
+Setup phase ends after the core has left      Completes normally
+reset
+``rst_n`` falls during the access phase       As section 4.5 states
+Any, while ``presetn`` is low                 ``apb_pready`` and ``apb_pslverr`` stay low, and
+                                              the transfer is lost with the master's own reset
+Any, after ``presetn`` rises                  Waits, is taken at the fourth rising ``pclk`` edge
+                                              after ``presetn`` rises at the earliest, and
+                                              completes normally if the core is out of reset
+============================================  ==================================================
+
+At the clock rates of doc/spec.rst, section 2, the core is in reset for
+more than four ``clk`` periods (34.8 ns) after ``rst_n`` rises. A transfer
+whose setup phase ends at the first rising ``pclk`` edge after ``rst_n``
+rises therefore ends with ``apb_pslverr``. One whose setup phase ends more
+than five ``clk`` periods (43.5 ns) after the rise completes normally.
 
 4.2 Register map
 ----------------

@@ -100,7 +100,8 @@ request synchronizer, once refilled after the synchronized release (two
 ``clk`` cycles), shows the APB request low. The core sends this state to the APB side through its own
 synchronizer. A request that was pending across a short core reset is
 therefore never executed after the reset, and the bridge always ends it
-with ``apb_pslverr``.
+with ``apb_pslverr``. The cycles, and what a transfer returns around each
+reset, are given in doc/interface.rst, section 4.1.
 
 The modes are ``func`` (main) and ``shift``. In ``shift`` mode ``test_mode``
 and ``scan_en`` are 1 and both clocks run at 25 MHz.
@@ -393,6 +394,14 @@ trajectory memory while the block runs.
 
 The status bits are sticky and cleared by writing 1. Clearing ``ENABLE``
 keeps them.
+
+The lanes, the adder tree and the synthesis bank run on ``clk`` through
+nine clock gates, one per lane and one for the adder tree and the
+synthesis bank. A gated clock gives its first edge at the second rising
+edge of ``clk`` after the edge that sets ``ENABLE`` in the core. After the
+edge that clears it, the gated clock gives four more edges, so that the
+lanes take the clear, and then stops. It also runs while ``rst_n`` is low
+and up to the third rising edge of ``clk`` after it rises.
 
 7 Memories
 ==========

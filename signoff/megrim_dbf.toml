@@ -78,6 +78,13 @@ reason = "test_mode routes the reset pins straight to the flip-flops in scan shi
 [decks]
 extra_rules = false
 
+# Clock-gate bench. Its probe sits inside the kit's gate cell, which the
+# design's own bench may not reach, so it serves coverage and mutants only.
+[[extra_bench]]
+top      = "megrim_dbf_gate_tb"
+files    = ["tb/dbf_apb_master.sv", "tb/dbf_gate_probe.sv", "tb/megrim_dbf_gate_tb.sv"]
+plusargs = ["+test=clock_gate"]
+
 # Activity for power: the traffic of the workload run
 [power]
 workload = "test=workload"

@@ -256,18 +256,32 @@ module megrim_dbf_tb;
   // Register access
   // ========================================================================
 
+  bit unaligned   = 1'b0;
+  int byte_offset = 0;
+
+  // In the unaligned run every access steps bits 1:0 of the bus address
+  // through 1, 2 and 3, while the shadow keeps the aligned address.
+  function automatic logic [15:0] bus_address(input logic [15:0] address);
+    if (!unaligned)
+      return address;
+    byte_offset = byte_offset % 3 + 1;
+    return {address[15:2], 2'(byte_offset)};
+  endfunction
+
   task automatic expect_write(input logic [15:0] address,
                               input logic [31:0] data,
                               input logic [3:0]  strobe,
                               input logic        error_expected);
-    logic error;
+    logic [15:0] bus;
+    logic        error;
 
     extend_watchdog(20_000.0);
-    apb.write(address, data, strobe, error);
+    bus = bus_address(address);
+    apb.write(bus, data, strobe, error);
     check_apb_alive();
     if (error !== error_expected)
       fail($sformatf("write 0x%08h/%b at 0x%04h: pslverr %b, expected %b",
-                     data, strobe, address, error, error_expected));
+                     data, strobe, bus, error, error_expected));
     if (!error)
       shadow_write(address, data, strobe);
   endtask
@@ -275,23 +289,25 @@ module megrim_dbf_tb;
   task automatic expect_read(input logic [15:0] address,
                              input logic [31:0] value,
                              input logic        error_expected);
+    logic [15:0] bus;
     logic [31:0] data;
     logic        error;
 
     extend_watchdog(20_000.0);
-    apb.read(address, data, error);
+    bus = bus_address(address);
+    apb.read(bus, data, error);
     check_apb_alive();
     if (error !== error_expected)
-      fail($sformatf("read at 0x%04h: pslverr %b, expected %b", address, error, error_expected));
+      fail($sformatf("read at 0x%04h: pslverr %b, expected %b", bus, error, error_expected));
     if (data !== value)
-      fail($sformatf("read at 0x%04h: 0x%08h, expected 0x%08h", address, data, value));
+      fail($sformatf("read at 0x%04h: 0x%08h, expected 0x%08h", bus, data, value));
   endtask
 
   task automatic read_status(output logic [31:0] value);
     logic error;
 
     extend_watchdog(20_000.0);
-    apb.read(STATUS, value, error);
+    apb.read(bus_address(STATUS), value, error);
     check_apb_alive();
     if (error)
       fail("STATUS read ended with pslverr");
@@ -756,6 +772,66 @@ module megrim_dbf_tb;
     expect_read(SEG_LEN, shadow[SEG_LEN[5:2]], 1'b0);
   endtask
 
+  // Pulses rst_n and writes DELAY[2] some pclk cycles after the release,
+  // which falls 1 ns after a falling clk edge so that the fifth rising edge
+  // after it is unambiguous. The write must be refused exactly when its setup
+  // phase ends before that edge. Edges closer than 0.5 ns may go either way.
+  localparam realtime RESOLUTION_NS = 0.5;
+
+  int refused_near = 0;
+  int taken_near   = 0;
+
+  task automatic write_after_release(input int hold_cycles,
+                                     input int wait_cycles,
+                                     input logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    logic        completed;
+    realtime     core_edge;
+    realtime     setup_edge;
+    realtime     lead;
+
+    @(negedge clk);
+    #1.0 rst_n = 1'b0;
+    shadow_reset();
+    clk_cycles(4 + hold_cycles);
+    #1.0 rst_n = 1'b1;
+
+    fork
+      begin
+        repeat (5) @(posedge clk);
+        core_edge = $realtime;
+      end
+      begin
+        do
+          @(posedge pclk);
+        while (!(apb_psel && !apb_penable));
+        setup_edge = $realtime;
+      end
+      begin
+        pclk_cycles(wait_cycles);
+        apb.transfer(1'b1, DELAY + 16'h8, value, 4'hF, data, error, completed);
+      end
+    join
+
+    lead = core_edge - setup_edge;
+    if (!completed)
+      fail($sformatf("write %0.2f ns before the core left reset was dropped", lead));
+    else if (lead > RESOLUTION_NS && !error)
+      fail($sformatf("write %0.2f ns before the core left reset ended without pslverr", lead));
+    else if (lead < -RESOLUTION_NS && error)
+      fail($sformatf("write %0.2f ns after the core left reset ended with pslverr", -lead));
+    if (completed && !error)
+      shadow_write(DELAY + 16'h8, value, 4'hF);
+    if (lead > 0.0 && lead < 20.0)
+      refused_near++;
+    if (lead < 0.0 && lead > -20.0)
+      taken_near++;
+
+    pclk_cycles(4);
+    expect_read(DELAY + 16'h8, shadow[int'(DELAY[5:2]) + 2], 1'b0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic        error;
@@ -882,6 +958,16 @@ module megrim_dbf_tb;
     check_registers();
     expect_read(STATUS, 32'h0, 1'b0);
 
+    // Writes across the core's exit from reset, at walking clock phases
+    for (int i = 0; i < 32; i++)
+      write_after_release((3 * i) % 7, i % 4, 32'h40 + i);
+    if (refused_near == 0 || taken_near == 0)
+      fail($sformatf("writes within a pclk cycle of the core leaving reset: %0d refused, %0d taken",
+                     refused_near, taken_near));
+    $display("writes within a pclk cycle of the core leaving reset: %0d refused, %0d taken",
+             refused_near, taken_near);
+    check_registers();
+
     // APB side keeps working
     expect_write(DELAY + 16'h8, 32'h0000_005A, 4'hF, 1'b0);
     check_registers();
@@ -929,6 +1015,71 @@ module megrim_dbf_tb;
   endtask
 
   // ========================================================================
+  // Unaligned address test
+  // ========================================================================
+
+  // Every access of this test, the case's own included, goes to the
+  // aligned address plus 1, 2 or 3.
+  task automatic test_unaligned();
+    logic [15:0] address;
+
+    load_case(case_name);
+    unaligned = 1'b1;
+
+    // Case loaded and read back
+    configure_case();
+    for (int pass = 0; pass < 3; pass++) begin
+      check_registers();
+      expect_read(ID, ID_VALUE, 1'b0);
+    end
+    check_trajectory();
+
+    // Case traffic, status clear
+    start_case(idle_cycles);
+    finish_case();
+    expect_write(STATUS, 32'h7, 4'hF, 1'b0);
+    expect_read(STATUS, status_expected & STROBE_OFFSET, 1'b0);
+
+    // Static configuration locked while enabled
+    set_enable(1'b1);
+    expect_read(CTRL, 32'h1, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0123, 4'hF, 1'b1);
+    expect_write(SEG_COUNT, 32'h0000_0011, 4'hF, 1'b1);
+    expect_write(DELAY + 16'h1C, 32'h0000_0033, 4'h1, 1'b1);
+    expect_read(entry_address(1, 3, 2), 32'h0, 1'b1);
+    expect_write(entry_address(2, 5, 6), 32'h1234_5678, 4'hF, 1'b1);
+    set_enable(1'b0);
+    check_registers();
+
+    // Read-only and unmapped addresses
+    expect_write(ID, 32'h0, 4'hF, 1'b1);
+    expect_write(MONITOR, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    expect_write(16'h01FC, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    for (int a = int'(MONITOR); a < 'h200; a += 12)
+      expect_read(16'(a), 32'h0, 1'b0);
+    for (int i = 0; i < UNMAPPED_COUNT; i++) begin
+      expect_read(UNMAPPED[i], 32'h0, 1'b1);
+      expect_write(UNMAPPED[i], 32'h0000_5A5A, 4'hF, 1'b1);
+    end
+
+    // Byte strobes on registers and trajectory
+    expect_write(SEG_LEN, 32'h0000_0000, 4'hF, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0A5C, 4'h1, 1'b0);
+    expect_write(SEG_LEN, 32'h0000_0B00, 4'h2, 1'b0);
+    expect_write(SEG_LEN, 32'hFFFF_0000, 4'hC, 1'b0);
+    expect_write(CTRL, 32'h0000_0001, 4'hE, 1'b0);
+    for (int i = 0; i < 48; i++) begin
+      address = entry_address(i % 4, 127 - i / 4, (5 * i) % CHANNELS);
+      expect_write(address, random_word(), 4'hF, 1'b0);
+      expect_write(address, random_word(), 4'(random_word()), 1'b0);
+    end
+    for (int i = 0; i < 24; i++)
+      expect_write(random_register(), random_word(), 4'(random_word()), 1'b0);
+    check_registers();
+    check_trajectory();
+  endtask
+
+  // ========================================================================
   // Sequence
   // ========================================================================
 
@@ -958,6 +1109,7 @@ module megrim_dbf_tb;
       "apb":        test_apb();
       "resets":     test_resets();
       "enable":     test_enable();
+      "unaligned":  test_unaligned();
       "saturation": test_saturation();
       default:      test_case(test_name);
     endcase
