@@ -7,12 +7,15 @@
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 
-# Simple assignments of the flow settings, without make's expansions
+# Simple assignments of the flow settings, without make's expansions. An
+# include of a file beside this one is read first.
 proc read_settings {path} {
     set settings {}
     set file [open $path]
     while {[gets $file line] >= 0} {
-        if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        if {[regexp {^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+            set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+        } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
             dict set settings $name $value
         }
     }
@@ -233,6 +236,34 @@ foreach inst [$block getInsts] {
     if {[overlap [rect_of [$inst getBBox]] $core_box] < [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]] - 1e-3}]} {
         fail macros "[$inst getName] is not inside the core"
     }
+}
+
+# A revision built in another's floorplan keeps its macros where they
+# are there (CHECK_REFERENCE, that revision's database)
+if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+    set reference [odb::dbDatabase_create]
+    odb::read_db $reference $::env(CHECK_REFERENCE)
+    set placed {}
+    foreach inst [[[$reference getChip] getBlock] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set placed [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        }
+    }
+    set compared 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set here [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {![dict exists $placed [$inst getName]]} {
+            fail macros "[$inst getName] is not in the reference"
+        } elseif {[dict get $placed [$inst getName]] ne $here} {
+            fail macros "[$inst getName] is at $here, in the reference at [dict get $placed [$inst getName]]"
+        }
+        incr compared
+    }
+    if {$compared != [dict size $placed]} {
+        fail macros "$compared macros against [dict size $placed] in the reference"
+    }
+    puts "macros: $compared placed as in [file tail $::env(CHECK_REFERENCE)]"
 }
 
 # ==========================================================================

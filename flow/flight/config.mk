@@ -1,0 +1,21 @@
+# ==========================================================================
+# config.mk : ORFS settings of the flight revision
+# ==========================================================================
+
+# The base's settings, with the flight's sources and monitor regions. The
+# flight's source copy is made by 'make flight-src' (eco/ patches).
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# ==========================================================================
+# Flight revision
+# ==========================================================================
+
+FLIGHT_SRC := $(PROJECT_DIR)/build/flight/src
+
+export VERILOG_FILES = $(addprefix $(FLIGHT_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLIGHT_SRC)/design.json'))['files']))"))
+
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/flight/synth_keep.tcl
+export POST_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/flight/floorplan.tcl
+
+# About 4% more cell area in the same outline (doc/floorplan.rst, section 8)
+export UTILIZATION_BAND = 0.50 0.57

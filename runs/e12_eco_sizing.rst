@@ -1,0 +1,73 @@
+.. ==========================================================================
+.. e12_eco_sizing.rst : ECO on run p12's routes, sizing and corner wires
+.. ==========================================================================
+
+========================================================
+e12 ECO on run p12's routes with sizing and corner wires
+========================================================
+
+1 Run
+=====
+
+The ECO stage (flow/eco_extract.tcl, then flow/eco.tcl) on a copy of run
+p12's routed and filled database (5_3_fillcell.odb), four threads. Two
+attempts, each in a folder of its own:
+
+* e12 (build/flow/e12): setup by sizing and pin swaps only, hold by
+  buffers at the endpoints, with the extraction read at its nominal
+  capacitance. Stopped in its first detailed-routing iteration once the
+  cause of section 2 was found.
+* e12b (build/flow/e12b): the same, with the extraction read through a
+  copy for each corner, its capacitance scaled by 1.12 at the slow corner
+  and 0.88 at the fast one (flow/layer_rc.tcl).
+
+2 Why attempt 9 failed
+======================
+
+Attempt 9 on p11's copy came out at -4.35 ns against -1.11 ns before it
+(runs/p12_slew_target.rst, section 6). Its worst paths, read on its
+database and extraction, ran through buffers that the ECO's own
+repair_design had added:
+
+=================  ===========  =========  ===============================
+Buffer             Cell         Load (pF)  Net
+=================  ===========  =========  ===============================
+fanout19230        buf_1        0.740      synthesis operand select, 8 loads
+                                           from x = 357 to 1,545 um
+fanout19130        buf_1        0.445      synthesis operand select
+wire19283          buf_1        0.181      core reset tree
+wire19665          buf_1        0.230      held_address[6] to the core
+=================  ===========  =========  ===============================
+
+A net that the repair makes has no extracted parasitics, so the repair
+judged each new buffer without its wire and chose the smallest. The
+stage now repairs setup only by sizing and pin swaps
+(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), which keep
+every net and its extraction, and hold with buffers at the endpoints,
+whose new nets are short.
+
+3 The ECO's view against sign-off's
+===================================
+
+The first figures of each attempt, on p12's routes before any change,
+against p12's whole sign-off run:
+
+=====================================  ===========  ===========  ===========
+Figure                                 e12          e12b         Sign-off
+=====================================  ===========  ===========  ===========
+Setup, slow corner (ns)                +0.044       -0.321       -0.321
+Setup TNS (ns)                         0.00         -5.66        -5.65
+Hold, fast corner (ns)                 -0.051       -0.053       -0.053
+=====================================  ===========  ===========  ===========
+
+With each corner's capacitance the ECO reads sign-off's figures to the
+picosecond, so its repair works on the paths that sign-off fails.
+
+4 Repair (e12b)
+===============
+
+The setup repair found 42 endpoints and met them all by sizing 17 cells
+up and swapping pins on 20, to +0.031 ns (margin 0.03 ns). The hold
+repair inserted 13 buffers, to +0.023 ns (margin 0.02 ns). With 148
+diodes on the detailed routes' 82 antenna nets, 161 cells were added and
+179 nets lost their wires for the incremental route.
