@@ -228,14 +228,17 @@ stage of a synchronizer.
 ========
 
 The floorplan check (scripts/check_floorplan.tcl) reads the placed
-database and flow/config.mk and fails on:
+database and the revision's flow settings (flow/config.mk, or
+flow/flight/config.mk, which includes it) and fails on:
 
-* utilization outside 47% to 53%;
+* utilization outside the revision's band (47% to 53% for the base, 50%
+  to 57% for the flight revision);
 * any cell, row, wire, pin or grid shape in the keep-out;
 * a pin off the edge stretch of its group, or a port missing from the
   pin order;
 * a macro in another orientation than R0 or MX, not fixed, or outside
-  the core;
+  the core, or, for a revision built in another's floorplan, a macro that
+  is not where that revision's database has it (CHECK_REFERENCE);
 * a fence above 60% density, counting every cell whose centre lies in it;
 * signal routing set to other layers than Metal2 to Metal5, a signal wire
   above Metal5, or grid on TopMetal2;
@@ -247,3 +250,52 @@ functional constraints and fails on an SDC object that matches nothing,
 an unconstrained endpoint, an illegal cell placement, a macro that is not
 fixed, off the site and row grid, outside the core or over another macro,
 and an unconnected supply pin.
+
+10 Flight revision
+==================
+
+The flight revision is laid out in full from its own netlist, in the
+base's outline, with the same macros, pins, keep-out and grid
+(flow/flight/config.mk). Only the monitor's regions are added
+(flow/flight/floorplan.tcl).
+
+The monitor squares and accumulates each channel's raw sample at the
+input register, so its cells belong by the channel bus on the west edge.
+Channel 0 to 3 enter between the first and second rows of delay-line
+SRAMs (channel 0, y = 710 to 765 um) and channels 4 to 7 between the
+third and fourth (channel 1, y = 1,100 to 1,152 um). Both channels hold
+the SRAM pin strips of the rows on either side, the deskew logic and the
+input registers, so they have no room for a block of the monitor's size.
+The monitor's regions are therefore cut from the west ends of the lane
+fences next to the array: the south region from lanes 0 and 1, with the
+gap between that fence and the array, which no SRAM pin faces, and the
+north region from lanes 6 and 7.
+
+The sizes are derived in the table below from a trial synthesis of the
+monitor (5,304 cells and 86,907 um2 with Yosys and ABC, before scan) and
+the densities of run p13's placement. Scan adds about 15 um2 to each of
+the monitor's 750 or so registers, and placement repair about 10%. The
+south region takes channels 0 to 3 and the monitor's shared logic, and
+the north region channels 4 to 7. The figures are estimates until the
+flight's placement measures them.
+
+==========================================  ============  ============
+Item                                        South         North
+==========================================  ============  ============
+Lane fence                                  lanes 0, 1    lanes 6, 7
+Fence area in the base (um2)                702,000       699,000
+Fence density in the base, p13 placement    0.524         0.525
+Monitor cell area, estimate (um2)           59,000        48,000
+Region area (um2)                           100,000       80,000
+Region height (um)                          309           321
+Region width (um)                           324           249
+Fence area left (um2)                       618,000       616,000
+Fence density expected                      0.595         0.596
+Region density expected                     0.59          0.60
+==========================================  ============  ============
+
+Both fences stay under the 60% limit of section 4, with little to
+spare, and so do the regions. The flight's utilization by the definition
+of section 1 is expected near 54%, and its floorplan check holds it to
+50% to 57%.
+

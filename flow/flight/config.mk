@@ -17,5 +17,5 @@ export VERILOG_FILES = $(addprefix $(FLIGHT_SRC)/,$(shell python3 -c "import jso
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/flight/synth_keep.tcl
 export POST_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/flight/floorplan.tcl
 
-# About 4% more cell area in the same outline (doc/floorplan.rst, section 8)
+# About 4% more cell area in the same outline (doc/floorplan.rst, section 10)
 export UTILIZATION_BAND = 0.50 0.57

@@ -6,10 +6,10 @@
 # lane fences (flow/floorplan.tcl), then cuts a region for the power
 # monitor from the west end of each outer lane fence: channels 0 to 3
 # with the monitor's shared logic in the south one, channels 4 to 7 in
-# the north one (doc/floorplan.rst, section 8).
+# the north one (doc/floorplan.rst, section 10).
 source [file join [file dirname [info script]] .. floorplan.tcl]
 
-# Region areas (um2), derived in doc/floorplan.rst, section 8. The south
+# Region areas (um2), derived in doc/floorplan.rst, section 10. The south
 # region also takes the gap between its lane fence and the delay-line
 # array, which no SRAM pin faces.
 set monitor_lanes {
