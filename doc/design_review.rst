@@ -11,9 +11,14 @@ Megrim-DBF design review
 
 The findings below come from two reviews of the plan, made from the
 requirements and the plan alone before the RTL was written (R1 to R9, and
-N1 to N4 from the second). Each finding is stated with its concrete case. The table gives the failing case, its severity, the fix that
+N1 to N4 from the second). The findings M1 to M12 come from a review of the
+power monitor's specification (doc/spec.rst, section 12, and
+doc/interface.rst, sections 4.6 and 4.7), made from the requirements and
+that specification alone, before its RTL. Each finding is stated with its
+concrete case. The table gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
-runs are named by their ``+test`` argument.
+runs are named by their ``+test`` argument, and the runs of the flight
+revision's bench (``make flight-bench``) by "flight" before it.
 
 .. list-table::
    :header-rows: 1
@@ -149,4 +154,129 @@ runs are named by their ``+test`` argument.
      - every bench run on the changed RTL (15 of 15 passed, ``make bench``
        at commit f62b476); ``seglen1``, ``windows`` and ``workload``
        exercise every slot and pair
-
+   * - M1
+     - A strobe in the last slot of a window that marks slot b + 1: section
+       12.2 takes it, while its first sentence and doc/interface.rst,
+       section 4.7 ignore every strobe during a window, so whether windows
+       can follow back to back depends on when the results load.
+     - high
+     - Each strobe is judged by the slot that it marks alone. A window is in
+       progress until its last slot has been added, and a strobe that marks
+       slot b + 1 or later is taken also before that window's results load.
+     - flight ``monitor``, case monitor_window_end (a second strobe in
+       every cycle of slots b - 1 to b + 1 for offsets 0 and 3 and lengths
+       1 and 4, back-to-back windows of one slot), and monitor_polling
+   * - M2
+     - Window n + 1 taken before window n loads: section 12.4 lets
+       ``BUSY`` fall with that load while a window is in progress, and
+       nothing says when it falls after an abandonment.
+     - medium
+     - ``BUSY`` rises at the edge after the taken strobe's cycle at the
+       port, falls with a load only if no later strobe was taken, and falls
+       at the edge at which an abandonment takes effect (either ``ENABLE``
+       cleared, or ``rst_n``).
+     - flight ``monitor``: ``BUSY`` read 1 in every poll of case
+       monitor_polling, and 1 during a window and 0 after each kind of
+       abandonment in its directed part
+   * - M3
+     - ``CTRL.ENABLE`` cleared after a window's last slot but before its
+       load, a strobe during a ``MON_CTRL`` write of 0, and a ``CTRL`` write
+       of 1 while enabled have no stated outcome.
+     - medium
+     - Rows in doc/interface.rst, section 4.7 and doc/spec.rst, section
+       12.5: a load at or before the write's edge completes and none
+       follows it, a strobe before that edge is judged as by an armed
+       monitor and its window abandoned, and a ``CTRL`` write of 1 while
+       enabled changes nothing.
+     - flight ``monitor``: writes of 0 to ``CTRL`` and to ``MON_CTRL``
+       launched at 32 offsets across a window's end (both outcomes seen,
+       never a partial sum), strobes at 40 offsets across a ``MON_CTRL``
+       write of 0, ``CTRL`` written 1 during a window
+   * - M4
+     - Results "at most 8 cycles" after the window and ``BUSY`` "at most
+       4 cycles" after the strobe, in core cycles, while nothing says in
+       which core cycle an APB read samples, so no test can time them.
+     - medium
+     - doc/interface.rst, section 4.6 gives the cycle in which the core
+       executes an access (the one after its request synchronizer first
+       shows it), and section 12.4 the load at the edge that ends the
+       second cycle after slot b.
+     - flight ``monitor``, case monitor_polling: status, eight results and
+       status read without pause over 36 back-to-back windows, and every
+       set whose two ``COUNT`` values agree matched to the model's window
+   * - M5
+     - A squarer and a 32-bit add in one cycle of 8.695 ns at the slow
+       corner, where an 18-bit ripple sum alone took 8.3 ns after placement
+       (run p7).
+     - medium
+     - Squarer into a product register, bits 15:0 added with the carry
+       registered and bits 31:16 a cycle later, results loaded only after
+       the last carry (doc/spec.rst, section 12.3).
+     - flight ``monitor``, cases monitor_carry (carry into bit 16 in the
+       last slot from the I and from the Q add, back-to-back windows,
+       520 slots at full scale) and monitor_longest (0x80000000). The
+       period is checked only on the flight layout, which has not been run.
+   * - M6
+     - Held results and read multiplexer with the register file: 256
+       wires cross the die from the monitor at the west edge.
+     - medium
+     - Held results beside each accumulator, loaded on one shared strobe,
+       and only a registered 32-bit read bus with its select to the
+       register file (doc/spec.rst, section 12.6).
+     - Not covered by a test. The placement is checked once the flight
+       revision is laid out, which has not been run.
+   * - M7
+     - A write of all ones to ``MON_STATUS``, a register with read-only
+       fields and one write-1-to-clear bit, has no stated error or effect.
+     - low
+     - A ``MON_STATUS`` write never ends with ``apb_pslverr``, and only a 1
+       in ``OVERLAP`` with its byte strobe has an effect.
+     - flight ``monitor``, its status writes (all ones, ``OVERLAP``
+       without its byte strobe, ``COUNT`` bytes) and case monitor_reads
+   * - M8
+     - Software reads ``ID`` on a flight part and gets the base's value,
+       and the addresses that behave otherwise are not listed.
+     - low
+     - The flight ``ID`` reads 0x4D474247, and doc/interface.rst, section
+       4.6 lists every address that differs between the revisions.
+     - flight ``apb`` (``ID`` and every listed address), and ``apb`` of
+       the base bench
+   * - M9
+     - ``MON_CTRL`` written 1 against a strobe: "a strobe after the end of
+       the transfer is taken" is wrong for a second strobe in the window,
+       which is an overlap.
+     - low
+     - Reworded: a strobe from the write's edge on is judged as by an
+       armed monitor (doc/spec.rst, section 12.2).
+     - flight ``monitor``, cases monitor_single and monitor_disable
+   * - M10
+     - Section 12.6 set 3,900 cells with the registers counted apart
+       against the base's 92,401 logic cells, which include its 14,365
+       flip-flops.
+     - low
+     - Logic cells on both sides, from a trial synthesis of the monitor
+       and the register file: 5,349 with 809 flip-flops, 5.8% of the base
+       (doc/spec.rst, section 12.6).
+     - The trial synthesis of doc/spec.rst, section 12.6. The flight
+       netlist's own count comes with its flow, which has not been run.
+   * - M11
+     - How the flight revision is built from the frozen base is not
+       stated, so neither the kept floorplan nor the scan chains are
+       defined.
+     - low
+     - The base's RTL plus the patch in eco/, synthesized and laid out in
+       full in the base's frozen floorplan (outline, pins, macro
+       placement), with the scan chains stitched again by the flow
+       (doc/spec.rst, section 12).
+     - ``make flight-src`` and ``make flight-bench`` build and test the
+       patched copy. The flight layout and its comparison with the base's
+       database are not configured yet, so nothing checks the kept
+       floorplan.
+   * - M12
+     - The tap point, the window and the raw unsigned sum are stated as
+       settled, while the calibration plan that they serve awaits the
+       customer's approval.
+     - low
+     - doc/spec.rst, section 12.7 marks them as pending approval and names
+       the registers that each affects.
+     - Not covered by a test, since it states a status.

@@ -146,7 +146,8 @@ Address             Name               Access  Fields
                                                [4] STROBE_OFFSET (read-only)
 0x0008              ``SEG_LEN``        RW      [11:0] LEN_M1, segment length - 1 in blocks
 0x000C              ``SEG_COUNT``      RW      [6:0] COUNT_M1, segment count - 1
-0x0010              ``ID``             RO      0x4D474246
+0x0010              ``ID``             RO      0x4D474246 in the base revision
+                                               (section 4.6)
 0x0020 + 4c         ``DELAY[c]``       RW      [7:0] integer delay of channel c (0 to 7) in samples, 0 to 255
 0x0100 to 0x01FC    monitor space      RO      reads 0 in the base revision, section 4.6
 0x8000 to 0xBFFC    trajectory         RW      see section 4.4
@@ -247,7 +248,8 @@ The fields of ``MON_STATUS`` are given below.
 ===============  ==============================================================
 Field            Meaning
 ===============  ==============================================================
-BUSY             a strobe has been taken and its window has not completed
+BUSY             a strobe has been taken and its window's results have not
+                 loaded (doc/spec.rst, section 12.4)
 OVERLAP          a strobe ignored because it marks a slot of the window in
                  progress or of its offset
 CADENCE_ERR      the window of the held results has a slot without a sample
@@ -259,34 +261,81 @@ A monitor transfer ends with ``apb_pslverr`` and has no effect when it
 writes ``MON_OFFSET`` or ``MON_LEN`` while ``MON_CTRL.ENABLE`` is 1, or
 when it writes ``MON_RESULT[c]`` or an unused address of the monitor
 space. Writes honour the byte strobes as in section 4.1. A write to
-``MON_CTRL`` is in effect in the core when the transfer ends
-(``apb_pready``), so a strobe in the next ``clk`` cycle meets the new
-value. The timing of the held results and of ``BUSY`` is given in
-doc/spec.rst, section 12.4.
+``MON_STATUS`` never ends with ``apb_pslverr``. Only a 1 in bit 1 with
+``apb_pstrb[0]`` set has an effect, which clears ``OVERLAP``, and
+``BUSY``, ``CADENCE_ERR`` and ``COUNT`` ignore writes.
+
+The core executes a register access in the cycle after the one in which
+its request synchronizer first shows the request. A read samples the
+register in that cycle, and a write takes effect at the ``clk`` edge that
+ends it. This holds for every register of section 4.2 and of this
+section. The monitor returns read data through a register of its own, so
+a monitor read completes in the core one cycle later. That lengthens the
+access phase and does not move the cycle that the read samples. A write
+to ``MON_CTRL`` therefore takes effect before the transfer ends
+(``apb_pready``). The timing of the held results and of ``BUSY`` is given
+in doc/spec.rst, section 12.4.
+
+The flight revision's ``ID`` reads 0x4D474247, one more than the base's,
+so software can tell the revisions apart. The addresses whose behaviour
+differs between the revisions are given below. Every other address,
+0x0110 to 0x011C and 0x0140 to 0x01FC of the monitor space included,
+behaves the same in both.
+
+==================  ============================  ==========================================
+Address             Base revision                 Flight revision
+==================  ============================  ==========================================
+0x0010              ``ID`` reads 0x4D474246       ``ID`` reads 0x4D474247
+0x0100              reads 0, a write ends with    ``MON_CTRL``
+                    ``apb_pslverr``
+0x0104              reads 0, a write ends with    ``MON_STATUS``, a write never ends with
+                    ``apb_pslverr``               ``apb_pslverr``
+0x0108, 0x010C      reads 0, a write ends with    ``MON_OFFSET`` and ``MON_LEN``, a write
+                    ``apb_pslverr``               ends with ``apb_pslverr`` only while
+                                                  ``MON_CTRL.ENABLE`` is 1
+0x0120 to 0x013C    reads 0, a write ends with    ``MON_RESULT[c]``, a write ends with
+                    ``apb_pslverr``               ``apb_pslverr``
+==================  ============================  ==========================================
 
 4.7 Monitor requests that meet
 ------------------------------
 
 The outcome where a monitor request meets another event is given below.
+A write takes effect at one ``clk`` edge, as section 4.6 states, and a
+strobe counts from its cycle at the port.
 
 ===========================================  ===========================================
 Case                                         Outcome
 ===========================================  ===========================================
 Strobe during a window or its offset         Ignored by the monitor, ``OVERLAP`` set
+Strobe that marks slot b + 1 or later of     Taken, and the new window follows the
+the window in progress, before that          last one back to back
+window's results load
 Two strobes that mark the same slot          The first is taken, the second is an
                                              overlap
-``MON_CTRL`` write of 1 against a strobe     A strobe after the end of the transfer is
-                                             taken. One during the transfer can be
-                                             taken or ignored.
-``MON_CTRL`` write of 0 against the end of   The window completes if its results load
-a window                                     before the write takes effect and is
-                                             abandoned otherwise. No window completes
-                                             after the end of the transfer, and a
-                                             partial sum is never held.
+``MON_CTRL`` write of 1 against a strobe     A strobe at the port in the cycle that
+                                             ends with the write's edge, or later, is
+                                             judged as by an armed monitor
+                                             (doc/spec.rst, section 12.2). An earlier
+                                             one is ignored without a flag.
+``MON_CTRL`` write of 0 against a strobe     A strobe at the port before the cycle that
+                                             ends with the write's edge is judged as by
+                                             an armed monitor, and a window that it
+                                             starts is abandoned with the write. A
+                                             later one is ignored without a flag.
+``MON_CTRL`` or ``CTRL`` write of 0          The window completes if its results load
+against the end of a window, also after      at or before the write's edge and is
+its last slot has been added                 abandoned otherwise. A partial sum is
+                                             never held, and a ``CTRL`` write keeps
+                                             ``MON_CTRL.ENABLE``.
+``CTRL`` write of 1 while ``CTRL.ENABLE``    Changes nothing. The window in progress
+is 1                                         continues and completes.
 ``MON_STATUS`` write of 1 to ``OVERLAP``     The bit stays set
 against a new overlap
-Read of ``MON_RESULT[c]`` or ``MON_STATUS``  The read returns the whole register from
-against the end of a window                  before or from after the load
+Read of ``MON_RESULT[c]`` or ``MON_STATUS``  A read that samples in the cycle that ends
+against the load of the results              with the load edge, or earlier, returns the
+                                             whole register from before the load, and
+                                             a later one from after it
 ``MON_OFFSET`` or ``MON_LEN`` write          Cannot meet, because the write ends with
 against a window                             ``apb_pslverr`` while ``MON_CTRL.ENABLE``
                                              is 1

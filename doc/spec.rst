@@ -525,11 +525,15 @@ The flight revision adds a power monitor (``dbf_powermon``) for the
 internal calibration pulses. Over a window of slots started by the window
 strobe, it sums I squared plus Q squared of each channel's samples and
 holds the eight sums of the last completed window for APB. The ports, the
-beamformer and ``beam_data`` are those of the base revision. The monitor
-is added by a patch in eco/ to a copy of the frozen RTL (section 11), so
-``rtl/`` stays the base revision. The flight revision is to close in the
-outline, pins and macro placement of the base, with the same targets. Its
+beamformer and ``beam_data`` are those of the base revision. Its
 registers are given in doc/interface.rst, section 4.6.
+
+The flight revision is the RTL of the frozen base (section 11) with a
+patch in eco/ that adds the monitor and its connections in the register
+file and the top level, so ``rtl/`` stays the base revision. The patched
+RTL is synthesized and laid out in full in the frozen floorplan of the
+base, with the same outline, pins and macro placement and the same
+targets. The flow stitches the scan chains again over the new netlist.
 
 12.1 Tap point
 --------------
@@ -549,22 +553,34 @@ section 2).
 12.2 Window
 -----------
 
-The monitor is armed while ``MON_CTRL.ENABLE`` and ``CTRL.ENABLE`` are
-both 1. An armed monitor without a window in progress takes the next
-window strobe. A strobe that marks slot n (section 5.3) starts a window
-of L slots, from slot a = n + F to slot b = a + L - 1. F is
-``MON_OFFSET`` (0 to 65535) and L is ``MON_LEN.LEN_M1`` + 1 (1 to
-65536). A slot holds one sample of every channel, so L is also the
-window length in samples. The monitor is busy from the taken strobe
-until the window completes.
+The monitor is armed in every cycle in which the sequencer accepts a
+strobe (section 5.3) while ``MON_CTRL.ENABLE`` and ``CTRL.ENABLE`` are
+both 1. It judges each strobe by the slot that the strobe marks and by
+nothing else. A taken strobe that marks slot n starts a window of L
+slots, from slot a = n + F to slot b = a + L - 1. F is ``MON_OFFSET``
+(0 to 65535) and L is ``MON_LEN.LEN_M1`` + 1 (1 to 65536). A slot holds
+one sample of every channel, so L is also the window length in samples.
+A window is in progress from its taken strobe until its slot b has been
+added.
 
-A strobe that marks a slot at or before slot b of the window in progress,
-including the slots of its offset, is ignored by the monitor and sets
-``MON_STATUS.OVERLAP``. A strobe that marks slot b + 1 is taken. A strobe
-while the monitor is not armed is ignored without a flag. A strobe never
-restarts a window, and every result covers exactly L slots. The monitor
-judges each strobe by its own window alone. A strobe that the sequencer
-ignores as an overlap can start a monitor window, and the reverse.
+The outcome of a strobe is given below.
+
+==============================================  ======================================
+Strobe                                          Outcome
+==============================================  ======================================
+Armed, no window in progress                    Taken
+Armed, marks slot b + 1 or later of the window  Taken, also before that window's
+in progress                                     results have loaded
+Armed, marks a slot at or before slot b of the  Ignored, sets ``MON_STATUS.OVERLAP``
+window in progress, offset slots included
+Not armed                                       Ignored without a flag
+==============================================  ======================================
+
+A strobe that marks slot b + 1 starts the next window back to back with
+the last, and every result still covers exactly L slots. A strobe never
+restarts a window. The monitor judges each strobe by its own window
+alone, so a strobe that the sequencer ignores as an overlap can start a
+monitor window, and the reverse.
 
 The monitor is restarted by clearing ``MON_CTRL.ENABLE`` and setting it
 again. Clearing it abandons a window in progress and discards its partial
@@ -604,25 +620,64 @@ Every accumulator and result is 32 bits wide and unsigned, and never
 saturates or wraps. The largest sum (0x80000000) is reached only by a
 full window of -128 - j128.
 
+A squarer and a 32-bit add in one cycle would not meet the period of
+8.695 ns at the slow corner, where an 18-bit ripple sum alone took 8.3 ns
+after placement (run p7). Each lane therefore runs the pipeline below.
+Its single 8 x 8 squarer serves I and Q in turn, and its accumulator is
+split at bit 16, so that no path holds more than the squarer or one
+16-bit add. P is the cycle in which the slot's ``ch_valid`` is at the
+port, as in section 3.3.
+
+==================================================  ========
+Step                                                Ready at
+==================================================  ========
+Input register, slot judged by the window control   P+1
+I^2 in the product register, Q in its hold          P+2
+register (both zero for a slot without a sample)
+Q^2 in the product register, I^2 added to bits      P+3
+15:0 with its carry registered
+Q^2 added to bits 15:0 with its carry registered,   P+4
+carry of I^2 added to bits 31:16
+Carry of Q^2 added to bits 31:16                    P+5
+Held results loaded (last slot of a window)         P+6
+==================================================  ========
+
+The first slot of a window adds to zero in place of the accumulator, so
+the accumulator needs no clear cycle, and a window can start in the slot
+after the last one of the window before it. The results load only once
+the carry of the last product has been added.
+
 12.4 Results
 ------------
 
 When the last slot of a window has been added, the eight sums are copied
 into the held results (``MON_RESULT[c]``), ``MON_STATUS.COUNT`` is
 incremented and ``MON_STATUS.CADENCE_ERR`` takes the window's flag. All
-of these change together in one ``clk`` cycle, at most 8 cycles after the
-last cycle of slot b, and ``BUSY`` falls in the same cycle. ``BUSY``
-rises at most 4 cycles after the taken strobe is at the port.
+of these change together at the ``clk`` edge that ends the second cycle
+after the last cycle of slot b at the port (cycle P+5 of section 12.3 for
+slot b). The eight held results sit beside their accumulators and load
+on one shared strobe from the window control.
+
+``MON_STATUS.BUSY`` is 1 while a taken window has not loaded its results.
+It rises at the ``clk`` edge that ends the cycle after the taken strobe's
+cycle at the port. It falls at the edge that loads a window's results
+only if no later strobe has been taken by then, so it stays 1 across
+windows that follow back to back. It also falls at the edge at which an
+abandonment takes effect (section 12.5).
 
 A read always returns the held copy, so a read during a window returns
 the last completed window. ``COUNT`` counts completed windows from
 ``rst_n``, modulo 65536. Before the first window completes, the results
 and ``COUNT`` read 0. No monitor register changes when it is read.
 
-The eight results take eight transfers, and a window can complete
-between them. Software reads ``MON_STATUS`` before and after the
-results, and the results belong to one window when both reads give the
-same ``COUNT``. An abandoned window leaves ``COUNT`` unchanged.
+The cycle in which the core samples a read is given in doc/interface.rst,
+section 4.6. A read that samples in the cycle that ends with the load
+edge, or earlier, returns the value from before the load, and a later one
+the value from after it. The eight results take eight transfers, and a
+window can complete between them. Software reads ``MON_STATUS`` before
+and after the results, and the results belong to one window when both
+reads give the same ``COUNT``. An abandoned window leaves ``COUNT``
+unchanged.
 
 12.5 Control and resets
 -----------------------
@@ -632,15 +687,27 @@ file behind the bridge of doc/interface.rst, section 5. It adds no
 clock-domain crossing. The outcome of each event for a window in
 progress is given below.
 
-===========================  =======================  ==================================
-Event                        Window in progress       Registers and held results
-===========================  =======================  ==================================
-``MON_CTRL.ENABLE`` cleared  Abandoned                Kept
-``CTRL.ENABLE`` cleared      Abandoned                Kept, ``MON_CTRL.ENABLE`` included
-``rst_n`` low                Abandoned                Cleared to 0
-``presetn`` low              Continues, completes     Kept, and loaded when the window
-                                                      completes
-===========================  =======================  ==================================
+================================  =======================  ==================================
+Event                             Window in progress       Registers and held results
+================================  =======================  ==================================
+``MON_CTRL.ENABLE`` cleared       Abandoned                Kept
+``CTRL.ENABLE`` cleared           Abandoned                Kept, ``MON_CTRL.ENABLE`` included
+Either ``ENABLE`` written 1       Continues                Kept
+while it is 1
+``rst_n`` low                     Abandoned                Cleared to 0
+``presetn`` low                   Continues, completes     Kept, and loaded when the window
+                                                           completes
+================================  =======================  ==================================
+
+A write that clears either ``ENABLE`` bit takes effect at one ``clk``
+edge (doc/interface.rst, section 4.6), and the abandonment takes effect
+at the same edge. Results that load at that edge are kept and counted,
+and no results load after it, so a held result is never a partial sum.
+This holds also for a window whose last slot has been added but whose
+results have not loaded yet. A strobe at the port before the cycle that
+ends with that edge is judged as by an armed monitor, and a window that
+it starts is abandoned with the write. A strobe from that cycle on is
+ignored without a flag. ``BUSY`` reads 0 from that edge on.
 
 ``MON_CTRL.ENABLE`` can be written whether or not ``CTRL.ENABLE`` is set.
 Clearing ``CTRL.ENABLE`` stops the cadence (section 6), and the monitor
@@ -659,42 +726,71 @@ monitor register changes when read, an abandoned read loses nothing.
 ``COUNT``, and abandons the window. Accesses end with ``apb_pslverr``
 while the core is in reset, as for every register.
 
-12.6 Size estimate
-------------------
+12.6 Size and placement
+-----------------------
 
-The estimate below counts the monitor's cells with figures of the base
-netlist. A partial-product bit costs about 4.5 cells, from the 50,000
-cells of the 11,040 partial-product bits of the multipliers in section
-10, and an 8 x 8 square folds to 36 such bits. A slot's sample stays for
-four cycles, so one squarer per lane serves I and Q in turn. The
-accumulator adds two 15-bit squares per slot, and its upper 17 bits only
-carry an increment.
+The monitor was synthesized on its own with the mapping of
+flow/synth.tcl (Booth products, Han-Carlson carry trees and ABC at the
+clock period on the kit's slow-corner library), and so was the register
+file with and without its changes. The counts are given below in logic
+cells as sign-off counts them, buffers and ties aside and flip-flops
+included, as the 92,401 logic cells of the frozen base are counted
+(section 10). A lane slice was also synthesized alone.
 
-====================================  ==========  =====  =========  =====
-Unit                                  Cells each  Count  Registers  Cells
-====================================  ==========  =====  =========  =====
-Squarer, 8 x 8 signed                 165         8      0          1,320
-Q hold and operand select             16          8      64         128
-Accumulator adder, 32 bits            100         8      0          800
-Accumulator with clear                64          8      256        512
-Held result with load                 64          8      256        512
-Window counter, strobe, registers     300         1      70         300
-Read multiplexer, 12 words            300         1      0          300
-Total                                                    646        3,872
-====================================  ==========  =====  =========  =====
+=====================================================  ===========  ==========  ==========
+Unit                                                   Logic cells  Flip-flops  Area (um2)
+=====================================================  ===========  ==========  ==========
+Lane slices (Q hold, squarer, product register,        4,672        696         76,022
+split accumulator, held result), 8 x 584
+Window control, configuration, status and read bus     632          112         10,885
+Register file decode and monitor read wait             45           1           479
+Total                                                  5,349        809         87,386
+=====================================================  ===========  ==========  ==========
 
-The monitor adds about 3,900 cells to the 92,401 logic cells of the
-frozen base (section 10), which is 4.2% against the 8% of the block
-specification. At the base netlist's average of 10.65 um2 per logic cell
-and 63.50 um2 per scan flip-flop it takes about 0.075 mm2, and
-0.081 mm2 with placement repair at the 7% of run p10. The utilization of
-the outline then rises from 50.0% to about 52.2% (doc/floorplan.rst,
-section 1), where the block specification expects about 54% for the
-final revision.
+The monitor adds 5,349 logic cells to the 92,401 of the frozen base, or
+5.8% against the 8% of the block specification, for 97,750 in all. The
+pipeline of section 12.3 accounts for the product registers and the
+registered carries (128 flip-flops), and the held results beside the
+accumulators for no extra cells. The estimate made before the RTL gave
+3,900 cells, because it counted a squarer at 165 cells and left out the
+load multiplexers in front of the 809 flip-flops, each of which loads
+only in its own pipeline stage.
 
-The squarer, operand registers and accumulator of a lane take about
-5,800 um2 and are placed in the delay-line channel beside the lane's
-deskew logic. Each channel then holds about 38,000 um2 of cells in
-76,000 um2 (50%), within the 60% local density of doc/design_review.rst,
-finding R8. The held results, the window control and the read
-multiplexer are placed with the register file.
+With scan flip-flops (14.51 um2 more each) and the 7% placement repair of
+run p10, a lane slice takes about 11,500 um2 and the shared part about
+13,400 um2, or 0.106 mm2 in all. The utilization of the outline then
+rises from 50.0% to about 52.9% (doc/floorplan.rst, section 1), where
+the block specification expects about 54% for the final revision.
+
+The eight held results sit beside their accumulators and load on one
+shared strobe, and only the 32-bit read bus and its 6-bit select run to
+the register file. A delay-line channel holds the deskew logic of four
+lanes (about 15,000 um2 in 76,000 um2) and could take only two more lane
+slices within the 60% local density of doc/design_review.rst, finding
+R8. The window control and the read bus are therefore placed in channel
+0, beside the ``ch_valid`` and ``win_strobe`` pins, which fills it to
+about 37%. The slices of lanes 0 to 3 are placed at the west end of the
+fence of lanes 0 and 1, below the delay-line array, and those of lanes 4
+to 7 at the west end of the fence of lanes 6 and 7, above it, within
+about 400 um of their channel-bus pins. Each of the two fences rises
+from at most 51.8% (run p11) to about 58.4%, within the limit of 60%
+(doc/floorplan.rst, section 4). These figures are estimates until the
+flight revision is placed.
+
+12.7 Assumptions pending approval
+---------------------------------
+
+Three choices of this section rest on the calibration plan, which awaits
+the customer's approval. Until then they are assumptions, and a change
+to any of them changes the registers given below.
+
+=======================================  =======  =============================================
+Assumption                               Section  Registers affected
+=======================================  =======  =============================================
+Tap at the lane input, before the        12.1     ``MON_RESULT[c]``
+deskew
+Window of L slots from F slots after     12.2     ``MON_OFFSET``, ``MON_LEN``, ``MON_STATUS``
+the marked slot, one window at a time             (``BUSY``, ``OVERLAP``, ``CADENCE_ERR``)
+Raw unsigned 32-bit sum of I^2 + Q^2,    12.3     ``MON_RESULT[c]``
+without scaling or averaging
+=======================================  =======  =============================================

@@ -36,6 +36,7 @@ class Case:
     check: object = None
     flight: bool = False
     accesses: list = field(default_factory=list)
+    poll: tuple = None
 
 
 # --------------------------------------------------------------------------
@@ -658,8 +659,135 @@ def case_monitor_disable():
     return case
 
 
+# Samples of one channel from slot first on
+def set_samples(slots, channel, first, samples):
+    for n, sample in enumerate(samples):
+        slots[first + n].samples = list(slots[first + n].samples)
+        slots[first + n].samples[channel] = sample
+
+
+def case_monitor_carry():
+    rng = np.random.default_rng(207)
+    count = 1400
+    channels = [noise(rng, count, 20.0) for _ in range(CHANNELS)]
+
+    case = Case("monitor_carry", idle_cycles=8, flight=True)
+    case.writes = (config_writes([0, 1, 0, 0, 2, 0, 0, 1], 1, 1) + trajectory_writes(random_trajectory(rng, 1))
+                   + monitor_writes(0, 3))
+    case.slots = slots = slots_from_channels(channels)
+
+    # In the last slot of each window, channel 0's Q^2 carries into bit 16
+    # and lands on 0x10000, channel 1's I^2 carries, and channel 2 carries
+    # only in the second slot.
+    def carry_samples(first):
+        set_samples(slots, 0, first, [(127, 127), (127, 124), (3, 42)])
+        set_samples(slots, 1, first, [(127, 127), (127, 127), (-128, 0)])
+        set_samples(slots, 2, first, [(-128, -128), (127, -128), (0, 0)])
+
+    # A window alone, then two back to back whose second one starts in the
+    # slot after the first one's last
+    carry_samples(100)
+    place_strobe(slots, 100, 0)
+    accesses = read_results(110)
+    carry_samples(300)
+    set_samples(slots, 0, 303, [(1, 1), (2, 2), (127, 127)])
+    set_samples(slots, 1, 303, [(0, 0), (0, 0), (0, 0)])
+    place_strobe(slots, 300, 0)
+    place_strobe(slots, 303, 2)
+    accesses += read_results(310)
+
+    # A window of 520 slots at full scale on channel 4 carries through bits
+    # 16 to 23 after 512 slots (0x00FFC000 + 0x4000)
+    accesses += [write(450, MONITOR_CTRL, 0), write(450, MONITOR_LENGTH, 519), write(450, MONITOR_CTRL, 1)]
+    set_samples(slots, 4, 700, [(-128, -128)] * 520)
+    set_samples(slots, 5, 700, [(127, -127)] * 520)
+    place_strobe(slots, 700, 1)
+    accesses += read_results(1240)
+    case.accesses = accesses
+    return case
+
+
+# A strobe that marks slot b + 1 of the window in progress or later is
+# taken, one that marks slot b or earlier is an overlap.
+def case_monitor_window_end():
+    rng = np.random.default_rng(208)
+    trials = []
+    for offset, length in [(0, 1), (0, 4), (3, 1), (3, 4)]:
+        last = offset + length - 1
+        given_slots = [last, last + 1] if last == 0 else [last - 1, last, last + 1]
+        trials += [(offset, length, given, cycle_offset) for given in given_slots for cycle_offset in range(4)]
+    count = 150 * (len(trials) + 3) + 200
+    channels = [noise(rng, count, 28.0) for _ in range(CHANNELS)]
+
+    case = Case("monitor_window_end", idle_cycles=8, flight=True)
+    case.writes = (config_writes([0, 0, 1, 0, 0, 2, 0, 0], 1, 1) + trajectory_writes(random_trajectory(rng, 1))
+                   + monitor_writes(0, 1))
+    case.slots = slots = slots_from_channels(channels)
+
+    # Each trial marks slot n from the slot before, so that a second strobe
+    # fits in every cycle of slot n. The reads clear OVERLAP for the next.
+    group = 20
+    accesses = []
+    configured = (0, 1)
+    for trial, (offset, length, given, cycle_offset) in enumerate(trials):
+        if (offset, length) != configured:
+            accesses += [write(group, MONITOR_CTRL, 0), write(group, MONITOR_OFFSET, offset),
+                         write(group, MONITOR_LENGTH, length - 1), write(group, MONITOR_CTRL, 1)]
+            configured = (offset, length)
+        n = group + ACCESS_SLOTS + 2
+        place_strobe(slots, n, 3)
+        place_strobe(slots, n + given + (cycle_offset > 0), cycle_offset)
+        group = n + 20
+        accesses += read_status(group) + [read(group, MONITOR_RESULT + 4 * (trial % CHANNELS)),
+                                          write(group, MONITOR_STATUS, model.MONITOR_OVERLAP)]
+
+    # Back-to-back windows of one slot, from strobes at the start of each
+    # slot and then from strobes inside the slot before
+    accesses += [write(group, MONITOR_CTRL, 0), write(group, MONITOR_OFFSET, 0),
+                 write(group, MONITOR_LENGTH, 0), write(group, MONITOR_CTRL, 1)]
+    n = group + ACCESS_SLOTS + 2
+    for k in range(4):
+        place_strobe(slots, n + k, 0)
+    group = n + 20
+    accesses += read_results(group)
+    n = group + ACCESS_SLOTS + 2
+    for k in range(4):
+        place_strobe(slots, n + k, k + 1 if k < 3 else 0)
+    accesses += read_results(n + 20)
+    case.accesses = accesses
+    return case
+
+
+# The bench polls MON_STATUS, the results and MON_STATUS again through the
+# poll span, in which windows follow back to back, so BUSY stays 1.
+def case_monitor_polling():
+    rng = np.random.default_rng(209)
+    length = 96
+    windows = 36
+    first = 200
+    end = first + windows * length
+    count = end + 200
+    channels = [noise(rng, count, 18.0) + tone(count, 0.07 * (c + 1), 12.0 + 4.0 * c) for c in range(CHANNELS)]
+
+    case = Case("monitor_polling", idle_cycles=8, flight=True, poll=(first + 4, end - 12))
+    case.writes = (config_writes([1, 0, 0, 3, 0, 1, 0, 0], 2, 2) + trajectory_writes(random_trajectory(rng, 2))
+                   + monitor_writes(0, length))
+    case.slots = slots = slots_from_channels(channels)
+
+    # Strobes at every cycle offset, those after the first cycle given in
+    # the last slot of the window before
+    for k in range(windows):
+        place_strobe(slots, first + k * length, k % 4)
+    slots[first + 5 * length + 7].present = False
+    slots[first + 12 * length - 1].extra_valid = 2
+    slots[first + 20 * length].extra_valid = 3
+    case.accesses = read_results(end + 20)
+    return case
+
+
 FLIGHT_CASES = [case_monitor_workload, case_monitor_single, case_monitor_longest, case_monitor_reads,
-                case_monitor_cadence, case_monitor_disable]
+                case_monitor_cadence, case_monitor_disable, case_monitor_carry, case_monitor_window_end,
+                case_monitor_polling]
 
 
 # --------------------------------------------------------------------------
@@ -717,7 +845,20 @@ def run_monitor(case):
         assert not monitor.busy, f"{case.name}: a monitor window runs past the last slot"
         runs.append(([response[1:] for response in responses], windows))
     assert runs[1] == runs[0] and runs[2] == runs[0], f"{case.name}: an access result depends on its timing"
+    if case.poll:
+        check_poll_span(case, runs[0][1])
     return [(access,) + result for access, result in zip(case.accesses, runs[0][0])], runs[0][1]
+
+
+# The windows that the poll span touches follow back to back, so that BUSY
+# is 1 throughout, and the span keeps clear of the first strobe and of the
+# last load by the duration of one read.
+def check_poll_span(case, windows):
+    first, last = case.poll
+    inside = [window for window in windows if window.last >= first - 2 and window.first <= last + 8]
+    assert inside and inside[0].first <= first - 4 and inside[-1].last >= last + 8, f"{case.name}: poll span"
+    for previous, following in zip(inside, inside[1:]):
+        assert following.first == previous.last + 1, f"{case.name}: windows in the poll span are not back to back"
 
 
 def generate(case, fd_taps):
@@ -741,6 +882,8 @@ def generate(case, fd_taps):
     if case.flight:
         responses, windows = run_monitor(case)
         meta += [len(case.accesses), len(windows), ACCESS_SLOTS]
+        if case.poll:
+            meta += list(case.poll)
     write_hex(folder / "meta.hex", 8, meta)
     write_hex(folder / "apb.hex", 16, [strobe << 60 | address << 32 | data
                                        for address, data, strobe in case.writes])
