@@ -5,10 +5,12 @@
 # The repair on the global routes works from estimated parasitics. This
 # stage extracts the routed database with the flow's OpenRCX rules, repairs
 # slew, load, setup and hold on the extracted parasitics, and routes again
-# only the nets whose pins changed or moved. It reads 5_3_fillcell.odb (the
-# routed and filled database) and writes 5_4_eco.odb beside it. Run it
-# through the flow's Makefile (make run RUN_SCRIPT=...; the project's
-# 'make eco'), so that the flow's settings hold.
+# only the nets whose pins changed or moved. Its first round reads
+# 5_3_fillcell.odb (the routed and filled database) and writes 5_4_eco.odb
+# beside it, and its second (ECO_ROUND = 2) repairs what the new routes of
+# the first broke, into 5_4_eco_2.odb. Run it through the flow's Makefile
+# (make run RUN_SCRIPT=...; the project's 'make eco'), so that the flow's
+# settings hold.
 #
 # Nets whose wires stay are read back by the router as they are: on a
 # copy of p11, 283 nets spread over the block lost their wires and were
@@ -16,8 +18,22 @@
 # misreads wires that extraction has ordered, so the parasitics come from a
 # session of their own (flow/eco_extract.tcl); run p12, section 6.
 
+# The rounds' files
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+    set input      5_3_fillcell
+    set input_sdc  5_route.sdc
+    set parasitics 5_4_eco_extracted.spef
+    set output     5_4_eco
+} else {
+    set input      [expr {$round == 2 ? "5_4_eco" : "5_4_eco_[expr {$round - 1}]"}]
+    set input_sdc  $input.sdc
+    set parasitics ${input}_after.spef
+    set output     5_4_eco_$round
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $input.odb $input_sdc
 set_propagated_clock [all_clocks]
 
 # As on the global routes (pre_global_route.tcl): scan_en is held at
@@ -29,7 +45,7 @@ set block [ord::get_db_block]
 
 # Parasitics of the routed database, extracted in a session of its own
 # (flow/eco_extract.tcl), a copy for each corner
-foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_extracted.spef] {
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
     read_spef -corner $corner $spef
 }
 
@@ -43,7 +59,18 @@ proc figures {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-figures "routed"
+figures "round $round, routed"
+
+# A round with nothing to repair writes its input unchanged
+set antenna_nets [check_antennas]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $antenna_nets == 0} {
+    puts "eco round $round: nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/$output.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+    file copy -force $::env(RESULTS_DIR)/$parasitics $::env(RESULTS_DIR)/${output}_after.spef
+    spef_corners $::env(RESULTS_DIR)/${output}_after.spef
+    exit
+}
 
 # ==========================================================================
 # Repair
@@ -187,7 +214,7 @@ puts "eco: $added cells added, $rewired nets to route again"
 # The routed design is full where the repair adds cells: the incremental
 # global route stopped on congestion (GRT-0232) with 7,318 nets (run p12,
 # section 6). The detailed router resolves what the guides overfill.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_${output}.rpt
 
 # ==========================================================================
 # Fill and detailed routing
@@ -209,23 +236,24 @@ foreach net [$block getNets] {
 }
 puts "eco: $diagonal nets with non-orthogonal segments after the global route"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
     -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
 
-# Figures on the new routes, extracted after the database is written
+# Figures on the new routes, extracted after the database is written. The
+# next round reads this extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-spef_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_after.spef] {
+write_spef $::env(RESULTS_DIR)/${output}_after.spef
+spef_corners $::env(RESULTS_DIR)/${output}_after.spef
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/${output}_after.spef] {
     read_spef -corner $corner $spef
 }
-figures "after the ECO"
+figures "round $round, after the repair"
 
