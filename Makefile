@@ -104,19 +104,21 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(ORFS) do-route
 	touch $@
 
-# Repair on the extracted routes and incremental routing (flow/eco.tcl).
-# It reads the routed and filled database and writes 5_4_eco.odb beside
-# it, which the final stage takes in place of the route stage's.
+# Repair on the extracted routes and incremental routing (flow/eco.tcl),
+# in two rounds: the first reads the routed and filled database, the
+# second repairs what the first one's new routes broke. The final stage
+# takes the second round's database in place of the route stage's.
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call restart,eco final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	$(call restart,final)
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_2.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -253,3 +255,40 @@ ci:
 	@echo "ci: 8 passed, 0 failed"
 
 ci-steps: bench mutants coverage model-check xprop ci-flow ci-early
+
+# ==========================================================================
+# Flight revision
+# ==========================================================================
+
+# The flight revision is the frozen base with the patches of eco/, applied
+# to a copy of the committed sources that they were made against. The
+# copy's design.json names its files within the copy, as the flight flow
+# reads them (flow/flight/config.mk). Sign-off runs from the project's
+# root, so build/flight/design.json names the same files from there, and
+# its bench reads tests/ from the root as the base's does.
+FLIGHT         := build/flight
+FLIGHT_SRC     := $(FLIGHT)/src
+FLIGHT_PATCHES := eco/flight_rtl.patch eco/flight_tb.patch
+
+.PHONY: flight-src flight-bench flight-mutants flight-coverage
+
+flight-src:
+	rm -rf $(FLIGHT_SRC)
+	mkdir -p $(FLIGHT_SRC)
+	git archive HEAD rtl tb design.json | tar -x -C $(FLIGHT_SRC)
+	for file in $(FLIGHT_PATCHES); do \
+	    patch -p1 -d $(FLIGHT_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$file || exit 1; \
+	done
+	python3 -c 'import json; design = json.load(open("$(FLIGHT_SRC)/design.json")); \
+	    design["files"] = ["$(FLIGHT_SRC)/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = ["$(FLIGHT_SRC)/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open("$(FLIGHT)/design.json", "w"), indent=2)'
+
+flight-bench: flight-src
+	signoff run signoff/megrim_dbf_flight.toml --only lock,design,bench --out build/ci/flight_bench
+
+flight-mutants: flight-src
+	signoff run signoff/megrim_dbf_flight.toml --only mutants --out build/ci/flight_mutants
+
+flight-coverage: flight-src
+	signoff run signoff/megrim_dbf_flight.toml --only coverage --out build/ci/flight_coverage

@@ -23,6 +23,32 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # ==========================================================================
+# Gaps between SRAM rows
+# ==========================================================================
+
+# The soft blockages of the narrow channels let buffers in. Between two
+# stacked delay-line SRAMs the gap is 10.45 um, and the SRAMs' obstructions
+# leave its global-routing cells without Metal3 capacity, so a cell placed
+# there can only be reached across a full cell row: in run p13, 44 repair
+# and clock buffers there left 2 overflows (GRT-0116). Gaps under 15 um
+# become hard blockages here, and the legalization at the end of this
+# hook moves their cells out.
+set gap_limit 15.0
+set gaps 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box    [$blockage getBBox]
+    set units  [[ord::get_db_block] getDbUnitsPerMicron]
+    set height [expr {([$box yMax] - [$box yMin]) / double($units)}]
+    set width  [expr {([$box xMax] - [$box xMin]) / double($units)}]
+    if {min($width, $height) < $gap_limit} {
+        odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr gaps
+    }
+}
+puts "Gaps under $gap_limit um made hard: $gaps"
+
+# ==========================================================================
 # Scan enable
 # ==========================================================================
 
