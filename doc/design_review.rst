@@ -223,8 +223,9 @@ revision's bench (``make flight-bench``) by "flight" before it.
      - Held results beside each accumulator, loaded on one shared strobe,
        and only a registered 32-bit read bus with its select to the
        register file (doc/spec.rst, section 12.6).
-     - Not covered by a test. The placement is checked once the flight
-       revision is laid out, which has not been run.
+     - Not covered by a test. The monitor's regions are derived in
+       doc/floorplan.rst, section 10, and are checked once the flight
+       revision is placed, which has not been run.
    * - M7
      - A write of all ones to ``MON_STATUS``, a register with read-only
        fields and one write-1-to-clear bit, has no stated error or effect.
@@ -269,9 +270,10 @@ revision's bench (``make flight-bench``) by "flight" before it.
        placement), with the scan chains stitched again by the flow
        (doc/spec.rst, section 12).
      - ``make flight-src`` and ``make flight-bench`` build and test the
-       patched copy. The flight layout and its comparison with the base's
-       database are not configured yet, so nothing checks the kept
-       floorplan.
+       patched copy. The flight flow (flow/flight/config.mk) keeps the
+       base's outline, pins and macros, and the floorplan check holds the
+       macros to the base's database, but the flight layout has not been
+       run.
    * - M12
      - The tap point, the window and the raw unsigned sum are stated as
        settled, while the calibration plan that they serve awaits the

@@ -758,24 +758,18 @@ only in its own pipeline stage.
 
 With scan flip-flops (14.51 um2 more each) and the 7% placement repair of
 run p10, a lane slice takes about 11,500 um2 and the shared part about
-13,400 um2, or 0.106 mm2 in all. The utilization of the outline then
-rises from 50.0% to about 52.9% (doc/floorplan.rst, section 1), where
-the block specification expects about 54% for the final revision.
+13,400 um2, or 0.106 mm2 in all.
 
 The eight held results sit beside their accumulators and load on one
 shared strobe, and only the 32-bit read bus and its 6-bit select run to
-the register file. A delay-line channel holds the deskew logic of four
-lanes (about 15,000 um2 in 76,000 um2) and could take only two more lane
-slices within the 60% local density of doc/design_review.rst, finding
-R8. The window control and the read bus are therefore placed in channel
-0, beside the ``ch_valid`` and ``win_strobe`` pins, which fills it to
-about 37%. The slices of lanes 0 to 3 are placed at the west end of the
-fence of lanes 0 and 1, below the delay-line array, and those of lanes 4
-to 7 at the west end of the fence of lanes 6 and 7, above it, within
-about 400 um of their channel-bus pins. Each of the two fences rises
-from at most 51.8% (run p11) to about 58.4%, within the limit of 60%
-(doc/floorplan.rst, section 4). These figures are estimates until the
-flight revision is placed.
+the register file. The delay-line channels hold the SRAM pin strips, the
+deskew logic and the input registers and have no room for the monitor.
+Its cells are therefore placed in two regions cut from the west ends of
+the outer lane fences, beside the channel bus: lanes 0 to 3 and the
+shared part in the south region, lanes 4 to 7 in the north one. Their
+sizes, the fence densities and the utilization of the flight revision
+are derived in doc/floorplan.rst, section 10, and are estimates until
+the flight revision is placed.
 
 12.7 Assumptions pending approval
 ---------------------------------

@@ -45,7 +45,12 @@ and cause. The hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS)
 are written by `make views`. A repair stage on the extracted routes
 (`make eco`) now routes its changes without router violations on a copy of
 p11, but its timing came out worse, so it stays outside the chain of
-stages. The flight revision with its power monitor is not started.
+stages. The flight revision's power monitor is specified
+(doc/spec.rst, section 12) and written as RTL and testbench patches in
+eco/ that `make flight-src` applies to a copy of the frozen sources. Its
+bench passes (`make flight-bench`), covering every RTL line and 465 of 466
+branches, and catches 29 of 30 drawn mutants and 20 of 20 in control
+logic. The flight netlist and layout have not been built yet.
 
 ## Targets
 
@@ -192,9 +197,11 @@ minutes before the flow was cut to global placement). Other targets:
 | `make views` | hand-off views of the finished block under `build/views`: abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF and GDS |
 | `make eco` | repair on the extracted routes and incremental routing (flow/eco_extract.tcl, then flow/eco.tcl); outside the chain of stages, see Known weaknesses |
 | `make clock-report` | skew and insertion delay per clock on the tree |
-| `make cases` | regenerates `tests/cases/` from the model |
+| `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
 | `make coverage` | line and branch coverage of the bench |
+| `make flight-src` | copy of the committed `rtl/`, `tb/` and `design.json` under `build/flight/src`, with the patches of `eco/` applied |
+| `make flight-bench`, `flight-mutants`, `flight-coverage` | sign-off's bench, mutant and coverage checks of the flight revision (signoff/megrim_dbf_flight.toml) |
 | `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed or routed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
