@@ -10,7 +10,26 @@ SHELL     := /bin/bash
 PROJECT   := $(abspath .)
 NUM_CORES ?= 8
 
-BASE    := $(PROJECT)/build/flow/base
+# Revision: base, or flight (the base with the patches of eco/, laid out
+# in the base's floorplan with the monitor's regions)
+REVISION ?= base
+ifeq ($(REVISION),flight)
+BASE               := $(PROJECT)/build/flow/flight
+CONFIG             := flow/flight/config.mk
+SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
+REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/config.mk flow/flight/synth_keep.tcl
+REVISION_FLOORPLAN := flow/flight/floorplan.tcl
+else
+BASE               := $(PROJECT)/build/flow/base
+CONFIG             := flow/config.mk
+SIGNOFF_CONFIG     := signoff/megrim_dbf.toml
+REVISION_NETLIST   :=
+REVISION_FLOORPLAN :=
+endif
+
+# The base's database that the flight revision keeps the floorplan of
+BASE_REFERENCE ?= $(PROJECT)/build/flow/base/results/ihp-sg13g2/megrim_dbf/base/6_final.odb
+
 STAMPS  := $(BASE)/stamps
 RESULTS := $(BASE)/results/ihp-sg13g2/megrim_dbf/base
 REPORTS := $(BASE)/reports/ihp-sg13g2/megrim_dbf/base
@@ -20,7 +39,7 @@ CHECKS  := $(BASE)/checks
 # -j1: the flow's goals run in order even when this make runs targets side
 # by side (make ci)
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
-    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BASE) NUM_CORES=$(NUM_CORES)
+    DESIGN_CONFIG=$(PROJECT)/$(CONFIG) WORK_HOME=$(BASE) NUM_CORES=$(NUM_CORES)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/megrim_dbf_func.sdc constraints/megrim_dbf_common.sdc
@@ -44,9 +63,9 @@ CTS_TCL       := $(addprefix flow/,pre_cts.tcl post_cts.tcl)
 
 ROUTE_TCL     := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl pre_detail_route.tcl)
 
-NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl,Design|Synthesis)
+NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl $(REVISION_NETLIST),Design|Synthesis)
 SYNTH_HASH     := $(call stage_hash,$(NETLIST_HASH),$(SDC),Design)
-FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL),Design|Floorplan)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL) $(REVISION_FLOORPLAN),Design|Floorplan)
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
@@ -75,6 +94,7 @@ final:     $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/netlist.$(NETLIST_HASH):
 	$(call restart,netlist synth floorplan gplace place cts route eco final)
+	$(if $(filter flight,$(REVISION)),$(MAKE) --no-print-directory flight-src)
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
@@ -138,12 +158,13 @@ check-flow: place
 # Outline, keep-out, pins, macros, regions, chains and layers
 check-floorplan: place
 	mkdir -p $(CHECKS)
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CONFIG) \
+	    CHECK_REFERENCE=$(if $(filter flight,$(REVISION)),$(BASE_REFERENCE)) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log
 	grep -q "^check_floorplan: pass" $(CHECKS)/check_floorplan.log
 
 early: place
-	signoff run signoff/megrim_dbf.toml --early $(RESULTS)/3_place.odb --out build/flow/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BASE)/early
 
 # CI stops the flow at global placement, with scan stitched and the I/O
 # placed (3_3_place_gp.odb), legalized without repair (flow/ci_legalize.tcl),
@@ -198,7 +219,7 @@ own-checks: final
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/megrim_dbf.toml -D base=$(BASE) --out build/signoff/megrim_dbf -j $(NUM_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D base=$(BASE) --out build/signoff/megrim_dbf$(if $(filter flight,$(REVISION)),_flight) -j $(NUM_CORES) \
 	    $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
