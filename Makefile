@@ -272,10 +272,10 @@ xprop:
 # Test command of the README; make stops at the first failing step
 # The sign-off checks run beside the flow, three targets at a time
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-steps
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
+	@echo "ci: 10 passed, 0 failed"
 
-ci-steps: bench mutants coverage model-check xprop ci-flow ci-early
+ci-steps: bench mutants coverage model-check xprop ci-flow ci-early flight-bench flight-early
 
 # ==========================================================================
 # Flight revision
@@ -291,7 +291,7 @@ FLIGHT         := build/flight
 FLIGHT_SRC     := $(FLIGHT)/src
 FLIGHT_PATCHES := eco/flight_rtl.patch eco/flight_tb.patch
 
-.PHONY: flight-src flight-bench flight-mutants flight-coverage
+.PHONY: flight-src flight-bench flight-mutants flight-coverage flight-early
 
 flight-src:
 	rm -rf $(FLIGHT_SRC)
@@ -313,3 +313,10 @@ flight-mutants: flight-src
 
 flight-coverage: flight-src
 	signoff run signoff/megrim_dbf_flight.toml --only coverage --out build/ci/flight_coverage
+
+# The flight's constraints and taps on its synthesized netlist. Synthesis
+# makes the source copy again, so it waits for the bench that reads it.
+flight-early: flight-bench
+	$(MAKE) --no-print-directory synth REVISION=flight
+	signoff run signoff/megrim_dbf_flight.toml --early \
+	    $(PROJECT)/build/flow/flight/results/ihp-sg13g2/megrim_dbf/base/1_2_yosys.v --out build/ci/flight_early

@@ -9,7 +9,9 @@ patience = 4
 # Patched copy of the base sources and its design.json named from the
 # project's root, both from make flight-src
 [vars]
-flight = "build/flight"
+flight   = "build/flight"
+base     = "build/flow/flight"
+base_ref = "build/flow/base"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -27,6 +29,81 @@ plusargs = ["+test=clock_gate"]
 # Layout
 # ==========================================================================
 
-# Added with the flight flow: [files] of the flight database, the modes,
-# scan, crossings and allowances as in signoff/megrim_dbf.toml, the power
-# workload, and a [frozen] table against the base's routed database.
+# Flow work folder, as the Makefile's BASE for REVISION=flight
+# (signoff run ... -D base=FOLDER)
+[files]
+synth = "$base/results/ihp-sg13g2/megrim_dbf/base/1_2_yosys.v"
+odb   = "$base/results/ihp-sg13g2/megrim_dbf/base/6_final.odb"
+gds   = "$base/results/ihp-sg13g2/megrim_dbf/base/6_final.gds"
+
+# The flight keeps the base's outline, pins and pin order. Its macros are
+# held to the base's places by the floorplan check (scripts/check_floorplan.tcl).
+[frozen]
+start = "$base_ref/results/ihp-sg13g2/megrim_dbf/base/6_final.odb"
+keep  = ["pins", "pin_order", "outline"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/megrim_dbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/megrim_dbf_shift.sdc"]
+
+# Scan is stitched by the flow into the ports that the RTL declares
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
+
+# APB inputs that the interface ignores
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the interface ignores apb_pprot and address bits 1:0 (doc/interface.rst, sections 1 and 4)"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_in_reset"]
+reason = "four-phase request and acknowledge, and the core-in-reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_address", "u_apb.held_wdata", "u_apb.held_strobe", "u_apb.held_write"]
+reason = "held in pclk while the request is high; the core reads them only after its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.result_data", "u_regs.result_error"]
+reason = "held in clk while the acknowledge is high; the bridge reads them only after its acknowledge synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode routes the reset pins straight to the flip-flops in scan shift"
+
+# As for the base (signoff/megrim_dbf.toml)
+[decks]
+extra_rules = false
+
+# Activity for power: the traffic of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
+
+# The monitor adds about 8% logic to the base (requirements, flight model):
+# the flight's synthesis stays within 8% of the base's 92,427 cells
+[[goal]]
+figure = "synth_cells"
+max    = 99821
