@@ -125,14 +125,19 @@ ECO stage places diodes on the detailed routes after removing the fill.
 2.6 Scan enable
 ---------------
 
-Both sign-off modes held scan_en. The shift mode now leaves it free
-(constraints/megrim_dbf_shift.sdc), so its tree is timed at the shift
-clock, and the bound of its paths into pclk counts the clock latency that
-its budget starts from. On p12's database the shift mode then read
--1.338 ns into the APB registers with the bound at 20.5 ns, and met
-setup with 24.0 ns (build/signoff/p12_shift, p12_shift2). The flow keeps
-scan_en's setup false from the tree on: in the functional mode it is held
-at 0, and its budget there is not a requirement.
+Both sign-off modes hold scan_en. A shift mode with scan_en free was
+tried on p12's database: its tree was then timed at the shift clock, and
+its paths into pclk's chain, a crossing, took the shared file's bound of
+8 ns. Its input delay counts from clk's mean arrival, about 3.2 ns after
+the clock port, so the shift budget of 16 ns (40% of 40 ns) and the tree
+gave -1.338 ns against that bound (build/signoff/p12_shift). A bound of
+24 ns met it (build/signoff/p12_shift2), but the locked limits allow no
+set_max_delay above 8 ns, and CI's early check failed on it. With an
+input budget of at least 40% of the shift period and bounds of at most
+8 ns, a free scan_en cannot reach the pclk chain as a crossing, so the
+shift mode holds scan_en again and the class stays open
+(signoff/pending). Timing it needs a scan enable of pclk's own for chain
+8, an RTL port.
 
 2.7 The ECO stage
 -----------------
