@@ -255,47 +255,44 @@ and an unconnected supply pin.
 ==================
 
 The flight revision is laid out in full from its own netlist, in the
-base's outline, with the same macros, pins, keep-out and grid
-(flow/flight/config.mk). Only the monitor's regions are added
-(flow/flight/floorplan.tcl).
+base's outline, with the same macros, pins, keep-out, grid and lane
+fences (flow/flight/config.mk). The monitor keeps its hierarchy through
+synthesis (``u_powermon``), so its cells can be found and measured.
 
 The monitor squares and accumulates each channel's raw sample at the
 input register, so its cells belong by the channel bus on the west edge.
-Channel 0 to 3 enter between the first and second rows of delay-line
-SRAMs (channel 0, y = 710 to 765 um) and channels 4 to 7 between the
-third and fourth (channel 1, y = 1,100 to 1,152 um). Both channels hold
-the SRAM pin strips of the rows on either side, the deskew logic and the
-input registers, so they have no room for a block of the monitor's size.
-The monitor's regions are therefore cut from the west ends of the lane
-fences next to the array: the south region from lanes 0 and 1, with the
-gap between that fence and the array, which no SRAM pin faces, and the
-north region from lanes 6 and 7.
+Channels 0 to 3 enter between the first and second rows of delay-line
+SRAMs (y = 710 to 765 um) and channels 4 to 7 between the third and
+fourth (y = 1,100 to 1,152 um). Both channels hold the SRAM pin strips
+of the rows on either side, the deskew logic and the input registers.
 
-The sizes are derived in the table below from a trial synthesis of the
-monitor (5,304 cells and 86,907 um2 with Yosys and ABC, before scan) and
-the densities of run p13's placement. Scan adds about 15 um2 to each of
-the monitor's 750 or so registers, and placement repair about 10%. The
-south region takes channels 0 to 3 and the monitor's shared logic, and
-the north region channels 4 to 7. The figures are estimates until the
-flight's placement measures them.
+The first plan gave the monitor two fences cut from the west ends of the
+outer lane fences, sized from a trial synthesis (5,304 cells, 86,907 um2
+before scan) and the fence densities of run p13's placement (0.524 and
+0.525), so that every fence stayed under 60%:
 
 ==========================================  ============  ============
 Item                                        South         North
 ==========================================  ============  ============
 Lane fence                                  lanes 0, 1    lanes 6, 7
 Fence area in the base (um2)                702,000       699,000
-Fence density in the base, p13 placement    0.524         0.525
 Monitor cell area, estimate (um2)           59,000        48,000
 Region area (um2)                           100,000       80,000
-Region height (um)                          309           321
-Region width (um)                           324           249
 Fence area left (um2)                       618,000       616,000
 Fence density expected                      0.595         0.596
-Region density expected                     0.59          0.60
 ==========================================  ============  ============
 
-Both fences stay under the 60% limit of section 4, with little to
-spare, and so do the regions. The flight's utilization by the definition
-of section 1 is expected near 54%, and its floorplan check holds it to
-50% to 57%.
+Global placement diverged on it (GPL-0305, build/flow/flight, first
+attempt). The placer charges the whole block's placement blockages, the
+keep-out part inside the lanes 4 and 5 fence and the channel blockages,
+145,306 um2, to every fence as fixed area. The lane fences absorb that,
+but the monitor's regions then read -158% and -65% utilization. A fence
+large enough to carry the charge would take the lane fences over 60%.
 
+The monitor is therefore placed without a fence. Its only inputs are the
+input registers on the west edge and the register file's select, and its
+only output is one 32-bit read word, so the placer draws it to the
+channels and the west ends of the outer lane strips by its connections.
+The flight's run record gives where its cells land and the density
+there. The lane fences keep the base's areas, so their density is the
+base's.
