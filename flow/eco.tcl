@@ -37,14 +37,18 @@ load_design $input.odb $input_sdc
 set_propagated_clock [all_clocks]
 
 # As on the global routes (pre_global_route.tcl): scan_en is held at
-# sign-off, so its own setup paths are left out of the repair.
+# sign-off, so its own setup paths are left out of the repair. The flow's
+# own slew target (repair_targets.tcl) is left out here: on the extracted
+# routes it flags some 600 pins that meet the kit's limits, and each
+# buffer costs a net routed again.
 set_false_path -setup -from [get_ports scan_en]
-source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 
 set block [ord::get_db_block]
 
 # Parasitics of the routed database, extracted in a session of its own
-# (flow/eco_extract.tcl), a copy for each corner
+# (flow/eco_extract.tcl), a copy for each corner. Setting the placement
+# estimate first, so that new nets would get one, stops the incremental
+# global route (EST-0104, runs/e12_eco_sizing.rst).
 foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
     read_spef -corner $corner $spef
 }
@@ -107,8 +111,8 @@ global_route -start_incremental
 # A net that the repair makes has no extracted parasitics, so the repair
 # sees it without wire: attempt 9 on p11's copy buffered long nets with
 # drive-1 buffers on 0.45 to 0.74 pF and came out at -4.35 ns
-# (runs/e12_eco_sizing.rst). Sizing keeps every net and its parasitics, and a hold buffer
-# sits at its endpoint. Setup is bounded to 300 passes. The margins are
+# (runs/e12_eco_sizing.rst). Sizing keeps every net and its parasitics,
+# and a hold buffer sits at its endpoint. Setup is bounded to 300 passes. The margins are
 # small, since the parasitics are the routed ones.
 set setup_margin 0.03
 set hold_margin  0.02
