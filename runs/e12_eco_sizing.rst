@@ -71,3 +71,35 @@ up and swapping pins on 20, to +0.031 ns (margin 0.03 ns). The hold
 repair inserted 13 buffers, to +0.023 ns (margin 0.02 ns). With 148
 diodes on the detailed routes' 82 antenna nets, 161 cells were added and
 179 nets lost their wires for the incremental route.
+
+5 Rounds
+========
+
+The routes that the first round made again cost the worst path what the
+sizing had gained, since each resized cell's nets are routed afresh.
+Each round therefore starts from the previous round's database and its
+extraction (``ECO_ROUND``), all in e12b's folder:
+
+==============================  ============  ============  ==========  ============
+Figure                          Routed (p12)  Round 1       Round 2     Round 3
+==============================  ============  ============  ==========  ============
+Setup, slow corner (ns)         -0.321        -0.273        -0.151      stopped
+Setup TNS (ns)                  -5.66         -0.85         -0.29       -
+Hold, fast corner (ns)          -0.053        +0.023        +0.023      -
+Antenna nets                    82            9             3           -
+Cells added                     -             161           21          -
+Nets routed again               -             179           45          -
+Router violations at the end    -             0             0           -
+==============================  ============  ============  ==========  ============
+
+After both rounds the worst path is lane 1's weight output (out_im[12]),
+whose o21ai_1 drives 72 fF at a slew of 1.10 ns: the kit has no larger
+o21ai, so only a buffer could help, and sizing cannot.
+
+Round 3 tried buffering with the placement estimate set ahead of the
+extraction, so that a new net would be estimated rather than left
+without wire. The incremental global route then stopped on an
+inconsistent parasitics state (EST-0104), and the trial was dropped.
+
+The detailed routing of each round took about 25 minutes on four
+threads, most of it pin access and the first iteration.
