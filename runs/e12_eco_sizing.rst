@@ -101,5 +101,5 @@ extraction, so that a new net would be estimated rather than left
 without wire. The incremental global route then stopped on an
 inconsistent parasitics state (EST-0104), and the trial was dropped.
 
-The detailed routing of each round took about 25 minutes on four
-threads, most of it pin access and the first iteration.
+Each round took about 55 minutes on four threads (02:50 to 03:47 and
+03:54 to 04:50), most of it in detailed routing.
