@@ -17,9 +17,13 @@ check_placement -verbose
 # The diodes' legalization moves cells after the repair on the global
 # routes, and hold in the flow's view went from -0.004 to -0.110 ns (run
 # p12). Hold is repaired once more, then the new nets are routed.
-global_route -start_incremental
+# As the flow's own repair does: the resizer keeps the global routes of
+# the nets it changes, and the nets that legalization moves are routed
+# again after it. An incremental route opened ahead of the estimate stops
+# it (EST-0104, run p13's first route stage).
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 60
