@@ -14,24 +14,43 @@ polarization. The instances share no logic and no state. Each has its own
 channel bus, beam bus and APB slave, and both are placed with the same
 orientation so that the channel bus faces the front end on the west side.
 
+The engineering model carries two instances of the base revision and the
+flight model two of the flight revision (block specification, Final RTL
+drop). The revisions share their ports, pins, outline, macros, keep-out and
+power grid, so one chip floorplan serves both. Section 8 gives the
+differences.
+
 2 Hand-off views
 ================
 
 The hand-off views of each revision are built by ``make views`` from a
-clean checkout, into ``build/views``. The table below lists them.
+clean checkout, into ``build/views``. ``make views`` builds the base
+revision and ``make views REVISION=flight`` the flight revision. Both write
+the same folder, so the views of one revision must be moved away before the
+other's are made. The table below lists the views.
 
 =========================  ==============================================
 View                       Source
 =========================  ==============================================
 GDS                        flow final stage (``6_final.gds``)
 LEF abstract               written from the final database
-Liberty (slow, typ, fast)  written from the final database, one corner a run
+Liberty (slow, typ, fast)  written from the final database, one corner a
+                           session (1.08 V 125 C, 1.20 V 25 C,
+                           1.32 V -40 C)
 Netlist                    final netlist with scan
 SPEF                       the flow's OpenRCX extraction (``6_final.spef``);
                            the sign-off run writes one per corner
 SDC                        ``constraints/megrim_dbf_func.sdc`` and
                            ``constraints/megrim_dbf_shift.sdc``
 =========================  ==============================================
+
+2.1 Timing models
+-----------------
+
+Every view is written from the final database (``6_final.odb``) of the
+revision's work folder, which ``make final`` leaves after the ECO stage.
+The views of the two revisions describe two layouts and must not be mixed,
+although their pins and outline are the same.
 
 Each timing view is written in a session that has only its own corner
 loaded, since a session with several corners gives the fast view the slow
@@ -42,18 +61,104 @@ are written from the functional constraints, whose driving cell on every
 input, the clock ports included, is counted into their arcs; a chip that
 drives the clocks otherwise should allow for that.
 
+``6_final.spef`` carries the nominal wire capacitance. Sign-off times the
+slow corner with that capacitance scaled by 1.12 and the fast corner with
+it scaled by 0.88 (runs/p13_corner_rc.rst, section 2.1). A chip that times
+the block flat from this file should scale it in the same way.
+
+A view made before the block is signed off carries the block's open misses.
+Each stands in ``signoff/pending`` with its figure. The Liberty models hold
+only the paths at the ports, so they do not show a miss inside the block.
+The open misses of run p12, the latest whole sign-off run of the base
+(runs/p12_slew_target.rst, section 8), are given below.
+
+============  ===========================================================
+Check         Open miss in run p12
+============  ===========================================================
+slack         setup -0.321 ns at the slow corner on 35 endpoints
+              (TNS -5.65 ns), hold -0.053 ns at the fast corner on 5
+              endpoints and -0.005 ns at the typical corner on 1
+clocks        clock slew of 220.41 ps on 1 pin at the typical corner
+              (limit 150 ps)
+electrical    slew on 7 pins and load on 33 pins at SRAM pins, slow
+              corner
+antenna       82 nets over the antenna ratio
+============  ===========================================================
+
 3 Clocks and resets
 ===================
 
-``clk`` (115 MHz) and ``pclk`` (50 MHz) are unrelated. The chip must not
-declare them as clock groups, because a group removes the bounds of the
-block's crossings. The crossings are bounded inside the block by
+3.1 Clocks
+----------
+
+The clocks are given in the table below.
+
+=========  ===============  ==========  ==========================================
+Port       Functional mode  Shift mode  Domain
+=========  ===============  ==========  ==========================================
+``clk``    115 MHz          25 MHz      datapath, sequencer, registers, the
+                                        flight revision's monitor
+``pclk``   50 MHz           25 MHz      APB bridge
+=========  ===============  ==========  ==========================================
+
+``clk`` and ``pclk`` are unrelated. The chip must not declare them as clock
+groups, because a group removes the bounds of the block's crossings. The
+crossings are bounded inside the block by
 ``set_max_delay -ignore_clock_latency 8`` and need nothing at the chip
 level.
 
+After ``presetn`` the bridge needs ``clk`` to run at least 1.5 times as
+fast as ``pclk`` (doc/interface.rst, section 5). ``clk`` must also run for
+the core to leave reset, since its reset is released on ``clk`` edges.
+
+3.2 Resets
+----------
+
 ``rst_n`` and ``presetn`` may be asserted asynchronously and at any time.
 Each is released inside the block through its own synchronizer. The effect
-of each reset alone is given in doc/spec.rst, section 2.
+of each reset alone is given in the table below (doc/spec.rst, section 2,
+and doc/interface.rst, section 4.1).
+
+============  =============================  ==============================  ===================================
+Reset alone   Core domain (``clk``)          APB domain (``pclk``)           After release
+============  =============================  ==============================  ===================================
+``rst_n``     All core state and registers   A transfer ends with            The core leaves reset at the fifth
+              cleared, the monitor's         ``apb_pslverr`` and has no      rising ``clk`` edge after ``rst_n``
+              included, ``beam_valid``       effect while the core is in     rises, or later while an APB
+              low, samples and strobes       reset                           request is pending
+              ignored
+``presetn``   Keeps running, registers       Bridge cleared and              The first transfer is taken at the
+              keep their values              ``apb_pready`` low. A core      fourth rising ``pclk`` edge after
+                                             access already started          ``presetn`` rises at the earliest
+                                             completes in the core
+============  =============================  ==============================  ===================================
+
+A reset of one domain alone needs no order with the other and may come in
+mid-traffic. Where both are low together, as at power-up, the order of
+release matters because of a known fault of the bridge. After ``presetn``
+the bridge's synchronizer of the core's reset state starts from "out of
+reset", so until the synchronized state arrives the bridge can pass an
+access to a core that is still in reset. If ``rst_n`` rises about one to
+three ``pclk`` cycles after ``presetn``, the core can leave reset in time to
+execute a write passed in that window. The write then takes effect although
+its transfer ends with ``apb_pslverr``, against doc/interface.rst,
+section 4.1 (README, Known weaknesses). No bench run overlaps the two
+releases.
+
+The chip avoids the fault with either of the release orders below.
+
+===============  ==========================================================
+Order            Rule
+===============  ==========================================================
+``rst_n`` first  ``presetn`` stays low until the core has left reset, that
+                 is, until ``rst_n`` has been high for more than five
+                 ``clk`` periods (43.5 ns at 115 MHz). With ``presetn`` low
+                 no request is pending, so the core leaves at the fifth
+                 rising edge (doc/interface.rst, section 4.1).
+Any order        The APB master keeps ``apb_psel`` low until both resets
+                 are released and the core has left reset as
+                 doc/interface.rst, section 4.1 defines it.
+===============  ==========================================================
 
 4 Pins
 ======
@@ -62,44 +167,206 @@ The pin order is written in ``flow/pin_order.tcl``. The channel bus and
 ``win_strobe`` are on the west edge, level with the delay-line channels,
 the beam bus is on the east edge below the monitor keep-out, and APB, the
 APB clock and reset and the test ports are on the south edge. No pin is on
-the north edge.
+the north edge. Pins on the west and east edges are on Metal3 and those on
+the south edge on Metal2 (doc/floorplan.rst, section 5).
+
+The full table of the 279 signal pins, with edge, layer and centre, is
+doc/pins.rst. It is generated by ``scripts/pin_table.tcl`` from the final
+database of run p12. Both revisions have the same pins at the same places.
+The flight revision's sign-off holds its pins, pin order and outline to the
+base's routed database (the ``[frozen]`` table of
+``signoff/megrim_dbf_flight.toml``). The supply pins are not in the table
+and are given in section 5.
 
 5 Power
 =======
 
+5.1 Supply pins and feed points
+-------------------------------
+
 The block's supply pins are its TopMetal1 vertical straps (``VDD`` and
-``VSS``). TopMetal2 belongs to the chip, and the block draws nothing on it.
-The chip's TopMetal2 horizontal straps must cross the block's TopMetal1
+``VSS``), 2.2 um wide at a pitch of 75.6 um (doc/floorplan.rst,
+section 6). TopMetal2 belongs to the chip, and the block draws nothing on
+it. The chip's TopMetal2 horizontal straps must cross the block's TopMetal1
 straps, and a via stack must be placed at every crossing. The IR-drop
 analysis of the block feeds it only at these crossings, with the chip's
 TopMetal2 straps at a pitch of 100 um, one pair of ``VDD`` and ``VSS``
-straps per pitch. In block coordinates the ``VDD`` straps are centred at
-y = 50 + 100k um and the ``VSS`` straps at y = 100 + 100k um. The feed
-points are listed in ``signoff/megrim_dbf.sources.toml``, which
-``scripts/feed_points.py`` writes from the grid of the database. None lies
-over the keep-out.
+straps per pitch. The straps and crossings are given below in block
+coordinates.
+
+=======  ====================  ====================  ============
+Net      Block strap centres   Chip strap centres    Feed points
+         (TopMetal1)           (TopMetal2)
+=======  ====================  ====================  ============
+``VDD``  x = 66.76 um first,   y = 50 + 100k um      621
+         every 75.6 um
+``VSS``  x = 28.96 um first,   y = 100 + 100k um     634
+         every 75.6 um
+=======  ====================  ====================  ============
+
+The feed points are listed in ``signoff/megrim_dbf.sources.toml``, which
+``scripts/feed_points.py`` writes from the grid of the database (run p10's
+database for the present list). Both revisions have the same grid and their
+sign-off configurations read the same list. None lies over the keep-out,
+because the block's straps stop at its edges. The measured drop holds only
+with a via stack at each of the 1,255 crossings, since a crossing without
+one is a feed point that the analysis counted and the chip does not supply.
+
+5.2 Static IR drop
+------------------
 
 The static IR-drop limit of 2% per rail (block specification, Targets) is
 shared between the levels, since their drops add. The sign-off bar of the
-block is the whole 2% from the crossings to its cells. The grid is designed
+block is the whole 2% from the crossings to its cells. The grid was planned
 for 1.0% of that, so that the chip grid down to the crossings can have the
-other 1.0%. The measured drop of the block, once it is run, is reported in
-runs/ and sets the chip's share.
+other 1.0%. Run p12's whole sign-off run measured the block's drop with
+ideal supplies at the crossings and the activity of the workload bench
+(runs/p12_slew_target.rst, section 8, and runs/p12_signoff_whole.txt). The
+figures are given below.
 
-The block's power on the workload is reported in runs/ with the run that
-gave it.
+=======  =====  ============  ==============  ==============  ============
+Rail     Limit  Block share,  Measured,       Share of the    Left to the
+                planned       run p12         limit used      chip
+=======  =====  ============  ==============  ==============  ============
+``VDD``  2%     1.0%          0.153%          7.7%            1.847%
+``VSS``  2%     1.0%          0.358%          17.9%           1.642%
+=======  =====  ============  ==============  ==============  ============
+
+Run p11 measured 0.18% on each rail (README). For the base revision the
+chip may therefore take up to 1.847% on ``VDD`` and 1.642% on ``VSS`` from
+its supply to the crossings. The flight revision's drop is not measured
+yet, and its chip share stays at the planned 1.0% per rail until it is.
+
+5.3 Power
+---------
+
+The base revision draws 232.66 mW with the activity of the workload bench,
+glitch power left out (run p12, whole sign-off run, ``power_mw`` in
+runs/signoff.csv). The chip carries two instances. The flight revision's
+power is not measured yet.
 
 6 Monitor keep-out
 ==================
 
 The north-east corner of the outline is left free for the chip's process
-and total-dose monitor. The block draws no cell, wire or grid shape there,
-on any layer. Its size and place are in doc/floorplan.rst.
+and total-dose monitor. The keep-out is 738.24 x 729.54 um, 9.9% of the
+outline (doc/floorplan.rst, section 1). It spans x = 2206.08 to 2944.32 um
+and y = 1122.66 to 1852.20 um in block coordinates (``KEEPOUT_AREA`` in
+``flow/config.mk``), so it reaches the north and east edges of the outline.
+
+Nothing of the block is in the keep-out on any layer: no cell, row, wire,
+pin or grid shape. The block sets a hard placement blockage and a routing
+obstruction on every routing and cut layer there, and its grid stops at the
+edges (doc/floorplan.rst, sections 3 and 6). The floorplan check fails on
+any shape of the block inside it (doc/floorplan.rst, section 9). The row
+below the lower edge holds no cell, and the last beam pin is at
+y = 1113.42 um (doc/pins.rst).
+
+The keep-out and TopMetal2 are the chip's. The block assumes the
+following:
+
+* The chip places its monitor in the keep-out and may route there on any
+  layer, Metal1 to TopMetal2.
+* Over the rest of the outline the chip draws nothing on Metal1 to
+  TopMetal1, which carry the block's signals and grid.
+* Over the whole outline TopMetal2 is the chip's, for its supply straps
+  (section 5) and any other routing.
+* The block's parasitics, timing and IR drop are taken without any shape of
+  the chip, so a chip wire over the block is not in the block's figures.
+
+The abstract LEF does not show this. In the views of run p11 it obstructs
+the whole outline, the keep-out included, on every layer from Metal1 to
+TopMetal2. A chip that routes over the keep-out or draws TopMetal2 over the
+block must cut that obstruction back to Metal1 to TopMetal1 outside the
+keep-out.
 
 7 Test
 ======
 
-The block has eight scan chains on ``clk`` and one on ``pclk``
-(``scan_in[8:0]``, ``scan_out[8:0]``). In shift mode ``test_mode`` and
-``scan_en`` are 1 and both clocks run at 25 MHz. While ``test_mode`` is 1
-the reset pins reach the flip-flops directly, and the SRAMs are disabled.
+Every register is a scan flip-flop. After global placement the flip-flops
+of ``clk`` are cut into eight chains of equal length and those of ``pclk``
+form chain 8, each stitched by location (doc/floorplan.rst, section 8). The
+chains of the base revision in the placement of run p13 (``scan_chains.rpt``
+of that run) are given below.
+
+=======  ========  ===================================  ====================
+Chain    Clock     Ports                                Flip-flops, run p13
+=======  ========  ===================================  ====================
+0        ``clk``   ``scan_in[0]``, ``scan_out[0]``      1,778
+1 to 7   ``clk``   ``scan_in[7:1]``, ``scan_out[7:1]``  1,779 each
+8        ``pclk``  ``scan_in[8]``, ``scan_out[8]``      96
+=======  ========  ===================================  ====================
+
+The flow stitches the chains again over the flight revision's netlist
+(doc/spec.rst, section 12), and its chain lengths are not measured yet. Its
+monitor runs on ``clk`` alone (doc/spec.rst, section 12.5) and had 809
+flip-flops in its trial synthesis (doc/spec.rst, section 12.6).
+
+The settings of the test pins are given below.
+
+=============  ===============  ===============
+Pin            Functional mode  Shift mode
+=============  ===============  ===============
+``test_mode``  0                1
+``scan_en``    0                1
+``clk``        115 MHz          25 MHz
+``pclk``       50 MHz           25 MHz
+=============  ===============  ===============
+
+Every scan and test port is budgeted at 40% of its clock's period in both
+modes, ``scan_in[8]`` and ``scan_out[8]`` against ``pclk`` and the others
+against ``clk`` (``constraints/megrim_dbf_common.sdc``). While
+``test_mode`` is 1 the reset pins reach the flip-flops directly, and the
+SRAMs are disabled. The SRAMs' BIST inputs are tied inactive inside their
+wrappers (doc/spec.rst, section 7).
+
+``scan_en`` is held constant in both sign-off modes, 0 in the functional
+mode and 1 in shift, so its own paths to the scan-enable pins are timed in
+no sign-off mode. This is a known open item (README, Known weaknesses, and
+runs/p13_corner_rc.rst, section 2.6). A tester must let ``scan_en`` settle
+for several cycles before each capture and shift.
+
+8 Revisions
+===========
+
+The flight revision is the frozen base with the power monitor added as a
+patch, laid out in full in the base's floorplan (doc/spec.rst, section 12,
+and doc/floorplan.rst, section 10). The differences between the revisions
+are given below.
+
+=====================  ====================================  ==========================================
+Item                   Base revision                         Flight revision
+=====================  ====================================  ==========================================
+RTL                    ``rtl/``, frozen at run p9 with one   the base with ``eco/flight_rtl.patch``,
+                       later change (doc/spec.rst,           which adds the monitor ``dbf_powermon``
+                       section 11)                           and its connections in the register file
+                                                             and the top level (``make flight-src``)
+Monitor space          0x0100 to 0x01FC reads 0, and a       ``MON_CTRL``, ``MON_STATUS``,
+                       write ends with ``apb_pslverr``       ``MON_OFFSET``, ``MON_LEN`` and
+                                                             ``MON_RESULT[c]`` (doc/interface.rst,
+                                                             sections 4.6 and 4.7)
+``ID`` register        0x4D474246                            0x4D474247 (doc/interface.rst,
+                                                             section 4.6)
+Logic cells            92,401 (run p9)                       5,349 more in the monitor's trial
+                                                             synthesis, 5.8%, 97,750 in all
+                                                             (doc/spec.rst, section 12.6). The flight
+                                                             netlist is not measured yet
+Crossings              section 3                             the same, the monitor adds none
+Ports and pins         doc/pins.rst                          identical
+Outline and macros     doc/floorplan.rst, sections 1 and 2   identical
+Keep-out               section 6                             identical
+Grid and feed points   section 5                             identical
+Lane fences            doc/floorplan.rst, section 4          identical, the monitor placed without a
+                                                             fence (doc/floorplan.rst, section 10)
+Utilization band       47% to 53%                            50% to 57% (doc/floorplan.rst, section 9)
+Scan chains            section 7 (run p13)                   stitched again, not measured yet
+Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
+                                                             same limits
+Layout                 routed, whole sign-off run p12        being built, its timing, congestion,
+                       ends SIGNOFF OPEN (section 2.1)       IR drop and power not measured yet
+Views                  ``make views``                        ``make views REVISION=flight``
+=====================  ====================================  ==========================================
+
+Three choices of the monitor rest on the calibration plan, which awaits the
+customer's approval (doc/spec.rst, section 12.7). A change to any of them
+changes the monitor registers.
