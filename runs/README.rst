@@ -160,6 +160,24 @@ give.
      - 0 router violations; DRC main deck 0 markers; LVS clean; 82 antenna nets
      - 1.894 (placed)
      - p12_slew_target.rst
+   * - e12
+     - ECO on p12's routes, setup by sizing only, extraction read at nominal capacitance; stopped in detailed routing
+     - +0.044 (routed, ECO's view; sign-off -0.321)
+     - 0.00
+     - -0.051 fast
+     - -
+     - -
+     - -
+     - e12_eco_sizing.rst
+   * - e12b
+     - ECO on p12's routes in two rounds, each corner's capacitance; final stage and sign-off's slack, antenna, electrical and clocks checks
+     - -0.321 (routed, ECO's view and sign-off), -0.273 (round 1), -0.151 (round 2)
+     - -5.66, -0.85, -0.29
+     - round 2: +0.023 fast
+     - -
+     - 0 router violations each round; antenna nets 82, 9, 3 (3 in sign-off)
+     - -
+     - e12_eco_sizing.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

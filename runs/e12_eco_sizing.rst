@@ -103,3 +103,36 @@ inconsistent parasitics state (EST-0104), and the trial was dropped.
 
 Each round took about 55 minutes on four threads (02:50 to 03:47 and
 03:54 to 04:50), most of it in detailed routing.
+
+6 Sign-off on round 2
+=====================
+
+Round 2's database went through the final stage (build/flow/e12b, its
+5_4_eco_2.odb as 5_route.odb) and sign-off's slack, antenna, electrical
+and clocks checks (``signoff run ... -D base=build/flow/e12b --only
+slack,antenna,electrical,clocks``, build/signoff/e12b). The lines below
+are sign-off's own:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 245 s
+           fail nets: 3 nets break an antenna rule: traj_word[98] on Metal3
+           (ratio 210.58), net16871 on Metal2 (230.84), clknet_5_0_0_clk_regs
+           on Metal2 (223.43), at most 200.00
+   OPEN  electrical   9 of 19 items passed, 738 s
+           fail slew/func/slow_1p08V_125C: 7 pins over; worst
+           g_lane[4].u_lane/deskew/line.memory/B_MEN 0.758 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 32 pins over; worst
+           u_sequencer.u_traj_sram3.u_macro/A_DOUT[22] 103.1 fF (at most 64)
+   OPEN  slack        38 of 39 items passed, 740 s
+           fail setup/func/slow_1p08V_125C: -0.15104 ns (at least 0),
+           g_lane[1].u_lane/weight.first_product[1]$_DFF_PN0_/Q to
+           g_lane[1].u_lane/weight.out_im[12]$_DFFE_PN0P_/D; 2 of 29493
+           endpoints miss, by 0.2946 ns in all
+
+Every hold item passes in both modes at the three corners, and setup
+misses at the slow corner only, on two endpoints, as the ECO's own view
+read it. The antenna nets are the three that the ECO counted. The slew
+and load misses at SRAM pins are p12's: the ECO sizes cells and adds no
+buffer, and these pins are the SRAMs' own outputs and the memory enables
+that run p13 repairs at placement.
