@@ -10,47 +10,53 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout in the frozen outline, run p12: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p12_layout.png)
 
-**Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11)
-and passes its testbench (twelve runs and a clock-gate bench, 100% of
-lines and 99.8% of branches, 29 of 30 and 20 of 20 mutants caught). The
-outline is set from the frozen netlist at 50.0% utilization (run p10).
+**Status: not signed off.** No whole sign-off run of the current flow has
+ended; the latest, on run p12, ended SIGNOFF OPEN. The RTL passes its
+testbench (twelve runs and a clock-gate bench, 100% of lines and 99.8% of
+branches, 29 of 30 and 20 of 20 mutants caught). One change followed the
+freeze: the trajectory delivery is decoded per lane pair a cycle early
+(doc/spec.rst, section 11), which moves no entry in time.
 
-Run p11 took the frozen netlist in that outline to GDS, and its whole
-sign-off run in both modes ran to its end and was recorded in
-`runs/signoff.csv` at commit 7ff0c7c, which p12's run has since rewritten
-(runs/p11_column_channel.rst, section 5; runs/p11_signoff_whole.txt). It passes the bench, coverage, mutants,
-gate-level simulation, equivalence, RTL match, crossings, size, structure,
-placement, macros, grid, routing, parasitics, corners, power, IR drop
-(0.18% per rail), LVS and DRC (the main deck and all six extra decks, 0
-markers). It fails setup at the slow corner (-1.98 ns on 157 endpoints;
-typical met), hold at the fast corner (-0.028 ns on 5 endpoints), reset
-recovery (-0.136 ns), slew and load (104 and 78 pins at the slow corner),
-clock slew (167 ps on 4 pins) and antennas (127 nets).
+* Run p12 (runs/p12_slew_target.rst) took the frozen netlist to GDS in the
+  frozen outline. Its whole sign-off run ended SIGNOFF OPEN with 25 checks
+  passing, DRC (main deck) and LVS clean and IR drop at 0.15% on VDD and
+  0.36% on VSS. It missed setup at the slow corner (-0.321 ns on 35
+  endpoints), hold (-0.053 ns on 5), slew and load at SRAM pins (7 and 33
+  pins), clock slew (1 pin) and antennas (82 nets).
+* The main cause of the setup misses was found (runs/p13_corner_rc.rst,
+  section 2.1): sign-off times the slow corner with 12% more wire
+  capacitance and the fast corner with 12% less, while every estimate of
+  the flow was nominal. On p12's routes the flow's own extraction read
+  +0.044 ns where sign-off read -0.321 ns. The flow now scales each
+  corner's wires the same way (flow/layer_rc.tcl).
+* The repair stage on the extracted routes (flow/eco.tcl) now reads each
+  corner's parasitics and matches sign-off to the picosecond. It sizes
+  cells and swaps pins for setup, buffers hold endpoints, places antenna
+  diodes on the detailed routes and routes only what changed, in two
+  rounds, and is part of the chain that `make final` runs. On p12's
+  routes (run e12b, runs/e12_eco_sizing.rst) sign-off then read setup
+  -0.151 ns on 2 endpoints, every hold item met and 3 antenna nets. The
+  SRAM pin misses stayed, since the stage adds no buffer.
+* Run p13 (runs/p13_corner_rc.rst) rebuilds the block from synthesis
+  with each class fixed at its cause: the corner wires and margins
+  derived from p12, the capture registers set at their SRAM pins and a
+  buffer at each memory enable, hold repaired again after the antenna
+  diodes, a 60% antenna margin on the global routes and the ECO stage in
+  the chain. After the tree it read -0.108 ns (1 endpoint) and hold
+  -0.034 ns in sign-off's view, where p12 read -0.128 ns with nominal
+  wires. Its first global route stopped on 2 overflows from buffers in a
+  10.45 um gap between stacked SRAMs, which is now a hard blockage, and
+  its second on an error in the new hold step, now fixed. It is being
+  routed.
+* The flight revision's power monitor is specified (doc/spec.rst,
+  section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
+  RTL and testbench patches in eco/. Its bench passes (`make
+  flight-bench`: 12 runs, 100% of lines, 465 of 466 branches, 29 of 30
+  mutants). Its trial synthesis gives 5,349 logic cells for the monitor,
+  5.8% of the base. Its layout (`make final REVISION=flight`) is being
+  built in the base's floorplan.
 
-Run p12 repairs every stage to the flow's own slew target of 1.0 ns in
-place of the kit's 2.51 ns (flow/repair_targets.tcl;
-runs/p12_slew_target.rst). That took the placed worst slack from -0.98
-to -0.22 ns (TNS -94.8 to -1.5 ns; target about -0.43 ns), the slack
-after the tree from -0.98 to -0.13 ns in sign-off's view, and the
-routed antenna nets from 127 to 82. Its whole sign-off run in both modes
-(section 8 of its record; runs/p12_signoff_whole.txt) ends SIGNOFF OPEN,
-recorded in `runs/signoff.csv`: 25 checks pass, DRC (main deck) and LVS
-among them, with IR drop at 0.15% on VDD and 0.36% on VSS. Open are setup
-at the slow corner (-0.321 ns on 35 endpoints, TNS -5.65 ns; p11
--1.985 ns on 157), hold (-0.053 ns at the fast corner on 5 endpoints,
--0.005 ns at the typical on 1), slew and load at SRAM pins (7 and 33 pins
-at the slow corner; p11 104 and 78), clock slew (220 ps on 1 pin) and
-antennas (82 nets). Every miss stands in `signoff/pending` with its figure
-and cause. The hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS)
-are written by `make views`. A repair stage on the extracted routes
-(`make eco`) now routes its changes without router violations on a copy of
-p11, but its timing came out worse, so it stays outside the chain of
-stages. The flight revision's power monitor is specified
-(doc/spec.rst, section 12) and written as RTL and testbench patches in
-eco/ that `make flight-src` applies to a copy of the frozen sources. Its
-bench passes (`make flight-bench`), covering every RTL line and 465 of 466
-branches, and catches 29 of 30 drawn mutants and 20 of 20 in control
-logic. The flight netlist and layout have not been built yet.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -61,11 +67,12 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | placed -0.218 ns in sign-off's view (TNS -1.46 ns, 15 endpoints; target about -0.43 ns); after the tree -0.128 ns; routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns), typical and fast met | p12 |
-| | | routed, sign-off: -1.98 ns at the slow corner (157 endpoints, TNS -60.1 ns), typical corner met | p11 |
-| Hold | slow and fast corners | routed, sign-off: slow met, -0.005 ns at the typical corner (1 endpoint), -0.053 ns at the fast corner (5 endpoints) | p12 |
-| | | routed, sign-off: slow met, -0.028 ns at the fast corner on 5 endpoints | p11 |
-| Cells | about 31,000 | 92,401 logic cells (ceiling 93,000; see doc/spec.rst, section 10) | p9 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: -0.151 ns at the slow corner on 2 endpoints (TNS -0.29 ns) after two ECO rounds on p12's routes | e12b |
+| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); routing in progress | p13 |
+| | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns), typical and fast met | p12 |
+| Hold | slow and fast corners | routed, sign-off: every hold item met in both modes at all three corners | e12b |
+| | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints), -0.005 ns at the typical corner (1) | p12 |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | base 92,401 logic cells; the flight's monitor 5,349 more in a trial synthesis (5.8%). The locked ceiling is 200,000 cells (doc/spec.rst, section 10) | p9, flight trial |
 | Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um (50.8% with p12's slew repair) | p10, p11, p12 |
 | Static IR drop | 2% per rail | 0.153% on VDD, 0.358% on VSS; 0.18% on VDD and on VSS in p11, fed at the chip's strap crossings (doc/integration.rst) | p12, p11 |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | p12: global routing without overflow, detailed routing without router violations on Metal2 to Metal5; sign-off routing check passed; LVS clean; DRC clean on the main deck (extra decks left out); 82 antenna nets not repaired | p12 |
@@ -74,8 +81,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 
 The cell count is 3.0 times the estimate. The four sub-bands are
 decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
-the multipliers, and the kit has no full-adder cell. The figure is under
-the sign-off ceiling of 93,000 logic cells with 599 to spare.
+the multipliers, and the kit has no full-adder cell.
 
 ## Layout of the repository
 
@@ -123,33 +129,34 @@ generator, not a check.
 ## Known weaknesses
 
 * `scan_en` is held constant in both sign-off modes, so its own paths to
-  the 14,365 scan-enable pins are timed in no mode; only the flow times
-  them, and it sets their setup false on the global routes
-  (flow/pre_global_route.tcl). A tester must let `scan_en` settle for
-  several cycles before each capture and shift.
+  the scan-enable pins are timed in no mode; only the flow times them, and
+  it sets their setup false from the tree on (flow/post_cts.tcl,
+  flow/pre_global_route.tcl). A shift mode with `scan_en` free cannot
+  bound its paths into pclk's chain within the locked 8 ns at a 16 ns
+  input budget (runs/p13_corner_rc.rst, section 2.6). A tester must let
+  `scan_en` settle for several cycles before each capture and shift.
 * The flow's tree-stage report (4_cts_final.rpt) is written before the
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The free branch of `clk` spreads over 0.698 ns, against a target of
-  0.30 ns, and its latest insertion is 4.059 ns against 4.00 ns
-  (scripts/clock_report.tcl, run p12 after the tree; 0.597 ns in p11).
+* The free branch of `clk` spreads over 0.771 ns after p13's tree,
+  against a target of 0.30 ns (scripts/clock_report.tcl); the latest
+  sinks are the trajectory capture registers now set at their SRAM pins.
 * In p11 the repair on the global routes left drive-1 gates on routes of
   about 200 fF: the worst setup path at sign-off (synthesis bank,
   -1.98 ns) ran through two of them. Run p12 repairs to a 1.0 ns slew
   target of the flow's own at every stage; its routed figures are in
   runs/p12_slew_target.rst, section 8.
-* The repair on the extracted routes (`make eco`) routes its changes
-  without router violations since extraction runs in a session of its
-  own, but on p11's copy its timing came out at -4.35 ns against -1.11 ns
-  before it, with the worst endpoints in the synthesis bank's operand
-  registers, and it left 162 antenna nets; the cause is not yet found.
-* The route stage leaves antenna nets (82 in p12, worst cumulative ratio
-  588 on Metal2 against 200; 127 in p11): antennas are repaired on the
-  global routes only.
-* After the tree the flow's own setup repair, which leaves `scan_en` free,
-  spends its passes on a scan-enable pin (-1.03 ns in p12); the setup of
-  `scan_en`'s own paths is set false only from the global routes on.
+* The repair on the extracted routes sizes cells and swaps pins but adds
+  no buffer for setup: with buffering, a new net has no extracted
+  parasitics, and the placement estimate set ahead of the extraction stops
+  the incremental global route (EST-0104). Each round routes the resized
+  cells' nets again, which gave back part of the gain on p12's routes
+  (runs/e12_eco_sizing.rst, section 5).
+* The route stage leaves antenna nets (82 in p12), which the ECO stage
+  takes down with diodes on the detailed routes (3 left on p12's routes).
+* The abstract LEF of `make views` (from p11) blocks every layer over the
+  whole outline, the keep-out included (doc/integration.rst, section 6).
 * The kit's extra DRC decks ran clean on p11's GDS; whole runs from p12 on
   leave them out, as a release of a block of this size does.
 * The sign-off's RTL match rests on random simulation for 1,505 of its
@@ -183,25 +190,26 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
 the mutants, the coverage (from RTL freeze on), the model self-check, the
 four-state check, the flow through global placement (legalized without
-repair, flow/ci_legalize.tcl) with the flow and floorplan checks, and
-`signoff run --early` on that placement, three targets at a time, and
-closes with `ci: 8 passed, 0 failed`. Its last timed run, `.ci/run` on a
-clean clone of commit 7ff0c7c with an empty HOME and `NUM_CORES=6`,
-passed in 18 minutes 21 seconds while flow runs shared the machine (51
-minutes before the flow was cut to global placement). Other targets:
+repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
+`signoff run --early` on that placement, the flight revision's bench and
+its `--early` run on the flight's synthesized netlist, four targets at a
+time, and closes with `ci: 10 passed, 0 failed`.
+Other targets:
 
 | Target | Action |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
 | `make views` | hand-off views of the finished block under `build/views`: abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF and GDS |
-| `make eco` | repair on the extracted routes and incremental routing (flow/eco_extract.tcl, then flow/eco.tcl); outside the chain of stages, see Known weaknesses |
+| `make eco` | repair on the extracted routes and incremental routing in two rounds (flow/eco_extract.tcl, then flow/eco.tcl); `make final` takes its database |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
 | `make coverage` | line and branch coverage of the bench |
 | `make flight-src` | copy of the committed `rtl/`, `tb/` and `design.json` under `build/flight/src`, with the patches of `eco/` applied |
-| `make flight-bench`, `flight-mutants`, `flight-coverage` | sign-off's bench, mutant and coverage checks of the flight revision (signoff/megrim_dbf_flight.toml) |
+| `make flight-bench`, `flight-mutants`, `flight-coverage`, `flight-early` | sign-off's bench, mutant, coverage and early checks of the flight revision (signoff/megrim_dbf_flight.toml) |
+| `scripts/pin_table.tcl` | the pin table of doc/pins.rst from a database |
+| `scripts/spef_slack.tcl` | slow-corner setup of a routed database from a given SPEF, for correlation |
 | `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed or routed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
