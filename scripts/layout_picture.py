@@ -18,6 +18,7 @@ COLOURS = {
     "sum":       (200, 40, 40),
     "synthesis": (150, 20, 20),
     "control":   (90, 90, 90),
+    "monitor":   (0, 190, 200),
     "macro":     (140, 150, 165),
     "keepout":   (245, 190, 190),
 }
@@ -31,6 +32,8 @@ def owner(name):
         return COLOURS["sum"]
     if name.startswith("u_synthesis"):
         return COLOURS["synthesis"]
+    if name.startswith("u_powermon"):
+        return COLOURS["monitor"]
     return COLOURS["control"]
 
 
