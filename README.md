@@ -193,8 +193,10 @@ four-state check, the flow through global placement (legalized without
 repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's synthesized netlist, four targets at a
-time, and closes with `ci: 10 passed, 0 failed`.
-Other targets:
+time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
+`.ci/run` on a clean clone of commit b217537 with an empty HOME and
+`NUM_CORES=6`, passed in 21 minutes 44 seconds while flow runs shared
+the machine. Other targets:
 
 | Target | Action |
 |---|---|
