@@ -179,6 +179,16 @@ give.
      - -
      - e12_eco_sizing.rst
 
+   * - f1
+     - flight revision placed in the base's floorplan; monitor fences diverged (GPL-0305), placed by its connections; floorplan check passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.999 (placed)
+     - f1_flight_layout.rst
+
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
 database in p5_bad_inputs.rst.

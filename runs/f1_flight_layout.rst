@@ -1,0 +1,95 @@
+.. ==========================================================================
+.. f1_flight_layout.rst : the flight revision in the base's floorplan
+.. ==========================================================================
+
+==============================================
+f1 The flight revision in the base's floorplan
+==============================================
+
+1 Run
+=====
+
+The flight revision's netlist, the base's committed sources with the
+patches of eco/ (``make flight-src``), through the same flow stages in
+the base's outline, pins, macros, keep-out, grid and lane fences
+(``make final REVISION=flight``, flow/flight/config.mk, work folder
+build/flow/flight, four threads). The monitor keeps its hierarchy
+through synthesis (``u_powermon``, flow/flight/synth_keep.tcl). The base
+settings are those of run p13.
+
+2 Synthesis
+===========
+
+The synthesized netlists of the two revisions were counted from their
+1_2_yosys.v (SRAM macros included).
+
+=====================================  ============  ============  ==========
+Figure                                 Base (p13)    Flight (f1)   Change
+=====================================  ============  ============  ==========
+Cells                                  92,679        97,989        +5,310
+Buffers and tie cells                  26            26            0
+Monitor (u_powermon), cells            -             5,390         -
+Monitor, cell area before scan (um2)   -             87,810        -
+=====================================  ============  ============  ==========
+
+The flight has 5.7% more cells than the base, against the requirements'
+estimate of about 8% and the flight's own goal of at most 99,821 cells
+(signoff/megrim_dbf_flight.toml).
+
+3 Placement
+===========
+
+The first attempt gave the monitor two fences cut from the west ends of
+the outer lane fences (doc/floorplan.rst, section 10). Global placement
+diverged on it:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                103234.068 um^2
+   [INFO GPL-0017] Fixed instances area:       145306.224 um^2
+   [INFO GPL-0018] Movable instances area:      66421.847 um^2
+   [INFO GPL-0019] Utilization:                  -157.876 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The placer charges the block's blockages (145,306 um2) to every fence, so
+a small fence cannot be placed. The second attempt places the monitor by
+its connections, with the lane fences as in the base. The floorplan
+check passed on the placed database, with the macros compared against
+the base's routed database (``make check-floorplan REVISION=flight``):
+
+.. code-block:: text
+
+   utilization 0.536 (cells 1999405 um2, free 3731449 um2, band 0.50 to 0.57)
+   macros: 12 placed as in 6_final.odb
+   region lanes_0_1 density 0.518
+   region lanes_2_3 density 0.517
+   region lanes_4_5 density 0.515
+   region lanes_6_7 density 0.525
+   chain 0 (clk): 1881 flip-flops
+   chain 8 (pclk): 96 flip-flops
+   check_floorplan: pass
+
+=====================================  ============  ============
+Figure                                 Base (p13)    Flight (f1)
+=====================================  ============  ============
+Utilization (doc/floorplan.rst)        50.9%         53.6%
+Placed cell area (mm2)                 1.899         1.999
+Highest lane fence density             0.525         0.525
+Scan chains on clk                     8 x 1,779     8 x 1,881
+=====================================  ============  ============
+
+The monitor's 5,970 placed cells (106,852 um2 with scan and repair) sit
+for 86.6% west of x = 900 um, the delay-line array's east edge: in the
+two channels between the SRAM rows, where the channel bus enters, and in
+the gap between the array and the south lane strip. The picture is
+runs/flight_placement.png (the monitor in cyan). Half of its cells lie
+within y = 762 um of the die's lower edge and x = 527 um of its west
+edge, and 5% north of y = 1,790 um, by the trajectory SRAMs.
+
+4 Not yet run
+=============
+
+The tree, routing, ECO, final stage and sign-off of the flight were not
+finished when this record was written. The flight's own targets, timing
+and its [frozen] table against the base's database are therefore not
+checked yet.
