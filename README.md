@@ -52,9 +52,14 @@ freeze: the trajectory delivery is decoded per lane pair a cycle early
   section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
   RTL and testbench patches in eco/. Its bench passes (`make
   flight-bench`: 12 runs, 100% of lines, 465 of 466 branches, 29 of 30
-  mutants). Its trial synthesis gives 5,349 logic cells for the monitor,
-  5.8% of the base. Its layout (`make final REVISION=flight`) is being
-  built in the base's floorplan.
+  mutants). Its netlist has 97,989 cells, 5.7% more than the base's
+  (run f1, runs/f1_flight_layout.rst). Placed in the base's floorplan
+  (`make final REVISION=flight`) it fills 53.6% by doc/floorplan.rst's
+  definition, with the macros where the base has them and every lane
+  fence at or below 0.525, and its floorplan check passes. The monitor's
+  own fences made global placement diverge, so it is placed by its
+  connections, 86.6% of it by the delay-line array. Its tree, routing and
+  sign-off are not finished.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
