@@ -12,26 +12,16 @@
 # 60% repairs every global route above 80.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 60
 check_placement -verbose
-
-# Hold again
-# The diodes' legalization moves cells after the repair on the global
-# routes, and hold in the flow's view went from -0.004 to -0.110 ns (run
-# p12). Hold is repaired once more, then the new nets are routed.
-# As the flow's own repair does: the resizer keeps the global routes of
-# the nets it changes, and the nets that legalization moves are routed
-# again after it. An incremental route opened ahead of the estimate stops
-# it (EST-0104, run p13's first route stage).
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 60
-check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# Supplies of the diodes and buffers
+# Supplies of the diodes
 global_connect
+
+# Hold is not repaired again here. Between the diodes and this hook's
+# estimate, a hold repair stopped p13's route stage twice on an
+# inconsistent parasitics state (EST-0104), whether the incremental route
+# was opened before or after the estimate. The ECO stage repairs hold on
+# the extracted routes (runs/e12_eco_sizing.rst).
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
