@@ -150,3 +150,87 @@ wire. The stage now repairs setup by sizing and pin swaps only, which keep
 every net and its parasitics, and hold with buffers at the endpoints
 (runs/e12_eco_sizing.rst). It is part of the chain: ``make final`` takes
 its database.
+
+3 Results so far
+================
+
+3.1 Synthesis and placement
+---------------------------
+
+The netlist has 92,679 cells (26 buffers and tie cells), 252 more than
+the frozen one, from the delivery flags. After global placement
+flow/sram_pins.tcl set 384 capture registers in front of their SRAM pins
+and put 40 buffers at the memory enables. The placement repair then met
+5,479 failing endpoints in the flow's view, more than p12's 2,588, since
+the slow corner's wires now weigh 12% more.
+
+=====================================================  ============  ============
+Figure (sign-off's view, scripts/stage_timing.tcl)     p12           p13
+=====================================================  ============  ============
+Wires at the slow corner                               nominal       x 1.12
+Worst setup slack, placed (ns)                         -0.218        -0.386
+Total negative slack, placed (ns)                      -1.46         -2.35
+Failing setup endpoints, placed                        15            13
+Worst setup slack after the tree (ns)                  -0.128        -0.108
+Failing setup endpoints after the tree                 4             1
+Worst hold slack after the tree (ns)                   -0.027        -0.034
+Utilization (doc/floorplan.rst)                        50.8%         50.9%
+Highest lane fence density                             0.525         0.525
+=====================================================  ============  ============
+
+The p13 figures weigh the slow corner's wires as sign-off does, so they
+compare with p12's routed -0.321 ns rather than its placed -0.218 ns.
+The tree stage repaired 145 setup endpoints with a 0.1 ns margin
+(121 cells resized, 76 buffers) and 1,301 hold endpoints with 1,280
+buffers, more than p12's 1,232 since the fast corner's wires now weigh
+12% less.
+
+The own clock report after the tree (``make clock-report``) fails its
+own target, as p12's did:
+
+.. code-block:: text
+
+   Clock clk
+     sinks       count      min     mean      max   spread
+     registers   14231    3.179    3.506    3.950    0.771
+     SRAM           20    3.422    3.620    3.841    0.419
+   clock_report: fail clk skew 0.771 ns over 0.30 ns
+
+The latest sinks are the trajectory capture registers of SRAM 3, now
+set at that SRAM's pins on the north edge. The latest insertion, 3.950 ns,
+now meets the own 4.00 ns.
+
+3.2 Global routing
+------------------
+
+The first global route stopped on two overflows on Metal3
+(GRT-0116), at y = 928.8 to 936.0 um, x = 518 and 857 um: the 10.45 um
+gap between the second and third rows of delay-line SRAMs, where the
+SRAMs leave no Metal3 capacity. The tree and the placement repair had put
+44 buffers in that gap, which a soft blockage admits. Gaps under 15 um
+are now hard blockages before global routing (flow/pre_global_route.tcl),
+and the second global route had no overflow.
+
+The second and third attempts each ended on an inconsistent parasitics
+state (EST-0104) in a hold repair that flow/post_global_route.tcl ran
+after the antenna diodes: the first with an incremental route opened
+ahead of the estimate, the second with the estimate alone. That step is
+dropped, and the hook is p12's with a 60% antenna margin; the fourth
+attempt runs it. The repair on the global routes, the same in each
+attempt:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 458 endpoints with setup violations.
+       final |      72 |     853 |      376 |      0 |   342 |    +0.2% |   -0.490 |      -60.7 |       -1.2 |      6 |
+   [INFO RSZ-0046] Found 300 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 248 hold buffers.
+   [INFO GRT-0012] Found 406 antenna violations.
+   ...
+   [INFO GRT-0012] Found 0 antenna violations.
+
+The global routes read -0.490 ns on 6 endpoints after their repair, in
+the flow's view with the slow corner's wires, against the tree's
+-0.108 ns: global routes read pessimistic here, as section 2.1 found.
+The antenna repair with the 60% margin placed diodes on 406 nets of the
+global routes, against p12's 368.
