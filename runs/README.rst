@@ -179,6 +179,15 @@ give.
      - -
      - e12_eco_sizing.rst
 
+   * - p13
+     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes (fourth attempt) and detailed routing in progress
+     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.490 (global route, flow)
+     - -2.35 (placed), -0.11 (tree), -60.7 (global route, flow)
+     - -0.034 after the tree; 1,280 hold buffers at the tree, 248 on the global routes
+     - 2 (first attempt), 0 (second to fourth)
+     - -
+     - 1.899 (placed)
+     - p13_corner_rc.rst
    * - f1
      - flight revision placed in the base's floorplan; monitor fences diverged (GPL-0305), placed by its connections; floorplan check passed
      - -

@@ -45,9 +45,10 @@ freeze: the trajectory delivery is decoded per lane pair a cycle early
   the chain. After the tree it read -0.108 ns (1 endpoint) and hold
   -0.034 ns in sign-off's view, where p12 read -0.128 ns with nominal
   wires. Its first global route stopped on 2 overflows from buffers in a
-  10.45 um gap between stacked SRAMs, which is now a hard blockage, and
-  its second on an error in the new hold step, now fixed. It is being
-  routed.
+  10.45 um gap between stacked SRAMs, which is now a hard blockage. Two
+  more attempts stopped on an inconsistent parasitics state in a hold
+  repair after the antenna diodes, which is now dropped in favour of the
+  ECO stage's. Its fourth route stage and detailed routing are running.
 * The flight revision's power monitor is specified (doc/spec.rst,
   section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
   RTL and testbench patches in eco/. Its bench passes (`make
@@ -73,7 +74,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
 | Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: -0.151 ns at the slow corner on 2 endpoints (TNS -0.29 ns) after two ECO rounds on p12's routes | e12b |
-| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); routing in progress | p13 |
+| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); global routes -0.490 ns in the flow's pessimistic view (6 endpoints); detailed routing in progress | p13 |
 | | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns), typical and fast met | p12 |
 | Hold | slow and fast corners | routed, sign-off: every hold item met in both modes at all three corners | e12b |
 | | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints), -0.005 ns at the typical corner (1) | p12 |
