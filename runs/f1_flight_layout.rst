@@ -86,10 +86,36 @@ runs/flight_placement.png (the monitor in cyan). Half of its cells lie
 within y = 762 um of the die's lower edge and x = 527 um of its west
 edge, and 5% north of y = 1,790 um, by the trajectory SRAMs.
 
-4 Not yet run
+4 Clock tree
+============
+
+=====================================================  ============  ============
+Figure (sign-off's view, scripts/stage_timing.tcl)     Base (p13)    Flight (f1)
+=====================================================  ============  ============
+Worst setup slack, placed (ns)                         -0.386        -0.221
+Failing setup endpoints, placed                        13            25
+Worst setup slack after the tree (ns)                  -0.108        -1.570
+Failing setup endpoints after the tree                 1             7
+Total negative slack after the tree (ns)               -0.11         -3.84
+Worst hold slack after the tree (ns)                   -0.034        +0.043
+clk spread over its registers (ns)                     0.771         0.624
+clk latest insertion (ns)                              3.950         4.014
+=====================================================  ============  ============
+
+The seven failing endpoints after the tree are the monitor's accumulators
+(the worst u_powermon/g_lane[4].sum_low[2], -1.57 ns, then sum_low[5]
+and [4] of channel 4 and sum_low[6] of channel 1). Without a fence the
+placer spread the monitor of channel 4 between the second channel and
+the area by the trajectory SRAMs on the north edge, so the squarer's
+product reaches the low accumulator over a long route. The repair after
+the tree could not meet them (RSZ-0062). The own clock report fails its
+skew target (0.624 ns against 0.30 ns) and, by 14 ps, its insertion
+target (4.014 ns against 4.00 ns).
+
+5 Not yet run
 =============
 
-The tree, routing, ECO, final stage and sign-off of the flight were not
-finished when this record was written. The flight's own targets, timing
-and its [frozen] table against the base's database are therefore not
-checked yet.
+The global and detailed routing, the ECO, the final stage and sign-off
+of the flight were not finished when this record was written. The
+flight's timing on its routes and its [frozen] table against the base's
+database are therefore not checked yet.
