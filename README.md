@@ -59,8 +59,10 @@ freeze: the trajectory delivery is decoded per lane pair a cycle early
   definition, with the macros where the base has them and every lane
   fence at or below 0.525, and its floorplan check passes. The monitor's
   own fences made global placement diverge, so it is placed by its
-  connections, 86.6% of it by the delay-line array. Its tree, routing and
-  sign-off are not finished.
+  connections, 86.6% of it by the delay-line array. After the tree it
+  reads -1.570 ns on 7 endpoints in sign-off's view, all in the monitor's
+  accumulators, which the placer spread without a fence; hold is met.
+  Its routing and sign-off are not finished.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
