@@ -23,7 +23,15 @@ global_connect
 # was opened before or after the estimate. The ECO stage repairs hold on
 # the extracted routes (runs/e12_eco_sizing.rst).
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+# Slack on the global routes, for the log only. The estimate has stopped
+# on an inconsistent parasitics state after the diodes (EST-0104, run
+# p13), so a failure here is reported and the stage goes on: no check
+# reads these lines.
+if {[catch {
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+} message]} {
+    puts "post_global_route: no slack report on the global routes ($message)"
+}
