@@ -180,10 +180,10 @@ give.
      - e12_eco_sizing.rst
 
    * - p13
-     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes (fourth attempt) and detailed routing in progress
-     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.490 (global route, flow)
-     - -2.35 (placed), -0.11 (tree), -60.7 (global route, flow)
-     - -0.034 after the tree; 1,280 hold buffers at the tree, 248 on the global routes
+     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in progress
+     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes)
+     - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow)
+     - -0.034 after the tree, -0.270 fast on the global routes (flow); 1,280 hold buffers at the tree, 248 on the global routes
      - 2 (first attempt), 0 (second to fourth)
      - -
      - 1.899 (placed)

@@ -234,3 +234,17 @@ the flow's view with the slow corner's wires, against the tree's
 -0.108 ns: global routes read pessimistic here, as section 2.1 found.
 The antenna repair with the 60% margin placed diodes on 406 nets of the
 global routes, against p12's 368.
+
+The fourth attempt ran the hook in p12's order and ended in 54 minutes.
+After the diodes the flow's view read:
+
+.. code-block:: text
+
+   worst slack max -0.508
+   worst slack min -0.270
+   tns max -3.863
+
+The hold figure is the fast corner after the diodes' legalization, which
+the ECO stage repairs on the extracted routes. Detailed routing started
+at 07:31 on eight threads and had not ended when this record was
+written, so the routed, ECO and sign-off figures of p13 are not in it.
