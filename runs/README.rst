@@ -189,11 +189,11 @@ give.
      - 1.899 (placed)
      - p13_corner_rc.rst
    * - f1
-     - flight revision placed in the base's floorplan; monitor fences diverged (GPL-0305), placed by its connections; floorplan check passed
-     - -
-     - -
-     - -
-     - -
+     - flight revision in the base's floorplan; monitor fences diverged (GPL-0305), placed by its connections; floorplan check passed; global routing stopped on congestion (GRT-0116)
+     - -0.221 (placed), -1.570 (tree), sign-off's view
+     - -1.95 (placed), -3.84 (tree)
+     - +0.043 after the tree
+     - 5,041 (global route)
      - -
      - 1.999 (placed)
      - f1_flight_layout.rst

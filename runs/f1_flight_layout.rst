@@ -112,10 +112,40 @@ the tree could not meet them (RSZ-0062). The own clock report fails its
 skew target (0.624 ns against 0.30 ns) and, by 14 ps, its insertion
 target (4.014 ns against 4.00 ns).
 
-5 Not yet run
+5 Global routing
+================
+
+The flight's first global route stopped on congestion after 37 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          697195        321828           46.16%             1 /  5 / 751
+   Metal3          955494        496584           51.97%             5 /  2 / 909
+   Metal4          907126        102425           11.29%             1 /  6 / 1624
+   Metal5         1100564        126796           11.52%             6 /  2 / 1757
+   Total          3660379       1047633           28.62%            13 / 15 / 5041
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The base's global route on the same floorplan had no overflow (run p13).
+The 3,336 congested cells of the report lie at x = 0 to 400 um and
+y = 500 to 1,300 um, over and between the west column of delay-line
+SRAMs, where the placer packed the unfenced monitor into the two
+channels and the gap below the array: its 5,970 cells there add to the
+deskew logic, the input registers and the SRAM pin strips, and their
+routes leave the channels over the SRAMs on Metal4 and Metal5.
+
+The monitor needs a place with room that the global placer can fence.
+A fence in the lane strips cannot carry the placer's blockage charge
+(section 3), and the channels have no room. A next attempt could give
+the monitor one fence that takes a larger share of a lane strip's west
+end, with the lane's own fence made longer to the east by the adder
+tree's column, or lower the blockage charge by holding the keep-out part
+only in the lanes 4 and 5 fence's own run. Neither was tried.
+
+6 Not yet run
 =============
 
-The global and detailed routing, the ECO, the final stage and sign-off
-of the flight were not finished when this record was written. The
-flight's timing on its routes and its [frozen] table against the base's
-database are therefore not checked yet.
+The flight's detailed routing, ECO, final stage and sign-off did not
+run, so its timing on its routes and its [frozen] table against the
+base's database are not checked.

@@ -65,7 +65,9 @@ freeze: the trajectory delivery is decoded per lane pair a cycle early
   connections, 86.6% of it by the delay-line array. After the tree it
   reads -1.570 ns on 7 endpoints in sign-off's view, all in the monitor's
   accumulators, which the placer spread without a fence; hold is met.
-  Its routing and sign-off are not finished.
+  Its global route stopped on 5,041 overflows over the delay-line array's
+  west column, where the unfenced monitor crowds the channels, so the
+  flight is not routed.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
