@@ -180,12 +180,12 @@ give.
      - e12_eco_sizing.rst
 
    * - p13
-     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in progress
-     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes)
-     - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow)
-     - -0.034 after the tree, -0.270 fast on the global routes (flow); 1,280 hold buffers at the tree, 248 on the global routes
+     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in 8 iterations; ECO round 1 not finished
+     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes), -0.895 (routed, ECO's extracted view)
+     - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow), -7.64 (routed)
+     - -0.034 after the tree, -0.270 fast on the global routes (flow), -0.071 routed; 1,280 hold buffers at the tree, 248 on the global routes
      - 2 (first attempt), 0 (second to fourth)
-     - -
+     - 0 router violations; 78 antenna nets
      - 1.899 (placed)
      - p13_corner_rc.rst
    * - f1

@@ -245,6 +245,38 @@ After the diodes the flow's view read:
    tns max -3.863
 
 The hold figure is the fast corner after the diodes' legalization, which
-the ECO stage repairs on the extracted routes. Detailed routing started
-at 07:31 on eight threads and had not ended when this record was
-written, so the routed, ECO and sign-off figures of p13 are not in it.
+the ECO stage repairs on the extracted routes.
+
+3.3 Detailed routing
+--------------------
+
+Detailed routing ended without violations after 8 iterations in 79
+minutes (43,357 violations after the first, 235 after the fourth). The
+router's antenna check then found 78 nets (p12: 82), so the 60% margin
+on the global routes did not help: the detailed routes still change
+layers from the global ones.
+
+The ECO stage's first round read the routed database with each corner's
+extraction, which section 2.1 showed to equal sign-off's:
+
+.. code-block:: text
+
+   eco round 1, routed: setup wns -0.895 ns tns -7.64 ns, hold wns -0.071 ns tns -0.55 ns
+   eco round 1, routed: slew 339, load 2 violations
+   [INFO RSZ-0094] Found 26 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0046] Found 54 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+
+The loads over the flow's limits fell from p12's 32 SRAM pins to 2, from
+the capture registers at the pins. Setup is worse than p12's: the worst
+endpoints are the register file's read data (u_regs.result_data[18],
+-0.90 ns, scripts/spef_slack.tcl on 5_3_fillcell.odb), whose address
+decode runs through buf_1 fanout buffers on 0.15 to 0.31 pF at slews up
+to 1.95 ns, and the core reset tree into lane 3's analysis history. The
+ECO's repair resized only 2 cells for 26 endpoints: it repairs with
+``-match_cell_footprint``, and the kit's buffers of other drive strengths
+have other footprints, so it cannot size these buffers up. Taking that
+flag out of the ECO's setup repair is the next change; it was not made
+or run. The ECO's first round was still routing its 266 nets when this
+record was written, and p13's whole sign-off run did not start.

@@ -50,8 +50,13 @@ freeze: the trajectory delivery is decoded per lane pair a cycle early
   repair after the antenna diodes, which is now dropped in favour of the
   ECO stage's. The fourth route stage ended with no overflow and read
   -0.508 ns and hold -0.270 ns on the global routes in the flow's
-  pessimistic view; its detailed routing, ECO rounds and sign-off had not
-  ended at this commit.
+  pessimistic view. Detailed routing ended without violations, with 78
+  antenna nets. The ECO's extracted view, which equals sign-off's, read
+  setup -0.895 ns on 26 endpoints (the register file's read decode on
+  buf_1 fanout trees) and hold -0.071 ns, with loads over the limits down
+  from 32 SRAM pins to 2. The ECO could size only 2 cells, since it keeps
+  each cell's footprint and the kit's buffers change footprint with
+  drive; its rounds and p13's sign-off did not end in this session.
 * The flight revision's power monitor is specified (doc/spec.rst,
   section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
   RTL and testbench patches in eco/. Its bench passes (`make
@@ -81,7 +86,7 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
 | Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: -0.151 ns at the slow corner on 2 endpoints (TNS -0.29 ns) after two ECO rounds on p12's routes | e12b |
-| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); global routes -0.508 ns in the flow's pessimistic view; detailed routing in progress | p13 |
+| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); global routes -0.508 ns (flow's view); routed, ECO's extracted view: -0.895 ns on 26 endpoints, hold -0.071 ns | p13 |
 | | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns), typical and fast met | p12 |
 | Hold | slow and fast corners | routed, sign-off: every hold item met in both modes at all three corners | e12b |
 | | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints), -0.005 ns at the typical corner (1) | p12 |
