@@ -18,7 +18,7 @@ BASE               := $(PROJECT)/build/flow/flight
 CONFIG             := flow/flight/config.mk
 SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
 REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/config.mk flow/flight/synth_keep.tcl
-REVISION_FLOORPLAN :=
+REVISION_FLOORPLAN := flow/flight/floorplan.tcl
 else
 BASE               := $(PROJECT)/build/flow/base
 CONFIG             := flow/config.mk

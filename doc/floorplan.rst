@@ -289,10 +289,23 @@ keep-out part inside the lanes 4 and 5 fence and the channel blockages,
 but the monitor's regions then read -158% and -65% utilization. A fence
 large enough to carry the charge would take the lane fences over 60%.
 
-The monitor is therefore placed without a fence. Its only inputs are the
-input registers on the west edge and the register file's select, and its
-only output is one 32-bit read word, so the placer draws it to the
-channels and the west ends of the outer lane strips by its connections.
-The flight's run record gives where its cells land and the density
-there. The lane fences keep the base's areas, so their density is the
-base's.
+Placed without a fence by its connections (run f1), the monitor filled
+the two channels and the gap below the array, and the flight's first
+global route stopped there on 5,041 overflows (run f1, section 5).
+
+Each channel's part of the monitor therefore joins the fence of its lane
+(flow/flight/floorplan.tcl), which carries the placer's charge already.
+Synthesis names only the monitor's registers by channel
+(``u_powermon/g_lane[c]``); each other cell of the monitor takes the
+channel of the named or joined cells that it shares a net of at most 8
+sinks with, when they are all of one channel. Shared control nets have
+more sinks and carry no channel, and a cell that touches two channels
+(the read multiplexer above its first level) joins no fence. On the
+flight's netlist of run f1 this put 589 to 600 cells (10,825 to 10,935
+um2 after scan replacement) of each channel in its lane's fence and left
+635 cells (12,608 um2) free, after 8 rounds (build/exp/flfp on
+2_2_floorplan_macro.odb). Each pair fence gains about 21,800 um2, 3.1% of
+its area, so its density is expected near 0.55, under 60%. The lanes 0,
+1 and 6, 7 fences reach the west edge, so their monitors lie by the
+channel mouths; those of lanes 2 to 5 lie at their fences' west ends,
+east of the array, and their samples cross it in the channels.

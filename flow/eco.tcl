@@ -105,9 +105,23 @@ remove_fillers
 # legalize every cell (run p12, section 6), so it comes first.
 repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
 
+# A diode on a net drops its extracted parasitics, and the repair then saw
+# those nets without wire (EST-0027): on p13 the worst endpoint read +0.158
+# ns after 2 resizes where the extraction read -0.895 ns. The extraction is
+# read again; the diode's pin, which it does not name, sits at its gate.
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
+    read_spef -corner $corner $spef
+}
+figures "round $round, diodes placed"
+
 global_route -start_incremental
 
 # Setup by sizing and pin swaps only, hold by buffers at the endpoints.
+# Sizing may change a cell's footprint: the kit's buffers and gates of
+# other drive strengths have other footprints, and with footprints kept
+# p13's first round resized 2 cells for 26 endpoints (buf_1 fanout
+# buffers on 0.15 to 0.31 pF, runs/p13_corner_rc.rst section 3.3). A
+# resized cell moves in the legalization below, and its nets route again.
 # A net that the repair makes has no extracted parasitics, so the repair
 # sees it without wire: attempt 9 on p11's copy buffered long nets with
 # drive-1 buffers on 0.45 to 0.74 pF and came out at -4.35 ns
@@ -117,7 +131,7 @@ global_route -start_incremental
 set setup_margin 0.03
 set hold_margin  0.02
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 300 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
 # Only new and resized cells move: the rest is locked around legalization

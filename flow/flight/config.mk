@@ -3,9 +3,9 @@
 # ==========================================================================
 
 # The base's settings and floorplan, with the flight's sources. The
-# flight's source copy is made by 'make flight-src' (eco/ patches). The
-# monitor is placed by its connections, without a fence of its own
-# (doc/floorplan.rst, section 10).
+# flight's source copy is made by 'make flight-src' (eco/ patches). Each
+# channel's part of the monitor joins its lane's fence
+# (flow/flight/floorplan.tcl, doc/floorplan.rst, section 10).
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # ==========================================================================
@@ -17,6 +17,9 @@ FLIGHT_SRC := $(PROJECT_DIR)/build/flight/src
 export VERILOG_FILES = $(addprefix $(FLIGHT_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLIGHT_SRC)/design.json'))['files']))"))
 
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/flight/synth_keep.tcl
+
+# The base's floorplan, then the monitor's channels in the lane fences
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/flight/floorplan.tcl
 
 # About 4% more cell area in the same outline (doc/floorplan.rst, section 10)
 export UTILIZATION_BAND = 0.50 0.57
