@@ -53,6 +53,10 @@ foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
     read_spef -corner $corner $spef
 }
 
+# Register clock pins over the clock slew target (flow/eco_clock.tcl)
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_slew_target 0.150
+
 proc figures {label} {
     puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
@@ -61,13 +65,18 @@ proc figures {label} {
     # crashed here on the extracted database (signal 11 in CheckFanouts).
     puts [format "eco %s: slew %d, load %d violations" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set late [late_clock_sinks $::clock_slew_target]
+    puts [format "eco %s: %d register clock pins over %.3f ns" $label \
+        [tcl::mathop::+ 0 {*}[lmap {net sinks} $late {llength $sinks}]] $::clock_slew_target]
 }
 
 figures "round $round, routed"
 
 # A round with nothing to repair writes its input unchanged
+set late_clock_nets [dict size [late_clock_sinks $clock_slew_target]]
+puts "eco round $round: $late_clock_nets clock nets with register pins over $clock_slew_target ns"
 set antenna_nets [check_antennas]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $antenna_nets == 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $antenna_nets == 0 && $late_clock_nets == 0} {
     puts "eco round $round: nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/$output.odb
     orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
@@ -115,6 +124,10 @@ foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
 figures "round $round, diodes placed"
 
 global_route -start_incremental
+
+# Clock slew at register clock pins first, so that the timing repairs see
+# the new buffers (flow/eco_clock.tcl)
+repair_clock_sink_slew $clock_slew_target sg13g2_buf_4 80 eco${round}_
 
 # Setup by sizing and pin swaps only, hold by buffers at the endpoints.
 # Sizing may change a cell's footprint: the kit's buffers and gates of

@@ -274,9 +274,48 @@ endpoints are the register file's read data (u_regs.result_data[18],
 -0.90 ns, scripts/spef_slack.tcl on 5_3_fillcell.odb), whose address
 decode runs through buf_1 fanout buffers on 0.15 to 0.31 pF at slews up
 to 1.95 ns, and the core reset tree into lane 3's analysis history. The
-ECO's repair resized only 2 cells for 26 endpoints: it repairs with
-``-match_cell_footprint``, and the kit's buffers of other drive strengths
-have other footprints, so it cannot size these buffers up. Taking that
-flag out of the ECO's setup repair is the next change; it was not made
-or run. The ECO's first round was still routing its 266 nets when this
-record was written, and p13's whole sign-off run did not start.
+ECO's repair resized 2 cells for 26 endpoints, and its own view then
+read +0.158 ns with no endpoint failing. A resize keeps the routed
+parasitics: on the same database and extraction, sizing fanout13051
+from buf_1 to buf_4 alone took u_regs.result_data[18] from -0.895 ns to
++0.283 ns, with its net still at 0.310 pF (build/exp/ecosz, t1), so the
+two resizes are a real repair. An earlier version of this record blamed
+``-match_cell_footprint`` for the small count, which was wrong; the flag
+is taken out all the same, since the kit's cells of other drive
+strengths have other footprints. The round was stopped while routing its
+266 nets, to add the clock slew repair of section 3.4, and the stage was
+run again (section 3.5).
+
+3.4 Clock slew at register clock pins
+-------------------------------------
+
+Sign-off limits the slew at register clock pins to 150 ps at the typical
+corner (p12: one pin at 220 ps). On p13's routes, read with the kit's
+typical libraries and the nominal extraction (build/exp/clk13), 13
+register clock pins were over it, the worst 0.282 ns:
+
+.. code-block:: text
+
+   u_sequencer.memory_enable[3]$_DFF_PN0_/CLK      0.282  clknet_5_14_0_clk_regs, buf_16, 0.35 pF, 5 loads
+   u_sequencer.traj_hit[13]$_DFF_PN0_/CLK          0.264  clknet_5_15_0_clk_regs, buf_16, 0.34 pF
+   u_synthesis/w01_history[460]$_DFFE_PN0P_/CLK    0.234  clknet_7_12_0_sum_clk, buf_16, 0.27 pF
+   g_lane[4].u_lane/deskew/fill_count[0]$_DFFE_PN0P_/CLK  0.194  clknet_5_2_0_g_lane[4].u_gate.gclk
+   u_synthesis/w23_history[450]$_DFFE_PN0P_/CLK    0.173
+   ...
+   u_apb.prdata[23]$_DFF_PN0_/CLK                  0.151  clknet_4_9__leaf_pclk, 1,000 um from its driver
+
+Two kinds: registers that the tree left on its upper nets, beside the
+leaf buffers that those nets drive, several hundred um from the net's
+driver (memory_enable[3] at 363 um, traj_hit[13] at 529 um); and
+registers at the far end of a long leaf net (the APB read data on pclk).
+The driver is a buf_16 in every case, so the slew is the route's, and
+sizing cannot help. The same pins at the slow corner read 1.17 to 1.37
+times their typical slew (83 pins over 0.09 ns compared).
+
+The ECO stage now gives each register clock pin over 0.150 ns at the
+slow corner, or each group of them within 80 um on one net, a buf_4 of
+its own beside it (flow/eco_clock.tcl), ahead of the timing repairs, so
+that they see the later arrival; at 1.17 or more times the typical slew
+this holds the typical corner under about 0.128 ns. On p13's routes it
+inserts 19 buffers for 24 pins (build/exp/ecosz, t2); the hold view then
+read -0.124 ns before the hold repair, from -0.071 ns.
