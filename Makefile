@@ -17,14 +17,20 @@ ifeq ($(REVISION),flight)
 BASE               := $(PROJECT)/build/flow/flight
 CONFIG             := flow/flight/config.mk
 SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
-REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/config.mk flow/flight/synth_keep.tcl
+REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/synth_keep.tcl
 REVISION_FLOORPLAN := flow/flight/floorplan.tcl
+REVISION_ROUTE     := flow/flight/pre_global_route.tcl
+# Each stage counts its own section of the flight's settings
+REVISION_NETLIST_CONFIG   = $(call config_part_of,Flight revision,flow/flight/config.mk);
+REVISION_FLOORPLAN_CONFIG = $(call config_part_of,Flight floorplan,flow/flight/config.mk);
+REVISION_ROUTE_CONFIG     = $(call config_part_of,Flight routing,flow/flight/config.mk);
 else
 BASE               := $(PROJECT)/build/flow/base
 CONFIG             := flow/config.mk
 SIGNOFF_CONFIG     := signoff/megrim_dbf.toml
 REVISION_NETLIST   :=
 REVISION_FLOORPLAN :=
+REVISION_ROUTE     :=
 endif
 
 # The base's database that the flight revision keeps the floorplan of
@@ -49,10 +55,12 @@ SDC := constraints/megrim_dbf_func.sdc constraints/megrim_dbf_common.sdc
 # ==========================================================================
 
 # Sections of flow/config.mk, by their ruled titles
-config_part = awk '/^\# =+$$/ {rule = 1; next} rule && /^\# / {name = substr($$0, 3)} {rule = 0} name ~ /^($(1))$$/' flow/config.mk
+config_part_of = awk '/^\# =+$$/ {rule = 1; next} rule && /^\# / {name = substr($$0, 3)} {rule = 0} name ~ /^($(1))$$/' $(2)
+config_part = $(call config_part_of,$(1),flow/config.mk)
 
-# $(1) stamp before, $(2) files, $(3) config sections
-stage_hash = $(shell { echo $(1); cat $(2); $(call config_part,$(3)); } | sha256sum | cut -c1-16)
+# $(1) stamp before, $(2) files, $(3) config sections, $(4) the revision's
+# settings
+stage_hash = $(shell { echo $(1); cat $(2); $(call config_part,$(3)); $(4) } | sha256sum | cut -c1-16)
 
 FLOORPLAN_TCL := $(addprefix flow/,macros.tcl macro_place.tcl floorplan.tcl pins.tcl pin_order.tcl \
                  tapcell.tcl pdn.tcl scan_replace.tcl tracks.tcl fastroute.tcl)
@@ -63,12 +71,12 @@ CTS_TCL       := $(addprefix flow/,pre_cts.tcl post_cts.tcl)
 
 ROUTE_TCL     := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl pre_detail_route.tcl)
 
-NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl $(REVISION_NETLIST),Design|Synthesis)
+NETLIST_HASH   := $(call stage_hash,,$(RTL) flow/synth_keep.tcl flow/synth.tcl $(REVISION_NETLIST),Design|Synthesis,$(REVISION_NETLIST_CONFIG))
 SYNTH_HASH     := $(call stage_hash,$(NETLIST_HASH),$(SDC),Design)
-FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL) $(REVISION_FLOORPLAN),Design|Floorplan)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL) $(REVISION_FLOORPLAN),Design|Floorplan,$(REVISION_FLOORPLAN_CONFIG))
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
-ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL),Design|Routing and finishing)
+ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL) $(REVISION_ROUTE),Design|Routing and finishing,$(REVISION_ROUTE_CONFIG))
 ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/repair_targets.tcl,Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
 

@@ -18,8 +18,19 @@ export VERILOG_FILES = $(addprefix $(FLIGHT_SRC)/,$(shell python3 -c "import jso
 
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/flight/synth_keep.tcl
 
+# ==========================================================================
+# Flight floorplan
+# ==========================================================================
+
 # The base's floorplan, then the monitor's channels in the lane fences
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/flight/floorplan.tcl
 
 # About 4% more cell area in the same outline (doc/floorplan.rst, section 10)
 export UTILIZATION_BAND = 0.50 0.57
+
+# ==========================================================================
+# Flight routing
+# ==========================================================================
+
+# The base's hook, then less reserve at the delay-line array's east end
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/flight/pre_global_route.tcl
