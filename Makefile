@@ -236,10 +236,11 @@ signoff: final
 # ==========================================================================
 
 # Abstract LEF, a Liberty timing model for each corner, the routed netlist,
-# its parasitics and the GDS of the finished block, under build/views.
-# Each timing model is written in a session of its own: with several
-# corners loaded, the fast model takes the slow clock-to-output.
-VIEWS      := $(PROJECT)/build/views
+# its parasitics, the GDS and the constraints of each mode of the finished
+# block, under build/views/REVISION. Each timing model is written in a
+# session of its own: with several corners loaded, the fast model takes
+# the slow clock-to-output.
+VIEWS      := $(PROJECT)/build/views/$(REVISION)
 TYP_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
@@ -252,6 +253,7 @@ views: final
 	    cp $(RESULTS)/megrim_dbf_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
+	cp constraints/megrim_dbf_common.sdc constraints/megrim_dbf_func.sdc constraints/megrim_dbf_shift.sdc $(VIEWS)/
 
 # ==========================================================================
 # Verification and CI

@@ -24,10 +24,9 @@ differences.
 ================
 
 The hand-off views of each revision are built by ``make views`` from a
-clean checkout, into ``build/views``. ``make views`` builds the base
-revision and ``make views REVISION=flight`` the flight revision. Both write
-the same folder, so the views of one revision must be moved away before the
-other's are made. The table below lists the views.
+clean checkout, into ``build/views/base`` and ``build/views/flight``.
+``make views`` builds the base revision and ``make views REVISION=flight``
+the flight revision. The table below lists the views.
 
 =========================  ==============================================
 View                       Source
@@ -40,8 +39,9 @@ Liberty (slow, typ, fast)  written from the final database, one corner a
 Netlist                    final netlist with scan
 SPEF                       the flow's OpenRCX extraction (``6_final.spef``);
                            the sign-off run writes one per corner
-SDC                        ``constraints/megrim_dbf_func.sdc`` and
-                           ``constraints/megrim_dbf_shift.sdc``
+SDC                        ``megrim_dbf_func.sdc`` and
+                           ``megrim_dbf_shift.sdc``, which both read
+                           ``megrim_dbf_common.sdc``
 =========================  ==============================================
 
 2.1 Timing models

@@ -319,3 +319,39 @@ that they see the later arrival; at 1.17 or more times the typical slew
 this holds the typical corner under about 0.128 ns. On p13's routes it
 inserts 19 buffers for 24 pins (build/exp/ecosz, t2); the hold view then
 read -0.124 ns before the hold repair, from -0.071 ns.
+
+3.5 Repair on the routes (ECO stage)
+------------------------------------
+
+The ECO stage ran again from the routed and filled database, with the
+clock slew repair of section 3.4, eight threads
+(build/flow/p13/logs/.../5_4_eco.log and 5_4_eco_2.log):
+
+.. code-block:: text
+
+   eco round 1, routed: setup wns -0.895 ns tns -7.64 ns, hold wns -0.071 ns tns -0.55 ns
+   eco round 1, routed: 24 register clock pins over 0.150 ns
+   [INFO ANT-0002] Found 78 net violations.
+   [INFO GRT-0015] Inserted 183 diodes.
+   eco: 19 clock buffers for 24 register clock pins over 0.150 ns
+   [INFO RSZ-0094] Found 26 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   eco: 255 cells added, 382 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 8 net violations.
+   eco round 1, after the repair: setup wns 0.156 ns tns 0.00 ns, hold wns -0.103 ns tns -0.15 ns
+   eco round 2, routed: 0 register clock pins over 0.150 ns
+   [INFO GRT-0015] Inserted 14 diodes.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   eco: 21 cells added, 40 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco round 2, after the repair: setup wns 0.156 ns tns 0.00 ns, hold wns 0.020 ns tns 0.00 ns
+   eco round 2, after the repair: slew 335, load 1 violations
+
+The extraction after each round is the ECO's own (flow/eco.tcl), read
+with each corner's capacitance scale, which section 2.1 showed to equal
+sign-off's on p12's routes. The slew count is against the flow's own
+1.0 ns target, which the stage does not repair (the kit's limit for
+standard cells is 2.5 ns); the load is against the Liberty limits.

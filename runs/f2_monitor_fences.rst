@@ -1,0 +1,102 @@
+.. ==========================================================================
+.. f2_monitor_fences.rst : the flight's monitor in the lane fences
+.. ==========================================================================
+
+==========================================
+f2 The flight's monitor in the lane fences
+==========================================
+
+1 Run
+=====
+
+Run f1 placed the flight's power monitor by its connections, and the
+placer filled the delay-line array's channels with it: global routing
+stopped there on 5,041 overflows (runs/f1_flight_layout.rst, section 5).
+Run f2 gives each channel's part of the monitor to the fence of its lane
+(flow/flight/floorplan.tcl, doc/floorplan.rst, section 10). The fences
+carry the global placer's blockage charge already, so no new region is
+needed. The flight was built again from synthesis (``make final
+REVISION=flight``, eight threads, work folder build/flow/flight), with
+the base's settings of run p13 and the ECO stage of commit 4b6aed9.
+
+2 Floorplan and placement
+=========================
+
+Synthesis names only the monitor's registers by channel. The floorplan
+hook gave each other cell the channel of its neighbours on nets of at
+most 8 sinks, in 8 rounds:
+
+.. code-block:: text
+
+   Monitor channel 0: 596 cells, 10825 um2 in its lane fence
+   ...
+   Monitor channel 7: 589 cells, 10868 um2 in its lane fence
+   Monitor: 635 cells, 12608 um2 outside the fences, after 8 rounds
+
+Global placement converged, and the floorplan check passed on the placed
+database, with the macros compared against p13's routed database
+(``make check-floorplan REVISION=flight``):
+
+.. code-block:: text
+
+   utilization 0.537 (cells 2004096 um2, free 3731449 um2, band 0.50 to 0.57)
+   macros: 12 placed as in 6_final.odb
+   region lanes_0_1 density 0.552
+   region lanes_2_3 density 0.552
+   region lanes_4_5 density 0.548
+   region lanes_6_7 density 0.559
+   check_floorplan: pass
+
+The table below compares the placement and the tree with run f1 (sign-off's
+functional view, scripts/stage_timing.tcl on 4_cts.odb).
+
+=====================================  ============  ============
+Figure                                 f1            f2
+=====================================  ============  ============
+Utilization (doc/floorplan.rst)        53.6%         53.7%
+Highest lane fence density             0.525         0.559
+Worst setup slack after the tree (ns)  -1.570        -0.573
+Failing setup endpoints after the tree 7             5
+Total negative slack after the tree    -3.84         -1.70
+Worst hold slack after the tree (ns)   +0.043        +0.037
+clk spread (scripts/clock_report.tcl)  0.624         0.624
+=====================================  ============  ============
+
+The failing endpoints after the tree are lane 1's weight output
+(out_im[1], -0.57 ns), as in the base before its repair on the routes,
+and three product registers of the monitor's channel 2 (-0.27 ns to
+-0.09 ns), which now lie at the west end of the lanes 2 and 3 fence and
+take their samples through channel 0.
+
+3 Global routing
+================
+
+The first global route stopped on congestion after 24 minutes, with 470
+overflows in 432 global-routing cells (f1: 5,041), copied to
+build/exp/f2_grt1:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          697195        308998           44.32%             0 /  1 / 39
+   Metal3          955494        485285           50.79%             3 /  0 / 52
+   Metal4          907126         85889            9.47%             0 /  2 / 163
+   Metal5         1100564        115478           10.49%             4 /  1 / 216
+   Total          3660379        995650           27.20%             7 /  4 / 470
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Most congested cells lie at x = 750 to 900 um and y = 600 to 1,250 um,
+the east ends of the two channels and the Metal5 over the delay-line
+SRAMs beside them, where the nets leave the array for the lane fences.
+The nets named most often in the report are the deskew outputs
+(g_lane[*].u_lane/analysis.deskew_sample, 424 cells), the input
+registers (ch_data_q, 241), which now also feed the monitor channels of
+lanes 2 to 5 at the fences' west ends, and the monitor's results (60).
+The base's global route had no overflow on the same floorplan (run p13).
+
+Each congested cell is about one track over, so the second attempt keeps
+half of the base's layer reserve (flow/flight/pre_global_route.tcl).
+The placement and tree are kept. The flow's stamps of the earlier stages
+were renamed to the new stage hashes, since the stages' inputs did not
+change in content: the flight's settings were split into sections, one
+for each stage, and the route stage gained its own.

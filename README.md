@@ -220,7 +220,7 @@ the machine. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
-| `make views` | hand-off views of the finished block under `build/views`: abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF and GDS |
+| `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF, GDS and the SDC of each mode |
 | `make eco` | repair on the extracted routes and incremental routing in two rounds (flow/eco_extract.tcl, then flow/eco.tcl); `make final` takes its database |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
