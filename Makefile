@@ -77,7 +77,7 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL) $(REVISION_FL
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL) $(REVISION_ROUTE),Design|Routing and finishing,$(REVISION_ROUTE_CONFIG))
-ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/repair_targets.tcl,Design|Routing and finishing)
+ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/repair_targets.tcl,Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
@@ -133,20 +133,22 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	touch $@
 
 # Repair on the extracted routes and incremental routing (flow/eco.tcl),
-# in two rounds: the first reads the routed and filled database, the
-# second repairs what the first one's new routes broke. The final stage
-# takes the second round's database in place of the route stage's.
+# in three rounds: the first reads the routed and filled database, the
+# second repairs what the first one's new routes broke, and the third
+# also sizes for the kit's slew and load limits. The final stage takes
+# the third round's database in place of the route stage's.
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call restart,eco final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
+	ECO_ROUND=3 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	$(call restart,final)
-	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco_2.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco_3.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_3.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -8,7 +8,9 @@
 # only the nets whose pins changed or moved. Its first round reads
 # 5_3_fillcell.odb (the routed and filled database) and writes 5_4_eco.odb
 # beside it, and its second (ECO_ROUND = 2) repairs what the new routes of
-# the first broke, into 5_4_eco_2.odb. Run it through the flow's Makefile
+# the first broke, into 5_4_eco_2.odb. The third (ECO_ROUND = 3) also
+# sizes for the kit's slew and load limits, into 5_4_eco_3.odb. Run it
+# through the flow's Makefile
 # (make run RUN_SCRIPT=...; the project's 'make eco'), so that the flow's
 # settings hold.
 #
@@ -57,6 +59,15 @@ foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/$parasitics] {
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_slew_target 0.150
 
+# The third round also repairs the pins over the kit's slew and load
+# limits, which the timing rounds leave (flow/eco_electrical.tcl). It reads
+# the kit's limits alone, as sign-off does, without the flow's 1.0 ns slew
+# target.
+source [file join [file dirname [info script]] eco_electrical.tcl]
+if {$round >= 3} {
+    set_max_transition 100 [current_design]
+}
+
 proc figures {label} {
     puts [format "eco %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $label \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
@@ -76,7 +87,8 @@ figures "round $round, routed"
 set late_clock_nets [dict size [late_clock_sinks $clock_slew_target]]
 puts "eco round $round: $late_clock_nets clock nets with register pins over $clock_slew_target ns"
 set antenna_nets [check_antennas]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $antenna_nets == 0 && $late_clock_nets == 0} {
+set over_limits [expr {$round >= 3 ? [llength [over_limit_pins]] / 2 : 0}]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $antenna_nets == 0 && $late_clock_nets == 0 && $over_limits == 0} {
     puts "eco round $round: nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/$output.odb
     orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
@@ -128,6 +140,9 @@ global_route -start_incremental
 # Clock slew at register clock pins first, so that the timing repairs see
 # the new buffers (flow/eco_clock.tcl)
 repair_clock_sink_slew $clock_slew_target sg13g2_buf_4 80 eco${round}_
+if {$round >= 3} {
+    size_over_limits 3
+}
 
 # Setup by sizing and pin swaps only, hold by buffers at the endpoints.
 # Sizing may change a cell's footprint: the kit's buffers and gates of
