@@ -355,3 +355,59 @@ with each corner's capacitance scale, which section 2.1 showed to equal
 sign-off's on p12's routes. The slew count is against the flow's own
 1.0 ns target, which the stage does not repair (the kit's limit for
 standard cells is 2.5 ns); the load is against the Liberty limits.
+
+3.6 Sign-off after two ECO rounds
+---------------------------------
+
+The whole sign-off run on the database of the second round (``make
+signoff BASE=build/flow/p13 RECORD=1``, eight cores, 41 minutes) ended
+SIGNOFF FAIL only because three pending rows had nothing left under
+them: setup, hold, clock slew and antennas all passed. One class stayed
+open:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row megrim_dbf:antenna: remove the row
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst g_lane[1].u_lane/deskew/line.memory/A_DIN[1] 0.6487 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_synthesis/_11044_/Y 305.1 fF (at most 300)
+   FAIL  slack        39 of 40 items passed
+   FAIL  clocks       16 of 17 items passed
+   SIGNOFF FAIL megrim_dbf (not signed off): 25 passed; failed: antenna, slack, clocks; open: electrical
+
+Its figures, with p12's for comparison:
+
+===========================================  ============  ============
+Figure (sign-off)                            p12           p13, 2 rounds
+===========================================  ============  ============
+Setup slack, slow corner, functional (ns)    -0.321        +0.156
+Hold slack, fast corner, functional (ns)     -0.053        +0.020
+Setup slack, slow corner, shift (ns)         -             +1.043
+Antenna nets                                 82            0
+Pins over slew or load limits (slow)         40            2
+Register clock pins over 150 ps (typical)    1             0
+Static IR drop (worst rail)                  0.36%         0.31%
+Power (mW)                                   232.7         234.4
+Cells of the synthesis                       92,427        92,667
+Wire length (mm)                             6,736         6,827
+===========================================  ============  ============
+
+The SRAM pin over its slew limit is driven by a hold delay cell
+(dlygate4sd3_1) on a long route, which has no larger drive, and the
+load is on an inv_1 in the synthesis bank. The ECO stage gained a third
+round that sizes drivers up to the kit's limits and buffers such a load
+pin (flow/eco_electrical.tcl). On the second round's database it sized
+the inverter to inv_2 and put a buf_2 beside A_DIN[1], after which its
+own view found no pin over a limit (build/exp/ecosz, t3). The rounds
+before it are unchanged, so the ECO stamp was renamed to the new stage
+hash and the third round was run with the Makefile's own command.
+
+The project's own checks on the same database: the floorplan check, the
+four-state simulation and the scan shift simulation through all nine
+chains passed. The clock report failed its own skew target for clk
+(0.771 ns against 0.30 ns on the placement estimate, doc/spec.rst,
+section 2); the insertion delay (3.950 ns) and pclk (0.216 ns) met
+theirs. The spread runs between trajectory capture registers of
+u_sequencer (traj_word[127] at 3.179 ns, traj_word[254] at 3.950 ns).
+Sign-off's setup and hold pass with it.
