@@ -180,12 +180,12 @@ give.
      - e12_eco_sizing.rst
 
    * - p13
-     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in 8 iterations; ECO round 1 not finished
-     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes), -0.895 (routed, ECO's extracted view)
-     - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow), -7.64 (routed)
-     - -0.034 after the tree, -0.270 fast on the global routes (flow), -0.071 routed; 1,280 hold buffers at the tree, 248 on the global routes
+     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in 8 iterations; ECO in three rounds; whole sign-off after two rounds (section 3.6)
+     - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes), -0.895 (routed, ECO's extracted view), +0.156 (ECO rounds 1 to 3; sign-off after round 2)
+     - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow), -7.64 (routed), 0.00 (ECO)
+     - -0.034 after the tree, -0.270 fast on the global routes (flow), -0.071 routed, +0.020 fast after ECO round 2 (sign-off); 1,280 hold buffers at the tree, 248 on the global routes, 60 in the ECO
      - 2 (first attempt), 0 (second to fourth)
-     - 0 router violations; 78 antenna nets
+     - 0 router violations; 78 antenna nets routed, 0 after ECO round 2 (sign-off); 2 pins over slew or load limits after round 2, 0 after round 3 (ECO's view)
      - 1.899 (placed)
      - p13_corner_rc.rst
    * - f1
@@ -197,6 +197,15 @@ give.
      - -
      - 1.999 (placed)
      - f1_flight_layout.rst
+   * - f2
+     - flight revision, the monitor's channels in the lane fences; floorplan check passed; global routing: 470 overflows (full reserve), then 0 initial and 4 after the repair (half reserve, GRT-0232)
+     - -0.573 (tree, sign-off's view), -0.055 (global route, flow, after repair)
+     - -1.70 (tree)
+     - +0.037 after the tree
+     - 470, then 4
+     - -
+     - 2.004 (placed)
+     - f2_monitor_fences.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

@@ -100,3 +100,25 @@ The placement and tree are kept. The flow's stamps of the earlier stages
 were renamed to the new stage hashes, since the stages' inputs did not
 change in content: the flight's settings were split into sections, one
 for each stage, and the route stage gained its own.
+
+4 Second global route: half the reserve
+========================================
+
+With half of the base's layer reserve on every layer (Metal2 0.15,
+Metal3 0.10, Metal4 and Metal5 0.05; flow/flight/pre_global_route.tcl of
+commit 28ac29a), the initial
+global route of the same placement and tree ended without overflow. The
+repair on the global routes then read 720 setup endpoints failing in the
+flow's view and repaired them to -0.055 ns, and buffered 257 hold
+endpoints. Its incremental global route of the repaired nets stopped on
+4 overflows (GRT-0232), again at the array's east end, and the router
+advised (GRT-0704) a reserve of 0% on the layers that still kept 5%,
+Metal4 and Metal5. No route database was written. The logs of this
+attempt lay in the machine's build cache, which did not survive a
+change of machine; the figures above are those read from them at the
+time.
+
+The third attempt keeps the reserve of the second on Metal2 (0.15) and
+Metal3 (0.10) and sets none on Metal4 and Metal5 (commit ca97d8c), since
+the two upper layers ran at about 10% of their capacity in the first
+attempt and the overflow there was local to the array's edge.
