@@ -10,69 +10,50 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout in the frozen outline, run p12: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p12_layout.png)
 
-**Status: not signed off.** No whole sign-off run of the current flow has
-ended; the latest, on run p12, ended SIGNOFF OPEN. The RTL passes its
-testbench (twelve runs and a clock-gate bench, 100% of lines and 99.8% of
-branches, 29 of 30 and 20 of 20 mutants caught). One change followed the
-freeze: the trajectory delivery is decoded per lane pair a cycle early
-(doc/spec.rst, section 11), which moves no entry in time.
+**Status: not signed off.** The base revision's latest whole sign-off
+run (run p13 after two rounds of the ECO stage, runs/p13_corner_rc.rst,
+section 3.6, commit 710c933) ended with 25 checks passing and one class
+open: two pins over the kit's slew and load limits at the slow corner.
+Setup (+0.156 ns at the slow corner), hold (+0.020 ns at the fast
+corner), antennas (0 nets), clock slew, DRC and LVS passed there. The
+ECO stage's third round, which sizes and buffers for those limits, read
+no pin over a limit in its own view; the whole chain is being rebuilt
+from a clean checkout for its sign-off. The flight revision is placed
+but not routed (runs/f2_monitor_fences.rst). The RTL passes its
+testbench (twelve runs and a clock-gate bench, 100% of lines and 99.8%
+of branches, 29 of 30 and 20 of 20 mutants caught).
 
 * Run p12 (runs/p12_slew_target.rst) took the frozen netlist to GDS in the
-  frozen outline. Its whole sign-off run ended SIGNOFF OPEN with 25 checks
-  passing, DRC (main deck) and LVS clean and IR drop at 0.15% on VDD and
-  0.36% on VSS. It missed setup at the slow corner (-0.321 ns on 35
-  endpoints), hold (-0.053 ns on 5), slew and load at SRAM pins (7 and 33
-  pins), clock slew (1 pin) and antennas (82 nets).
-* The main cause of the setup misses was found (runs/p13_corner_rc.rst,
-  section 2.1): sign-off times the slow corner with 12% more wire
-  capacitance and the fast corner with 12% less, while every estimate of
-  the flow was nominal. On p12's routes the flow's own extraction read
-  +0.044 ns where sign-off read -0.321 ns. The flow now scales each
-  corner's wires the same way (flow/layer_rc.tcl).
-* The repair stage on the extracted routes (flow/eco.tcl) now reads each
-  corner's parasitics and matches sign-off to the picosecond. It sizes
-  cells and swaps pins for setup, buffers hold endpoints, places antenna
-  diodes on the detailed routes and routes only what changed, in two
-  rounds, and is part of the chain that `make final` runs. On p12's
-  routes (run e12b, runs/e12_eco_sizing.rst) sign-off then read setup
-  -0.151 ns on 2 endpoints, every hold item met and 3 antenna nets. The
-  SRAM pin misses stayed, since the stage adds no buffer.
-* Run p13 (runs/p13_corner_rc.rst) rebuilds the block from synthesis
-  with each class fixed at its cause: the corner wires and margins
-  derived from p12, the capture registers set at their SRAM pins and a
-  buffer at each memory enable, hold repaired again after the antenna
-  diodes, a 60% antenna margin on the global routes and the ECO stage in
-  the chain. After the tree it read -0.108 ns (1 endpoint) and hold
-  -0.034 ns in sign-off's view, where p12 read -0.128 ns with nominal
-  wires. Its first global route stopped on 2 overflows from buffers in a
-  10.45 um gap between stacked SRAMs, which is now a hard blockage. Two
-  more attempts stopped on an inconsistent parasitics state in a hold
-  repair after the antenna diodes, which is now dropped in favour of the
-  ECO stage's. The fourth route stage ended with no overflow and read
-  -0.508 ns and hold -0.270 ns on the global routes in the flow's
-  pessimistic view. Detailed routing ended without violations, with 78
-  antenna nets. The ECO's extracted view, which equals sign-off's, read
-  setup -0.895 ns on 26 endpoints (the register file's read decode on
-  buf_1 fanout trees) and hold -0.071 ns, with loads over the limits down
-  from 32 SRAM pins to 2. The ECO could size only 2 cells, since it keeps
-  each cell's footprint and the kit's buffers change footprint with
-  drive; its rounds and p13's sign-off did not end in this session.
+  frozen outline and ended SIGNOFF OPEN: setup -0.321 ns at the slow
+  corner on 35 endpoints, hold -0.053 ns on 5, slew and load at SRAM pins
+  (7 and 33 pins), clock slew (1 pin) and antennas (82 nets).
+* Run p13 (runs/p13_corner_rc.rst) rebuilt the block from synthesis with
+  each class fixed at its cause: each corner's wires scaled as sign-off
+  scales them (flow/layer_rc.tcl; the flow had read p12's routes
+  +0.044 ns where sign-off read -0.321 ns), stage margins derived from
+  p12, the SRAM capture registers set at their pins and a buffer at each
+  memory enable, a 60% antenna margin on the global routes, and the
+  repair on the extracted routes (flow/eco.tcl) as a stage of the chain.
+  Its global route had no overflow and its detailed route no violation.
+  The ECO stage's first round sized cells (changing footprint), buffered
+  24 register clock pins over 0.150 ns, placed 183 antenna diodes and 53
+  hold buffers and routed the changed nets: setup went from -0.895 ns on
+  26 endpoints to +0.156 ns; its second round closed hold (+0.020 ns) and
+  the last antenna nets.
 * The flight revision's power monitor is specified (doc/spec.rst,
   section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
   RTL and testbench patches in eco/. Its bench passes (`make
   flight-bench`: 12 runs, 100% of lines, 465 of 466 branches, 29 of 30
   mutants). Its netlist has 97,989 cells, 5.7% more than the base's
   (run f1, runs/f1_flight_layout.rst). Placed in the base's floorplan
-  (`make final REVISION=flight`) it fills 53.6% by doc/floorplan.rst's
-  definition, with the macros where the base has them and every lane
-  fence at or below 0.525, and its floorplan check passes. The monitor's
-  own fences made global placement diverge, so it is placed by its
-  connections, 86.6% of it by the delay-line array. After the tree it
-  reads -1.570 ns on 7 endpoints in sign-off's view, all in the monitor's
-  accumulators, which the placer spread without a fence; hold is met.
-  Its global route stopped on 5,041 overflows over the delay-line array's
-  west column, where the unfenced monitor crowds the channels, so the
-  flight is not routed.
+  (`make final REVISION=flight`) with each channel's part of the monitor
+  in its lane's fence (run f2), it fills 53.7% by doc/floorplan.rst's
+  definition with every lane fence at or below 0.559, and its floorplan
+  check passes. After the tree it reads -0.573 ns on 5 endpoints in
+  sign-off's view. Its global route stopped on 470 overflows at the
+  delay-line array's east end with the base's layer reserve, and on 4
+  after the repair with half of it; the third attempt keeps no reserve on
+  Metal4 and Metal5.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -157,9 +138,15 @@ generator, not a check.
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The free branch of `clk` spreads over 0.771 ns after p13's tree,
-  against a target of 0.30 ns (scripts/clock_report.tcl); the latest
-  sinks are the trajectory capture registers now set at their SRAM pins.
+* The own clock report fails its own skew target: the arrivals of `clk`
+  spread over 0.771 ns after p13's tree (3.179 to 3.950 ns over 14,231
+  registers and 20 SRAM clock pins), against 0.30 ns (doc/spec.rst,
+  section 2; scripts/clock_report.tcl). Insertion (3.950 ns against
+  4.0 ns) and `pclk` (0.216 ns) meet theirs. The trees of p6 (1.74 ns),
+  p9 (0.724 ns), p12 (0.698 ns) and p13 (0.771 ns) all missed it; the
+  spread covers the whole 2.9 mm die, not a few sinks, so it needs a
+  different tree (an own trunk), which no run has tried. Sign-off's setup
+  and hold, which count the actual arrivals of each path, pass with it.
 * In p11 the repair on the global routes left drive-1 gates on routes of
   about 200 fF: the worst setup path at sign-off (synthesis bank,
   -1.98 ns) ran through two of them. Run p12 repairs to a 1.0 ns slew
@@ -168,11 +155,12 @@ generator, not a check.
 * The repair on the extracted routes sizes cells and swaps pins but adds
   no buffer for setup: with buffering, a new net has no extracted
   parasitics, and the placement estimate set ahead of the extraction stops
-  the incremental global route (EST-0104). Each round routes the resized
-  cells' nets again, which gave back part of the gain on p12's routes
-  (runs/e12_eco_sizing.rst, section 5).
-* The route stage leaves antenna nets (82 in p12), which the ECO stage
-  takes down with diodes on the detailed routes (3 left on p12's routes).
+  the incremental global route (EST-0104). It buffers only hold
+  endpoints, register clock pins and, in its third round, load pins whose
+  driver has no larger cell.
+* The route stage leaves antenna nets (78 in p13), which the ECO stage
+  takes down with diodes on the detailed routes (0 left after p13's
+  second round).
 * The abstract LEF of `make views` (from p11) blocks every layer over the
   whole outline, the keep-out included (doc/integration.rst, section 6).
 * The kit's extra DRC decks ran clean on p11's GDS; whole runs from p12 on
@@ -212,16 +200,16 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's synthesized netlist, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit b217537 with an empty HOME and
-`NUM_CORES=6`, passed in 21 minutes 44 seconds while flow runs shared
-the machine. Other targets:
+`.ci/run` on a clean clone of commit 710c933 with an empty HOME and
+`NUM_CORES=4`, passed in 19 minutes 59 seconds while two flow runs of
+eight threads shared the machine. Other targets:
 
 | Target | Action |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
 | `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF, GDS and the SDC of each mode |
-| `make eco` | repair on the extracted routes and incremental routing in two rounds (flow/eco_extract.tcl, then flow/eco.tcl); `make final` takes its database |
+| `make eco` | repair on the extracted routes and incremental routing in three rounds (flow/eco_extract.tcl, then flow/eco.tcl; the third also sizes and buffers for the kit's slew and load limits, flow/eco_electrical.tcl); `make final` takes its database |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
