@@ -59,8 +59,15 @@ Worst setup slack after the tree (ns)  -1.570        -0.573
 Failing setup endpoints after the tree 7             5
 Total negative slack after the tree    -3.84         -1.70
 Worst hold slack after the tree (ns)   +0.043        +0.037
-clk spread (scripts/clock_report.tcl)  0.624         0.624
+clk spread (scripts/clock_report.tcl)  0.624         0.810 (*)
 =====================================  ============  ============
+
+(*) Read again on the tree database of the rebuild of section 5, whose
+setup and hold figures equal those above to the picosecond: clk spreads
+from 3.342 to 4.152 ns over 15,048 registers and 20 SRAM clock pins
+(latest insertion 4.152 ns, over the own 4.0 ns), pclk over 0.160 ns.
+The 0.624 ns first entered here for f2 was not reproduced and is
+withdrawn.
 
 The failing endpoints after the tree are lane 1's weight output
 (out_im[1], -0.57 ns), as in the base before its repair on the routes,
