@@ -198,11 +198,11 @@ give.
      - 1.999 (placed)
      - f1_flight_layout.rst
    * - f2
-     - flight revision, the monitor's channels in the lane fences; floorplan check passed; global routing: 470 overflows (full reserve), then 0 initial and 4 after the repair (half reserve, GRT-0232)
-     - -0.573 (tree, sign-off's view), -0.055 (global route, flow, after repair)
-     - -1.70 (tree)
-     - +0.037 after the tree
-     - 470, then 4
+     - flight revision, the monitor's channels in the lane fences; floorplan check passed; global routing: 470 overflows (full reserve), then 0 initial and 4 after the repair (half reserve, GRT-0232), then 0 before and after the repair (no reserve on Metal4 and Metal5)
+     - -0.573 (tree, sign-off's view), -0.055 (second global route, flow, after repair), -0.558 (third global route, flow, after repair and diodes)
+     - -1.70 (tree), -13.47 (third global route, flow)
+     - +0.037 after the tree, +0.016 on the third global route (flow)
+     - 470, then 4, then 0
      - -
      - 2.004 (placed)
      - f2_monitor_fences.rst

@@ -129,3 +129,60 @@ The third attempt keeps the reserve of the second on Metal2 (0.15) and
 Metal3 (0.10) and sets none on Metal4 and Metal5 (commit ca97d8c), since
 the two upper layers ran at about 10% of their capacity in the first
 attempt and the overflow there was local to the array's edge.
+
+5 Third global route: no reserve on Metal4 and Metal5
+======================================================
+
+The flight was rebuilt from a clean checkout of commit 710c933 (``make
+final REVISION=flight NUM_CORES=8``, work folder build/flow/flight) on a
+new machine, beside the base's rebuild. Its synthesis, placement and
+tree equal the first attempt's: the same setup and hold after the tree
+to the picosecond (scripts/stage_timing.tcl on 4_cts.odb). With the
+reserve of commit ca97d8c (Metal2 0.15, Metal3 0.10, Metal4 and Metal5
+none), the global route ended without overflow, before and after the
+repair, in 69 minutes (5_1_grt.log):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          844074        330318           39.13%             0 /  0 /  0
+   Metal3         1102340        483614           43.87%             0 /  0 /  0
+   Metal4         1055218         65823            6.24%             0 /  0 /  0
+   Metal5         1250824         93147            7.45%             0 /  0 /  0
+   Total          4252456        972902           22.88%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9351129 um
+   [INFO RSZ-0094] Found 667 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 519 buffers.
+   [INFO RSZ-0051] Resized 1116 instances: 1116 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0046] Found 263 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 252 hold buffers.
+   [INFO GRT-0015] Inserted 667 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -0.558
+   worst slack min 0.016
+   tns max -13.468
+
+The base's rebuild, on its own reserve (Metal2 0.3, Metal3 0.2, Metal4
+and Metal5 0.1), in the same session:
+
+=====================================  ==================  ==================
+Global route                           base (p13 rebuild)  flight (f2, third)
+=====================================  ==================  ==================
+Metal2 usage                           43.92%              39.13%
+Metal3 usage                           47.66%              43.87%
+Metal4 usage                           7.81%               6.24%
+Metal5 usage                           8.44%               7.45%
+Overflow                               0                   0
+Wire length (m)                        8.911               9.351
+Setup endpoints repaired               458                 667
+Setup WNS after repair (flow, ns)      -0.508              -0.558
+Setup TNS after repair (flow, ns)      -3.86               -13.47
+Hold WNS after repair (flow, ns)       -0.270              +0.016
+Design area (flow, um2)                -                   3,273,503 (62%)
+=====================================  ==================  ==================
+
+The usage percentages count each layer's capacity after its reserve,
+so they do not compare directly between the two. The flow's view at
+global route is pessimistic against sign-off's (runs/p13_corner_rc.rst,
+section 3.2); the base went from -0.508 ns there to -0.895 ns routed
+and +0.156 ns after the ECO stage.
