@@ -203,7 +203,7 @@ give.
      - -1.70 (tree), -13.47 (third global route, flow)
      - +0.037 after the tree, +0.016 on the third global route (flow)
      - 470, then 4, then 0
-     - -
+     - third attempt: 0 router violations after 10 iterations; 143 antenna nets
      - 2.004 (placed)
      - f2_monitor_fences.rst
 

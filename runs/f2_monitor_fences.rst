@@ -186,3 +186,16 @@ so they do not compare directly between the two. The flow's view at
 global route is pessimistic against sign-off's (runs/p13_corner_rc.rst,
 section 3.2); the base went from -0.508 ns there to -0.895 ns routed
 and +0.156 ns after the ECO stage.
+
+6 Detailed routing
+==================
+
+Detailed routing of the third attempt's global routes ended with no
+router violation after 10 iterations (5_2_route.log; base p13: 8), in
+3 h 36 min on eight threads at a lower priority than the base's run,
+with a peak of 7.4 GB. The violations after the iterations ran 62,001,
+32,475, 29,127, 1,264, 676, 252, 68, 56 (base: 43,357 after the first).
+It left 143 antenna nets (base: 78) for the ECO stage, which started on
+the routed and filled database; its rounds had not ended when the
+session stopped, so the flight has no routed timing, no sign-off run
+and no views.
