@@ -180,7 +180,7 @@ give.
      - e12_eco_sizing.rst
 
    * - p13
-     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in 8 iterations; ECO in three rounds; whole sign-off after two rounds (section 3.6)
+     - from synthesis: corner wires, SRAM pin strip, delivery flags, ECO in the chain; global routes in four attempts; detailed routing in 8 iterations; ECO in three rounds; whole sign-off after two rounds (section 3.6); rebuilt from a clean checkout of commit 710c933, whole sign-off after three rounds: SIGNOFF PASS (section 3.8)
      - -0.386 (placed, sign-off's view), -0.108 (tree), -0.508 (global route, flow, after diodes), -0.895 (routed, ECO's extracted view), +0.156 (ECO rounds 1 to 3; sign-off after round 2)
      - -2.35 (placed), -0.11 (tree), -3.86 (global route, flow), -7.64 (routed), 0.00 (ECO)
      - -0.034 after the tree, -0.270 fast on the global routes (flow), -0.071 routed, +0.020 fast after ECO round 2 (sign-off); 1,280 hold buffers at the tree, 248 on the global routes, 60 in the ECO

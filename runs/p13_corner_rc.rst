@@ -457,3 +457,41 @@ The third round (5_4_eco_3.log) did what section 3.6 describes:
 
 The electrical row left signoff/pending before the sign-off run, since
 nothing was expected under it.
+
+3.8 Sign-off of the rebuild
+---------------------------
+
+The two parts of ``make signoff`` ran side by side on the rebuilt
+database: ``make own-checks`` on two threads, and ``signoff run
+signoff/megrim_dbf.toml -D base=build/flow/base --out
+build/signoff/megrim_dbf -j 12 --record`` (33 minutes, beside the
+flight's detailed route at a lower priority). The sign-off run passed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   SIGNOFF PASS megrim_dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (runs/signoff.csv) equal those of section 3.6 where the
+third round changed nothing: setup +0.156 ns at the slow corner in the
+functional mode and +1.043 ns in the shift mode, hold +0.020 ns at the
+fast corner in both, power 234.4 mW, static IR drop 0.15% on VDD
+(1.84 mV) and 0.31% on VSS (3.71 mV), 6.827 m of wire, 92,667 cells of
+the synthesis.
+
+The own checks (build/signoff/base_own.log): the floorplan check on the
+run's 3_place.odb passed (utilization 0.509), the clock report on its
+4_cts.odb failed its own skew target as in section 3.1 (clk 0.771 ns
+against 0.30 ns; insertion 3.950 ns and pclk 0.216 ns met), the
+four-state simulation passed (1,765 cycles, 395 beam samples) and the
+scan shift simulation passed on 6_final.odb through all nine chains
+(256 bits compared in each). ``make signoff`` therefore exits with an
+error, from the clock report alone.

@@ -8,20 +8,26 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout in the frozen outline, run p12: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p12_layout.png)
+![Routed layout of run p13 (rebuilt from a clean checkout): lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p13_layout.png)
 
-**Status: not signed off.** The base revision's latest whole sign-off
-run (run p13 after two rounds of the ECO stage, runs/p13_corner_rc.rst,
-section 3.6, commit 710c933) ended with 25 checks passing and one class
-open: two pins over the kit's slew and load limits at the slow corner.
-Setup (+0.156 ns at the slow corner), hold (+0.020 ns at the fast
-corner), antennas (0 nets), clock slew, DRC and LVS passed there. The
-ECO stage's third round, which sizes and buffers for those limits, read
-no pin over a limit in its own view; the whole chain is being rebuilt
-from a clean checkout for its sign-off. The flight revision is placed
-but not routed (runs/f2_monitor_fences.rst). The RTL passes its
-testbench (twelve runs and a clock-gate bench, 100% of lines and 99.8%
-of branches, 29 of 30 and 20 of 20 mutants caught).
+**Status: the base revision is signed off (SIGNOFF PASS); the flight revision is not
+signed off, and release 1.0 is not made.** The base revision was rebuilt
+from a clean checkout (commit 710c933, `make final` then the two parts of
+`make signoff` side by side, eight threads; run p13,
+runs/p13_corner_rc.rst, section 3.7) and its whole sign-off run ended
+`SIGNOFF PASS megrim_dbf: 29 passed`, with signoff/pending empty. Setup +0.156 ns at the slow corner, hold +0.020 ns at the
+fast corner, no antenna net, no pin over a slew or load limit, DRC and
+LVS clean (SRAMs as the kit's black boxes; the kit's extra DRC decks
+not run, as sign-off leaves them out above 10,000 cells), 234.4 mW. Of the project's own checks on the same
+run, the floorplan check (on its placed database), the four-state
+simulation and the scan shift simulation through all nine chains of
+6_final.odb pass; **the clock report fails its
+own skew target** (clk spread 0.771 ns against 0.30 ns, Known
+weaknesses). The flight revision is routed without overflow and without
+router violations (runs/f2_monitor_fences.rst, section 5); its ECO stage
+had not ended, and it has no sign-off run and no views. The RTL passes its testbench
+(twelve runs and a clock-gate bench, 100% of lines and 99.8% of
+branches, 29 of 30 and 20 of 20 mutants caught).
 
 * Run p12 (runs/p12_slew_target.rst) took the frozen netlist to GDS in the
   frozen outline and ended SIGNOFF OPEN: setup -0.321 ns at the slow
@@ -39,7 +45,10 @@ of branches, 29 of 30 and 20 of 20 mutants caught).
   24 register clock pins over 0.150 ns, placed 183 antenna diodes and 53
   hold buffers and routed the changed nets: setup went from -0.895 ns on
   26 endpoints to +0.156 ns; its second round closed hold (+0.020 ns) and
-  the last antenna nets.
+  the last antenna nets, and left two pins over the kit's slew and load
+  limits (sign-off after two rounds, section 3.6); its third round sized
+  one inverter up and buffered one SRAM data pin behind a hold delay cell
+  (flow/eco_electrical.tcl), after which none was over.
 * The flight revision's power monitor is specified (doc/spec.rst,
   section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
   RTL and testbench patches in eco/. Its bench passes (`make
@@ -52,8 +61,12 @@ of branches, 29 of 30 and 20 of 20 mutants caught).
   check passes. After the tree it reads -0.573 ns on 5 endpoints in
   sign-off's view. Its global route stopped on 470 overflows at the
   delay-line array's east end with the base's layer reserve, and on 4
-  after the repair with half of it; the third attempt keeps no reserve on
-  Metal4 and Metal5.
+  after the repair with half of it; the third attempt, with no reserve on
+  Metal4 and Metal5, routed without overflow before and after the repair
+  (-0.558 ns and hold +0.016 ns in the flow's view, against the base's
+  -0.508 ns and -0.270 ns there). Its detailed routing ended with no router violation after 10 iterations
+  (3 h 36 min at a lower priority beside the base), with 143 antenna nets
+  for the ECO stage, which had not ended when this session stopped.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -66,16 +79,14 @@ measured figures. Each figure names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: -0.151 ns at the slow corner on 2 endpoints (TNS -0.29 ns) after two ECO rounds on p12's routes | e12b |
-| | | after the tree, sign-off's view with each corner's wires: -0.108 ns (1 endpoint); global routes -0.508 ns (flow's view); routed, ECO's extracted view: -0.895 ns on 26 endpoints, hold -0.071 ns | p13 |
-| | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns), typical and fast met | p12 |
-| Hold | slow and fast corners | routed, sign-off: every hold item met in both modes at all three corners | e12b |
-| | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints), -0.005 ns at the typical corner (1) | p12 |
-| Cells | about 31,000 (about 33,500 with the flight's monitor) | base 92,401 logic cells; the flight's monitor 5,349 more in a trial synthesis (5.8%). The locked ceiling is 200,000 cells (doc/spec.rst, section 10) | p9, flight trial |
-| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um (50.8% with p12's slew repair) | p10, p11, p12 |
-| Static IR drop | 2% per rail | 0.153% on VDD, 0.358% on VSS; 0.18% on VDD and on VSS in p11, fed at the chip's strap crossings (doc/integration.rst) | p12, p11 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | p12: global routing without overflow, detailed routing without router violations on Metal2 to Metal5; sign-off routing check passed; LVS clean; DRC clean on the main deck (extra decks left out); 82 antenna nets not repaired | p12 |
-| | | p11: sign-off routing check passed; LVS clean; DRC clean on the main and the six extra decks; 127 antenna nets not repaired | p11 |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns at the slow corner in the functional mode, +1.043 ns in the shift mode (p13 after two ECO rounds: the same +0.156 ns) | p13 rebuild, commit 710c933 |
+| | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns) | p12 |
+| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner, every hold item met in both modes | p13 rebuild, commit 710c933 |
+| | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints) | p12 |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | base 92,641 cells by sign-off's size check (92,401 logic cells at the freeze, run p9); the flight's netlist 97,989 cells, 5.7% more than the base's (run f1). The locked ceiling is 200,000 cells (doc/spec.rst, section 10) | p13 rebuild, f1 |
+| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um; 50.9% after p13's placement repair (scripts/check_floorplan.tcl on 3_place.odb) | p10, p13 rebuild |
+| Static IR drop | 2% per rail | 0.15% on VDD (1.84 mV), 0.31% on VSS (3.71 mV), fed at the chip's strap crossings (doc/integration.rst) | p13 rebuild, commit 710c933 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing and every ECO round without router violations on Metal2 to Metal5; sign-off's routing and antenna checks passed; DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean | p13 rebuild, commit 710c933 |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
 
 The cell count is 3.0 times the estimate. The four sub-bands are
