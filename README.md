@@ -68,7 +68,9 @@ branches, 29 of 30 and 20 of 20 mutants caught).
   (3 h 36 min at a lower priority beside the base), with 143 antenna nets
   for the ECO stage, which had not ended when this session stopped.
 
-Every miss stands in `signoff/pending` with its figure and cause.
+signoff/pending is empty for the base revision. The misses that remain are
+the own clock report's skew target and the flight revision's layout and
+sign-off, listed under Known weaknesses and above.
 
 ## Targets
 
