@@ -220,7 +220,8 @@ own-checks: final
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	scripts/xprop_sim.sh || status=1; \
+	$(if $(filter flight,$(REVISION)),$(MAKE) --no-print-directory flight-src >/dev/null && \
+	    DESIGN_JSON=$(FLIGHT)/design.json XPROP_OUT=build/xprop_flight) scripts/xprop_sim.sh || status=1; \
 	scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
 	exit $$status
 
@@ -237,7 +238,8 @@ signoff: final
 # Hand-off views
 # ==========================================================================
 
-# Abstract LEF, a Liberty timing model for each corner, the routed netlist,
+# Abstract LEF (obstructing Metal1 to TopMetal1 outside the keep-out), a
+# Liberty timing model for each corner, the routed netlist,
 # its parasitics, the GDS and the constraints of each mode of the finished
 # block, under build/views/REVISION. Each timing model is written in a
 # session of its own: with several corners loaded, the fast model takes
@@ -255,6 +257,7 @@ views: final
 	    cp $(RESULTS)/megrim_dbf_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
+	scripts/abstract_obs.py $(VIEWS)/megrim_dbf.lef flow/config.mk
 	cp constraints/megrim_dbf_common.sdc constraints/megrim_dbf_func.sdc constraints/megrim_dbf_shift.sdc $(VIEWS)/
 
 # ==========================================================================

@@ -5,10 +5,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xprop
+# DESIGN_JSON names the revision's sources (build/flight/design.json for
+# the flight revision, made by make flight-src)
+design=${DESIGN_JSON:-design.json}
+out=${XPROP_OUT:-build/xprop}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # Elaborated RTL in plain Verilog, since Icarus reads only part of the
 # SystemVerilog that the RTL uses. Processes stay processes, so X
