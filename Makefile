@@ -77,7 +77,7 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(FLOORPLAN_TCL) $(REVISION_FL
 PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placement)
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL) $(REVISION_ROUTE),Design|Routing and finishing,$(REVISION_ROUTE_CONFIG))
-ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/repair_targets.tcl,Design|Routing and finishing)
+ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/eco_placement.tcl flow/repair_targets.tcl,Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
