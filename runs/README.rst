@@ -206,6 +206,15 @@ give.
      - third attempt: 0 router violations after 10 iterations; 143 antenna nets
      - 2.004 (placed)
      - f2_monitor_fences.rst
+   * - t1
+     - clock tree stage only, on p13's placed database: spread of clk by branch; repair_clock_nets at 250 um (spread 1.732 ns) and a leaf balance (4,006 buffers in its first round, stopped), both rejected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - t1_clock_spread.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

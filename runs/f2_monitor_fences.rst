@@ -195,7 +195,66 @@ router violation after 10 iterations (5_2_route.log; base p13: 8), in
 3 h 36 min on eight threads at a lower priority than the base's run,
 with a peak of 7.4 GB. The violations after the iterations ran 62,001,
 32,475, 29,127, 1,264, 676, 252, 68, 56 (base: 43,357 after the first).
-It left 143 antenna nets (base: 78) for the ECO stage, which started on
-the routed and filled database; its rounds had not ended when the
-session stopped, so the flight has no routed timing, no sign-off run
-and no views.
+It left 143 antenna nets (base: 78) for the ECO stage.
+
+7 ECO stage, first attempt
+==========================
+
+The ECO stage of commit 8779262 was started on the routed and filled
+database in the next session. The extracted routes read far worse than
+the flow's view at global route (-0.558 ns):
+
+::
+
+   eco round 1, routed: setup wns -3.105 ns tns -161.98 ns, hold wns -0.182 ns tns -1.79 ns
+   eco round 1, routed: slew 971, load 11 violations
+
+The worst endpoint was a deskew SRAM data pin,
+``g_lane[1].u_lane/deskew/line.memory/A_DIN[5]``, behind a hold delay
+cell that drove 0.69 pF with a 4.3 ns slew. Its net also carried
+``sram_antenna_233``, the SRAM edge diode of that pin, which the
+legalization before the global route had left 309 um from the pin, so the
+route ran there and back. Over the database 227 of the 2,960 SRAM edge
+diodes sat more than 50 um from the nearest pin of their net, up to
+315 um (base p13: 178). Behind it came the monitor's product registers of
+every channel at -1.5 to -1.9 ns, on the broadcast of the sample enable
+from ``ch_valid_q`` and ``u_cadence.running`` through drive-1 and drive-2
+buffers on 0.1 to 0.42 pF.
+
+The first round sized 47 cells and swapped pins on 31, which read
++0.025 ns on the old parasitics, added 96 hold buffers and 302 diodes,
+and routed 687 nets again. On its own extraction it then read worse:
+
+::
+
+   eco round 1, after the repair: setup wns -4.465 ns tns -427.18 ns, hold wns -0.223 ns tns -0.94 ns
+
+The cause is the legalization of the sized cells. Comparing the placed
+instances before and after the round (build/exp/disp), 8 of the 263
+changed masters had moved more than 10 um, and ``_1108_``, the inverter
+that drives the sample enable, moved 176 um when it was sized from drive 8
+to drive 16. Its input net from ``ch_valid_q`` went from 0.03 pF to
+0.80 pF, and the monitor's product registers fell to -4.5 ns. The cell
+density within 20 um of its old site is 1.00, in the channel of the
+delay-line column that holds the input registers, the deskew logic and
+the monitor's channels. The hold delay cell of the SRAM pin above moved
+122 um in the same way. In all three rounds of the base's p13 ECO no
+sized cell moved more than 0.5 um, so the base never met this.
+
+The second round was stopped. The ECO stage now bounds the moves
+(flow/eco_placement.tcl, commit 0bea813):
+
+* A sized cell that the legalization moves more than 10 um goes back to
+  its old master and site, and the cells that moved are legalized again
+  around it.
+* With the fill out, each SRAM edge diode more than 50 um from its pin is
+  set in front of the pin again and keeps the new site only if that is
+  nearer the pin.
+
+On a copy of the routed database (build/exp/flight_eco/guard_test.tcl),
+with ``_1108_`` sized up by hand, the inverter went back to its site and
+drive, 310 diodes were set in front of their pins, 232 kept the nearer
+site, and ``sram_antenna_233`` came to 76 um from its pin.
+
+The change is in the ECO stage of both revisions, so the base's ECO stage
+was run again from p13's routes beside the flight's.

@@ -97,20 +97,22 @@ puts "arrivals    late, slow corner, with the constraints' derating"
 # Clock network trace
 # ==========================================================================
 
-# Sinks by kind, their inversion, and loads that are neither tree nor sink
+# Sinks by kind, their inversion, the clock gate whose branch each hangs
+# on, and loads that are neither tree nor sink
 proc trace_clock {clock} {
     set sinks    {register {} sram {}}
     set inverted {}
+    set branch   {}
     set stray    {}
     set drivers  {}
     foreach source [get_property $clock sources] {
-        lappend drivers [list $source 0]
+        lappend drivers [list $source 0 ungated]
     }
     set seen {}
 
     while {[llength $drivers] > 0} {
         set drivers [lassign $drivers entry]
-        lassign $entry driver parity
+        lassign $entry driver parity gate
         foreach load [get_fanout -from $driver -pin_levels 1] {
             if {$load eq $driver || [dict exists $seen $load]} {
                 continue
@@ -126,19 +128,21 @@ proc trace_clock {clock} {
             if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]
                                 || $cell_name in $::gate_cells)} {
                 set flip [expr {$parity ^ [get_property $cell is_inverter]}]
+                set below [expr {$cell_name in $::gate_cells ? [get_full_name $instance] : $gate}]
                 foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                    lappend drivers [list $output $flip]
+                    lappend drivers [list $output $flip $below]
                 }
             } elseif {[get_property $load is_register_clock]} {
                 set kind [expr {$cell ne "" && [get_property $cell is_memory] ? "sram" : "register"}]
                 dict lappend sinks $kind $load
                 dict set inverted $load $parity
+                dict set branch $load $gate
             } else {
                 lappend stray $load
             }
         }
     }
-    return [dict create sinks $sinks inverted $inverted stray $stray]
+    return [dict create sinks $sinks inverted $inverted branch $branch stray $stray]
 }
 
 # Latency of a sink, from the clock edge that reaches it as a rising edge
@@ -152,7 +156,7 @@ proc sink_latency {pin inverted edges} {
 
 proc spread_line {label latencies} {
     if {[llength $latencies] == 0} {
-        return [format "  %-10s %6d" $label 0]
+        return [format "  %-24s %6d" $label 0]
     }
     set sorted [lsort -real $latencies]
     set total 0.0
@@ -161,7 +165,7 @@ proc spread_line {label latencies} {
     }
     set low  [lindex $sorted 0]
     set high [lindex $sorted end]
-    return [format "  %-10s %6d %8.3f %8.3f %8.3f %8.3f" $label [llength $sorted] \
+    return [format "  %-24s %6d %8.3f %8.3f %8.3f %8.3f" $label [llength $sorted] \
                 $low [expr {$total / [llength $sorted]}] $high [expr {$high - $low}]]
 }
 
@@ -186,6 +190,7 @@ foreach {name skew_limit insertion_limit} $limits {
     set latency {register {} sram {}}
     set missing {}
     set named {}
+    set branches {}
     foreach kind {register sram} {
         foreach pin [dict get $trace sinks $kind] {
             set value [sink_latency $pin [dict get $trace inverted $pin] $waveform]
@@ -194,15 +199,22 @@ foreach {name skew_limit insertion_limit} $limits {
                 continue
             }
             dict lappend latency $kind $value
+            dict lappend branches [dict get $trace branch $pin] $value
             lappend named [list [get_full_name $pin] $value]
         }
     }
     set all [concat [dict get $latency register] [dict get $latency sram]]
 
-    puts [format "  %-10s %6s %8s %8s %8s %8s" sinks count min mean max spread]
+    puts [format "  %-24s %6s %8s %8s %8s %8s" sinks count min mean max spread]
     puts [spread_line registers [dict get $latency register]]
     puts [spread_line SRAM      [dict get $latency sram]]
     puts [spread_line all       $all]
+    if {[dict size $branches] > 1} {
+        puts "  by clock gate"
+        foreach gate [lsort [dict keys $branches]] {
+            puts [spread_line $gate [dict get $branches $gate]]
+        }
+    }
 
     set by_arrival [lsort -real -index 1 $named]
     puts "  earliest sinks"
