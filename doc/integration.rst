@@ -32,7 +32,9 @@ the flight revision. The table below lists the views.
 View                       Source
 =========================  ==============================================
 GDS                        flow final stage (``6_final.gds``)
-LEF abstract               written from the final database
+LEF abstract               written from the final database, with
+                           obstructions outside the keep-out on Metal1
+                           to TopMetal1 only (section 6)
 Liberty (slow, typ, fast)  written from the final database, one corner a
                            session (1.08 V 125 C, 1.20 V 25 C,
                            1.32 V -40 C)
@@ -274,11 +276,10 @@ following:
 * The block's parasitics, timing and IR drop are taken without any shape of
   the chip, so a chip wire over the block is not in the block's figures.
 
-The abstract LEF does not show this. In the views of run p11 it obstructs
-the whole outline, the keep-out included, on every layer from Metal1 to
-TopMetal2. A chip that routes over the keep-out or draws TopMetal2 over the
-block must cut that obstruction back to Metal1 to TopMetal1 outside the
-keep-out.
+The abstract LEF shows this. Its obstructions cover Metal1 to TopMetal1
+over the outline less the keep-out, and leave the keep-out and TopMetal2
+free. The flow writes an obstruction of the whole outline on every layer,
+and ``make views`` cuts it back with ``scripts/abstract_obs.py``.
 
 7 Test
 ======

@@ -67,6 +67,18 @@ proc return_sram_diodes {reach} {
 # no site near its pin goes back to where it was.
 set eco_move_limit 10.0
 
+# The legalization may have flipped the cell into another row, so it takes
+# the orientation of its old row back, or its supply pins face the wrong
+# rails (PSM-0069 on the base's first run of this stage)
+proc row_orient {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "eco: no row at y = $y"
+}
+
 proc bound_moves {before diodes limit} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -86,6 +98,7 @@ proc bound_moves {before diodes limit} {
         puts [format "eco: %s (%s) kept at its site, %.1f um away" $name [[$inst getMaster] getName] \
             [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($units)}]]
         $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient [row_orient $y]
         $inst setLocation $x $y
         lappend reverted $inst
     }

@@ -174,8 +174,6 @@ generator, not a check.
 * The route stage leaves antenna nets (78 in p13), which the ECO stage
   takes down with diodes on the detailed routes (0 left after p13's
   second round).
-* The abstract LEF of `make views` (from p11) blocks every layer over the
-  whole outline, the keep-out included (doc/integration.rst, section 6).
 * The kit's extra DRC decks ran clean on p11's GDS; whole runs from p12 on
   leave them out, as a release of a block of this size does.
 * The sign-off's RTL match rests on random simulation for 1,505 of its
@@ -221,7 +219,7 @@ eight threads shared the machine. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
-| `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF, GDS and the SDC of each mode |
+| `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF (obstructions on Metal1 to TopMetal1 outside the keep-out, `scripts/abstract_obs.py`), Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF, GDS and the SDC of each mode |
 | `make eco` | repair on the extracted routes and incremental routing in three rounds (flow/eco_extract.tcl, then flow/eco.tcl; the third also sizes and buffers for the kit's slew and load limits, flow/eco_electrical.tcl); `make final` takes its database |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
