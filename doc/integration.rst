@@ -299,9 +299,10 @@ Chain    Clock     Ports                                Flip-flops, run p13
 =======  ========  ===================================  ====================
 
 The flow stitches the chains again over the flight revision's netlist
-(doc/spec.rst, section 12), and its chain lengths are not measured yet. Its
-monitor runs on ``clk`` alone (doc/spec.rst, section 12.5) and had 809
-flip-flops in its trial synthesis (doc/spec.rst, section 12.6).
+(doc/spec.rst, section 12). Its monitor runs on ``clk`` alone
+(doc/spec.rst, section 12.5), so the monitor's flip-flops lengthen chains
+0 to 7 to 1,881 each, while chain 8 keeps its 96 (the floorplan check on
+the placement of run f2).
 
 The settings of the test pins are given below.
 
@@ -357,10 +358,11 @@ Ports and pins         doc/pins.rst                          identical
 Outline and macros     doc/floorplan.rst, sections 1 and 2   identical
 Keep-out               section 6                             identical
 Grid and feed points   section 5                             identical
-Lane fences            doc/floorplan.rst, section 4          identical, the monitor placed without a
-                                                             fence (doc/floorplan.rst, section 10)
+Lane fences            doc/floorplan.rst, section 4          identical, each channel's part of the
+                                                             monitor in its lane's fence
+                                                             (doc/floorplan.rst, section 10)
 Utilization band       47% to 53%                            50% to 57% (doc/floorplan.rst, section 9)
-Scan chains            section 7 (run p13)                   stitched again, not measured yet
+Scan chains            section 7 (run p13)                   section 7 (run f2)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
 Layout                 routed, whole sign-off run p12        being built, its timing, congestion,

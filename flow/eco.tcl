@@ -120,10 +120,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# SRAM edge diodes far from their pin (flow/eco_placement.tcl)
-source [file join [file dirname [info script]] eco_placement.tcl]
-set returned_diodes [return_sram_diodes $sram_diode_reach]
-
 # Antennas on the detailed routes, diodes only: the fill is out, so each
 # diode finds a site beside its gate. Their nets are routed again below.
 # Called inside the incremental global route, the repair made its end
@@ -166,12 +162,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 300
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
-# Only new and resized cells and the returned diodes move: the rest is
-# locked around legalization
+# Only new and resized cells move: the rest is locked around legalization
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict exists $returned_diodes $name]} continue
+    if {![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -180,9 +175,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Cells moved too far go back, and the cells that moved are legalized
-# again around them
-set reverted [bound_moves $before $returned_diodes $eco_move_limit]
+# Sized cells moved too far go back, and the cells that moved are
+# legalized again around them (flow/eco_placement.tcl)
+source [file join [file dirname [info script]] eco_placement.tcl]
+set reverted [bound_moves $before $eco_move_limit]
 puts "eco: [llength $reverted] cells kept at their sites"
 if {[llength $reverted] > 0} {
     foreach inst $reverted {

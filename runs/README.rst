@@ -215,6 +215,15 @@ give.
      - -
      - -
      - t1_clock_spread.rst
+   * - e13
+     - ECO stage with bounded moves and the return of SRAM edge diodes, on p13's routes; first attempt stopped in the final report (PSM-0069, cells sent back with the wrong orientation); second attempt to GDS and whole sign-off run: SIGNOFF FAIL, 27 passed, antenna (3 nets) and electrical (1 slew pin) failed at lane 5's deskew SRAM
+     - -0.895 (routed, ECO's view), +0.156 (ECO rounds 1 to 3, and sign-off)
+     - 0.00
+     - +0.017 fast (sign-off)
+     - -
+     - 0 router violations, DRC main deck and LVS clean, 3 antenna nets (sign-off)
+     - -
+     - e13_bounded_moves.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

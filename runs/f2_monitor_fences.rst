@@ -258,3 +258,59 @@ site, and ``sram_antenna_233`` came to 76 um from its pin.
 
 The change is in the ECO stage of both revisions, so the base's ECO stage
 was run again from p13's routes beside the flight's.
+
+8 ECO stage with bounded moves
+==============================
+
+The second attempt (commit 0bea813) ran the ECO stage with the bounds of
+section 7. Its rounds read as follows on their own extraction, slow
+corner, in ns (slew and load count the flow's 1.0 ns slew target with
+the kit's load limits).
+
+=================================  ========  ========  ========  ===========
+Database                           Setup     TNS       Hold      Slew, load
+=================================  ========  ========  ========  ===========
+Routed (5_3_fillcell)              -3.105    -161.98   -0.182    971, 11
+Round 1, first attempt             -4.465    -427.18   -0.223    1,042, 26
+Round 1, bounded moves             -3.192    -64.96    -0.033    990, 17
+Round 2, bounded moves             -0.696    -21.82    -0.009    960, 10
+=================================  ========  ========  ========  ===========
+
+The first round kept 8 sized cells at their sites, ``_1108_`` and the
+SRAM pin's hold delay cell among them, and set 310 diodes in front of
+their pins. Its worst endpoint moved to the channel bus:
+``ch_data_q[32]`` read -3.192 ns through a new hold delay cell at its
+input, which the legalization had placed on a 0.72 pF route, since the
+channel mouths of the delay-line array are full (cell density 0.97 to
+0.98 within 85 um of the west edge, in the base too). The bounds cover
+sized cells and diodes, not new cells. The second round took this back,
+and after it 1,011 items were over (setup endpoints, and pins over the
+flow's slew target). The worst setup paths are all the monitor's product
+registers, -0.3 to -0.7 ns, on the window control, which runs from
+``win_strobe_q`` (0.41 pF, 1.29 ns slew) through ten buffers with
+routes of 0.1 to 0.42 pF to every channel's product register in one
+cycle. The slew misses cluster on the deskew logic of lanes 4 and 5,
+where the antenna repair hung eight diodes on each of two nets, and on the
+input registers.
+
+The third round was stopped when the base's run of the same commit
+stopped in its final stage on cells sent back with the wrong orientation
+(runs/e13_bounded_moves.rst, section 2). The stage was run again with
+that fix (commit dcba3a2).
+
+What the flight needs beyond the ECO stage follows from these paths, and
+each is a change before routing, so a new layout of the flight:
+
+* The window control of the monitor gets a register stage per lane pair,
+  with the tapped samples delayed to match, so that no control net
+  crosses the block in the cycle that feeds the product registers.
+* The channel mouths keep room for the hold cells of the channel bus, for
+  example a partial placement blockage at the mouths before global
+  placement, and the ECO bounds the moves of new cells as it does those
+  of sized cells.
+* The antenna repair on the detailed routes stops adding diodes to a net
+  that already carries some, and the net is routed again instead.
+
+The return of SRAM edge diodes cost the base two sign-off checks (runs/
+e13_bounded_moves.rst) and is taken out of the ECO stage after this run;
+the bound on sized cells stays.

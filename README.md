@@ -10,67 +10,58 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout of run p13 (rebuilt from a clean checkout): lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p13_layout.png)
 
-**Status: the base revision is signed off (SIGNOFF PASS); the flight revision is not
-signed off, and release 1.0 is not made.** The base revision was rebuilt
-from a clean checkout (commit 710c933, `make final` then the two parts of
-`make signoff` side by side, eight threads; run p13,
-runs/p13_corner_rc.rst, section 3.7) and its whole sign-off run ended
-`SIGNOFF PASS megrim_dbf: 29 passed`, with signoff/pending empty. Setup +0.156 ns at the slow corner, hold +0.020 ns at the
+**Status: neither revision is signed off at the latest commit, and release
+1.0 is not made.** The base revision was signed off once: rebuilt from a
+clean checkout of commit 710c933 (run p13, runs/p13_corner_rc.rst,
+section 3.7), its whole sign-off run ended `SIGNOFF PASS megrim_dbf: 29
+passed`, with setup +0.156 ns at the slow corner, hold +0.020 ns at the
 fast corner, no antenna net, no pin over a slew or load limit, DRC and
-LVS clean (SRAMs as the kit's black boxes; the kit's extra DRC decks
-not run, as sign-off leaves them out above 10,000 cells), 234.4 mW. Of the project's own checks on the same
-run, the floorplan check (on its placed database), the four-state
-simulation and the scan shift simulation through all nine chains of
-6_final.odb pass; **the clock report fails its
-own skew target** (clk spread 0.771 ns against 0.30 ns, Known
-weaknesses). The flight revision is routed without overflow and without
-router violations (runs/f2_monitor_fences.rst, section 5); its ECO stage
-had not ended, and it has no sign-off run and no views. The RTL passes its testbench
-(twelve runs and a clock-gate bench, 100% of lines and 99.8% of
-branches, 29 of 30 and 20 of 20 mutants caught).
+LVS clean (SRAMs as the kit's black boxes; the kit's extra DRC decks not
+run, as sign-off leaves them out above 10,000 cells) and 234.4 mW. The ECO
+stage was then changed for the flight revision, and the base's run of the
+changed stage (run e13, commit dcba3a2, runs/e13_bounded_moves.rst) ended
+`SIGNOFF FAIL`: 27 checks passed with the same setup, hold +0.017 ns, DRC
+and LVS clean, but 3 antenna nets and 1 pin over the slew limit appeared
+at lane 5's deskew SRAM, caused by the stage's new return of SRAM edge
+diodes. That return is taken out again at the latest commit, where the
+base's ECO stage is p13's with a bound on the moves of sized cells, which
+no sized cell of p13 exceeded; this stage has not been run on the base.
+
+The flight revision (run f2, runs/f2_monitor_fences.rst) is routed in the
+base's outline with its macros and pins, and the ECO stage ran three
+rounds on it. Its third round ended at -0.969 ns (TNS -30.46 ns) at the slow corner in the ECO's view, with hold met (+0.019 ns), 219 pins over the kit's slew limits and 14 over its load limits. The worst paths are the monitor's product
+registers on its window control, which crosses the block in one cycle;
+its fixes are changes before routing (f2, section 8).
+
+Of the project's own checks, the floorplan check, the four-state
+simulation and the scan shift simulation through all nine chains pass on
+both revisions; the clock report fails its own skew target on both (clk
+spread 0.771 ns on the base's tree, 0.810 ns on the flight's, against
+0.30 ns; run t1, runs/t1_clock_spread.rst). The RTL passes its testbench
+(twelve runs and a clock-gate bench, 100% of lines and 99.8% of branches,
+29 of 30 and 20 of 20 mutants caught), and the flight's bench passes with
+the monitor (12 runs, 100% of lines, 465 of 466 branches, 29 of 30
+mutants).
 
 * Run p12 (runs/p12_slew_target.rst) took the frozen netlist to GDS in the
-  frozen outline and ended SIGNOFF OPEN: setup -0.321 ns at the slow
-  corner on 35 endpoints, hold -0.053 ns on 5, slew and load at SRAM pins
-  (7 and 33 pins), clock slew (1 pin) and antennas (82 nets).
+  frozen outline and ended SIGNOFF OPEN on setup, hold, slew and load at
+  SRAM pins, clock slew and antennas.
 * Run p13 (runs/p13_corner_rc.rst) rebuilt the block from synthesis with
-  each class fixed at its cause: each corner's wires scaled as sign-off
-  scales them (flow/layer_rc.tcl; the flow had read p12's routes
-  +0.044 ns where sign-off read -0.321 ns), stage margins derived from
-  p12, the SRAM capture registers set at their pins and a buffer at each
-  memory enable, a 60% antenna margin on the global routes, and the
-  repair on the extracted routes (flow/eco.tcl) as a stage of the chain.
-  Its global route had no overflow and its detailed route no violation.
-  The ECO stage's first round sized cells (changing footprint), buffered
-  24 register clock pins over 0.150 ns, placed 183 antenna diodes and 53
-  hold buffers and routed the changed nets: setup went from -0.895 ns on
-  26 endpoints to +0.156 ns; its second round closed hold (+0.020 ns) and
-  the last antenna nets, and left two pins over the kit's slew and load
-  limits (sign-off after two rounds, section 3.6); its third round sized
-  one inverter up and buffered one SRAM data pin behind a hold delay cell
-  (flow/eco_electrical.tcl), after which none was over.
-* The flight revision's power monitor is specified (doc/spec.rst,
-  section 12), reviewed (doc/design_review.rst, M1 to M12) and written as
-  RTL and testbench patches in eco/. Its bench passes (`make
-  flight-bench`: 12 runs, 100% of lines, 465 of 466 branches, 29 of 30
-  mutants). Its netlist has 97,989 cells, 5.7% more than the base's
-  (run f1, runs/f1_flight_layout.rst). Placed in the base's floorplan
-  (`make final REVISION=flight`) with each channel's part of the monitor
-  in its lane's fence (run f2), it fills 53.7% by doc/floorplan.rst's
-  definition with every lane fence at or below 0.559, and its floorplan
-  check passes. After the tree it reads -0.573 ns on 5 endpoints in
-  sign-off's view. Its global route stopped on 470 overflows at the
-  delay-line array's east end with the base's layer reserve, and on 4
-  after the repair with half of it; the third attempt, with no reserve on
-  Metal4 and Metal5, routed without overflow before and after the repair
-  (-0.558 ns and hold +0.016 ns in the flow's view, against the base's
-  -0.508 ns and -0.270 ns there). Its detailed routing ended with no router violation after 10 iterations
-  (3 h 36 min at a lower priority beside the base), with 143 antenna nets
-  for the ECO stage, which had not ended when this session stopped.
+  each class fixed at its cause (corner wires, stage margins from p12, SRAM
+  capture registers at their pins, antenna margin on the global routes,
+  the repair on the extracted routes as a stage of the chain) and ended
+  SIGNOFF PASS.
+* Run f2 placed the flight's netlist (97,989 cells, 5.7% more than the
+  base's) in the base's floorplan at 53.7% by doc/floorplan.rst's
+  definition, every lane fence at or below 0.559, and routed it without
+  overflow and without router violations. Its first ECO attempt moved a
+  sized inverter 176 um on a full channel and fell to -4.5 ns; the ECO
+  stage now sends such cells back (flow/eco_placement.tcl).
+* Run t1 found where the spread of the clk tree comes from and rejected
+  two tree trials; no tree change has been made.
 
-signoff/pending is empty for the base revision. The misses that remain are
-the own clock report's skew target and the flight revision's layout and
-sign-off, listed under Known weaknesses and above.
+signoff/pending lists the checks that the latest sign-off runs of both
+revisions failed, with their figures and causes.
 
 ## Targets
 
