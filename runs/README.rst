@@ -203,7 +203,7 @@ give.
      - -1.70 (tree), -13.47 (third global route, flow)
      - +0.037 after the tree, +0.016 on the third global route (flow)
      - 470, then 4, then 0
-     - third attempt: 0 router violations after 10 iterations; 143 antenna nets
+     - third attempt: 0 router violations after 10 iterations; 143 antenna nets; after three ECO rounds and the whole sign-off run (SIGNOFF FAIL, 26 passed): DRC main deck and LVS clean, 1 antenna net, 219 slew and 13 load pins; setup -0.968 ns (86 endpoints, TNS -27.42 ns), hold +0.019 ns
      - 2.004 (placed)
      - f2_monitor_fences.rst
    * - t1

@@ -314,3 +314,64 @@ each is a change before routing, so a new layout of the flight:
 The return of SRAM edge diodes cost the base two sign-off checks (runs/
 e13_bounded_moves.rst) and is taken out of the ECO stage after this run;
 the bound on sized cells stays.
+
+9 Third attempt and sign-off
+============================
+
+The third attempt (commit dcba3a2, with the orientation fix) ran the
+three rounds and the final stage. In the ECO's view the rounds read
+-3.281 ns (TNS -58.43 ns) after the first, -0.789 ns (TNS -25.20 ns) after
+the second and -0.969 ns (TNS -30.46 ns) after the third, with hold met
+(+0.019 ns), 219 pins over the kit's slew limits and 14 over its load
+limits.
+
+The whole sign-off run (``signoff run signoff/megrim_dbf_flight.toml -D
+base=build/flow/flight -j 10``, runs/f2_signoff_whole.txt) ended:
+
+::
+
+   SIGNOFF FAIL megrim_dbf_flight (not signed off): 26 passed; failed: antenna, slack, clocks, electrical, record; not applicable: rebuilt, levels, faults
+
+The frozen pins, pin order and outline against the base's database, DRC
+on the main deck, LVS, the grid, static IR drop, power, the bench, the
+equivalence and the mutants passed. The failures are:
+
+* slack: setup -0.968 ns at the slow corner on 86 endpoints (TNS
+  -27.42 ns), the monitor's product registers (section 8); recovery
+  -0.675 ns on 8 endpoints in the functional mode and -0.971 ns in the
+  shift mode, on the reset pins of deskew samples and input registers,
+  not analysed yet. Hold passed at every corner (+0.019 ns fast).
+* electrical: 219 pins over the slew limits and 13 over the load limits
+  at the slow corner, worst a deskew net of lane 5 that carries eight
+  antenna diodes (4.71 ns) and a deskew SRAM output (666.7 fF).
+* antenna and clocks: the clock leaf net of ``ch_data_q[22]`` at the
+  channel mouth, over the antenna ratio on Metal3 (363.1) and at 782 ps
+  of clock slew, 0.824 ns from the clock's mean arrival.
+* record: the run was made without ``--record``.
+
+The own checks on the same database: the floorplan check passed
+(utilization 0.537, lane fences 0.548 to 0.559), the four-state
+simulation of the flight's sources passed, the scan shift passed through
+all nine chains (1,881 flip-flops in each of chains 0 to 7, 96 in chain
+8), and the clock report failed (clk spread 0.810 ns, insertion 4.152 ns,
+both on the tree). The hand-off views were written (``make views
+REVISION=flight``). The layout picture is runs/f2_layout.png (monitor in
+cyan).
+
+10 Flight against base
+======================
+
+The figures of the two revisions' latest whole sign-off runs, the base's
+of run e13 and the flight's of this run, with the global routes' last
+congestion report and the floorplan check, are given below
+(scripts/compare_revisions.py). The usage of each layer counts its
+capacity after the layer reserve, which differs between the two (section
+5).
+
+.. include:: f2_comparison.rst
+
+The flight holds the base's outline, pins and macros, and its IR drop
+stays far inside the limit on both rails (0.18% and 0.27% against 2%). It
+adds 5.7% of cells, 5.9% of cell area, 7.5% of wire and 4.7% of power
+(clock network 86.4 mW against 80.9 mW). It is not signed off: its setup
+misses 0.968 ns, and its fixes are before routing (section 8).

@@ -45,9 +45,24 @@ def signoff_figures(folder):
         if match and value:
             figures[f"ir_{match.group(1)}_pct"] = float(value.group(1))
     for item in report["checks"]["slack"]["items"]:
+        match = re.match(r"recovery/func/(\w+)$", item["name"])
+        if match:
+            value = re.match(r"(-?[\d.]+) ns", item["text"])
+            if not value:
+                fail(f"the item {item['name']} is not parsed")
+            figures[f"recovery_func_{match.group(1)}"] = float(value.group(1))
         match = re.match(r"setup/(\w+)/(\w+)$", item["name"])
         if match:
-            figures[f"setup_status_{match.group(1)}_{match.group(2)}"] = item["status"]
+            key = f"{match.group(1)}_{match.group(2)}"
+            figures[f"setup_status_{key}"] = item["status"]
+            if item["status"] == "pass":
+                figures[f"setup_tns_{key}"] = 0.0
+            else:
+                total = re.search(r"(\d+) of (\d+) endpoints miss, by ([\d.]+) ns in all", item["text"])
+                if not total:
+                    fail(f"no endpoint count in the failing item {item['name']}")
+                figures[f"setup_tns_{key}"] = -float(total.group(3))
+                figures[f"setup_misses_{key}"] = int(total.group(1))
     return figures
 
 
@@ -105,14 +120,17 @@ def main():
     rows = [("Sign-off verdict", "verdict", "{}")]
     for corner in CORNERS:
         rows.append((f"Setup WNS, func, {corner} (ns)", f"setup_slack_func_{corner}_ns", "{:+.3f}"))
+    for corner in CORNERS:
+        rows.append((f"Setup TNS, func, {corner} (ns)", f"setup_tns_func_{corner}", "{:.2f}"))
     rows.append(("Setup WNS, shift, slow_1p08V_125C (ns)", "setup_slack_shift_slow_1p08V_125C_ns", "{:+.3f}"))
     for corner in CORNERS:
         rows.append((f"Hold WNS, func, {corner} (ns)", f"hold_slack_func_{corner}_ns", "{:+.3f}"))
+    rows.append(("Recovery WNS, func, slow_1p08V_125C (ns)", "recovery_func_slow_1p08V_125C", "{:+.3f}"))
     rows += [
         ("Global route overflow", "overflow_Total", "{}"),
         *[(f"Global route usage, {layer} (%)", f"usage_{layer}", "{:.2f}") for layer in LAYERS],
-        ("Static IR drop, VDD (% of 1.2 V)", "ir_VDD_pct", "{:.3f}"),
-        ("Static IR drop, VSS (% of 1.2 V)", "ir_VSS_pct", "{:.3f}"),
+        ("Static IR drop, VDD (%)", "ir_VDD_pct", "{:.3f}"),
+        ("Static IR drop, VSS (%)", "ir_VSS_pct", "{:.3f}"),
         ("Logic cells (size check)", "logic_cells", "{:,}"),
         ("Placed instances", "placed_cells", "{:,}"),
         ("Cell area, sign-off (um2)", "cell_area_um2", "{:,.0f}"),
@@ -141,19 +159,7 @@ def main():
             cells = [value(figures, key, form) for figures in (base, flight)]
         lines += [f"   * - {label}", f"     - {cells[0]}", f"     - {cells[1]}"]
 
-    notes = []
-    for name, figures in (("base", base), ("flight", flight)):
-        for corner in CORNERS:
-            status = figures.get(f"setup_status_func_{corner}")
-            if status is None:
-                fail(f"no setup item for func/{corner} in the {name} report")
-            if status != "pass":
-                notes.append(f"The {name} revision fails setup at {corner}; sign-off reports the worst path only, so its TNS is not in this table.")
     lines.append("")
-    if notes:
-        lines += notes + [""]
-    else:
-        lines += ["Every setup item passes in both reports, so the TNS is 0 at each corner.", ""]
 
     pathlib.Path(sys.argv[5]).write_text("\n".join(lines))
 
