@@ -71,21 +71,23 @@ the block flat from this file should scale it in the same way.
 A view made before the block is signed off carries the block's open misses.
 Each stands in ``signoff/pending`` with its figure. The Liberty models hold
 only the paths at the ports, so they do not show a miss inside the block.
-The open misses of run p12, the latest whole sign-off run of the base
-(runs/p12_slew_target.rst, section 8), are given below.
+The open misses of the latest whole sign-off runs, run e13 of the base
+(runs/e13_bounded_moves.rst) and run f2 of the flight revision
+(runs/f2_monitor_fences.rst, section 9), are given below. The base's run
+p13 (commit 710c933) had none.
 
-============  ===========================================================
-Check         Open miss in run p12
-============  ===========================================================
-slack         setup -0.321 ns at the slow corner on 35 endpoints
-              (TNS -5.65 ns), hold -0.053 ns at the fast corner on 5
-              endpoints and -0.005 ns at the typical corner on 1
-clocks        clock slew of 220.41 ps on 1 pin at the typical corner
-              (limit 150 ps)
-electrical    slew on 7 pins and load on 33 pins at SRAM pins, slow
-              corner
-antenna       82 nets over the antenna ratio
-============  ===========================================================
+============  ==============================  ===================================
+Check         Base, run e13                   Flight, run f2
+============  ==============================  ===================================
+slack         none                            setup -0.968 ns at the slow corner
+                                              on 86 endpoints (TNS -27.42 ns),
+                                              recovery -0.675 ns on 8 endpoints
+electrical    1 SRAM data pin over the slew   219 pins over the slew limits and
+              limit (0.742 ns)                13 over the load limits
+antenna       3 nets at one deskew SRAM       1 clock leaf net
+clocks        none                            1 register clock pin (slew and
+                                              port skew)
+============  ==============================  ===================================
 
 3 Clocks and resets
 ===================
@@ -221,31 +223,29 @@ The static IR-drop limit of 2% per rail (block specification, Targets) is
 shared between the levels, since their drops add. The sign-off bar of the
 block is the whole 2% from the crossings to its cells. The grid was planned
 for 1.0% of that, so that the chip grid down to the crossings can have the
-other 1.0%. Run p12's whole sign-off run measured the block's drop with
-ideal supplies at the crossings and the activity of the workload bench
-(runs/p12_slew_target.rst, section 8, and runs/p12_signoff_whole.txt). The
-figures are given below.
+other 1.0%. The latest whole sign-off runs of both revisions measured the
+block's drop with ideal supplies at the crossings and the activity of the
+workload bench (runs/e13_signoff_whole.txt and runs/f2_signoff_whole.txt).
+The figures are given below.
 
 =======  =====  ============  ==============  ==============  ============
-Rail     Limit  Block share,  Measured,       Share of the    Left to the
-                planned       run p12         limit used      chip
+Rail     Limit  Block share,  Base, run e13   Flight, run f2  Left to the
+                planned                                       chip, worse
 =======  =====  ============  ==============  ==============  ============
-``VDD``  2%     1.0%          0.153%          7.7%            1.847%
-``VSS``  2%     1.0%          0.358%          17.9%           1.642%
+``VDD``  2%     1.0%          0.154%          0.183%          1.817%
+``VSS``  2%     1.0%          0.307%          0.271%          1.693%
 =======  =====  ============  ==============  ==============  ============
 
-Run p11 measured 0.18% on each rail (README). For the base revision the
-chip may therefore take up to 1.847% on ``VDD`` and 1.642% on ``VSS`` from
-its supply to the crossings. The flight revision's drop is not measured
-yet, and its chip share stays at the planned 1.0% per rail until it is.
+The chip may therefore take up to 1.817% on ``VDD`` and 1.693% on ``VSS``
+from its supply to the crossings, for either revision.
 
 5.3 Power
 ---------
 
-The base revision draws 232.66 mW with the activity of the workload bench,
-glitch power left out (run p12, whole sign-off run, ``power_mw`` in
-runs/signoff.csv). The chip carries two instances. The flight revision's
-power is not measured yet.
+The base revision draws 234.4 mW and the flight revision 245.5 mW with
+the activity of the workload bench, glitch power left out (runs e13 and
+f2, ``power_mw`` of their sign-off runs). The clock network takes 80.9 mW
+and 86.4 mW of these. The chip carries two instances.
 
 6 Monitor keep-out
 ==================
@@ -349,10 +349,8 @@ Monitor space          0x0100 to 0x01FC reads 0, and a       ``MON_CTRL``, ``MON
                                                              sections 4.6 and 4.7)
 ``ID`` register        0x4D474246                            0x4D474247 (doc/interface.rst,
                                                              section 4.6)
-Logic cells            92,401 (run p9)                       5,349 more in the monitor's trial
-                                                             synthesis, 5.8%, 97,750 in all
-                                                             (doc/spec.rst, section 12.6). The flight
-                                                             netlist is not measured yet
+Logic cells            92,641 (sign-off's size check)        97,951 (sign-off's size check), 5.7%
+                                                             more
 Crossings              section 3                             the same, the monitor adds none
 Ports and pins         doc/pins.rst                          identical
 Outline and macros     doc/floorplan.rst, sections 1 and 2   identical
@@ -365,8 +363,9 @@ Utilization band       47% to 53%                            50% to 57% (doc/flo
 Scan chains            section 7 (run p13)                   section 7 (run f2)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
-Layout                 routed, whole sign-off run p12        being built, its timing, congestion,
-                       ends SIGNOFF OPEN (section 2.1)       IR drop and power not measured yet
+Layout                 routed, whole sign-off run e13 ends   routed, whole sign-off run f2 ends
+                       SIGNOFF FAIL, p13's SIGNOFF PASS      SIGNOFF FAIL (section 2.1,
+                       (section 2.1)                         runs/f2_monitor_fences.rst, section 10)
 Views                  ``make views``                        ``make views REVISION=flight``
 =====================  ====================================  ==========================================
 

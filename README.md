@@ -29,7 +29,7 @@ no sized cell of p13 exceeded; this stage has not been run on the base.
 
 The flight revision (run f2, runs/f2_monitor_fences.rst) is routed in the
 base's outline with its macros and pins, and the ECO stage ran three
-rounds on it. Its third round ended at -0.969 ns (TNS -30.46 ns) at the slow corner in the ECO's view, with hold met (+0.019 ns), 219 pins over the kit's slew limits and 14 over its load limits. The worst paths are the monitor's product
+rounds on it. Its whole sign-off run ended `SIGNOFF FAIL megrim_dbf_flight: 26 passed`: the frozen pins, pin order and outline, DRC on the main deck, LVS, IR drop (0.18% and 0.27%) and power (245.5 mW) pass, while setup misses 0.968 ns on 86 endpoints (TNS -27.42 ns), recovery misses on 8 reset pins, 219 pins exceed the slew limits and 13 the load limits, and one clock leaf net fails the antenna, slew and port-skew checks. Hold passes (+0.019 ns). The worst paths are the monitor's product
 registers on its window control, which crosses the block in one cycle;
 its fixes are changes before routing (f2, section 8).
 
@@ -66,21 +66,24 @@ revisions failed, with their figures and causes.
 ## Targets
 
 The targets of the block specification are compared below with the latest
-measured figures. Each figure names the run that made it (runs/README.rst).
+measured figures of each revision. Each figure names the run that made it
+(runs/README.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Flight |
 |---|---|---|---|
-| Throughput | one beam sample every 4 cycles | 4.0 cycles | bench `+test=workload` |
-| Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | bench, all runs |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns at the slow corner in the functional mode, +1.043 ns in the shift mode (p13 after two ECO rounds: the same +0.156 ns) | p13 rebuild, commit 710c933 |
-| | | routed, sign-off: -0.321 ns at the slow corner (35 endpoints, TNS -5.65 ns) | p12 |
-| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner, every hold item met in both modes | p13 rebuild, commit 710c933 |
-| | | routed, sign-off: -0.053 ns at the fast corner (5 endpoints) | p12 |
-| Cells | about 31,000 (about 33,500 with the flight's monitor) | base 92,641 cells by sign-off's size check (92,401 logic cells at the freeze, run p9); the flight's netlist 97,989 cells, 5.7% more than the base's (run f1). The locked ceiling is 200,000 cells (doc/spec.rst, section 10) | p13 rebuild, f1 |
-| Utilization at RTL freeze | 50% | 50.0% after placement in 2944.32 x 1852.20 um; 50.9% after p13's placement repair (scripts/check_floorplan.tcl on 3_place.odb) | p10, p13 rebuild |
-| Static IR drop | 2% per rail | 0.15% on VDD (1.84 mV), 0.31% on VSS (3.71 mV), fed at the chip's strap crossings (doc/integration.rst) | p13 rebuild, commit 710c933 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global routing without overflow, detailed routing and every ECO round without router violations on Metal2 to Metal5; sign-off's routing and antenna checks passed; DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean | p13 rebuild, commit 710c933 |
-| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run | p10 |
+| Throughput | one beam sample every 4 cycles | 4.0 cycles (bench `+test=workload`) | 4.0 cycles (flight bench) |
+| Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | 33 cycles, the same in every run |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode, +1.061 ns in shift (e13, commit dcba3a2; p13 rebuild, commit 710c933: +0.156 ns and +1.043 ns) | routed, sign-off: -0.968 ns on 86 endpoints, TNS -27.42 ns (f2, commit dcba3a2) |
+| Hold | slow and fast corners | routed, sign-off: +0.017 ns at the fast corner (e13; p13 rebuild: +0.020 ns) | routed, sign-off: +0.019 ns at the fast corner (f2) |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (e13) | 97,951 by sign-off's size check, 5.7% more (f2) |
+| Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13) | 53.7% by the same definition, lane fences 0.548 to 0.559 (f2) |
+| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (e13) | 0.18% on VDD, 0.27% on VSS (f2) |
+| Power | - | 234.4 mW with the workload's activity (e13) | 245.5 mW (f2) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean; 3 antenna nets and 1 slew pin at lane 5's deskew SRAM in e13, none in the p13 rebuild | global route without overflow, no router violation, DRC main deck and LVS clean; 1 antenna net, 219 slew and 13 load pins (f2) |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run (p10) | the same constraints |
+
+The flight's figures beside the base's, per corner and per layer, are in
+runs/f2_monitor_fences.rst, section 10.
 
 The cell count is 3.0 times the estimate. The four sub-bands are
 decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
@@ -121,7 +124,7 @@ seen to fail on a bad input (runs/checks.rst).
 | `scripts/xprop_sim.sh` | no control output unknown after reset (four-state, Icarus) |
 | `scripts/scan_shift_sim.sh` | a pattern shifted through each of the nine scan chains of the placed or routed netlist |
 | `scripts/check_floorplan.tcl` | utilization as doc/floorplan.rst defines it, keep-out, pin sides, macro placement and orientation against the plan, region density, chains, routing layers |
-| `scripts/clock_report.tcl` | arrival spread (skew) and insertion delay of each clock over its registers and SRAM clock pins |
+| `scripts/clock_report.tcl` | arrival spread (skew) and insertion delay of each clock over its registers and SRAM clock pins, and the spread under each clock gate |
 | `flow/check_flow.tcl` | unconstrained endpoints, unmatched constraints, macro legality, unconnected supplies |
 
 Flat timing across a hierarchy does not apply: the block is one level and
@@ -130,6 +133,21 @@ of doc/integration.rst into `signoff/megrim_dbf.sources.toml`; it is a
 generator, not a check.
 
 ## Known weaknesses
+
+* Neither revision is signed off at the latest commit (Status, and
+  signoff/pending). The base's last whole sign-off run (e13) failed 3
+  antenna nets and 1 slew pin that the ECO's return of SRAM edge diodes
+  made; the return is taken out, and the base's ECO stage has not been
+  run since. The flight (f2) misses setup by 0.968 ns on the monitor's
+  window control and has slew, load, recovery and one clock leaf net open
+  at the full channels of the delay-line array; its fixes need a new
+  layout (runs/f2_monitor_fences.rst, section 8).
+* The ECO stage bounds the moves of sized cells but not of new cells: on
+  the flight a new hold cell at a channel-bus input landed on a 0.72 pF
+  route (f2, section 8).
+* The channel mouths of the delay-line array are full (cell density 0.97
+  to 0.98 within 85 um of the west edge, in both revisions), so repair
+  and ECO cells there are placed far from their nets.
 
 * `scan_en` is held constant in both sign-off modes, so its own paths to
   the scan-enable pins are timed in no mode; only the flow times them, and
@@ -142,15 +160,18 @@ generator, not a check.
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The own clock report fails its own skew target: the arrivals of `clk`
+* The own clock report fails its own skew target on both revisions (the
+  flight: 0.810 ns, and insertion 4.152 ns against 4.0 ns): the arrivals of `clk`
   spread over 0.771 ns after p13's tree (3.179 to 3.950 ns over 14,231
   registers and 20 SRAM clock pins), against 0.30 ns (doc/spec.rst,
-  section 2; scripts/clock_report.tcl). Insertion (3.950 ns against
-  4.0 ns) and `pclk` (0.216 ns) meet theirs. The trees of p6 (1.74 ns),
+  section 2; scripts/clock_report.tcl). On the base, insertion (3.950 ns
+  against 4.0 ns) and `pclk` (0.216 ns) meet theirs. The trees of p6 (1.74 ns),
   p9 (0.724 ns), p12 (0.698 ns) and p13 (0.771 ns) all missed it; the
-  spread covers the whole 2.9 mm die, not a few sinks, so it needs a
-  different tree (an own trunk), which no run has tried. Sign-off's setup
-  and hold, which count the actual arrivals of each path, pass with it.
+  spread sits inside the branches: the ungated branch spans 0.771 ns and
+  four gated branches exceed 0.30 ns on their own, from leaves at the end
+  of long last-level wires and from level differences (run t1, which
+  also rejected two tree trials). On the base, sign-off's setup and hold,
+  which count the actual arrivals of each path, pass with it.
 * In p11 the repair on the global routes left drive-1 gates on routes of
   about 200 fF: the worst setup path at sign-off (synthesis bank,
   -1.98 ns) ran through two of them. Run p12 repairs to a 1.0 ns slew
