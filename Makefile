@@ -18,7 +18,7 @@ BASE               := $(PROJECT)/build/flow/flight
 CONFIG             := flow/flight/config.mk
 SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
 REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/synth_keep.tcl
-REVISION_FLOORPLAN := flow/flight/floorplan.tcl
+REVISION_FLOORPLAN := flow/flight/floorplan.tcl flow/flight/global_place.tcl
 REVISION_ROUTE     := flow/flight/pre_global_route.tcl
 # Each stage counts its own section of the flight's settings
 REVISION_NETLIST_CONFIG   = $(call config_part_of,Flight revision,flow/flight/config.mk);

@@ -647,6 +647,19 @@ the accumulator needs no clear cycle, and a window can start in the slot
 after the last one of the window before it. The results load only once
 the carry of the last product has been added.
 
+The Q hold register and the product register load in every cycle. The
+adder reads the product only in the two cycles after a slot that the
+window control added, and the squarer reads the hold register only in the
+first of them, so each read sees the value that a load on the added slot
+alone would give, and the results are the same. The window control then
+reaches the lanes only through its registered pipeline tags, and no net
+of it crosses the block in the cycle in which a strobe is judged. Its
+zero tests of the offset, the length and the slot count are made on the
+registers, beside the strobe's path. In run f2 the control's added-slot
+signal ran from ``win_strobe_q`` through the offset compare to the
+product registers of all eight lanes in one cycle and missed setup by up
+to 0.72 ns (runs/f2_monitor_fences.rst, sections 8 and 9).
+
 12.4 Results
 ------------
 
@@ -754,7 +767,9 @@ registered carries (128 flip-flops), and the held results beside the
 accumulators for no extra cells. The estimate made before the RTL gave
 3,900 cells, because it counted a squarer at 165 cells and left out the
 load multiplexers in front of the 809 flip-flops, each of which loads
-only in its own pipeline stage.
+only in its own pipeline stage. These counts are those of the RTL of
+runs f1 and f2; from run f3 on, the 184 hold and product registers load
+in every cycle (section 12.3) and have no load multiplexer.
 
 With scan flip-flops (14.51 um2 more each) and the 7% placement repair of
 run p10, a lane slice takes about 11,500 um2 and the shared part about

@@ -1,9 +1,9 @@
 diff --git a/rtl/dbf_powermon.sv b/rtl/dbf_powermon.sv
 new file mode 100644
-index 0000000..f77766e
+index 0000000..f7c4a4d
 --- /dev/null
 +++ b/rtl/dbf_powermon.sv
-@@ -0,0 +1,298 @@
+@@ -0,0 +1,316 @@
 +// ==========================================================================
 +// dbf_powermon.sv : per-channel power monitor of the flight revision
 +// ==========================================================================
@@ -106,6 +106,11 @@ index 0000000..f77766e
 +  logic        first_slot;
 +  logic        skip_slot;
 +  logic [15:0] window_left;
++  logic        offset_zero;
++  logic        slots_zero;
++  logic        length_zero;
++  logic        phase_zero;
++  logic        window_zero;
 +  logic        slot_add;
 +  logic        slot_last;
 +  logic [15:0] counter_next;
@@ -121,12 +126,19 @@ index 0000000..f77766e
 +  // A taken strobe marks the slot that starts in its cycle, else the next
 +  assign window_on     = active | take;
 +  assign offset_phase  = take | in_offset;
++  // The zero tests are made on the registers, beside the strobe's path,
++  // and the strobe only selects among them.
++  assign offset_zero   = (offset == 16'd0);
++  assign slots_zero    = (slots_left == 16'd0);
++  assign length_zero   = (length_m1 == 16'd0);
 +  assign phase_left    = take ? offset : slots_left;
-+  assign first_slot    = offset_phase & (phase_left == 16'd0);
-+  assign skip_slot     = offset_phase & (phase_left != 16'd0);
++  assign phase_zero    = take ? offset_zero : slots_zero;
++  assign first_slot    = offset_phase & phase_zero;
++  assign skip_slot     = offset_phase & ~phase_zero;
 +  assign window_left   = first_slot ? length_m1 : phase_left;
++  assign window_zero   = first_slot ? length_zero : phase_zero;
 +  assign slot_add      = slot_strobe & window_on & ~skip_slot;
-+  assign slot_last     = slot_add & (window_left == 16'd0);
++  assign slot_last     = slot_add & window_zero;
 +  assign counter_next  = (skip_slot ? phase_left : window_left) - 16'd1;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -225,17 +237,23 @@ index 0000000..f77766e
 +    assign operand  = add_stage[1] ? quadrature : in_phase;
 +    assign square   = operand * operand;
 +
++    // The hold and product registers load in every cycle. The adder reads
++    // the product only in the two cycles after a slot that was added, and
++    // the squarer reads the hold register only in the first of them, so
++    // each read sees the value of the cycle before, as with a load on
++    // slot_add alone. No control net of the window then reaches the
++    // eight lanes in the cycle of the strobe.
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n)
 +        quadrature <= 8'h00;
-+      else if (slot_add)
++      else
 +        quadrature <= sample_zero ? 8'h00 : samples[16*c+7:16*c];
 +    end
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n)
 +        product <= 15'd0;
-+      else if (slot_add || add_stage[1])
++      else
 +        product <= square[14:0];
 +    end
 +

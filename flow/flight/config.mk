@@ -25,6 +25,10 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/flight/synth_keep.tcl
 # The base's floorplan, then the monitor's channels in the lane fences
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/flight/floorplan.tcl
 
+# The floorplan's partial blockages over the delay-line channels hold
+# global placement only, and are removed after it
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/flight/global_place.tcl
+
 # About 4% more cell area in the same outline (doc/floorplan.rst, section 10)
 export UTILIZATION_BAND = 0.50 0.57
 

@@ -102,3 +102,33 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 puts [format "Monitor: %d cells, %.0f um2 outside the fences, after %d rounds" \
     [expr {[llength $monitor] - [dict size $channel_of]}] $free_area $round]
+
+# ==========================================================================
+# Room in the channels of the delay-line array
+# ==========================================================================
+
+# The two channels between the delay-line rows face the SRAM pins and
+# hold the deskew logic, the capture registers and the input registers.
+# Without a limit the global placer also filled them with the adder tree
+# and the synthesis bank (21,500 um2 in run f2), and the repairs after it
+# (SRAM pin diodes, hold and repair buffers) took them to a cell density
+# of 0.95 to 1.0. Legalization then sent sized and new cells up to 176 um
+# away (runs/f2_monitor_fences.rst, section 8). A partial blockage holds
+# global placement to a share of each channel; the placer's density
+# target applies to what the blockage leaves, so a limit of 75% gave
+# about 0.41 there in place of 0.55 to 1.0 (run f3, section 3). The
+# blockages are removed once global placement is done
+# (flow/flight/global_place.tcl), so that repair and clock buffers and
+# the ECO's cells find the room left.
+set channel_density 75
+lassign [macros_of $::delay_line_master 8] m0 m1 m2 m3 m4 m5 m6 m7
+set array_x1 [tcl::mathfunc::max {*}[lmap inst [list $m0 $m1 $m2 $m3 $m4 $m5 $m6 $m7] {lindex [box_of $inst] 2}]]
+foreach {low high} [list $m0 $m1 $m4 $m5] {
+    set y0 [lindex [box_of $low] 3]
+    set y1 [lindex [box_of $high] 1]
+    if {$y1 - $y0 < 40.0} {
+        error "no channel between [$low getName] and [$high getName]"
+    }
+    create_blockage -region [list $core_x0 $y0 $array_x1 $y1] -max_density $channel_density
+    puts [format "Channel room: %.0f%% at most over %.2f %.2f %.2f %.2f" $channel_density $core_x0 $y0 $array_x1 $y1]
+}
