@@ -71,20 +71,19 @@ the block flat from this file should scale it in the same way.
 A view made before the block is signed off carries the block's open misses.
 Each stands in ``signoff/pending`` with its figure. The Liberty models hold
 only the paths at the ports, so they do not show a miss inside the block.
-The open misses of the latest whole sign-off runs, run e13 of the base
-(runs/e13_bounded_moves.rst) and run f2 of the flight revision
-(runs/f2_monitor_fences.rst, section 9), are given below. The base's run
-p13 (commit 710c933) had none.
+The open misses of the latest whole sign-off runs, run e14 of the base
+(runs/e14_base_signoff.rst, SIGNOFF PASS) and run f2 of the flight
+revision (runs/f2_monitor_fences.rst, section 9), are given below.
 
 ============  ==============================  ===================================
-Check         Base, run e13                   Flight, run f2
+Check         Base, run e14                   Flight, run f2
 ============  ==============================  ===================================
 slack         none                            setup -0.968 ns at the slow corner
                                               on 86 endpoints (TNS -27.42 ns),
                                               recovery -0.675 ns on 8 endpoints
-electrical    1 SRAM data pin over the slew   219 pins over the slew limits and
-              limit (0.742 ns)                13 over the load limits
-antenna       3 nets at one deskew SRAM       1 clock leaf net
+electrical    none                            219 pins over the slew limits and
+                                              13 over the load limits
+antenna       none                            1 clock leaf net
 clocks        none                            1 register clock pin (slew and
                                               port skew)
 ============  ==============================  ===================================
@@ -225,25 +224,25 @@ block is the whole 2% from the crossings to its cells. The grid was planned
 for 1.0% of that, so that the chip grid down to the crossings can have the
 other 1.0%. The latest whole sign-off runs of both revisions measured the
 block's drop with ideal supplies at the crossings and the activity of the
-workload bench (runs/e13_signoff_whole.txt and runs/f2_signoff_whole.txt).
+workload bench (runs/e14_signoff_whole.txt and runs/f2_signoff_whole.txt).
 The figures are given below.
 
 =======  =====  ============  ==============  ==============  ============
-Rail     Limit  Block share,  Base, run e13   Flight, run f2  Left to the
+Rail     Limit  Block share,  Base, run e14   Flight, run f2  Left to the
                 planned                                       chip, worse
 =======  =====  ============  ==============  ==============  ============
-``VDD``  2%     1.0%          0.154%          0.183%          1.817%
-``VSS``  2%     1.0%          0.307%          0.271%          1.693%
+``VDD``  2%     1.0%          0.153%          0.183%          1.817%
+``VSS``  2%     1.0%          0.309%          0.271%          1.691%
 =======  =====  ============  ==============  ==============  ============
 
-The chip may therefore take up to 1.817% on ``VDD`` and 1.693% on ``VSS``
+The chip may therefore take up to 1.817% on ``VDD`` and 1.691% on ``VSS``
 from its supply to the crossings, for either revision.
 
 5.3 Power
 ---------
 
 The base revision draws 234.4 mW and the flight revision 245.5 mW with
-the activity of the workload bench, glitch power left out (runs e13 and
+the activity of the workload bench, glitch power left out (runs e14 and
 f2, ``power_mw`` of their sign-off runs). The clock network takes 80.9 mW
 and 86.4 mW of these. The chip carries two instances.
 
@@ -363,9 +362,10 @@ Utilization band       47% to 53%                            50% to 57% (doc/flo
 Scan chains            section 7 (run p13)                   section 7 (run f2)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
-Layout                 routed, whole sign-off run e13 ends   routed, whole sign-off run f2 ends
-                       SIGNOFF FAIL, p13's SIGNOFF PASS      SIGNOFF FAIL (section 2.1,
-                       (section 2.1)                         runs/f2_monitor_fences.rst, section 10)
+Layout                 routed, whole sign-off run e14 ends   routed, whole sign-off run f2 ends
+                       SIGNOFF PASS (section 2.1)            SIGNOFF FAIL (section 2.1,
+                                                             runs/f2_monitor_fences.rst, section 10);
+                                                             run f3 in progress
 Views                  ``make views``                        ``make views REVISION=flight``
 =====================  ====================================  ==========================================
 

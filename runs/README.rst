@@ -224,6 +224,24 @@ give.
      - 0 router violations, DRC main deck and LVS clean, 3 antenna nets (sign-off)
      - -
      - e13_bounded_moves.rst
+   * - e14
+     - ECO stage without e13's diode return, on p13's routes (stage hashes from commit 5fbb978 on); GDS; whole sign-off run: SIGNOFF FAIL on e13's two pending rows alone, then SIGNOFF PASS, 29 passed, with the rows removed
+     - -0.895 (routed, ECO's view), +0.156 (ECO rounds 1 to 3, and sign-off)
+     - 0.00
+     - +0.020 fast (sign-off)
+     - -
+     - 0 router violations, DRC main deck and LVS clean, 0 antenna nets, 0 slew and load pins (sign-off)
+     - -
+     - e14_base_signoff.rst
+   * - f3
+     - flight revision: the monitor's hold and product registers load every cycle, partial blockages (75%) over the delay-line channels during global placement, input registers kept in their channels; floorplan check passed; global route without overflow; detailed routing running at the record
+     - -0.800 (tree, sign-off's view), -0.781 (global route, flow, after repair), -1.434 (global route, sign-off's view)
+     - -5.84 (tree), -12.1 (global route, flow)
+     - +0.026 after the tree
+     - 0
+     - -
+     - 1.998 (placed)
+     - f3_window_control.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

@@ -155,3 +155,145 @@ stays, and the adder tree and the synthesis bank keep 7,900 um2 of the
 bins. The blockages are removed after global placement
 (flow/flight/global_place.tcl), so that the repair, tree, hold and ECO
 cells can use the room.
+
+4 Input registers outside their channel
+=======================================
+
+In run f2 the input register ``ch_data_q[22]`` (lane 1) sat at y = 544 um,
+below the delay-line SRAM of lane 0, while its pin, its deskew logic and
+the other input registers of lanes 0 to 3 lie in the first channel
+(y = 692.63 to 782.46 um); in the flight it also feeds its channel of the
+monitor in the lanes 0 and 1 fence further south. Three of f2's sign-off
+misses meet at it:
+
+* the clock tree put it on the leaf net ``clknet_leaf_42_clk_regs`` with
+  sinks in the channel, whose route went round the SRAM: 782 ps of clock
+  slew at the typical corner, 0.824 ns from the clock's mean arrival, and
+  an antenna ratio of 363.1 on Metal3;
+* the reset's fanout buffer ``fanout10133`` (drive 1), placed in the
+  channel, drove it with seven sinks in the channel on 569 fF, 3.58 ns of
+  slew, and the deskew sample of lane 1 behind it missed recovery by
+  0.675 ns.
+
+Of the 128 input registers, f2's final database had 127 in the channels
+and this one outside; p13's base had all 128 in them. Run f3's global
+placement left one again, ``ch_data_q[0]`` at y = 548.7 um. The flight's
+post-placement hook now moves any input register outside its channel to
+the channel's nearest row, at the same x, before the base's hook
+stitches the scan chains by location (flow/flight/global_place.tcl,
+commit fb89675). The run was restarted from its floorplan with it:
+
+.. code-block:: text
+
+   Input register ch_data_q\[0\]$_DFF_PN0_ moved from y = 548.7 to 696.4 um
+   Input registers moved into their channels: 1
+   Channel blockages removed: 2
+
+5 Placement, tree and global route
+==================================
+
+Run f3 (commit fb89675) placed, built the tree and routed globally in
+its own stages on eight threads: placement repair 25 min, detailed
+placement 6 min, tree 17 min, global route with its repair 69 min. The
+floorplan check on the placed database (``make check-floorplan
+REVISION=flight``) passed:
+
+.. code-block:: text
+
+   utilization 0.535 (cells 1998106 um2, free 3731449 um2, band 0.50 to 0.57)
+   macros: 12 placed as in 6_final.odb
+   region lanes_0_1 density 0.551
+   region lanes_2_3 density 0.555
+   region lanes_4_5 density 0.548
+   region lanes_6_7 density 0.556
+   check_floorplan: pass
+
+The monitor's channel cells joined their lane fences as in f2 (545 to
+684 cells a channel, 517 cells and 9,812 um2 of shared logic outside the
+fences), about 40 cells a channel fewer than in f2, since the hold and
+product registers have no load multiplexer.
+
+=====================================  ==================  ==================
+Figure                                 f2                  f3
+=====================================  ==================  ==================
+Utilization (doc/floorplan.rst)        53.7%               53.5%
+Highest lane fence density             0.559               0.556
+Setup after the tree, sign-off's       -0.573 (5)          -0.800 (15),
+view, ns (failing endpoints)                               TNS -5.84
+Hold after the tree (ns)               +0.037              +0.026
+Global route overflow                  0                   0
+Wire length, global route (m)          9.351               9.184
+Metal2 / Metal3 usage                  39.1% / 43.9%       39.3% / 43.5%
+Setup after the repair on the          -0.558              -0.781 (36),
+global routes, flow's view (ns)                            TNS -12.1
+Cells in the channels after the        -                   98,045 um2
+global route (section 3)
+=====================================  ==================  ==================
+
+The tree stage's figure is scripts/stage_timing.tcl on 4_cts.odb; the
+global route's is the flow's own repair report (5_1_grt.log), which
+inserted 792 buffers, resized 1,103 cells, set 649 diodes (0 antenna nets
+left) and buffered 379 hold endpoints. On 5_1_grt.odb sign-off's view
+with the global routes' parasitics read -1.434 ns on 77 endpoints (TNS
+-21.94 ns), hold -0.024 ns on 5.
+
+The worst paths after the tree and after the global route are in lanes 0
+and 1's weight (``weight.second_product`` to ``weight.re_pending`` and
+``weight.out_im``), in the lanes 0 and 1 fence that also holds the
+monitor's channels 0 and 1; no path of the monitor is among the failing
+ones. On the global routes the worst of them runs through 38 rebuffer
+cells in a row, each driving only the next, that the repair on the global
+routes added (the tree stage's database has none of them). The chains in
+5_1_grt.odb (runs/f3_rebuffer_chains.tcl) are:
+
+=========================  ==============================================
+Cells in the chain         Chains
+=========================  ==============================================
+1                          584
+2 to 9                     37
+14 to 46                   14 (14, 14, 14, 16, 20, 21, 22, 23, 25, 29,
+                           35, 37, 46 and one more of 14)
+=========================  ==============================================
+
+A trial on 5_1_grt.odb in memory, with placement parasitics (-0.779 ns,
+TNS -4.28 ns before), ran the repair that the ECO stage allows plus
+buffer removal (sizing, pin swaps, buffer removal, no new buffers):
+
+=============================================  ==========  ==========
+Trial                                          WNS (ns)    TNS (ns)
+=============================================  ==========  ==========
+Repair alone                                   -0.162      -0.31
+Chains of 4 or more removed (363 cells)        -0.687      -10.72
+The same, then the repair                      -0.412      -2.13
+=============================================  ==========  ==========
+
+Removing the chains as a whole makes timing worse; the repair alone,
+which took 14 buffers out, sized 6 cells and swapped 42 pins, came to
+-0.162 ns. The ECO stage repairs with sizing and pin swaps but without
+buffer removal (flow/eco.tcl). The route stage runs detailed routing
+right after the global route, and it was left to run on this one: the
+base's global routes in p13 read -0.490 ns and its ECO stage came to
++0.156 ns, while f2's routed database read -3.1 ns before its ECO, with
+the channels full (section 3). Whether the ECO stage also needs buffer
+removal is decided on f3's routed database.
+
+A first attempt of the trial passed remove_buffers a list of cell objects
+as one argument; it matched no name and removed every buffer of the
+design, the clock tree too (-273 ns), in the scratch copy. The script
+now matches each name to one cell and passes the names one by one.
+
+The channels' mouths (x up to 80 um) stayed full on the global routes,
+0.84 to 1.08 of their row area in 40 um bins, while the channels as a
+whole averaged 0.71. At the mouths the hold cells grew from none after
+placement to 2,433 um2 after the tree and 4,115 um2 after the global
+route: they are hold cells in front of the input registers, whose clock
+arrives about 3 ns after the input ports' data. The partial blockage
+does not reach that cause; it is the next item for the flight's layout.
+
+6 State at this record
+======================
+
+Detailed routing of f3 was running (build/flow/flight, 5_2_route) when
+this record was written. The ECO stage, the final stage, the own checks
+and the whole sign-off run of the flight are still to run, and
+signoff/pending still carries f2's figures for the flight.

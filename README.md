@@ -8,36 +8,45 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run p13 (rebuilt from a clean checkout): lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/p13_layout.png)
+![Routed layout of run e14, the signed-off base: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/e14_layout.png)
 
-**Status: neither revision is signed off at the latest commit, and release
-1.0 is not made.** The base revision was signed off once: rebuilt from a
-clean checkout of commit 710c933 (run p13, runs/p13_corner_rc.rst,
-section 3.7), its whole sign-off run ended `SIGNOFF PASS megrim_dbf: 29
-passed`, with setup +0.156 ns at the slow corner, hold +0.020 ns at the
-fast corner, no antenna net, no pin over a slew or load limit, DRC and
-LVS clean (SRAMs as the kit's black boxes; the kit's extra DRC decks not
-run, as sign-off leaves them out above 10,000 cells) and 234.4 mW. The ECO
-stage was then changed for the flight revision, and the base's run of the
-changed stage (run e13, commit dcba3a2, runs/e13_bounded_moves.rst) ended
-`SIGNOFF FAIL`: 27 checks passed with the same setup, hold +0.017 ns, DRC
-and LVS clean, but 3 antenna nets and 1 pin over the slew limit appeared
-at lane 5's deskew SRAM, caused by the stage's new return of SRAM edge
-diodes. That return is taken out again at the latest commit, where the
-base's ECO stage is p13's with a bound on the moves of sized cells, which
-no sized cell of p13 exceeded; this stage has not been run on the base.
+**Status: the base revision is signed off (run e14); the flight revision
+is not, and release 1.0 is not made.** The base's ECO stage,
+without the return of SRAM edge diodes that run e13 had added, was run
+again on p13's routes (run e14, runs/e14_base_signoff.rst), and its whole
+sign-off run ended `SIGNOFF PASS megrim_dbf: 29 passed`, with setup
++0.156 ns at the slow corner, hold +0.020 ns at the fast corner, no
+antenna net, no pin over a slew or load limit, DRC and LVS clean (SRAMs
+as the kit's black boxes; the kit's extra DRC decks not run, as sign-off
+leaves them out above 10,000 cells), IR drop 0.15% and 0.31% and
+234.4 mW. Its stage hashes are those of every commit from 5fbb978 on, up
+to the commit that records the run, so `make signoff` from a clean
+checkout rebuilds this database. The worst setup paths left are inside
+the lanes (lane 6's analysis bank +0.156 ns, lane 3's weight +0.194 ns),
+the worst hold paths scan paths into the sequencer (+0.020 ns).
+Of the project's own checks on it, the floorplan check, the four-state
+simulation and the scan shift through all nine chains pass, and the
+clock report fails its own skew target (below).
 
 The flight revision (run f2, runs/f2_monitor_fences.rst) is routed in the
 base's outline with its macros and pins, and the ECO stage ran three
 rounds on it. Its whole sign-off run ended `SIGNOFF FAIL megrim_dbf_flight: 26 passed`: the frozen pins, pin order and outline, DRC on the main deck, LVS, IR drop (0.18% and 0.27%) and power (245.5 mW) pass, while setup misses 0.968 ns on 86 endpoints (TNS -27.42 ns), recovery misses on 8 reset pins, 219 pins exceed the slew limits and 13 the load limits, and one clock leaf net fails the antenna, slew and port-skew checks. Hold passes (+0.019 ns). The worst paths are the monitor's product
 registers on its window control, which crosses the block in one cycle;
-its fixes are changes before routing (f2, section 8).
+its fixes are changes before routing (f2, section 8). Run f3
+(runs/f3_window_control.rst) makes them: the monitor's hold and product
+registers load in every cycle, so the window control reaches the lanes
+only through registered tags; global placement leaves room in the
+delay-line channels; and an input register left outside its channel is
+moved into it. f3 was routed globally without overflow (-0.781 ns on 36
+endpoints in the flow's view after the repair) and its detailed routing
+was still running at this commit; its ECO stage and sign-off are still
+to run.
 
 Of the project's own checks, the floorplan check, the four-state
 simulation and the scan shift simulation through all nine chains pass on
-both revisions; the clock report fails its own skew target on both (clk
-spread 0.771 ns on the base's tree, 0.810 ns on the flight's, against
-0.30 ns; run t1, runs/t1_clock_spread.rst). The RTL passes its testbench
+both revisions (base e14, flight f2); the clock report fails its own skew
+target on both (clk spread 0.771 ns on the base's tree, 0.810 ns on the
+flight's, against 0.30 ns; run t1, runs/t1_clock_spread.rst). The RTL passes its testbench
 (twelve runs and a clock-gate bench, 100% of lines and 99.8% of branches,
 29 of 30 and 20 of 20 mutants caught), and the flight's bench passes with
 the monitor (12 runs, 100% of lines, 465 of 466 branches, 29 of 30
@@ -59,6 +68,11 @@ mutants).
   stage now sends such cells back (flow/eco_placement.tcl).
 * Run t1 found where the spread of the clk tree comes from and rejected
   two tree trials; no tree change has been made.
+* Run e14 ran the base's ECO stage without e13's diode return on p13's
+  routes and ended SIGNOFF PASS (29 passed) once e13's two pending rows
+  were removed.
+* Run f3 changed the flight's monitor and placement for f2's misses; it
+  is routed globally, not yet to GDS.
 
 signoff/pending lists the checks that the latest sign-off runs of both
 revisions failed, with their figures and causes.
@@ -73,13 +87,13 @@ measured figures of each revision. Each figure names the run that made it
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles (bench `+test=workload`) | 4.0 cycles (flight bench) |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | 33 cycles, the same in every run |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode, +1.061 ns in shift (e13, commit dcba3a2; p13 rebuild, commit 710c933: +0.156 ns and +1.043 ns) | routed, sign-off: -0.968 ns on 86 endpoints, TNS -27.42 ns (f2, commit dcba3a2) |
-| Hold | slow and fast corners | routed, sign-off: +0.017 ns at the fast corner (e13; p13 rebuild: +0.020 ns) | routed, sign-off: +0.019 ns at the fast corner (f2) |
-| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (e13) | 97,951 by sign-off's size check, 5.7% more (f2) |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode; in shift, recovery +1.043 ns and setup +4.025 ns (e14) | routed, sign-off: -0.968 ns on 86 endpoints, TNS -27.42 ns (f2, commit dcba3a2) |
+| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner (e14) | routed, sign-off: +0.019 ns at the fast corner (f2) |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (e14) | 97,951 by sign-off's size check, 5.7% more (f2) |
 | Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13) | 53.7% by the same definition, lane fences 0.548 to 0.559 (f2) |
-| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (e13) | 0.18% on VDD, 0.27% on VSS (f2) |
-| Power | - | 234.4 mW with the workload's activity (e13) | 245.5 mW (f2) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean; 3 antenna nets and 1 slew pin at lane 5's deskew SRAM in e13, none in the p13 rebuild | global route without overflow, no router violation, DRC main deck and LVS clean; 1 antenna net, 219 slew and 13 load pins (f2) |
+| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (e14) | 0.18% on VDD, 0.27% on VSS (f2) |
+| Power | - | 234.4 mW with the workload's activity (e14) | 245.5 mW (f2) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (e14) | global route without overflow, no router violation, DRC main deck and LVS clean; 1 antenna net, 219 slew and 13 load pins (f2) |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run (p10) | the same constraints |
 
 The flight's figures beside the base's, per corner and per layer, are in
@@ -134,20 +148,26 @@ generator, not a check.
 
 ## Known weaknesses
 
-* Neither revision is signed off at the latest commit (Status, and
-  signoff/pending). The base's last whole sign-off run (e13) failed 3
-  antenna nets and 1 slew pin that the ECO's return of SRAM edge diodes
-  made; the return is taken out, and the base's ECO stage has not been
-  run since. The flight (f2) misses setup by 0.968 ns on the monitor's
-  window control and has slew, load, recovery and one clock leaf net open
-  at the full channels of the delay-line array; its fixes need a new
-  layout (runs/f2_monitor_fences.rst, section 8).
+* The flight revision is not signed off (Status, and signoff/pending):
+  its latest whole sign-off run (f2) misses setup by 0.968 ns on the
+  monitor's window control and has slew, load, recovery and one clock
+  leaf net open at the full channels of the delay-line array. Run f3
+  makes the fixes that f2's section 8 names before routing; it has not
+  reached sign-off.
 * The ECO stage bounds the moves of sized cells but not of new cells: on
   the flight a new hold cell at a channel-bus input landed on a 0.72 pF
-  route (f2, section 8).
-* The channel mouths of the delay-line array are full (cell density 0.97
-  to 0.98 within 85 um of the west edge, in both revisions), so repair
-  and ECO cells there are placed far from their nets.
+  route (f2, section 8). Its antenna repair may also hang diodes on a net
+  that carries some already (eight on one net in f2). Both are unchanged
+  at this commit, since the ECO stage is shared with the signed-off base.
+* The channel mouths of the delay-line array are full in the base (cell
+  density 0.97 to 0.98 within 85 um of the west edge), so repair and ECO
+  cells there are placed far from their nets; the base passes sign-off
+  with it. The flight's placement leaves room there from run f3 on
+  (runs/f3_window_control.rst, section 3).
+* The flight's global routes of f3 read -0.781 ns on 36 endpoints after
+  the flow's repair (lanes 0 and 1's weight), and the repair strung up to
+  46 rebuffer cells in a row on some of those paths
+  (runs/f3_window_control.rst, section 5).
 
 * `scan_en` is held constant in both sign-off modes, so its own paths to
   the scan-enable pins are timed in no mode; only the flow times them, and
