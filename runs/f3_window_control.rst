@@ -286,13 +286,16 @@ The channels' mouths (x up to 80 um) stayed full on the global routes,
 0.84 to 1.08 of their row area in 40 um bins, while the channels as a
 whole averaged 0.71. At the mouths the hold cells grew from none after
 placement to 2,433 um2 after the tree and 4,115 um2 after the global
-route. Their names place them on the nets into the input registers; the
+route. Of the hold cells there, 224 lead to a port's input buffer that
+drives an input register (runs/f3_mouth_hold_cells.tcl, e.g. port, two
+hold cells, ``input2052``, ``ch_data_q[9]``), and 10 to deskew logic;
+the
 ports' input delays count from the mean arrival of the tree with a
 minimum of 0 (constraints/megrim_dbf_common.sdc), and in the base's e14
 sign-off run the input registers' clock arrived up to 0.33 ns after that
 mean at the slow corner (``ch_valid_q``, port skew check), so each input
-bit takes delay for hold. That reading was not checked path by path on
-f3. The partial blockage does not reach this cause; it is the next item
+bit takes delay for hold. The arrival at each of f3's input registers
+was not read. The partial blockage does not reach this cause; it is the next item
 for the flight's layout.
 
 6 State at this record
