@@ -305,3 +305,14 @@ Detailed routing of f3 was running (build/flow/flight, 5_2_route) when
 this record was written. The ECO stage, the final stage, the own checks
 and the whole sign-off run of the flight are still to run, and
 signoff/pending still carries f2's figures for the flight.
+
+What the flight's ECO stage is to settle on f3's routes:
+
+* whether sizing and pin swaps close the lanes 0 and 1 weight paths, or
+  the stage also needs buffer removal (section 5);
+* a bound on the moves of new cells, and no second diode on a net that
+  carries one (f2, section 8);
+* the ECO stage's files are shared with the base, whose e14 database is
+  signed off under their present hash: a change to them reruns the base's
+  ECO, final and sign-off stages (about 2.5 hours on eight threads) to
+  keep the base's database that of the commit.
