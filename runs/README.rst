@@ -234,12 +234,12 @@ give.
      - -
      - e14_base_signoff.rst
    * - f3
-     - flight revision: the monitor's hold and product registers load every cycle, partial blockages (75%) over the delay-line channels during global placement, input registers kept in their channels; floorplan check passed; global route without overflow; detailed routing running at the record
+     - flight revision: the monitor's hold and product registers load every cycle, partial blockages (75%) over the delay-line channels during global placement, input registers kept in their channels; floorplan check passed; global route without overflow; detailed route without violations in 1 h 59 min (126 antenna nets); ECO stage running at the record
      - -0.800 (tree, sign-off's view), -0.781 (global route, flow, after repair), -1.434 (global route, sign-off's view)
      - -5.84 (tree), -12.1 (global route, flow)
      - +0.026 after the tree
      - 0
-     - -
+     - 0 router violations, 126 antenna nets (route stage)
      - 1.998 (placed)
      - f3_window_control.rst
 

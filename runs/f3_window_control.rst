@@ -298,13 +298,31 @@ bit takes delay for hold. The arrival at each of f3's input registers
 was not read. The partial blockage does not reach this cause; it is the next item
 for the flight's layout.
 
-6 State at this record
+6 Detailed route
+================
+
+Detailed routing of f3 ended in 1 h 59 min on eight threads, against
+3 h 36 min for f2 on the same machine, with no violation after eleven
+iterations (5_2_route.log):
+
+.. code-block:: text
+
+   violations by iteration: 58918, 29055, 26280, 552, 68, 3, 1, 1, 1, 1, 0
+   Total wire length = 7051388 um  (Metal2 2360192, Metal3 3505533, Metal4 609433, Metal5 576229)
+   [INFO ANT-0002] Found 126 net violations.
+
+f2's route stage left 143 antenna nets; the ECO stage takes them down
+with diodes on the detailed routes. The route stage's stamp
+(route.d19e8b880462425c) was written, and the flight's ECO stage was
+started on these routes (``make eco REVISION=flight NUM_CORES=8``).
+
+7 State at this record
 ======================
 
-Detailed routing of f3 was running (build/flow/flight, 5_2_route) when
-this record was written. The ECO stage, the final stage, the own checks
-and the whole sign-off run of the flight are still to run, and
-signoff/pending still carries f2's figures for the flight.
+The flight's ECO stage was running when this record was written. The
+final stage, the own checks and the whole sign-off run of the flight are
+still to run, and signoff/pending still carries f2's figures for the
+flight.
 
 What the flight's ECO stage is to settle on f3's routes:
 

@@ -38,9 +38,9 @@ registers load in every cycle, so the window control reaches the lanes
 only through registered tags; global placement leaves room in the
 delay-line channels; and an input register left outside its channel is
 moved into it. f3 was routed globally without overflow (-0.781 ns on 36
-endpoints in the flow's view after the repair) and its detailed routing
-was still running at this commit; its ECO stage and sign-off are still
-to run.
+endpoints in the flow's view after the repair) and in detail without
+violations (1 h 59 min against f2's 3 h 36 min); its ECO stage was
+running at this commit, and its sign-off is still to run.
 
 Of the project's own checks, the floorplan check, the four-state
 simulation and the scan shift simulation through all nine chains pass on
@@ -72,7 +72,7 @@ mutants).
   routes and ended SIGNOFF PASS (29 passed) once e13's two pending rows
   were removed.
 * Run f3 changed the flight's monitor and placement for f2's misses; it
-  is routed globally, not yet to GDS.
+  is routed, not yet through its ECO stage or to GDS.
 
 signoff/pending lists the checks that the latest sign-off runs of both
 revisions failed, with their figures and causes.
