@@ -311,6 +311,10 @@ iterations (5_2_route.log):
    Total wire length = 7051388 um  (Metal2 2360192, Metal3 3505533, Metal4 609433, Metal5 576229)
    [INFO ANT-0002] Found 126 net violations.
 
+The layout picture of the routed database is runs/f3_layout.png (lanes in
+blue, green, gold and purple, the monitor in cyan, adder tree and
+synthesis bank in red, macros in slate, the keep-out in pink).
+
 f2's route stage left 143 antenna nets; the ECO stage takes them down
 with diodes on the detailed routes. The route stage's stamp
 (route.d19e8b880462425c) was written, and the flight's ECO stage was
