@@ -320,10 +320,39 @@ with diodes on the detailed routes. The route stage's stamp
 (route.d19e8b880462425c) was written, and the flight's ECO stage was
 started on these routes (``make eco REVISION=flight NUM_CORES=8``).
 
-7 State at this record
+7 ECO stage, first round
+========================
+
+The ECO stage's first round on f3's routes read, in its own view (slow
+corner for setup, fast for hold; slew counts the flow's 1.0 ns target,
+5_4_eco.log), against f2's first round on its routes
+(runs/f2_monitor_fences.rst, section 8):
+
+=================================  ==================  ==================
+ECO's view                         f2                  f3
+=================================  ==================  ==================
+Routed: setup WNS, TNS (ns)        -3.105, -161.98     -0.637, -5.62
+Routed: hold WNS (ns)              -0.182              -0.136
+Routed: slew, load pins            971, 11             510, 0
+Round 1 after the repair: setup    -3.192, -64.96      -0.582, -5.47
+WNS, TNS (ns)                      (bounded moves)
+Round 1 after the repair: hold     -0.033              -0.075
+WNS (ns)
+=================================  ==================  ==================
+
+The round sized 57 cells, of which the bound sent 27 back (lane 0's
+logic among them, 13.8 to 21.9 um away), added 26 clock buffers for 34
+register clock pins over 150 ps and 35 hold cells. The routed database
+starts 2.5 ns better than f2's and with no load pin over its limit, but
+sizing and pin swaps alone moved setup by 0.055 ns: the remaining misses
+are the lanes 0 and 1 weight paths of section 5, as the trial there
+suggested.
+
+8 State at this record
 ======================
 
-The flight's ECO stage was running when this record was written. The
+The flight's ECO stage was in its second round when this record was
+written. The
 final stage, the own checks and the whole sign-off run of the flight are
 still to run, and signoff/pending still carries f2's figures for the
 flight.

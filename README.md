@@ -39,8 +39,10 @@ only through registered tags; global placement leaves room in the
 delay-line channels; and an input register left outside its channel is
 moved into it. f3 was routed globally without overflow (-0.781 ns on 36
 endpoints in the flow's view after the repair) and in detail without
-violations (1 h 59 min against f2's 3 h 36 min); its ECO stage was
-running at this commit, and its sign-off is still to run.
+violations (1 h 59 min against f2's 3 h 36 min). Its ECO stage's first
+round read -0.637 ns on the routes (f2: -3.105 ns) and -0.582 ns after
+its sizing, on lanes 0 and 1's weight paths; the stage was still running
+at this commit, and the flight's sign-off is still to run.
 
 Of the project's own checks, the floorplan check, the four-state
 simulation and the scan shift simulation through all nine chains pass on
