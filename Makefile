@@ -20,6 +20,7 @@ SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
 REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/synth_keep.tcl
 REVISION_FLOORPLAN := flow/flight/floorplan.tcl flow/flight/global_place.tcl
 REVISION_ROUTE     := flow/flight/pre_global_route.tcl
+REVISION_ECO       := flow/flight/eco_chains.tcl
 # Each stage counts its own section of the flight's settings
 REVISION_NETLIST_CONFIG   = $(call config_part_of,Flight revision,flow/flight/config.mk);
 REVISION_FLOORPLAN_CONFIG = $(call config_part_of,Flight floorplan,flow/flight/config.mk);
@@ -31,6 +32,7 @@ SIGNOFF_CONFIG     := signoff/megrim_dbf.toml
 REVISION_NETLIST   :=
 REVISION_FLOORPLAN :=
 REVISION_ROUTE     :=
+REVISION_ECO       :=
 endif
 
 # The base's database that the flight revision keeps the floorplan of
@@ -78,7 +80,13 @@ PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placem
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL) $(REVISION_ROUTE),Design|Routing and finishing,$(REVISION_ROUTE_CONFIG))
 ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/eco_placement.tcl flow/repair_targets.tcl,Design|Routing and finishing)
-FINAL_HASH     := $(call stage_hash,$(ECO_HASH),,Design|Routing and finishing)
+# The flight's fourth and fifth ECO rounds (flow/flight/eco_chains.tcl, then
+# flow/eco.tcl once more) come after the three shared ones; the base's
+# final stage follows its third round
+CHAINS_HASH    := $(if $(REVISION_ECO),$(call stage_hash,$(ECO_HASH),$(REVISION_ECO),Design|Routing and finishing))
+LAST_ECO_STAMP := $(if $(REVISION_ECO),chains.$(CHAINS_HASH),eco.$(ECO_HASH))
+LAST_ECO_DB    := $(if $(REVISION_ECO),5_4_eco_5,5_4_eco_3)
+FINAL_HASH     := $(call stage_hash,$(if $(REVISION_ECO),$(CHAINS_HASH),$(ECO_HASH)),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
 define restart
@@ -101,34 +109,34 @@ eco:       $(STAMPS)/eco.$(ECO_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/netlist.$(NETLIST_HASH):
-	$(call restart,netlist synth floorplan gplace place cts route eco final)
+	$(call restart,netlist synth floorplan gplace place cts route eco chains final)
 	$(if $(filter flight,$(REVISION)),$(MAKE) --no-print-directory flight-src)
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(STAMPS)/netlist.$(NETLIST_HASH)
-	$(call restart,synth floorplan gplace place cts route eco final)
+	$(call restart,synth floorplan gplace place cts route eco chains final)
 	cp constraints/megrim_dbf_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	$(call restart,floorplan gplace place cts route eco final)
+	$(call restart,floorplan gplace place cts route eco chains final)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	$(call restart,place cts route eco final)
+	$(call restart,place cts route eco chains final)
 	$(ORFS) do-place
 	touch $@
 
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
-	$(call restart,cts route eco final)
+	$(call restart,cts route eco chains final)
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
-	$(call restart,route eco final)
+	$(call restart,route eco chains final)
 	$(ORFS) do-route
 	touch $@
 
@@ -138,17 +146,25 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 # also sizes for the kit's slew and load limits. The final stage takes
 # the third round's database in place of the route stage's.
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
-	$(call restart,eco final)
+	$(call restart,eco chains final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
 	ECO_ROUND=3 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+# The flight's rebuffer chains on failing paths, removed on the third
+# round's routes, and a fifth round of the shared repair on the new routes
+$(STAMPS)/chains.$(CHAINS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	$(call restart,chains final)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/$(REVISION_ECO) RUN_LOG_NAME_STEM=5_4_eco_4
+	ECO_ROUND=5 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_5
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/$(LAST_ECO_STAMP)
 	$(call restart,final)
-	cp $(RESULTS)/5_4_eco_3.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco_3.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/$(LAST_ECO_DB).odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/$(LAST_ECO_DB).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -367,3 +367,91 @@ What the flight's ECO stage is to settle on f3's routes:
   signed off under their present hash: a change to them reruns the base's
   ECO, final and sign-off stages (about 2.5 hours on eight threads) to
   keep the base's database that of the commit.
+
+9 The ECO stage's three rounds, and a fourth for the rebuffer chains
+====================================================================
+
+The flight's ECO stage (``make eco REVISION=flight NUM_CORES=8``, stage
+hash c662c0cd9c017b6b) ended after its three rounds. Its own figures, from
+the flow's view on each round's extraction (log lines ``eco round N``):
+
+============================  ==============  ==============  ==============
+Round                         1               2               3
+============================  ==============  ==============  ==============
+setup WNS / TNS, routed (ns)  -0.637 / -5.62  -0.582 / -5.47  -0.688 / -4.72
+hold WNS, routed (ns)         -0.136          -0.075          +0.014
+setup WNS / TNS, after (ns)   -0.582 / -5.47  -0.688 / -4.72  -0.625 / -6.75
+hold WNS, after (ns)          -0.075          +0.014          +0.021
+slew / load pins, after       517 / 0         520 / 0         1 / 0
+clock pins over 150 ps        2               1               4
+============================  ==============  ==============  ==============
+
+(Slew counts before the third round are against the flow's 1.0 ns target;
+the third reads the kit's limits alone.) Sizing and pin swaps did not
+converge on setup: the second round lost 0.106 ns and the third gained
+0.063 ns back.
+
+The failing paths on the third round's database (slow corner, its
+extraction, the flow's SDC; 29 endpoints, all in lanes 0 and 1's weight
+units) were read path by path. Seven runs of rebuffer cells, each cell
+driving only the next, lie on them:
+
+===========  ============  =========  ==================================
+Cells        Delay (ns)    Span (um)  Endpoint (slack, ns)
+===========  ============  =========  ==================================
+37           4.484         16         lane 1 re_pending[3] (-0.625)
+46           5.327         40         lane 0 second_product[5] (-0.603)
+4 and 21     0.539, 2.404  15, 14     lane 0 second_product[15] (-0.517)
+4            0.521         12         lane 1 out_im[2] (-0.167)
+3            0.326         9          lane 1 re_pending[12] (-0.126)
+9            0.976         9          lane 0 second_product[18] (-0.070)
+===========  ============  =========  ==================================
+
+They are buffers strung in place, not repeaters on a long wire: 37 cells
+within 16 um give 4.5 ns. A trial in memory on the third round's database
+(its extraction; the merged nets are read without wire, which over 9 to
+40 um is small) removed the 123 cells with remove_buffers, each name as
+an argument of its own:
+
+=======================  ===========  ===========
+Slow corner, flow view   Round 3      Runs removed
+=======================  ===========  ===========
+setup WNS (ns)           -0.625       -0.459
+setup TNS (ns)           -6.75        -2.62
+hold WNS (ns)            +0.074       +0.074
+=======================  ===========  ===========
+
+(The hold figure is the trial script's, which reads one corner; the
+stage's +0.021 is over both.) A second pass found no run of three or more
+on a path under 0.05 ns. What remains is lane 1's final adder into
+re_pending and out_im: an o21ai_1 drives 40 to 59 fF towards a buf_8
+repeater on a 0.23 to 0.27 pF wire (0.55 to 0.75 ns for the o21ai_1
+alone), which sizing cannot mend (the kit has no larger o21ai) and which
+the shared rounds do not buffer, since a new net would be read without
+wire there (runs/e12_eco_sizing.rst).
+
+The change is flight-only, so the base's stage hashes stay as they are:
+flow/flight/eco_chains.tcl is a fourth round on the third round's
+database. It removes every run of three or more rebuffer cells on a setup
+path under 0.05 ns, routes the merged nets again, and extracts. The
+shared flow/eco.tcl then runs a fifth round (ECO_ROUND = 5) on the new
+routes, and the flight's final stage takes its database (Makefile, stage
+'chains'). The fourth and fifth rounds were started at the commit that
+adds them; their figures, the final stage and the flight's sign-off are
+not in this record.
+
+Known weakness of the script, found by reading it: it also destroys the
+wires of the nets on runs shorter than three cells that it passes over,
+so those nets are routed again unchanged.
+
+The trial's scripts were scratch files and are not committed; the
+stage's script is the committed form of the same steps.
+
+The fourth round's first two starts stopped at the incremental global
+route with GRT-0703 (no routing segment at a pin position) after finding
+the 7 runs and 123 cells. flow/eco.tcl checks and repairs antennas before
+that step; with the same check, diode repair and parasitics read back
+first, the third start went past it (its log: no antenna violation, no
+GRT error at the time of this commit). Its routing, the fifth round, the
+final stage and the flight's sign-off had not ended when this record was
+committed.

@@ -1,0 +1,131 @@
+# ==========================================================================
+# eco_chains.tcl : the flight's fourth ECO round, rebuffer chains removed
+# ==========================================================================
+
+# The repair on the flight's global routes strung runs of up to 46
+# rebuffer cells, each driving only the next, within 9 to 40 um, on lanes
+# 0 and 1's weight paths; the three rounds of flow/eco.tcl size cells only
+# and cannot take them out. Run f3's third round read -0.625 ns (TNS
+# -6.75 ns), of which 7 such runs (123 cells) gave 0.3 to 5.3 ns on the
+# failing paths (runs/f3_window_control.rst, section 9). This round reads
+# the third round's database and parasitics, removes every run of three or
+# more rebuffer cells on a setup path under 0.05 ns, routes the merged
+# nets again and extracts. The flow's fifth round (flow/eco.tcl, ECO_ROUND
+# = 5) then repairs on the new routes. Buffer removal is kept out of the
+# shared rounds: there a removed buffer's merged net would be read
+# without wire.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_3.odb 5_4_eco_3.sdc
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_3_after.spef] {
+    read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+
+proc worst {label} {
+    puts [format "eco round 4, %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# A rebuffer cell whose output net has one load
+proc sole_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[llength [[$iterm getNet] getITerms]] == 2}]
+        }
+    }
+    return 0
+}
+
+# Runs of at least $least rebuffer cells in a row on the setup paths
+# under $slack ns, by the cells' full names
+proc chain_runs {least slack} {
+    set seen {}
+    set runs {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
+                          -endpoint_path_count 1 -slack_max $slack] {
+        set run {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[string match *rebuffer* [$inst getName]] && [sole_load $inst]} {
+                lappend run [get_full_name $cell]
+                # The nets on its pins, of which the merged net keeps one
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set ::chain_nets [$net getName] 1
+                    }
+                }
+                continue
+            }
+            if {[llength $run] >= $least && ![dict exists $seen [lindex $run 0]]} {
+                dict set seen [lindex $run 0] 1
+                lappend runs $run
+            }
+            set run {}
+        }
+    }
+    return $runs
+}
+
+worst "routed"
+set ::chain_nets {}
+set runs [chain_runs 3 0.05]
+set names [concat {*}$runs]
+puts "eco round 4: [llength $runs] runs of rebuffer cells, [llength $names] cells"
+if {[llength $names] == 0} {
+    error "eco round 4: no run of rebuffer cells on a failing path"
+}
+
+# As in flow/eco.tcl: the antenna check and repair come before the
+# incremental global route. Without them it stopped with GRT-0703 (no
+# routing segment at a pin position), in this round's first two starts.
+check_antennas
+remove_fillers
+repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_3_after.spef] {
+    read_spef -corner $corner $spef
+}
+global_route -start_incremental
+# Each name is one cell, passed as an argument of its own: an argument
+# that matches no cell makes remove_buffers take every buffer
+remove_buffers {*}$names
+worst "runs removed, merged nets without wire"
+
+set rewired 0
+foreach net_name [dict keys $::chain_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco round 4: $rewired nets to route again"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_4.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_4_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_4_antennas.log
+if {![design_is_routed]} {
+    error "eco round 4: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_4.sdc
+
+# Parasitics of the new routes, read by the fifth round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_4_after.spef
+spef_corners $::env(RESULTS_DIR)/5_4_eco_4_after.spef
+foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_4_after.spef] {
+    read_spef -corner $corner $spef
+}
+worst "after routing"
