@@ -73,8 +73,15 @@ mutants).
 * Run e14 ran the base's ECO stage without e13's diode return on p13's
   routes and ended SIGNOFF PASS (29 passed) once e13's two pending rows
   were removed.
-* Run f3 changed the flight's monitor and placement for f2's misses; it
-  is routed, not yet through its ECO stage or to GDS.
+* Run f3 changed the flight's monitor and placement for f2's misses. Its
+  three shared ECO rounds ended at -0.625 ns (TNS -6.75 ns, flow view,
+  hold +0.021 ns, 1 slew pin, no load pin), on lanes 0 and 1's weight
+  paths, where 7 runs of rebuffer cells (123 cells) give up to 5.3 ns.
+  A flight-only fourth round (flow/flight/eco_chains.tcl) removes them,
+  and a fifth shared round follows; a trial in memory read -0.459 ns
+  (runs/f3_window_control.rst, section 9). Those rounds, the flight's
+  final stage and its sign-off had not ended at commit 9f94534: the
+  flight revision is not signed off.
 
 signoff/pending lists the checks that the latest sign-off runs of both
 revisions failed, with their figures and causes.
