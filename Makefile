@@ -19,7 +19,7 @@ CONFIG             := flow/flight/config.mk
 SIGNOFF_CONFIG     := signoff/megrim_dbf_flight.toml
 REVISION_NETLIST   := eco/flight_rtl.patch flow/flight/synth_keep.tcl
 REVISION_FLOORPLAN := flow/flight/floorplan.tcl flow/flight/global_place.tcl
-REVISION_ROUTE     := flow/flight/pre_global_route.tcl
+REVISION_ROUTE     := flow/flight/pre_global_route.tcl flow/flight/post_global_route.tcl
 REVISION_ECO       := flow/flight/eco_chains.tcl
 # Each stage counts its own section of the flight's settings
 REVISION_NETLIST_CONFIG   = $(call config_part_of,Flight revision,flow/flight/config.mk);

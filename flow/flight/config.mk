@@ -38,3 +38,6 @@ export UTILIZATION_BAND = 0.50 0.57
 
 # The base's hook, then less reserve at the delay-line array's east end
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/flight/pre_global_route.tcl
+
+# A setup repair that adds no buffer, then the base's antenna repair
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/flight/post_global_route.tcl

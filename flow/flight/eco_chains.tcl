@@ -78,8 +78,14 @@ set ::chain_nets {}
 set runs [chain_runs 3 0.05]
 set names [concat {*}$runs]
 puts "eco round 4: [llength $runs] runs of rebuffer cells, [llength $names] cells"
+# With no such run the third round's database and parasitics go on
 if {[llength $names] == 0} {
-    error "eco round 4: no run of rebuffer cells on a failing path"
+    puts "eco round 4: nothing to remove"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_4.sdc
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_3_after.spef $::env(RESULTS_DIR)/5_4_eco_4_after.spef
+    spef_corners $::env(RESULTS_DIR)/5_4_eco_4_after.spef
+    exit
 }
 
 # As in flow/eco.tcl: the antenna check and repair come before the
