@@ -14,7 +14,9 @@ requirements and the plan alone before the RTL was written (R1 to R9, and
 N1 to N4 from the second). The findings M1 to M12 come from a review of the
 power monitor's specification (doc/spec.rst, section 12, and
 doc/interface.rst, sections 4.6 and 4.7), made from the requirements and
-that specification alone, before its RTL. Each finding is stated with its
+that specification alone, before its RTL. Finding B1 was found after the
+RTL, by reading the APB bridge against doc/interface.rst, section 4.1, and
+was shown by a bench run. Each finding is stated with its
 concrete case. The table gives the failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument, and the runs of the flight
@@ -282,3 +284,20 @@ revision's bench (``make flight-bench``) by "flight" before it.
      - doc/spec.rst, section 12.7 marks them as pending approval and names
        the registers that each affects.
      - Not covered by a test, since it states a status.
+   * - B1
+     - ``presetn`` and ``rst_n`` low together, ``presetn`` released first
+       and a write started in its first cycle, ``rst_n`` released up to
+       about three ``pclk`` cycles later. The bridge leaves its reset with
+       the access phase already waiting and judges it against its copy of
+       the core's reset state before that copy holds a sample ("out of
+       reset"). The request reaches a core that leaves reset in time to
+       execute it, while the bridge ends the transfer with
+       ``apb_pslverr``.
+     - medium
+     - Flight revision: the bridge judges no transfer until the copy holds
+       a sample, one ``pclk`` cycle later (eco/flight_rtl.patch,
+       ``dbf_apb``). The base revision is frozen and keeps the fault
+       (doc/interface.rst, section 4.1).
+     - flight ``resets``: 24 such writes at 8 delays and 3 phases of
+       ``rst_n``, each either refused without effect or taken. On the
+       base's bridge the same run fails 5 of them (pslverr with effect).

@@ -131,24 +131,26 @@ Reset alone   Core domain (``clk``)          APB domain (``pclk``)           Aft
               low, samples and strobes       reset                           request is pending
               ignored
 ``presetn``   Keeps running, registers       Bridge cleared and              The first transfer is taken at the
-              keep their values              ``apb_pready`` low. A core      fourth rising ``pclk`` edge after
-                                             access already started          ``presetn`` rises at the earliest
-                                             completes in the core
+              keep their values              ``apb_pready`` low. A core      fourth (flight: fifth) rising
+                                             access already started          ``pclk`` edge after ``presetn``
+                                             completes in the core           rises at the earliest
 ============  =============================  ==============================  ===================================
 
 A reset of one domain alone needs no order with the other and may come in
-mid-traffic. Where both are low together, as at power-up, the order of
-release matters because of a known fault of the bridge. After ``presetn``
-the bridge's synchronizer of the core's reset state starts from "out of
-reset", so until the synchronized state arrives the bridge can pass an
-access to a core that is still in reset. If ``rst_n`` rises about one to
-three ``pclk`` cycles after ``presetn``, the core can leave reset in time to
-execute a write passed in that window. The write then takes effect although
-its transfer ends with ``apb_pslverr``, against doc/interface.rst,
-section 4.1 (README, Known weaknesses). No bench run overlaps the two
-releases.
+mid-traffic. Where both are low together, as at power-up, the base
+revision needs an order of release because of a fault of its bridge.
+After ``presetn`` the bridge's copy of the core's reset state starts from
+"out of reset", and a transfer already waiting when the bridge leaves its
+own reset is judged before that copy holds a sample. If ``rst_n`` rises up
+to about three ``pclk`` cycles after ``presetn``, a write passed then can
+take effect although its transfer ends with ``apb_pslverr``, against
+doc/interface.rst, section 4.1. The flight bench's ``resets`` run shows it
+on the base's bridge (5 of 24 such writes). The flight revision's bridge
+judges no transfer until the copy holds a sample, so it needs no order
+(doc/design_review.rst, B1).
 
-The chip avoids the fault with either of the release orders below.
+With the base revision, the chip avoids the fault with either of the
+release orders below.
 
 ===============  ==========================================================
 Order            Rule
@@ -341,13 +343,18 @@ Item                   Base revision                         Flight revision
 RTL                    ``rtl/``, frozen at run p9 with one   the base with ``eco/flight_rtl.patch``,
                        later change (doc/spec.rst,           which adds the monitor ``dbf_powermon``
                        section 11)                           and its connections in the register file
-                                                             and the top level (``make flight-src``)
+                                                             and the top level, and delays the
+                                                             bridge's first judgement after
+                                                             ``presetn`` (``make flight-src``)
 Monitor space          0x0100 to 0x01FC reads 0, and a       ``MON_CTRL``, ``MON_STATUS``,
                        write ends with ``apb_pslverr``       ``MON_OFFSET``, ``MON_LEN`` and
                                                              ``MON_RESULT[c]`` (doc/interface.rst,
                                                              sections 4.6 and 4.7)
 ``ID`` register        0x4D474246                            0x4D474247 (doc/interface.rst,
                                                              section 4.6)
+APB bridge after       judges a waiting transfer before its  judges none until that copy holds a
+``presetn``            copy of the core's reset state holds  sample; first transfer at the fifth
+                       a sample (section 3, release order)   rising ``pclk`` edge (design review, B1)
 Logic cells            92,641 (sign-off's size check)        97,951 (sign-off's size check), 5.7%
                                                              more
 Crossings              section 3                             the same, the monitor adds none

@@ -120,10 +120,20 @@ reset
 ``rst_n`` falls during the access phase       As section 4.5 states
 Any, while ``presetn`` is low                 ``apb_pready`` and ``apb_pslverr`` stay low, and
                                               the transfer is lost with the master's own reset
-Any, after ``presetn`` rises                  Waits, is taken at the fourth rising ``pclk`` edge
-                                              after ``presetn`` rises at the earliest, and
-                                              completes normally if the core is out of reset
+Any, after ``presetn`` rises                  Waits, is taken at the fourth (flight revision:
+                                              fifth) rising ``pclk`` edge after ``presetn``
+                                              rises at the earliest, and completes normally if
+                                              the core is out of reset
 ============================================  ==================================================
+
+The base revision keeps one exception to the rule above. Its bridge's copy
+of the core's reset state restarts from "out of reset" with ``presetn``,
+and a transfer whose access phase is already waiting when the bridge
+leaves its own reset is judged before that copy holds a sample. If
+``rst_n`` fell with ``presetn`` and rises up to about three ``pclk``
+cycles after it, such a write can end with ``apb_pslverr`` and still take
+effect. The flight revision judges no transfer until the copy holds a
+sample, one ``pclk`` cycle later, so the rule holds with both resets.
 
 At the clock rates of doc/spec.rst, section 2, the core is in reset for
 more than four ``clk`` periods (34.8 ns) after ``rst_n`` rises. A transfer

@@ -573,3 +573,41 @@ index 859f3d6..691cbce 100644
      "rtl/dbf_regs.sv",
      "rtl/dbf_apb.sv",
      "rtl/megrim_dbf.sv"
+diff --git a/rtl/dbf_apb.sv b/rtl/dbf_apb.sv
+index b7da862..6a9ebdc 100644
+--- a/rtl/dbf_apb.sv
++++ b/rtl/dbf_apb.sv
+@@ -28,6 +28,7 @@ module dbf_apb (
+   logic select_q;
+   logic enable_q;
+   logic armed;
++  logic settled;
+   logic ready_last;
+   logic ack_seen;
+   logic core_reset_seen;
+@@ -68,10 +69,12 @@ module dbf_apb (
+       select_q <= 1'b0;
+       enable_q <= 1'b0;
+       armed    <= 1'b0;
++      settled  <= 1'b0;
+     end else begin
+       select_q <= psel;
+       enable_q <= penable;
+       armed    <= 1'b1;
++      settled  <= armed;
+     end
+   end
+ 
+@@ -96,7 +99,11 @@ module dbf_apb (
+   // core drops its acknowledge within three clk cycles of seeing the request
+   // fall, which is earlier than the reset synchronizer and armed let a new
+   // request out (two pclk cycles), so a stale acknowledge is never taken.
+-  assign access   = select_q & enable_q & ~pready & ~ready_last;
++  // The core's reset state is a true sample only from the second cycle
++  // after an APB reset, when an access phase that began before it may
++  // already be waiting. No transfer is judged before then, so that none is
++  // passed to a core that is still in reset.
++  assign access   = select_q & enable_q & settled & ~pready & ~ready_last;
+   assign launch   = access & ~request & ~ack_seen & ~core_reset_seen;
+   assign refuse   = access & ~request & core_reset_seen;
+   assign abandon  = request & core_reset_seen;

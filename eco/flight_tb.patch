@@ -12,7 +12,7 @@ index 04789e4..0c25794 100644
  
    typedef enum logic [1:0] {
 diff --git a/tb/megrim_dbf_tb.sv b/tb/megrim_dbf_tb.sv
-index b935f02..0994a3f 100644
+index b935f02..d1937fa 100644
 --- a/tb/megrim_dbf_tb.sv
 +++ b/tb/megrim_dbf_tb.sv
 @@ -17,17 +17,31 @@ module megrim_dbf_tb;
@@ -216,7 +216,80 @@ index b935f02..0994a3f 100644
  
      // Trajectory loaded with byte strobes
      for (int k = 0; k < 4; k++)
-@@ -1053,8 +1131,7 @@ module megrim_dbf_tb;
+@@ -832,6 +910,54 @@ module megrim_dbf_tb;
+     expect_read(DELAY + 16'h8, shadow[int'(DELAY[5:2]) + 2], 1'b0);
+   endtask
+ 
++  // Both resets low, presetn released first and rst_n some pclk cycles and
++  // a phase later, with a write started in the first cycle after presetn.
++  // The write must either end with pslverr and have no effect, or complete
++  // and take effect.
++  int refused_overlap = 0;
++  int taken_overlap   = 0;
++
++  task automatic write_across_both_resets(input int lag,
++                                          input realtime phase,
++                                          input logic [31:0] value);
++    logic [31:0] data;
++    logic        error;
++    logic        completed;
++    bit          released;
++
++    @(negedge pclk);
++    #1.0;
++    presetn = 1'b0;
++    rst_n   = 1'b0;
++    shadow_reset();
++    pclk_cycles(3);
++    #1.0 presetn = 1'b1;
++
++    released = 1'b0;
++    fork
++      begin
++        pclk_cycles(lag);
++        #(phase) rst_n = 1'b1;
++        released = 1'b1;
++      end
++    join_none
++
++    apb.transfer(1'b1, DELAY + 16'hC, value, 4'hF, data, error, completed);
++    if (!completed)
++      fail($sformatf("write after presetn, rst_n %0d cycles later, was dropped", lag));
++    else if (error)
++      refused_overlap++;
++    else begin
++      taken_overlap++;
++      shadow_write(DELAY + 16'hC, value, 4'hF);
++    end
++
++    wait (released);
++    clk_cycles(16);
++    pclk_cycles(8);
++    expect_read(DELAY + 16'hC, shadow[int'(DELAY[5:2]) + 3], 1'b0);
++  endtask
++
+   task automatic test_resets();
+     logic [31:0] data;
+     logic        error;
+@@ -968,6 +1094,17 @@ module megrim_dbf_tb;
+              refused_near, taken_near);
+     check_registers();
+ 
++    // Writes in the first cycle after presetn, with rst_n released later
++    for (int lag = 0; lag < 8; lag++)
++      for (int step = 0; step < 3; step++)
++        write_across_both_resets(lag, 2.0 + 7.0 * step, 32'h70 + 3 * lag + step);
++    if (refused_overlap == 0 || taken_overlap == 0)
++      fail($sformatf("writes after presetn with rst_n later: %0d refused, %0d taken",
++                     refused_overlap, taken_overlap));
++    $display("writes after presetn with rst_n later: %0d refused, %0d taken",
++             refused_overlap, taken_overlap);
++    check_registers();
++
+     // APB side keeps working
+     expect_write(DELAY + 16'h8, 32'h0000_005A, 4'hF, 1'b0);
+     check_registers();
+@@ -1053,8 +1190,7 @@ module megrim_dbf_tb;
  
      // Read-only and unmapped addresses
      expect_write(ID, 32'h0, 4'hF, 1'b1);
@@ -226,7 +299,7 @@ index b935f02..0994a3f 100644
      for (int a = int'(MONITOR); a < 'h200; a += 12)
        expect_read(16'(a), 32'h0, 1'b0);
      for (int i = 0; i < UNMAPPED_COUNT; i++) begin
-@@ -1079,6 +1156,466 @@ module megrim_dbf_tb;
+@@ -1079,6 +1215,466 @@ module megrim_dbf_tb;
      check_trajectory();
    endtask
  
@@ -693,7 +766,7 @@ index b935f02..0994a3f 100644
    // ========================================================================
    // Sequence
    // ========================================================================
-@@ -1111,6 +1648,7 @@ module megrim_dbf_tb;
+@@ -1111,6 +1707,7 @@ module megrim_dbf_tb;
        "enable":     test_enable();
        "unaligned":  test_unaligned();
        "saturation": test_saturation();
