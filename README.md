@@ -255,10 +255,9 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's synthesized netlist, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit 5049c5f with an empty HOME, passed
-in 15 minutes 50 seconds while the flight's detailed routing on eight
-threads shared the machine (and in 19 minutes 25 seconds at commit
-bc7e372, beside two flow runs). Other targets:
+`.ci/run` on a clean clone of commit 5758d69 with an empty HOME, passed
+in 15 minutes 36 seconds at a lower priority, while the base's detailed
+routing and the flight's placement ran on eight threads each. Other targets:
 
 | Target | Action |
 |---|---|
