@@ -455,3 +455,8 @@ first, the third start went past it (its log: no antenna violation, no
 GRT error at the time of this commit). Its routing, the fifth round, the
 final stage and the flight's sign-off had not ended when this record was
 committed.
+
+The work folder of this run was lost with its machine before the fourth
+round ended, so the fourth and fifth rounds' figures were never read.
+Run f4 (runs/f4_grt_repair.rst) builds the flight again from synthesis
+with a repair on the global routes in place of the fourth round.
