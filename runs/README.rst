@@ -234,7 +234,7 @@ give.
      - -
      - e14_base_signoff.rst
    * - f3
-     - flight revision: the monitor's hold and product registers load every cycle, partial blockages (75%) over the delay-line channels during global placement, input registers kept in their channels; floorplan check passed; global route without overflow; detailed route without violations in 1 h 59 min (126 antenna nets); ECO stage running at the record
+     - flight revision: the monitor's hold and product registers load every cycle, partial blockages (75%) over the delay-line channels during global placement, input registers kept in their channels; floorplan check passed; global route without overflow; detailed route without violations in 1 h 59 min (126 antenna nets); three ECO rounds to -0.625 ns (TNS -6.75 ns, flow's view, hold +0.021 ns) on 7 runs of rebuffer cells; its fourth round was lost with the machine
      - -0.800 (tree, sign-off's view), -0.781 (global route, flow, after repair), -1.434 (global route, sign-off's view)
      - -5.84 (tree), -12.1 (global route, flow)
      - +0.026 after the tree
@@ -242,6 +242,24 @@ give.
      - 0 router violations, 126 antenna nets (route stage)
      - 1.998 (placed)
      - f3_window_control.rst
+   * - c1
+     - the base from a clean checkout (``make signoff RECORD=1``), stage hashes of e14; every figure equal to e14's; SIGNOFF PASS, 29 passed; own clock report fails its skew target (0.771 ns)
+     - -0.508 (global route, flow), +0.156 (ECO and sign-off)
+     - 0.00
+     - +0.020 fast (sign-off)
+     - 0
+     - 0 router violations, DRC main deck and LVS clean, 0 antenna nets, 0 slew and load pins (sign-off)
+     - -
+     - c1_clean_signoff.rst
+   * - f4
+     - flight revision rebuilt from synthesis with the bridge's settled register and a second repair without new buffers on the global routes; global route without overflow
+     - -1.323 (tree, sign-off's view), -1.145 (global route, flow, after the flow's repair), -0.443 (after the second repair and the diodes)
+     - -1.87 (tree), -1.53 (global route, flow)
+     - +0.045 after the tree, +0.010 on the global routes (flow)
+     - 0
+     - running at the record
+     - -
+     - f4_grt_repair.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
