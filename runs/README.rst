@@ -260,6 +260,15 @@ give.
      - running at the record
      - -
      - f4_grt_repair.rst
+   * - t2
+     - timing checks alone on c1's database, with scan_en free in the shift mode (scratch configuration): the clk domain meets the shift period; the 96 pclk scan pins miss the shared 8 ns crossing bound (-15.487 ns); no change committed
+     - +1.043 (shift, slow)
+     - -
+     - +0.020 (shift, fast)
+     - -
+     - -
+     - -
+     - t2_scan_enable_shift.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
