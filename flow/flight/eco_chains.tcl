@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_chains.tcl : the flight's fourth ECO round, rebuffer chains removed
+# eco_chains.tcl : fourth flight ECO round, rebuffer runs and weak buffers
 # ==========================================================================
 
 # The repair on the flight's global routes strung runs of up to 46
@@ -73,13 +73,45 @@ proc chain_runs {least slack} {
     return $runs
 }
 
+# Buffers of drive 1 or 2 whose stage takes over $delay ns on a failing
+# setup path, by name
+proc weak_buffers {delay} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}
+                    && $arrival - $previous > $delay} {
+                    dict set found [get_full_name $cell] 1
+                }
+            }
+            set previous $arrival
+        }
+    }
+    return [dict keys $found]
+}
+
 worst "routed"
 set ::chain_nets {}
 set runs [chain_runs 3 0.05]
 set names [concat {*}$runs]
 puts "eco round 4: [llength $runs] runs of rebuffer cells, [llength $names] cells"
-# With no such run the third round's database and parasitics go on
-if {[llength $names] == 0} {
+
+# The shared rounds size such buffers but send them back when the
+# legalizer moves them over 10 um (flow/eco_placement.tcl). On f4's third
+# round that left a monitor read path at -0.240 ns through five drive-1
+# buffers of 0.45 to 0.77 ns on 0.04 to 0.14 pF (runs/f4_grt_repair.rst,
+# section 4). This round sizes them to drive 4 with 40 um of room, and
+# routes their nets again.
+set weak [weak_buffers 0.4]
+puts "eco round 4: [llength $weak] buffers of drive 1 or 2 over 0.4 ns on failing paths"
+# With neither, the third round's database and parasitics go on
+if {[llength $names] == 0 && [llength $weak] == 0} {
     puts "eco round 4: nothing to remove"
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_4.sdc
@@ -100,8 +132,49 @@ foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_3_after.spe
 global_route -start_incremental
 # Each name is one cell, passed as an argument of its own: an argument
 # that matches no cell makes remove_buffers take every buffer
-remove_buffers {*}$names
-worst "runs removed, merged nets without wire"
+if {[llength $names] > 0} {
+    remove_buffers {*}$names
+    worst "runs removed, merged nets without wire"
+}
+
+# Weak buffers to drive 4, legalized with every other cell locked
+source [file join $::env(PROJECT_DIR) flow eco_placement.tcl]
+set before {}
+foreach name $weak {
+    set inst [$block findInst $name]
+    dict set before $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::chain_nets [$net getName] 1
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+if {[llength $weak] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    set reverted [bound_moves $before 40.0]
+    puts "eco round 4: [expr {[llength $weak] - [llength $reverted]}] buffers sized, [llength $reverted] kept"
+    foreach inst $reverted {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    if {[llength $reverted] > 0} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    worst "buffers sized, their nets without wire"
+}
 
 set rewired 0
 foreach net_name [dict keys $::chain_nets] {
