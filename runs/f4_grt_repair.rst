@@ -114,3 +114,53 @@ path, lane 0's ``weight.second_product[9]`` (-1.32 ns), is one of the
 four failing endpoints, all in lane 0's weight unit; the flow's repair
 on the global routes had 603 failing endpoints to work on, against 53
 before the second repair.
+
+4 Detailed route and the shared ECO rounds
+==========================================
+
+The route stage's detailed routing ended without violations in 50 min on
+eight threads (f3: 1 h 59 min on the earlier machine), with 149 antenna
+nets. The ECO stage (stage hash 3aeae77dad5e7782) read, in the ECO's
+view, slow corner for setup and fast corner for hold, in ns:
+
+=====================  ================  ==============  ==============================
+Round                  Setup (TNS)       Hold            Repair
+=====================  ================  ==============  ==============================
+Routed                 -0.272 (-0.47)    -0.137          -
+1, after the repair    -0.207 (-0.29)    -0.049          304 diodes, clock buffers for
+                                                         33 pins, 364 cells added
+2, after the repair    -0.194 (-0.19)    +0.021          15 cells added
+3, after the repair    -0.240 (-0.24)    +0.021          slew 0 and load 0 pins
+=====================  ================  ==============  ==============================
+
+Against f3 (-0.637 ns routed, -0.625 ns after three rounds, 29 failing
+endpoints in lanes 0 and 1's weight units), f4 left one failing endpoint
+after the third round, and no run of rebuffer cells on it. The path is a
+monitor read, from the register file's address register through the
+address decoding into ``u_powermon/read_data[2]`` (5_4_eco_3.odb with its
+extraction, scripts/spef_slack.tcl):
+
+.. code-block:: text
+
+   0.141    0.889    0.814    4.911 ^ fanout13434/X (sg13g2_buf_1)
+   0.043    0.280    0.544    5.455 ^ fanout13433/X (sg13g2_buf_1)
+   0.062    0.325    0.461    6.349 v u_powermon/fanout5791/X (sg13g2_buf_1)
+   0.136    0.702    0.894    7.579 v u_powermon/fanout5790/X (sg13g2_buf_1)
+   0.056    0.294    0.550    8.129 v u_powermon/fanout5786/X (sg13g2_buf_1)
+   0.212    1.059    0.866   10.033 v u_powermon/_6315_/Y (sg13g2_nand2_2)
+   0.109    0.814    1.054   11.086 ^ u_powermon/_6319_/Y (sg13g2_a21oi_2)
+                                      -0.240   slack (VIOLATED)
+
+Each round sized ``fanout13434`` to drive 2, the legalizer moved it
+14.8 um, and the shared rounds' bound of 10 um (flow/eco_placement.tcl)
+sent it back to drive 1. Five drive-1 buffers on the path take 0.45 to
+0.81 ns each.
+
+The fourth round, which is the flight's own, now also sizes every
+buffer of drive 1 or 2 whose stage takes over 0.4 ns on a failing path
+to drive 4, with every other cell locked and 40 um of room, and routes
+their nets again (flow/flight/eco_chains.tcl, commit 29c395c). The fifth
+round then runs the shared repair once more. The first form of the
+fourth round, which only removed rebuffer runs, found none and passed the
+third round's database on; it was stopped during the fifth round for
+this change.
