@@ -68,25 +68,15 @@ slow corner with that capacitance scaled by 1.12 and the fast corner with
 it scaled by 0.88 (runs/p13_corner_rc.rst, section 2.1). A chip that times
 the block flat from this file should scale it in the same way.
 
-A view made before the block is signed off carries the block's open misses.
-Each stands in ``signoff/pending`` with its figure. The Liberty models hold
+A view made before the block is signed off carries the block's open misses,
+each listed in ``signoff/pending`` with its figure. The Liberty models hold
 only the paths at the ports, so they do not show a miss inside the block.
-The open misses of the latest whole sign-off runs, run e14 of the base
-(runs/e14_base_signoff.rst, SIGNOFF PASS) and run f2 of the flight
-revision (runs/f2_monitor_fences.rst, section 9), are given below.
-
-============  ==============================  ===================================
-Check         Base, run e14                   Flight, run f2
-============  ==============================  ===================================
-slack         none                            setup -0.968 ns at the slow corner
-                                              on 86 endpoints (TNS -27.42 ns),
-                                              recovery -0.675 ns on 8 endpoints
-electrical    none                            219 pins over the slew limits and
-                                              13 over the load limits
-antenna       none                            1 clock leaf net
-clocks        none                            1 register clock pin (slew and
-                                              port skew)
-============  ==============================  ===================================
+The latest whole sign-off runs, run c1 of the base
+(runs/c1_clean_signoff.rst) and run f4 of the flight revision
+(runs/f4_grt_repair.rst, section 6), both end SIGNOFF PASS, and
+``signoff/pending`` is empty. Both fail one of the project's own targets,
+the clock tree's spread (README, Known weaknesses), which sign-off's
+timing already counts path by path.
 
 3 Clocks and resets
 ===================
@@ -226,27 +216,27 @@ block is the whole 2% from the crossings to its cells. The grid was planned
 for 1.0% of that, so that the chip grid down to the crossings can have the
 other 1.0%. The latest whole sign-off runs of both revisions measured the
 block's drop with ideal supplies at the crossings and the activity of the
-workload bench (runs/e14_signoff_whole.txt and runs/f2_signoff_whole.txt).
+workload bench (runs/c1_signoff_whole.txt and runs/f4_signoff_whole.txt).
 The figures are given below.
 
 =======  =====  ============  ==============  ==============  ============
-Rail     Limit  Block share,  Base, run e14   Flight, run f2  Left to the
+Rail     Limit  Block share,  Base, run c1    Flight, run f4  Left to the
                 planned                                       chip, worse
 =======  =====  ============  ==============  ==============  ============
-``VDD``  2%     1.0%          0.153%          0.183%          1.817%
-``VSS``  2%     1.0%          0.309%          0.271%          1.691%
+``VDD``  2%     1.0%          0.153%          0.137%          1.847%
+``VSS``  2%     1.0%          0.309%          0.284%          1.691%
 =======  =====  ============  ==============  ==============  ============
 
-The chip may therefore take up to 1.817% on ``VDD`` and 1.691% on ``VSS``
+The chip may therefore take up to 1.847% on ``VDD`` and 1.691% on ``VSS``
 from its supply to the crossings, for either revision.
 
 5.3 Power
 ---------
 
-The base revision draws 234.4 mW and the flight revision 245.5 mW with
-the activity of the workload bench, glitch power left out (runs e14 and
-f2, ``power_mw`` of their sign-off runs). The clock network takes 80.9 mW
-and 86.4 mW of these. The chip carries two instances.
+The base revision draws 234.4 mW and the flight revision 242.6 mW with
+the activity of the workload bench, glitch power left out (runs c1 and
+f4, ``power_mw`` of their sign-off runs). The clock network takes 80.9 mW
+and 84.0 mW of these. The chip carries two instances.
 
 6 Monitor keep-out
 ==================
@@ -302,8 +292,8 @@ Chain    Clock     Ports                                Flip-flops, run p13
 The flow stitches the chains again over the flight revision's netlist
 (doc/spec.rst, section 12). Its monitor runs on ``clk`` alone
 (doc/spec.rst, section 12.5), so the monitor's flip-flops lengthen chains
-0 to 7 to 1,881 each, while chain 8 keeps its 96 (the floorplan check on
-the placement of run f2).
+0 to 7 to 1,881 each. Chain 8 holds 97, one more than the base's for the
+bridge's ``settled`` register (the scan shift simulation of run f4).
 
 The settings of the test pins are given below.
 
@@ -355,7 +345,7 @@ Monitor space          0x0100 to 0x01FC reads 0, and a       ``MON_CTRL``, ``MON
 APB bridge after       judges a waiting transfer before its  judges none until that copy holds a
 ``presetn``            copy of the core's reset state holds  sample; first transfer at the fifth
                        a sample (section 3, release order)   rising ``pclk`` edge (design review, B1)
-Logic cells            92,641 (sign-off's size check)        97,951 (sign-off's size check), 5.7%
+Logic cells            92,641 (sign-off's size check)        97,554 (sign-off's size check), 5.3%
                                                              more
 Crossings              section 3                             the same, the monitor adds none
 Ports and pins         doc/pins.rst                          identical
@@ -366,13 +356,11 @@ Lane fences            doc/floorplan.rst, section 4          identical, each cha
                                                              monitor in its lane's fence
                                                              (doc/floorplan.rst, section 10)
 Utilization band       47% to 53%                            50% to 57% (doc/floorplan.rst, section 9)
-Scan chains            section 7 (run p13)                   section 7 (run f2)
+Scan chains            section 7 (run p13)                   section 7 (run f4)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
-Layout                 routed, whole sign-off run e14 ends   routed, whole sign-off run f2 ends
-                       SIGNOFF PASS (section 2.1)            SIGNOFF FAIL (section 2.1,
-                                                             runs/f2_monitor_fences.rst, section 10);
-                                                             run f3 in progress
+Layout                 routed, whole sign-off run c1 ends    routed, whole sign-off run f4 ends
+                       SIGNOFF PASS (section 2.1)            SIGNOFF PASS (section 2.1)
 Views                  ``make views``                        ``make views REVISION=flight``
 =====================  ====================================  ==========================================
 

@@ -252,13 +252,13 @@ give.
      - -
      - c1_clean_signoff.rst
    * - f4
-     - flight revision rebuilt from synthesis with the bridge's settled register and a second repair without new buffers on the global routes; global route without overflow
-     - -1.323 (tree, sign-off's view), -1.145 (global route, flow, after the flow's repair), -0.443 (after the second repair and the diodes)
-     - -1.87 (tree), -1.53 (global route, flow)
-     - +0.045 after the tree, +0.010 on the global routes (flow)
+     - flight revision rebuilt from synthesis with the bridge's settled register and a second repair without new buffers on the global routes; global route without overflow; detailed route without violations in 50 min; three shared ECO rounds, a fourth that sized 5 weak buffers on the last failing path, a fifth with nothing to repair; GDS; whole sign-off run: SIGNOFF PASS, 30 passed
+     - -1.323 (tree, sign-off's view), -0.443 (global route, flow, after the second repair), -0.272 (routed, ECO's view), -0.240 (third round), +0.106 (fourth round and sign-off)
+     - -1.87 (tree), -1.53 (global route, flow), 0.00 (sign-off)
+     - +0.021 fast (sign-off)
      - 0
-     - running at the record
-     - -
+     - 0 router violations, DRC main deck and LVS clean, 0 antenna nets, 0 slew and load pins (sign-off)
+     - 2.208 (final, sign-off)
      - f4_grt_repair.rst
    * - t2
      - timing checks alone on c1's database, with scan_en free in the shift mode (scratch configuration): the clk domain meets the shift period; the 96 pclk scan pins miss the shared 8 ns crossing bound (-15.487 ns); no change committed

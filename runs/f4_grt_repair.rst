@@ -164,3 +164,72 @@ round then runs the shared repair once more. The first form of the
 fourth round, which only removed rebuffer runs, found none and passed the
 third round's database on; it was stopped during the fifth round for
 this change.
+
+5 Fourth and fifth rounds, and the final stage
+==============================================
+
+The fourth round (chains stage hash 21a0e24e69686d71) found no run of
+rebuffer cells and five weak buffers, sized all five without sending one
+back, and routed their 8 nets again without violations. The fifth round
+found nothing to repair (5_4_eco_4.log, 5_4_eco_5.log):
+
+.. code-block:: text
+
+   eco round 4: 0 runs of rebuffer cells, 0 cells
+   eco round 4: 5 buffers of drive 1 or 2 over 0.4 ns on failing paths
+   eco round 4: 5 buffers sized, 0 kept
+   eco round 4: 8 nets to route again
+   eco round 4, after routing: setup wns 0.106 ns tns 0.00 ns, hold wns 0.021 ns
+   eco round 5, routed: setup wns 0.106 ns tns 0.00 ns, hold wns 0.021 ns tns 0.00 ns
+   eco round 5, routed: slew 0, load 0 violations
+   eco round 5: nothing to repair
+
+The worst setup path left in the ECO's view is the synthesis bank's
+``w01_history[459]`` (+0.106 ns). The final stage (hash
+332b4cca73831c59) wrote the GDS. Of the project's own checks on the
+flight database, the floorplan check passed (lane fences 0.548 to 0.557)
+and the clock report failed its own targets on the tree stage's database:
+``clk`` spread 0.870 ns against 0.30 ns, and latest insertion 4.135 ns
+against 4.0 ns, at the adder tree's ``u_sum`` registers under their clock
+gate (f3's tree: 0.810 and 4.152 ns).
+
+The routed layout (scripts/layout_picture.py on 6_final.odb) is below;
+the monitor's channel cells (cyan) sit in their lane fences at the west
+ends, as in f2 and f3.
+
+.. image:: f4_layout.png
+
+6 Sign-off
+==========
+
+``make signoff RECORD=1 REVISION=flight NUM_CORES=8`` ran the own checks
+and the whole sign-off run on this database at commit 29c395c, with the
+flight's rows removed from signoff/pending beforehand, since each named a
+figure of f2. The run passed (runs/f4_signoff_whole.txt):
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 386 s
+   PASS  electrical   19 of 19 items passed, 766 s
+   PASS  slack        39 of 39 items passed, 769 s
+   PASS  drc          3 of 3 items passed, 1245 s
+   PASS  clocks       16 of 16 items passed, 1459 s
+   PASS  mutants      2 of 2 items passed, 1781 s
+   SIGNOFF PASS megrim_dbf_flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The flight's worst setup slack at sign-off is +0.106 ns at the slow
+corner (the ECO's view read +0.106 ns), hold +0.021 ns at the fast
+corner, and the shift mode's setup +0.748 ns. No antenna net and no pin
+over a slew or load limit is left. The make target ended with an error
+for the own clock report alone (section 5); the scan shift simulation
+(SCAN PASS, chains of 1,881 flip-flops on ``clk`` and 97 on ``pclk``) and
+the four-state simulation (XPROP PASS) passed.
+
+7 The revisions compared
+========================
+
+The table below compares run c1's base with f4's flight, both from their
+whole sign-off runs (scripts/compare_revisions.py, which reads the two
+sign-off reports, global-route logs and floorplan check logs).
+
+.. include:: f4_comparison.rst

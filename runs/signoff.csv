@@ -17,3 +17,21 @@ megrim_dbf,setup_slack_ns,0.156164
 megrim_dbf,synth_cells,92667
 megrim_dbf,timed_endpoints,86699
 megrim_dbf,wire_length_um,6.82739e+06
+megrim_dbf_flight,bench_cycles_per_beam_sample,4
+megrim_dbf_flight,bench_pipeline_latency_cycles,33
+megrim_dbf_flight,bench_traffic_end_ns,1.03316e+06
+megrim_dbf_flight,bench_traffic_start_ns,824229
+megrim_dbf_flight,cell_area_um2,2.20767e+06
+megrim_dbf_flight,core_area_um2,5.30846e+06
+megrim_dbf_flight,die_area_um2,5.45347e+06
+megrim_dbf_flight,excepted_endpoints,30426
+megrim_dbf_flight,exceptions,7
+megrim_dbf_flight,hold_slack_ns,0.020679
+megrim_dbf_flight,max_delays_ns,8
+megrim_dbf_flight,period_ns,8.695
+megrim_dbf_flight,pipeline_latency_spread_cycles,0
+megrim_dbf_flight,power_mw,242.582
+megrim_dbf_flight,setup_slack_ns,0.105525
+megrim_dbf_flight,synth_cells,97581
+megrim_dbf_flight,timed_endpoints,91603
+megrim_dbf_flight,wire_length_um,7.02908e+06

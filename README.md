@@ -8,83 +8,67 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run e14, the signed-off base: lanes in blue, green, gold and purple, adder tree and synthesis bank in red, control in grey, macros in slate, the monitor keep-out in pink](runs/e14_layout.png)
+![Routed layout of run f4, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: the base revision is signed off (run e14); the flight revision
-is not, and release 1.0 is not made.** The base's ECO stage,
-without the return of SRAM edge diodes that run e13 had added, was run
-again on p13's routes (run e14, runs/e14_base_signoff.rst), and its whole
-sign-off run ended `SIGNOFF PASS megrim_dbf: 29 passed`, with setup
-+0.156 ns at the slow corner, hold +0.020 ns at the fast corner, no
-antenna net, no pin over a slew or load limit, DRC and LVS clean (SRAMs
-as the kit's black boxes; the kit's extra DRC decks not run, as sign-off
-leaves them out above 10,000 cells), IR drop 0.15% and 0.31% and
-234.4 mW. Its stage hashes are those of every commit from 5fbb978 on, up
-to the commit that records the run, so `make signoff` from a clean
-checkout rebuilds this database. The worst setup paths left are inside
-the lanes (lane 6's analysis bank +0.156 ns, lane 3's weight +0.194 ns),
-the worst hold paths scan paths into the sequencer (+0.020 ns).
-Of the project's own checks on it, the floorplan check, the four-state
-simulation and the scan shift through all nine chains pass, and the
-clock report fails its own skew target (below).
+**Status: both revisions are signed off.** From an empty build folder,
+`make signoff RECORD=1` rebuilt the base (run c1, runs/c1_clean_signoff.rst)
+and ended `SIGNOFF PASS megrim_dbf: 29 passed`, and `make signoff RECORD=1
+REVISION=flight` rebuilt the flight revision with the power monitor (run
+f4, runs/f4_grt_repair.rst) and ended `SIGNOFF PASS megrim_dbf_flight: 30
+passed`. Both runs were made in one session at commits 5758d69 to 29c395c,
+whose later commits change no stage input of the base; the flight's stage
+hashes are those of 29c395c and after. One of the project's own checks
+fails on both: the clock report's own skew target (below), so `make
+signoff` exits with an error although sign-off passes. signoff/pending is
+empty.
 
-The flight revision (run f2, runs/f2_monitor_fences.rst) is routed in the
-base's outline with its macros and pins, and the ECO stage ran three
-rounds on it. Its whole sign-off run ended `SIGNOFF FAIL megrim_dbf_flight: 26 passed`: the frozen pins, pin order and outline, DRC on the main deck, LVS, IR drop (0.18% and 0.27%) and power (245.5 mW) pass, while setup misses 0.968 ns on 86 endpoints (TNS -27.42 ns), recovery misses on 8 reset pins, 219 pins exceed the slew limits and 13 the load limits, and one clock leaf net fails the antenna, slew and port-skew checks. Hold passes (+0.019 ns). The worst paths are the monitor's product
-registers on its window control, which crosses the block in one cycle;
-its fixes are changes before routing (f2, section 8). Run f3
-(runs/f3_window_control.rst) makes them: the monitor's hold and product
-registers load in every cycle, so the window control reaches the lanes
-only through registered tags; global placement leaves room in the
-delay-line channels; and an input register left outside its channel is
-moved into it. f3 was routed globally without overflow (-0.781 ns on 36
-endpoints in the flow's view after the repair) and in detail without
-violations (1 h 59 min against f2's 3 h 36 min). Its ECO stage's first
-round read -0.637 ns on the routes (f2: -3.105 ns) and -0.582 ns after
-its sizing, on lanes 0 and 1's weight paths; the stage was still running
-at this commit, and the flight's sign-off is still to run.
+| Figure (sign-off, slow corner unless named) | Base, run c1 | Flight, run f4 |
+|---|---|---|
+| Setup, functional mode | +0.156 ns | +0.106 ns |
+| Setup, shift mode | +1.043 ns | +0.748 ns |
+| Hold, fast corner | +0.020 ns | +0.021 ns |
+| Antenna nets, slew and load pins over limits | 0, 0, 0 | 0, 0, 0 |
+| DRC (main deck), LVS, routing | clean | clean |
+| Static IR drop, VDD and VSS | 0.15%, 0.31% | 0.14%, 0.28% |
+| Power, workload activity | 234.4 mW | 242.6 mW |
+| Logic cells (size check) | 92,641 | 97,554 (5.3% more) |
+
+The base's run c1 reproduced run e14 exactly: its stage hashes are e14's
+and every recorded figure is equal. The flight revision was built again
+from synthesis in run f4 with two changes against f3: the APB bridge now
+judges no transfer until its copy of the core's reset state holds a
+sample (doc/design_review.rst, B1), and the route stage repairs setup a
+second time on the global routes without adding buffers, which took the
+flight from -1.145 to -0.443 ns there. The shared ECO rounds then left
+one monitor read path at -0.240 ns, and the flight's own fourth round
+sized its five drive-1 buffers to drive 4, which closed it at +0.106 ns.
+The comparison of the two revisions per corner, per layer and per rail is
+runs/f4_comparison.rst.
 
 Of the project's own checks, the floorplan check, the four-state
 simulation and the scan shift simulation through all nine chains pass on
-both revisions (base e14, flight f2); the clock report fails its own skew
-target on both (clk spread 0.771 ns on the base's tree, 0.810 ns on the
-flight's, against 0.30 ns; run t1, runs/t1_clock_spread.rst). The RTL passes its testbench
-(twelve runs and a clock-gate bench, 100% of lines and 99.8% of branches,
-29 of 30 and 20 of 20 mutants caught), and the flight's bench passes with
-the monitor (12 runs, 100% of lines, 465 of 466 branches, 29 of 30
+both revisions (c1, f4); the clock report fails its own targets on both
+(`clk` spread 0.771 ns on the base's tree and 0.870 ns on the flight's
+against 0.30 ns, and on the flight latest insertion 4.135 ns against
+4.0 ns; runs t1 and f4). The RTL passes its testbench (twelve runs and a
+clock-gate bench, 100% of lines and 99.8% of branches, 29 of 30 and 20 of
+20 mutants caught), and so does the flight's bench with the monitor and
+the reset-overlap runs (100% of lines, 99.8% of branches, 29 of 30
 mutants).
 
-* Run p12 (runs/p12_slew_target.rst) took the frozen netlist to GDS in the
-  frozen outline and ended SIGNOFF OPEN on setup, hold, slew and load at
-  SRAM pins, clock slew and antennas.
 * Run p13 (runs/p13_corner_rc.rst) rebuilt the block from synthesis with
-  each class fixed at its cause (corner wires, stage margins from p12, SRAM
-  capture registers at their pins, antenna margin on the global routes,
-  the repair on the extracted routes as a stage of the chain) and ended
-  SIGNOFF PASS.
-* Run f2 placed the flight's netlist (97,989 cells, 5.7% more than the
-  base's) in the base's floorplan at 53.7% by doc/floorplan.rst's
-  definition, every lane fence at or below 0.559, and routed it without
-  overflow and without router violations. Its first ECO attempt moved a
-  sized inverter 176 um on a full channel and fell to -4.5 ns; the ECO
-  stage now sends such cells back (flow/eco_placement.tcl).
+  each class of p12's misses fixed at its cause and ended SIGNOFF PASS;
+  run e14 settled its ECO stage, and c1 rebuilt it from a clean checkout.
+* Runs f2 and f3 placed and routed the flight's netlist in the base's
+  floorplan; f2 failed on the monitor's window control and full channels,
+  f3 on rebuffer runs on lanes 0 and 1's weight paths (-0.625 ns), and
+  f3's work folder was lost before its fourth ECO round ended.
 * Run t1 found where the spread of the clk tree comes from and rejected
   two tree trials; no tree change has been made.
-* Run e14 ran the base's ECO stage without e13's diode return on p13's
-  routes and ended SIGNOFF PASS (29 passed) once e13's two pending rows
-  were removed.
-* Run f3 changed the flight's monitor and placement for f2's misses. Its
-  three shared ECO rounds ended at -0.625 ns (TNS -6.75 ns, flow view,
-  hold +0.021 ns, 1 slew pin, no load pin), on lanes 0 and 1's weight
-  paths, where 7 runs of rebuffer cells (123 cells) give up to 5.3 ns.
-  A flight-only fourth round (flow/flight/eco_chains.tcl) removes them,
-  and a fifth shared round follows; a trial in memory read -0.459 ns
-  (runs/f3_window_control.rst, section 9). Those rounds, the flight's
-  final stage and its sign-off had not ended at commit 9f94534: the
-  flight revision is not signed off.
-
-signoff/pending lists the checks that the latest sign-off runs of both
-revisions failed, with their figures and causes.
+* Run t2 timed `scan_en` in the shift mode on c1's database: the `clk`
+  domain meets the shift period, and the 96 `pclk` pins miss the shared
+  constraints' 8 ns crossing bound, so the change waits for the next
+  rebuild of both revisions (Known weaknesses).
 
 ## Targets
 
@@ -96,17 +80,17 @@ measured figures of each revision. Each figure names the run that made it
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles (bench `+test=workload`) | 4.0 cycles (flight bench) |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | 33 cycles, the same in every run |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode; in shift, recovery +1.043 ns and setup +4.025 ns (e14) | routed, sign-off: -0.968 ns on 86 endpoints, TNS -27.42 ns (f2, commit dcba3a2) |
-| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner (e14) | routed, sign-off: +0.019 ns at the fast corner (f2) |
-| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (e14) | 97,951 by sign-off's size check, 5.7% more (f2) |
-| Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13) | 53.7% by the same definition, lane fences 0.548 to 0.559 (f2) |
-| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (e14) | 0.18% on VDD, 0.27% on VSS (f2) |
-| Power | - | 234.4 mW with the workload's activity (e14) | 245.5 mW (f2) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (e14) | global route without overflow, no router violation, DRC main deck and LVS clean; 1 antenna net, 219 slew and 13 load pins (f2) |
-| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | constraints pass the early sign-off run (p10) | the same constraints |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode; in shift, recovery +1.043 ns and setup +4.025 ns (c1, equal to e14) | routed, sign-off: +0.106 ns in the functional mode, +0.748 ns in shift (f4) |
+| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner (c1) | routed, sign-off: +0.021 ns at the fast corner (f4) |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (c1) | 97,554 by sign-off's size check, 5.3% more (f4) |
+| Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13, c1) | 53.6% by the same definition, lane fences 0.548 to 0.557 (f4) |
+| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (c1) | 0.14% on VDD, 0.28% on VSS (f4) |
+| Power | - | 234.4 mW with the workload's activity (c1) | 242.6 mW (f4) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (c1) | the same (f4) |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | met at sign-off in both modes (c1) | met at sign-off in both modes (f4) |
 
 The flight's figures beside the base's, per corner and per layer, are in
-runs/f2_monitor_fences.rst, section 10.
+runs/f4_comparison.rst (run f4's record, section 7).
 
 The cell count is 3.0 times the estimate. The four sub-bands are
 decimated by 2 rather than 4 (doc/design_review.rst, N1), which doubles
@@ -176,21 +160,29 @@ generator, not a check.
 * The flight's global routes of f3 read -0.781 ns on 36 endpoints after
   the flow's repair (lanes 0 and 1's weight), and the repair strung up to
   46 rebuffer cells in a row on some of those paths
-  (runs/f3_window_control.rst, section 5).
+  (runs/f3_window_control.rst, section 5). The flight's route stage now
+  repairs setup a second time without new buffers (run f4), and its
+  fourth ECO round removes such runs and sizes weak buffers on failing
+  paths; both are the flight's own and were not tried on the base.
 
 * `scan_en` is held constant in both sign-off modes, so its own paths to
   the scan-enable pins are timed in no mode; only the flow times them, and
   it sets their setup false from the tree on (flow/post_cts.tcl,
-  flow/pre_global_route.tcl). A shift mode with `scan_en` free cannot
-  bound its paths into pclk's chain within the locked 8 ns at a 16 ns
-  input budget (runs/p13_corner_rc.rst, section 2.6). A tester must let
-  `scan_en` settle for several cycles before each capture and shift.
+  flow/pre_global_route.tcl). With `scan_en` free in the shift mode (run
+  t2, on c1's database) its paths into `clk` meet the shift period, while
+  its 96 paths into `pclk` miss the shared constraints' 8 ns crossing
+  bound by up to 15.5 ns at a 16 ns input budget. The bound belongs to the
+  functional mode only, and the fix (in constraints/megrim_dbf_common.sdc
+  and the flow) changes every stage of both revisions, so it waits for
+  their next rebuild. A tester must let `scan_en` settle for several
+  cycles before each capture and shift.
 * The flow's tree-stage report (4_cts_final.rpt) is written before the
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
 * The own clock report fails its own skew target on both revisions (the
-  flight: 0.810 ns, and insertion 4.152 ns against 4.0 ns): the arrivals of `clk`
+  flight, run f4: 0.870 ns, and insertion 4.135 ns against 4.0 ns at the
+  adder tree's registers): the arrivals of `clk`
   spread over 0.771 ns after p13's tree (3.179 to 3.950 ns over 14,231
   registers and 20 SRAM clock pins), against 0.30 ns (doc/spec.rst,
   section 2; scripts/clock_report.tcl). On the base, insertion (3.950 ns
@@ -199,8 +191,11 @@ generator, not a check.
   spread sits inside the branches: the ungated branch spans 0.771 ns and
   four gated branches exceed 0.30 ns on their own, from leaves at the end
   of long last-level wires and from level differences (run t1, which
-  also rejected two tree trials). On the base, sign-off's setup and hold,
-  which count the actual arrivals of each path, pass with it.
+  also rejected two tree trials). On both revisions, sign-off's setup and
+  hold, which count the actual arrivals of each path, pass with it, and so
+  does its port skew check (0.330 ns and 0.306 ns). The target stays
+  unmet after those attempts, and a tree change means a new layout of
+  both revisions from the tree stage.
 * In p11 the repair on the global routes left drive-1 gates on routes of
   about 200 fF: the worst setup path at sign-off (synthesis bank,
   -1.98 ns) ran through two of them. Run p12 repairs to a 1.0 ns slew
