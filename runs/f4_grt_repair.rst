@@ -225,6 +225,19 @@ for the own clock report alone (section 5); the scan shift simulation
 (SCAN PASS, chains of 1,881 flip-flops on ``clk`` and 97 on ``pclk``) and
 the four-state simulation (XPROP PASS) passed.
 
+Release runs (``signoff run ... --release``, seven jobs each) on c1's and
+f4's databases at commit 6c6f4eb passed on both, with the release bars
+and nothing pending (runs/c1_release_whole.txt, runs/f4_release_whole.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS megrim_dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS megrim_dbf_flight: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release the mutants check counts the design's own bench alone; the
+datapath clock gate's enable stuck at 1 survives there (96.7% caught),
+as the README's Known weaknesses state.
+
 7 The revisions compared
 ========================
 

@@ -10,7 +10,13 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout of run f4, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: both revisions are signed off.** From an empty build folder,
+**Status: both revisions are signed off, and release 1.0 is made from
+commit 6c6f4eb, with one of the project's own targets unmet (the clock
+tree's spread, below).** `signoff run --release` passed on both databases
+at that commit (`SIGNOFF PASS megrim_dbf: 30 passed` and `SIGNOFF PASS
+megrim_dbf_flight: 31 passed`, runs/c1_release_whole.txt and
+runs/f4_release_whole.txt); the commits after it change documents only.
+From an empty build folder,
 `make signoff RECORD=1` rebuilt the base (run c1, runs/c1_clean_signoff.rst)
 and ended `SIGNOFF PASS megrim_dbf: 29 passed`, and `make signoff RECORD=1
 REVISION=flight` rebuilt the flight revision with the power monitor (run
@@ -250,9 +256,10 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's synthesized netlist, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit 5758d69 with an empty HOME, passed
-in 15 minutes 36 seconds at a lower priority, while the base's detailed
-routing and the flight's placement ran on eight threads each. Other targets:
+`.ci/run` on a clean clone of commit 6c6f4eb with an empty HOME, passed
+in 9 minutes 55 seconds at a lower priority, beside a sign-off run of
+the flight revision (15 minutes 36 seconds at 5758d69, beside two flow
+runs). Other targets:
 
 | Target | Action |
 |---|---|
