@@ -18,12 +18,16 @@ megrim_dbf_flight: 31 passed`, runs/c1_release_whole.txt and
 runs/f4_release_whole.txt); the commits after it change documents only.
 From an empty build folder,
 `make signoff RECORD=1` rebuilt the base (run c1, runs/c1_clean_signoff.rst)
-and ended `SIGNOFF PASS megrim_dbf: 29 passed`, and `make signoff RECORD=1
-REVISION=flight` rebuilt the flight revision with the power monitor (run
-f4, runs/f4_grt_repair.rst) and ended `SIGNOFF PASS megrim_dbf_flight: 30
-passed`. Both runs were made in one session at commits 5758d69 to 29c395c,
-whose later commits change no stage input of the base; the flight's stage
-hashes are those of 29c395c and after. One of the project's own checks
+and ended `SIGNOFF PASS megrim_dbf: 29 passed`. The flight revision with
+the power monitor was built from synthesis in the same session with `make
+final REVISION=flight` (run f4, runs/f4_grt_repair.rst; restarted at a
+stage boundary whenever one of its scripts changed, so that each stage
+ran once with its committed inputs), and `make signoff RECORD=1
+REVISION=flight` ended `SIGNOFF PASS megrim_dbf_flight: 30 passed`. A
+single `make signoff REVISION=flight` from an empty folder has not been
+timed. Run c1 started at commit b4d0b59 and f4's sign-off ran at
+29c395c; no commit in between changed a stage input of the base, and the
+flight's stage hashes are those of 29c395c and after. One of the project's own checks
 fails on both: the clock report's own skew target (below), so `make
 signoff` exits with an error although sign-off passes. signoff/pending is
 empty.
