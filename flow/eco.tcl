@@ -38,8 +38,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input.odb $input_sdc
 set_propagated_clock [all_clocks]
 
-# As on the global routes (pre_global_route.tcl): scan_en is held at
-# sign-off, so its own setup paths are left out of the repair. The flow's
+# As on the global routes (pre_global_route.tcl): scan_en is 0 in the
+# functional mode and sign-off times it in the shift mode, so its setup
+# at the functional period is left out of the repair. The flow's
 # own slew target (repair_targets.tcl) is left out here: on the extracted
 # routes it flags some 600 pins that meet the kit's limits, and each
 # buffer costs a net routed again.

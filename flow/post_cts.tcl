@@ -338,10 +338,15 @@ estimate_parasitics -placement
 # endpoint, then hold at both corners.
 repair_design -verbose -match_cell_footprint -cap_margin $::env(CAP_MARGIN)
 
-# The scan enable's setup is left to the global routes, as there: in run
-# p11 this pass spent 2,000 of its 3,500 moves on one scan-enable pin.
-# The setup margin is the loss from this stage to sign-off in run p12
-# (flow/config.mk).
+# scan_en is 0 in the functional mode (doc/integration.rst, test pins), and
+# the flow leaves it free only so that hold repair covers the shift paths
+# (constraints/megrim_dbf_func.sdc). Its setup at the functional period is
+# therefore void, and every setup repair of the flow sets it false; sign-off
+# times it at the shift period in the shift mode
+# (constraints/megrim_dbf_shift.sdc, runs/t2_scan_enable_shift.rst).
+# Timed here at the functional period, it took 2,000 of this pass's 3,500
+# moves on one scan-enable pin (run p11). The setup margin is the loss from
+# this stage to sign-off in run p12 (flow/config.mk).
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose

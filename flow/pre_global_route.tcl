@@ -52,13 +52,12 @@ puts "Gaps under $gap_limit um made hard: $gaps"
 # Scan enable
 # ==========================================================================
 
-# The flow leaves scan_en free so that hold repair covers the shift paths
-# (constraints/megrim_dbf_func.sdc). Sign-off holds it constant in both
-# modes, so its own paths to the 14,365 scan-enable pins are timed in no
-# sign-off mode. Their setup is set false here, for the repair on the
-# global routes only: after the tree, setup repair spent 2,000 of its
-# 3,500 passes on a scan-enable pin of u_apb at -1.01 ns (run p11). Hold on
-# these paths stays timed.
+# As after the tree (post_cts.tcl): scan_en is 0 in the functional mode,
+# and the flow leaves it free only so that hold repair covers the shift
+# paths. Its setup at the functional period is void and is set false for
+# the repair on the global routes; sign-off times its paths to the 14,365
+# scan-enable pins at the shift period in the shift mode
+# (constraints/megrim_dbf_shift.sdc). Hold on these paths stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
 # The flow's slew target holds for the repair on the global routes too

@@ -17,6 +17,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_3.odb 5_4_eco_3.sdc
 set_propagated_clock [all_clocks]
+# scan_en's setup as in the shared rounds (flow/eco.tcl)
 set_false_path -setup -from [get_ports scan_en]
 foreach {corner spef} [spef_corner_files $::env(RESULTS_DIR)/5_4_eco_3_after.spef] {
     read_spef -corner $corner $spef
