@@ -257,20 +257,27 @@ signoff: final
 # Abstract LEF (obstructing Metal1 to TopMetal1 outside the keep-out), a
 # Liberty timing model for each corner, the routed netlist,
 # its parasitics, the GDS and the constraints of each mode of the finished
-# block, under build/views/REVISION. Each timing model is written in a
-# session of its own: with several corners loaded, the fast model takes
-# the slow clock-to-output.
+# block, under build/views/REVISION. The flow writes the abstract; each
+# timing model is written by scripts/timing_model.tcl in a session of its
+# own (with several corners loaded, the fast model takes the slow
+# clock-to-output), in the functional mode and without a driving cell on
+# the clock ports.
 VIEWS      := $(PROJECT)/build/views/$(REVISION)
-TYP_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-              $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_typ_1p20V_25C.lib)
+CELL_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+SRAM_LIB   := $(foreach cell,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell))
+MODEL_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(SRAM_LIB))
+MODEL_LIBS_typ  := $(CELL_LIB)_typ_1p20V_25C.lib   $(addsuffix _typ_1p20V_25C.lib,$(SRAM_LIB))
+MODEL_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB))
 
 .PHONY: views
 views: final
 	mkdir -p $(VIEWS)
+	$(ORFS) CORNERS=typ TYP_LIB_FILES="$(MODEL_LIBS_typ)" do-generate_abstract
 	for corner in slow typ fast; do \
-	    $(ORFS) CORNERS=$$corner TYP_LIB_FILES="$(TYP_LIBS)" do-generate_abstract || exit 1; \
-	    cp $(RESULTS)/megrim_dbf_$$corner.lib $(VIEWS)/ || exit 1; \
+	    MODEL_ODB=$(RESULTS)/6_final.odb MODEL_SPEF=$(RESULTS)/6_final.spef PROJECT_DIR=$(PROJECT) \
+	    MODEL_OUT=$(VIEWS)/megrim_dbf_$$corner.lib MODEL_LIBS="$(MODEL_LIBS_$$corner)" \
+	        openroad -exit -no_init -threads $(NUM_CORES) scripts/timing_model.tcl || exit 1; \
 	done
 	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
 	scripts/abstract_obs.py $(VIEWS)/megrim_dbf.lef flow/config.mk
