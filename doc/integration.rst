@@ -59,9 +59,14 @@ loaded, since a session with several corners gives the fast view the slow
 clock-to-output delays and hides hold misses at the chip level. In the
 views of run p11 the clock-to-output of ``apb_prdata[0]`` spans 2.77 to
 4.10 ns in the slow view and 1.18 to 1.72 ns in the fast one. The models
-are written from the functional constraints, whose driving cell on every
-input, the clock ports included, is counted into their arcs; a chip that
-drives the clocks otherwise should allow for that.
+are written by ``scripts/timing_model.tcl`` from the functional
+constraints as sign-off reads them (``test_mode`` and ``scan_en`` at 0),
+with clocks propagated and no source latency. The constraints' driving
+cell stands for the chip's drivers of the data inputs and stays on them;
+on ``clk`` and ``pclk`` it is left out, since the chip's own clock tree
+drives those pins and the model would otherwise count the driving cell
+into every arc (0.094 ns of the base's slow clock-to-output at the
+smallest clock slew). The script stops when a clock port keeps a driver.
 
 ``6_final.spef`` carries the nominal wire capacitance. Sign-off times the
 slow corner with that capacitance scaled by 1.12 and the fast corner with
@@ -301,7 +306,7 @@ The settings of the test pins are given below.
 Pin            Functional mode  Shift mode
 =============  ===============  ===============
 ``test_mode``  0                1
-``scan_en``    0                1
+``scan_en``    0                1 to shift, 0 to capture
 ``clk``        115 MHz          25 MHz
 ``pclk``       50 MHz           25 MHz
 =============  ===============  ===============
@@ -313,11 +318,15 @@ against ``clk`` (``constraints/megrim_dbf_common.sdc``). While
 SRAMs are disabled. The SRAMs' BIST inputs are tied inactive inside their
 wrappers (doc/spec.rst, section 7).
 
-``scan_en`` is held constant in both sign-off modes, 0 in the functional
-mode and 1 in shift, so its own paths to the scan-enable pins are timed in
-no sign-off mode. This is a known open item (README, Known weaknesses, and
-runs/p13_corner_rc.rst, section 2.6). A tester must let ``scan_en`` settle
-for several cycles before each capture and shift.
+``scan_en`` is 1 while the chains shift and 0 for each capture cycle. The
+functional mode holds it at 0. The shift mode holds only ``test_mode``
+(at 1) and times ``scan_en`` as an input of the 25 MHz shift clock with
+its 16 ns budget, into the scan flip-flops and clock gates of both
+domains, since the tester drives ``clk`` and ``pclk`` in step there
+(``constraints/megrim_dbf_shift.sdc``). Its paths to the 14,365
+scan-enable pins meet the shift period with more than 16 ns to spare
+(runs/t2_scan_enable_shift.rst, section 4), so ``scan_en`` may change in
+any shift cycle, up to its budget before the next edge.
 
 8 Revisions
 ===========

@@ -104,7 +104,9 @@ with ``apb_pslverr``. The cycles, and what a transfer returns around each
 reset, are given in doc/interface.rst, section 4.1.
 
 The modes are ``func`` (main) and ``shift``. In ``shift`` mode ``test_mode``
-and ``scan_en`` are 1 and both clocks run at 25 MHz.
+is 1, ``scan_en`` is 1 while the chains shift and 0 for each capture, and
+both clocks run at 25 MHz in step from the tester. ``scan_en`` is timed
+there as an input of the shift clock (doc/integration.rst, section 7).
 
 3 Data format and cadence
 =========================

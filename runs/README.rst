@@ -261,7 +261,7 @@ give.
      - 2.208 (final, sign-off)
      - f4_grt_repair.rst
    * - t2
-     - timing checks alone on c1's database, with scan_en free in the shift mode (scratch configuration): the clk domain meets the shift period; the 96 pclk scan pins miss the shared 8 ns crossing bound (-15.487 ns); no change committed
+     - timing checks alone on c1's database, with scan_en free in the shift mode (scratch configuration): the clk domain meets the shift period; the 96 pclk scan pins miss the shared 8 ns crossing bound (-15.487 ns); section 4: the shift constraints take that bound off (commit c8b6d04), and whole sign-off runs on the c1 and f4 databases pass all but ``record`` (scan_en in shift: setup +16.709 ns, hold +0.208 ns on the base)
      - +1.043 (shift, slow)
      - -
      - +0.020 (shift, fast)
@@ -269,6 +269,15 @@ give.
      - -
      - -
      - t2_scan_enable_shift.rst
+   * - t3
+     - tree options on a copy of c1's placed database (``-balance_levels`` builds the same tree, repeaters every 100 um: spread 0.769 ns, insertion 4.568 ns) and leaf changes on its tree-stage database (drive-8 leaves: 0.641 ns; clones of slow parents: 0.718 ns); no change put into the flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - t3_clock_leaves.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

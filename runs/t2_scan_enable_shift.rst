@@ -61,10 +61,50 @@ OpenSTA.
 3 Outcome
 =========
 
-No change was committed. Timing ``scan_en`` in the shift mode needs the
-shared constraints to apply the crossing bound only where the clocks are
-asynchronous (the functional mode), and the flow's setup false path on
-``scan_en`` to go once its tree is built and repaired. Both are inputs of
-the synthesis and later stages of both revisions, so they come with the
-next rebuild of both; this trial shows that the tree into the ``clk``
-domain then meets the shift period with the present layout.
+No change was committed with the trial itself. It showed that the tree
+into the ``clk`` domain meets the shift period with the present layout,
+and that the crossing bound of the shared constraints must not apply in
+the shift mode. The change of section 4 keeps it out of the shift mode
+from the shift constraints alone, and keeps the flow's constraints and
+repair as they were.
+
+4 The change
+============
+
+The crossing bound could be kept out of the shift mode without touching
+the shared constraints: the shift constraints
+(constraints/megrim_dbf_shift.sdc, commit c8b6d04) now hold only
+``test_mode``, and after reading the shared file they take its bound on
+the free test pin into ``pclk`` off again with ``unset_path_exceptions``,
+since the tester drives both clocks at one period and phase there.
+``scan_en`` is then timed by its 16 ns budget against ``clk`` into the
+scan flip-flops and clock gates of both domains, setup and hold. The
+functional constraints, which the flow reads, are unchanged, and so is
+what the flow does: it keeps ``scan_en`` free for the hold repair of the
+shift paths and its setup at the functional period false, which is void
+there, since the functional mode holds ``scan_en`` at 0. Its hooks now
+say so (flow/post_cts.tcl, flow/pre_global_route.tcl, flow/eco.tcl), and
+those comments change the tree-stage hashes of both revisions.
+
+Whole sign-off runs with the new shift constraints on the databases of
+c1 and f4 (build/signoff/se_whole_base and se_whole_flight, not recorded)
+passed every check but ``record``, whose figures moved with the new
+endpoints: timed endpoints 86,699 to 101,040 on the base, exceptions 7 to
+9 and excepted endpoints 28,766 to 28,958 (sign-off counts the two
+commands that the shift file takes off again). The worst paths of
+``scan_en`` in the shift mode read as follows, in ns.
+
+==========================  =============  ===============
+Check                       Base (c1 db)   Flight (f4 db)
+==========================  =============  ===============
+Setup, slow, into ``clk``   +16.709        +16.774
+Setup, slow, into ``pclk``  +17.321        +16.774
+Hold, fast, into ``clk``    +0.208         +0.353
+Hold, fast, into ``pclk``   +1.359         +1.554
+==========================  =============  ===============
+
+The base's worst setup endpoint is the test enable of the adder tree's
+clock gate, ``u_sum_gate.u_cell/SCE``, whose clock comes early (0.86 ns
+of insertion against the registers' 3.5 ns). The recorded runs of both
+revisions at this commit are c2 and f5.
+
