@@ -72,6 +72,14 @@ off flat as one level.
        5.080 ns), on a missing database or SPEF, and on a copy of the
        constraints that disables the root buffer (13,876 sinks without a
        propagated arrival)
+   * - ``scripts/timing_model.tcl``
+     - no driving cell left on ``clk`` or ``pclk`` when the hand-off
+       timing models are written: each clock reaches its first tree cell
+       within 0.05 ns
+     - pass on the base's database of c1 (each corner's model written)
+     - fails with the constraints' driving cell kept on the clock ports
+       (``MODEL_CLOCK_DRIVERS=1``): ``clk`` reaches ``wire17095/A`` at
+       0.180 ns
 
 2 Not yet run
 =============

@@ -23,7 +23,7 @@ build/exp/cts with ``CTS_ARGS`` in place of the project's settings and
 with flow/post_cts.tcl cut after its branch balance (the port-register
 and repair parts left out, which do not move the spread: the trial with
 the project's settings, T0, gave c1's figures exactly). The leaf changes
-are runs/t3_leaf_sizes.tcl and runs/t3_leaf_clones.tcl.
+are runs/t3_leaf_trials.tcl.
 
 2 Where the late and early sinks are
 =====================================
@@ -63,10 +63,10 @@ Trial  Change                                                Spread   Latest    
 T0     the project's settings (cluster 8, 50 um, 200 um)     0.771    3.950     0.514
 T1     T0 with ``-balance_levels``                           0.771    3.950     -
 T2     T1 with repeaters every 100 um                        0.769    4.568     -
-A      the leaves of the 29 slow parents to ``buf_8``        0.656    3.835     -
+A      the leaves of the 29 slow parents to ``buf_8``        0.656    3.835     0.495
 S8     every leaf to ``buf_8``                               0.641    3.826     0.542
 S4     every leaf to ``buf_4``                               0.875    4.125     0.649
-B      a repeater at the far half of each slow parent        0.771    3.950     -
+B      a repeater at the far half of each slow parent        0.771    3.950     0.312
 C      a clone of each slow parent's driver for its far      0.718    3.897     0.247
        half, fed from the grandparent net (29 clones)
 C2     C, then a second round (7 more clones)                0.776    3.954     0.247

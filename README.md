@@ -151,12 +151,6 @@ generator, not a check.
 
 ## Known weaknesses
 
-* The flight revision is not signed off (Status, and signoff/pending):
-  its latest whole sign-off run (f2) misses setup by 0.968 ns on the
-  monitor's window control and has slew, load, recovery and one clock
-  leaf net open at the full channels of the delay-line array. Run f3
-  makes the fixes that f2's section 8 names before routing; it has not
-  reached sign-off.
 * The ECO stage bounds the moves of sized cells but not of new cells: on
   the flight a new hold cell at a channel-bus input landed on a 0.72 pF
   route (f2, section 8). Its antenna repair may also hang diodes on a net
@@ -175,17 +169,12 @@ generator, not a check.
   fourth ECO round removes such runs and sizes weak buffers on failing
   paths; both are the flight's own and were not tried on the base.
 
-* `scan_en` is held constant in both sign-off modes, so its own paths to
-  the scan-enable pins are timed in no mode; only the flow times them, and
-  it sets their setup false from the tree on (flow/post_cts.tcl,
-  flow/pre_global_route.tcl). With `scan_en` free in the shift mode (run
-  t2, on c1's database) its paths into `clk` meet the shift period, while
-  its 96 paths into `pclk` miss the shared constraints' 8 ns crossing
-  bound by up to 15.5 ns at a 16 ns input budget. The bound belongs to the
-  functional mode only, and the fix (in constraints/megrim_dbf_common.sdc
-  and the flow) changes every stage of both revisions, so it waits for
-  their next rebuild. A tester must let `scan_en` settle for several
-  cycles before each capture and shift.
+* The flow leaves `scan_en` free for the hold repair of the shift paths
+  and sets its setup at the functional period false from the tree on
+  (flow/post_cts.tcl), since the functional mode holds it at 0. Only
+  sign-off's shift mode times its setup (run t2, section 4: more than
+  16 ns to spare at the 40 ns shift period); a layout change that
+  lengthened its tree by that much would show only there.
 * The flow's tree-stage report (4_cts_final.rpt) is written before the
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
@@ -201,7 +190,10 @@ generator, not a check.
   spread sits inside the branches: the ungated branch spans 0.771 ns and
   four gated branches exceed 0.30 ns on their own, from leaves at the end
   of long last-level wires and from level differences (run t1, which
-  also rejected two tree trials). On both revisions, sign-off's setup and
+  also rejected two tree trials). Run t3 tried the tree builder's options
+  and changes of the leaf level: the best, drive-8 leaves, gave 0.641 ns,
+  since the top row's leaves arrive late above the last level; meeting
+  0.30 ns needs a tree balanced above the leaves. On both revisions, sign-off's setup and
   hold, which count the actual arrivals of each path, pass with it, and so
   does its port skew check (0.330 ns and 0.306 ns). The target stays
   unmet after those attempts, and a tree change means a new layout of
@@ -269,7 +261,7 @@ runs). Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
-| `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF (obstructions on Metal1 to TopMetal1 outside the keep-out, `scripts/abstract_obs.py`), Liberty for the slow, typical and fast corners (each written in a session of its own), netlist, SPEF, GDS and the SDC of each mode |
+| `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF (obstructions on Metal1 to TopMetal1 outside the keep-out, `scripts/abstract_obs.py`), Liberty for the slow, typical and fast corners (`scripts/timing_model.tcl`, each corner in a session of its own, without a driving cell on the clock ports), netlist, SPEF, GDS and the SDC of each mode |
 | `make eco` | repair on the extracted routes and incremental routing in three rounds (flow/eco_extract.tcl, then flow/eco.tcl; the third also sizes and buffers for the kit's slew and load limits, flow/eco_electrical.tcl); `make final` takes its database |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
