@@ -90,7 +90,28 @@ starts at 3.565 ns and leaves about 80% of the sinks below it, some 1,700
 leaves; run t1's leaf balance, with a window of 0.20 ns below the latest
 leaf, inserted 4,006 buffers in its first round.
 
-4 Outcome
+4 On the finished database
+==========================
+
+``make clock-report`` judges the tree stage's database with the placement
+estimate. On c1's finished database (``6_final.odb``) with the flow's
+extraction (``6_final.spef``, nominal wires) the same script reads a
+wider spread and an earlier tree, in ns:
+
+============  ======  ======  ======  ======
+Clock         Min     Mean    Max     Spread
+============  ======  ======  ======  ======
+``clk``       2.781   3.028   3.737   0.955
+``pclk``      -       -       -       0.308
+============  ======  ======  ======  ======
+
+The adder tree's gated branch spreads over 0.717 ns there (0.427 ns at
+the tree stage) and the ungated branch over 0.728 ns: the ECO rounds'
+buffers at register clock pins and the routed clock wires move the
+arrivals after the tree stage. On the finished database ``pclk`` also
+misses its 0.30 ns by 8 ps.
+
+5 Outcome
 =========
 
 No tree change came out of t3, and the flow keeps p13's tree. The spread

@@ -193,7 +193,10 @@ generator, not a check.
   also rejected two tree trials). Run t3 tried the tree builder's options
   and changes of the leaf level: the best, drive-8 leaves, gave 0.641 ns,
   since the top row's leaves arrive late above the last level; meeting
-  0.30 ns needs a tree balanced above the leaves. On both revisions, sign-off's setup and
+  0.30 ns needs a tree balanced above the leaves. The report judges the
+  tree stage; on c1's finished database with the flow's extraction it
+  reads 0.955 ns for `clk` and 0.308 ns for `pclk` (run t3, section 4).
+  On both revisions, sign-off's setup and
   hold, which count the actual arrivals of each path, pass with it, and so
   does its port skew check (0.330 ns and 0.306 ns). The target stays
   unmet after those attempts, and a tree change means a new layout of
