@@ -274,11 +274,10 @@ MODEL_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.
 views: final
 	mkdir -p $(VIEWS)
 	$(ORFS) CORNERS=typ TYP_LIB_FILES="$(MODEL_LIBS_typ)" do-generate_abstract
-	for corner in slow typ fast; do \
+	$(foreach corner,slow typ fast,\
 	    MODEL_ODB=$(RESULTS)/6_final.odb MODEL_SPEF=$(RESULTS)/6_final.spef PROJECT_DIR=$(PROJECT) \
-	    MODEL_OUT=$(VIEWS)/megrim_dbf_$$corner.lib MODEL_LIBS="$(MODEL_LIBS_$$corner)" \
-	        openroad -exit -no_init -threads $(NUM_CORES) scripts/timing_model.tcl || exit 1; \
-	done
+	    MODEL_OUT=$(VIEWS)/megrim_dbf_$(corner).lib MODEL_LIBS="$(MODEL_LIBS_$(corner))" \
+	        openroad -exit -no_init -threads $(NUM_CORES) scripts/timing_model.tcl &&) true
 	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
 	scripts/abstract_obs.py $(VIEWS)/megrim_dbf.lef flow/config.mk
 	cp constraints/megrim_dbf_common.sdc constraints/megrim_dbf_func.sdc constraints/megrim_dbf_shift.sdc $(VIEWS)/

@@ -24,8 +24,8 @@ megrim_dbf_flight,bench_traffic_start_ns,824229
 megrim_dbf_flight,cell_area_um2,2.20767e+06
 megrim_dbf_flight,core_area_um2,5.30846e+06
 megrim_dbf_flight,die_area_um2,5.45347e+06
-megrim_dbf_flight,excepted_endpoints,30426
-megrim_dbf_flight,exceptions,7
+megrim_dbf_flight,excepted_endpoints,30620
+megrim_dbf_flight,exceptions,9
 megrim_dbf_flight,hold_slack_ns,0.020679
 megrim_dbf_flight,max_delays_ns,8
 megrim_dbf_flight,period_ns,8.695
@@ -33,5 +33,5 @@ megrim_dbf_flight,pipeline_latency_spread_cycles,0
 megrim_dbf_flight,power_mw,242.582
 megrim_dbf_flight,setup_slack_ns,0.105525
 megrim_dbf_flight,synth_cells,97581
-megrim_dbf_flight,timed_endpoints,91603
+megrim_dbf_flight,timed_endpoints,106757
 megrim_dbf_flight,wire_length_um,7.02908e+06
