@@ -351,9 +351,12 @@ flight-mutants: flight-src
 flight-coverage: flight-src
 	signoff run signoff/megrim_dbf_flight.toml --only coverage --out build/ci/flight_coverage
 
-# The flight's constraints and taps on its synthesized netlist. Synthesis
-# makes the source copy again, so it waits for the bench that reads it.
+# The flight's constraints and taps on its global placement, legalized
+# without repair, as the base's (ci-early). The synthesized netlist has no
+# scan yet, so the shift mode's constraints on scan_en match no path there.
+# Synthesis makes the source copy again, so it waits for the bench that
+# reads it.
 flight-early: flight-bench
-	$(MAKE) --no-print-directory synth REVISION=flight
+	$(MAKE) --no-print-directory gplace REVISION=flight
 	signoff run signoff/megrim_dbf_flight.toml --early \
-	    $(PROJECT)/build/flow/flight/results/ihp-sg13g2/megrim_dbf/base/1_2_yosys.v --out build/ci/flight_early
+	    $(PROJECT)/build/flow/flight/results/ihp-sg13g2/megrim_dbf/base/3_ci_legal.odb --out build/ci/flight_early

@@ -253,7 +253,7 @@ the mutants, the coverage (from RTL freeze on), the model self-check, the
 four-state check, the flow through global placement (legalized without
 repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
-its `--early` run on the flight's synthesized netlist, four targets at a
+its `--early` run on the flight's global placement, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
 `.ci/run` on a clean clone of commit 6c6f4eb with an empty HOME, passed
 in 9 minutes 55 seconds at a lower priority, beside a sign-off run of
