@@ -76,9 +76,9 @@ the block flat from this file should scale it in the same way.
 A view made before the block is signed off carries the block's open misses,
 each listed in ``signoff/pending`` with its figure. The Liberty models hold
 only the paths at the ports, so they do not show a miss inside the block.
-The latest whole sign-off runs, run c1 of the base
-(runs/c1_clean_signoff.rst) and run f4 of the flight revision
-(runs/f4_grt_repair.rst, section 6), both end SIGNOFF PASS, and
+The latest whole sign-off runs, runs c2 of the base and f5 of the flight
+revision from a clean checkout (runs/c2_clean_signoff.rst), which rebuilt
+the databases of c1 and f4 bit for bit, both end SIGNOFF PASS, and
 ``signoff/pending`` is empty. Both fail one of the project's own targets,
 the clock tree's spread (README, Known weaknesses), which sign-off's
 timing already counts path by path.

@@ -269,6 +269,24 @@ give.
      - -
      - -
      - t2_scan_enable_shift.rst
+   * - c2
+     - the base from a clean checkout of c8b6d04 (``make signoff RECORD=1``), scan_en timed in the shift mode; databases bit-identical to c1's; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS, 30 passed; own clock report fails its skew target (0.771 ns)
+     - +0.156 (sign-off)
+     - 0.00
+     - +0.020 fast (sign-off)
+     - 0
+     - 0 router violations, DRC main deck and LVS clean, 0 antenna nets, 0 slew and load pins (sign-off)
+     - -
+     - c2_clean_signoff.rst
+   * - f5
+     - the flight in one ``make signoff RECORD=1 REVISION=flight`` from an empty folder at c8b6d04 (4 h 2 min); databases bit-identical to f4's; SIGNOFF PASS, 30 passed; ``--release``: SIGNOFF PASS, 31 passed; own clock report fails (0.870 ns, insertion 4.135 ns)
+     - +0.106 (sign-off)
+     - 0.00
+     - +0.021 fast (sign-off)
+     - 0
+     - 0 router violations, DRC main deck and LVS clean, 0 antenna nets, 0 slew and load pins (sign-off)
+     - 2.208 (final, sign-off)
+     - c2_clean_signoff.rst
    * - t3
      - tree options on a copy of c1's placed database (``-balance_levels`` builds the same tree, repeaters every 100 um: spread 0.769 ns, insertion 4.568 ns) and leaf changes on its tree-stage database (drive-8 leaves: 0.641 ns; clones of slow parents: 0.718 ns); no change put into the flow
      - -

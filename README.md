@@ -10,32 +10,32 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout of run f4, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: both revisions are signed off, and release 1.0 is made from
-commit 6c6f4eb, with one of the project's own targets unmet (the clock
-tree's spread, below).** `signoff run --release` passed on both databases
-at that commit (`SIGNOFF PASS megrim_dbf: 30 passed` and `SIGNOFF PASS
-megrim_dbf_flight: 31 passed`, runs/c1_release_whole.txt and
-runs/f4_release_whole.txt); the commits after it change documents only.
-From an empty build folder,
-`make signoff RECORD=1` rebuilt the base (run c1, runs/c1_clean_signoff.rst)
-and ended `SIGNOFF PASS megrim_dbf: 29 passed`. The flight revision with
-the power monitor was built from synthesis in the same session with `make
-final REVISION=flight` (run f4, runs/f4_grt_repair.rst; restarted at a
-stage boundary whenever one of its scripts changed, so that each stage
-ran once with its committed inputs), and `make signoff RECORD=1
-REVISION=flight` ended `SIGNOFF PASS megrim_dbf_flight: 30 passed`. A
-single `make signoff REVISION=flight` from an empty folder has not been
-timed. Run c1 started at commit b4d0b59 and f4's sign-off ran at
-29c395c; no commit in between changed a stage input of the base, and the
-flight's stage hashes are those of 29c395c and after. One of the project's own checks
-fails on both: the clock report's own skew target (below), so `make
-signoff` exits with an error although sign-off passes. signoff/pending is
-empty.
+**Status: both revisions are signed off, and release 1.1 is made from
+commit 0dd6a7c, with one of the project's own targets unmet (the clock
+tree's spread, below).** Release 1.1 adds the timing of `scan_en` in the
+shift mode (runs/t2_scan_enable_shift.rst, section 4) and timing models
+without a driver on the clock ports; release 1.0 (commit 6c6f4eb) held
+`scan_en` constant in both sign-off modes. From a clean checkout of
+commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
+c2) and `make signoff RECORD=1 REVISION=flight` (run f5) ran side by side
+and ended `SIGNOFF PASS megrim_dbf: 29 passed` and `SIGNOFF PASS
+megrim_dbf_flight: 30 passed` (runs/c2_clean_signoff.rst, 3 h 5 min and
+4 h 2 min). Both rebuilt the databases of runs c1 and f4 bit for bit, so
+the layout figures below are those of c1 and f4 and hold for c2 and f5.
+`signoff run --release` then passed on both (`SIGNOFF PASS megrim_dbf:
+30 passed` at commit 127c0ff and `SIGNOFF PASS megrim_dbf_flight: 31
+passed` at 0dd6a7c, runs/c2_release_whole.txt and
+runs/f5_release_whole.txt); the commits between and after them change no
+stage input and no sign-off configuration. One of the project's own
+checks fails on both: the clock report's own skew target (below), so
+`make signoff` exits with an error although sign-off passes.
+signoff/pending is empty.
 
-| Figure (sign-off, slow corner unless named) | Base, run c1 | Flight, run f4 |
+| Figure (sign-off, slow corner unless named) | Base, runs c1 and c2 | Flight, runs f4 and f5 |
 |---|---|---|
 | Setup, functional mode | +0.156 ns | +0.106 ns |
 | Setup, shift mode | +1.043 ns | +0.748 ns |
+| `scan_en` in the shift mode, setup (slow) and hold (fast), run t2 | +16.709 ns, +0.208 ns | +16.774 ns, +0.353 ns |
 | Hold, fast corner | +0.020 ns | +0.021 ns |
 | Antenna nets, slew and load pins over limits | 0, 0, 0 | 0, 0, 0 |
 | DRC (main deck), LVS, routing | clean | clean |
@@ -175,6 +175,15 @@ generator, not a check.
   sign-off's shift mode times its setup (run t2, section 4: more than
   16 ns to spare at the 40 ns shift period); a layout change that
   lengthened its tree by that much would show only there.
+* The shift constraints take the shared file's crossing bound on `scan_en`
+  into `pclk` off again with `unset_path_exceptions` (run t2, section 4),
+  since a change of constraints/megrim_dbf_common.sdc changes every stage
+  hash of both revisions. Sign-off counts the two commands as exceptions
+  (9 in place of 7), and on a netlist without scan, such as the
+  synthesized one, they match no path, so its `--early` run fails there
+  (the flight's early check in CI now judges its placement). The clean
+  form, a bound applied only where the clocks are asynchronous, waits for
+  the next rebuild of both revisions.
 * The flow's tree-stage report (4_cts_final.rpt) is written before the
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
