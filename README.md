@@ -264,10 +264,9 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's global placement, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit 6c6f4eb with an empty HOME, passed
-in 9 minutes 55 seconds at a lower priority, beside a sign-off run of
-the flight revision (15 minutes 36 seconds at 5758d69, beside two flow
-runs). Other targets:
+`.ci/run` on a clean clone of commit ecd7407 with an empty HOME, passed
+in 16 minutes 55 seconds at a lower priority, beside the flight's
+release run. Other targets:
 
 | Target | Action |
 |---|---|
