@@ -115,6 +115,20 @@ export CAP_MARGIN            = 20
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 50
 export CTS_BUF_DISTANCE       = 200
+
+# The project's own trunk (flow/clock_trunk.tcl) cuts every branch of clk
+# into taps of at most 64 sinks and 300 um, brings the root to them with
+# repeaters every 600 um, and the tree builder builds each tap's own tree
+# with the settings above. flow/trunk_balance.tcl then brings the taps to
+# one arrival in stages of 0.12 ns, a little over a buffer's delay. Run t4
+# chose them on the base's placement: with 96 sinks and 400 um the taps
+# met within 0.10 ns but the spread was 0.214 ns and the latest arrival
+# 3.798 ns; with 64 and 300, 0.158 ns and 3.466 ns, against the stock
+# tree's 0.771 ns and 3.950 ns.
+export TRUNK_CLUSTER          = 64
+export TRUNK_SPAN             = 300
+export TRUNK_REPEAT           = 600
+export TRUNK_STAGE            = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# post_cts.tcl : SRAM clocks, branch balance, then timing repair
+# post_cts.tcl : SRAM clocks, trunk and branch balance, then timing repair
 # ==========================================================================
 
 set block         [ord::get_db_block]
@@ -122,6 +122,15 @@ foreach record $::sram_clock_pins {
     incr twins
     puts "SRAM clock $inst_name/$pin_name on twin of [$driver getName]"
 }
+
+# ==========================================================================
+# Trunk balance
+# ==========================================================================
+
+# The taps of clock_trunk.tcl to one arrival, on the propagated tree
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+source $::env(PROJECT_DIR)/flow/trunk_balance.tcl
 
 # ==========================================================================
 # Branch balance

@@ -22,3 +22,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 puts "SRAM clock pins held off the tree: [llength $::sram_clock_pins]"
+
+# The project's own trunk, and the nets left to the tree builder
+source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
