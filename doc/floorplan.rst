@@ -309,3 +309,44 @@ its area, so its density is expected near 0.55, under 60%. The lanes 0,
 1 and 6, 7 fences reach the west edge, so their monitors lie by the
 channel mouths; those of lanes 2 to 5 lie at their fences' west ends,
 east of the array, and their samples cross it in the channels.
+
+11 Clock tree
+=============
+
+The targets of the clock trees are those of doc/spec.rst, section 2: the
+arrivals of each clock spread over at most 0.30 ns and arrive by 4.0 ns
+at the slow corner. The tree builder alone missed the spread of ``clk``
+on every layout up to run c2 (0.771 ns on the base, 0.870 ns on the
+flight), since each of its branches spans the die: a gated lane reaches
+from the channel bus on the west edge to the adder tree, the adder
+tree's gate clocks registers on all four sides, and the ungated branch
+holds the trajectory capture registers of the top and bottom rows and
+the APB side (runs t1 and t3). The tree of ``clk`` is therefore built in
+two parts (run t4):
+
+* a trunk of the project's own (flow/clock_trunk.tcl). Each branch, the
+  registers behind one clock gate or those on the port's own net, is cut
+  by halves across its longer side into clusters of at most 64 sinks and
+  300 um, and each cluster gets a tap, a ``sg13g2_buf_16`` at its centre.
+  A tree of ``buf_16``, each driving at most four, joins a branch's taps,
+  and the same kind of tree joins the clock port to the nine clock gates
+  and to the ungated branch. Each gate stands at the centre of its
+  branch's taps. A wire of the trunk longer than 600 um gets repeaters,
+  and no trunk buffer stands on a macro (with 10 um around it) or on a
+  placement blockage.
+* a tree under each tap, built by the tree builder with clusters of 8
+  sinks within 50 um and buffers every 200 um (the kit's fanout limit of
+  8 binds the tree too). The tree builder builds only the taps' nets and
+  ``pclk``, whose 96 registers lie along the APB pins.
+
+The SRAM clock pins are taken off the clock nets before either part and
+each is hung on the leaf that clocks its own capture registers
+(flow/pre_cts.tcl, flow/post_cts.tcl). flow/trunk_balance.tcl then
+delays early parts of the trunk by whole ``buf_16`` stages of 0.12 ns,
+from the top down, until every tap's median arrival lies within one
+stage of the latest tap's. The spread under one tap is small (at most
+0.063 ns on the base's placement), so the spread of the clock is about
+one stage and that of a tap. The trunk and its balance add about 1,300
+``buf_16`` to the tree. Port budgets count from the tree's mean arrival
+(doc/interface.rst, section 2), and the port registers lie within
+0.08 ns of it.

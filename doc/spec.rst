@@ -61,8 +61,8 @@ No clock groups are declared. Every crossing is bounded from its named start
 points by ``set_max_delay -ignore_clock_latency`` of at most 8 ns with
 ``set_false_path -hold`` (doc/interface.rst, section 5).
 
-The clock trees are built by the flow with the project's own settings
-(doc/floorplan.rst). Their targets are given in the table below, with
+The clock trees are built by the flow with the project's own trunk
+(doc/floorplan.rst, section 11). Their targets are given in the table below, with
 arrivals at the slow corner including the 5% derate. The skew is the spread
 of arrivals over every register and SRAM clock pin of the clock, because it
 comes off the period of every path between branches.
