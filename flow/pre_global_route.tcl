@@ -80,7 +80,9 @@ proc add_antenna {net x y} {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     incr ::antenna_count
+    return $inst
 }
+set ::pin_antennas {}
 
 set height [$::antenna_master getHeight]
 foreach inst [$block getInsts] {
@@ -92,10 +94,11 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
             if {$y - [$box yMin] < [$box yMax] - $y} {
-                add_antenna $net $x [expr {[$box yMin] - $height}]
+                set y [expr {[$box yMin] - $height}]
             } else {
-                add_antenna $net $x [$box yMax]
+                set y [$box yMax]
             }
+            lappend ::pin_antennas [list [add_antenna $net $x $y] $x $y]
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
@@ -110,3 +113,61 @@ puts "SRAM edge antennas: $::antenna_count"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# A diode serves only beside its pin. Where the mouths of the delay-line
+# channels are full, legalization can move one far: in run c3 it moved
+# the diode of g_lane[1]'s A_BIST_BM[2] 240 um, to the core's west edge
+# under D0, and the global router stopped on its net (GRT-0183, heap
+# underflow). A pin's diode that moved more than 10 um goes back beside
+# its pin, on the site grid, and stays there while the cells around it are
+# legalized again. Where none moved that far, this changes nothing.
+set units     [$block getDbUnitsPerMicron]
+set width     [$::antenna_master getWidth]
+set held      {}
+set occupied  {}
+foreach record $::pin_antennas {
+    lassign $record inst x y
+    lassign [$inst getLocation] now_x now_y
+    if {abs($now_x - $x) + abs($now_y - $y) <= 10 * $units} continue
+    set row NULL
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq "NULL"} {
+        error "pre_global_route.tcl: no row at the pin of [$inst getName]"
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set site [[$row getSite] getWidth]
+    set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
+    # Next to a diode already held on the row, not over it
+    set clear 0
+    while {!$clear} {
+        set clear 1
+        foreach span $occupied {
+            lassign $span span_y span_x
+            if {$span_y == $y && $x < $span_x + $width && $span_x < $x + $width} {
+                set x [expr {$x + $site}]
+                set clear 0
+            }
+        }
+    }
+    lappend occupied [list $y $x]
+    puts [format "SRAM pin antenna %s back from %.2f %.2f to %.2f %.2f" [$inst getName] \
+        [expr {$now_x / double($units)}] [expr {$now_y / double($units)}] \
+        [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+if {[llength $held] > 0} {
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+puts "SRAM pin antennas put back beside their pins: [llength $held]"
