@@ -114,13 +114,16 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# A diode serves only beside its pin. Where the mouths of the delay-line
-# channels are full, legalization can move one far: in run c3 it moved
-# the diode of g_lane[1]'s A_BIST_BM[2] 240 um, to the core's west edge
-# under D0, and the global router stopped on its net (GRT-0183, heap
-# underflow). A pin's diode that moved more than 10 um goes back beside
-# its pin, on the site grid, and stays there while the cells around it are
-# legalized again. Where none moved that far, this changes nothing.
+# A diode serves only beside its pin. The pin's own row edge lies in the
+# SRAM's halo, so legalization moves every diode to the nearest free site,
+# 20 um on the median. Where the mouths of the delay-line channels are
+# full it moves some much farther: in run c3 it moved the diode of
+# g_lane[1]'s A_BIST_BM[2] 282 um, to the core's west edge under D0, and
+# the global router stopped on its net (GRT-0183, heap underflow); c2's
+# base had four diodes 255 to 281 um off, the flight's f4 none over 97 um.
+# A diode moved more than 100 um goes back to the site nearest its pin and
+# stays there while the cells around it are legalized again. Where none
+# moved that far, this changes nothing.
 set units     [$block getDbUnitsPerMicron]
 set width     [$::antenna_master getWidth]
 set held      {}
@@ -128,18 +131,22 @@ set occupied  {}
 foreach record $::pin_antennas {
     lassign $record inst x y
     lassign [$inst getLocation] now_x now_y
-    if {abs($now_x - $x) + abs($now_y - $y) <= 10 * $units} continue
+    if {abs($now_x - $x) + abs($now_y - $y) <= 100 * $units} continue
     set row NULL
+    set row_distance 1e12
     foreach candidate [$block getRows] {
         set box [$candidate getBBox]
-        if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance < $row_distance} {
             set row $candidate
-            break
+            set row_distance $distance
         }
     }
     if {$row eq "NULL"} {
-        error "pre_global_route.tcl: no row at the pin of [$inst getName]"
+        error "pre_global_route.tcl: no row near the pin of [$inst getName]"
     }
+    set y [[$row getBBox] yMin]
     lassign [$row getOrigin] origin_x origin_y
     set site [[$row getSite] getWidth]
     set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
