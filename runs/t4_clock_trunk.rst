@@ -157,7 +157,43 @@ design area at the tree stage), and saves about 400 hold buffers. The
 port registers sit within 0.076 ns of ``clk``'s mean arrival, so the
 tree stage moved none (p9 had them up to 0.814 ns off).
 
-5 Outcome
+5 The route stage of c3
+=======================
+
+The base's rebuild from the tree stage on (run c3, commit e570a54,
+``make signoff RECORD=1`` at 8 threads) stopped in its route stage, in the
+incremental global route after the repair on the global routes::
+
+    [ERROR GRT-0183] Net net717: heap underflow during 3D maze routing.
+
+A copy of the stage with a tracing hook (build/exp/grt/B) showed the
+net: the tie-low of ``g_lane[1]``'s delay-line SRAM pin ``A_BIST_BM[2]``
+(D1's south edge, x = 55 um), with its SRAM edge diode
+``sram_antenna_293`` at x = 15.36 um, y = 540.54 um, on the core's west
+edge under D0, 240 um from the pin. flow/pre_global_route.tcl puts a
+diode beside each SRAM input pin; that row edge lies in the SRAM's halo,
+so legalization moves every diode to the nearest free site, and where
+the channel mouths are full it moves some far. Measured from each pin
+(runs/t4_pin_diodes.tcl on the global-route databases), c1's base had diodes up
+to 281 um off and f4 none over 97 um; the median is 20 um. With the
+trunk's taps and the tree builder's leaves for the channel registers,
+the mouth of channel 0 (x under 100 um) holds 0.96 of its area in cells
+at the tree stage, against 0.93 in c1.
+
+The hook now puts a pin's diode that legalization moved more than 100 um
+back on the row site nearest its pin, holds it there (FIRM) while the
+cells around it are legalized again, and reports each one (commits
+9173a1d and 7c62bdb). On the base's tree stage this put back 114
+diodes, and the second legalization moved one cell 166 um. Replayed on
+the flight's tree-stage database of f6 (the hook's insertion and
+legalization alone, runs/t4_diode_replay.tcl), no diode moved more than
+94.47 um, so the hook does on the flight exactly what it did before.
+
+The second start of c3 passed the incremental global route. Its first
+global route had no overflow, 44.6% of Metal2 and 47.2% of Metal3 in
+use, and 8,988,436 um of wire (c1: 8,910,936 um).
+
+6 Outcome
 =========
 
 The own trunk meets the clock report's targets at the tree stage on both
