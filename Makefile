@@ -69,7 +69,7 @@ FLOORPLAN_TCL := $(addprefix flow/,macros.tcl macro_place.tcl floorplan.tcl pins
 
 PLACE_TCL     := $(addprefix flow/,keepout_release.tcl global_place.tcl sram_pins.tcl scan_stitch.tcl resize.tcl repair_targets.tcl)
 
-CTS_TCL       := $(addprefix flow/,pre_cts.tcl clock_trunk.tcl post_cts.tcl trunk_balance.tcl)
+CTS_TCL       := $(addprefix flow/,pre_cts.tcl clock_trunk.tcl clock_room.tcl post_cts.tcl trunk_balance.tcl)
 
 ROUTE_TCL     := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl pre_detail_route.tcl)
 

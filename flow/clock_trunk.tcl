@@ -51,42 +51,72 @@ foreach blockage [$::trunk_block getBlockages] {
 }
 set ::trunk_core [list [[$::trunk_block getCoreArea] xMin] [[$::trunk_block getCoreArea] yMin] [[$::trunk_block getCoreArea] xMax] [[$::trunk_block getCoreArea] yMax]]
 
-# The nearest point outside every keep-out box, inside the core
+# The nearest point outside every keep-out box, inside the core. A point
+# pushed out of one box may land in another: in the 10.45 um gaps between
+# stacked delay-line SRAMs the margins of both overlap, and pushing out of
+# one box at a time left trunk buffers in those gaps (run t5). Each round
+# pushes every candidate still inside a box out across the four sides of
+# that box; the nearest candidate outside all boxes wins.
+proc trunk_inside {x y} {
+    foreach box $::trunk_keepout {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return {}
+}
+
 proc trunk_legal {x y} {
     set x [expr {int($x)}]
     set y [expr {int($y)}]
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set moved 0
-        foreach box $::trunk_keepout {
+    lassign $::trunk_core cx0 cy0 cx1 cy1
+    set pending [list [list $x $y]]
+    for {set round 0} {$round < 4} {incr round} {
+        set free {}
+        set next {}
+        foreach point $pending {
+            lassign $point px py
+            set box [trunk_inside $px $py]
+            if {$box eq {}} {
+                lappend free $point
+                continue
+            }
             lassign $box x0 y0 x1 y1
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-            set candidates [list [list [expr {$x0 - 1}] $y [expr {$x - $x0}]] \
-                                 [list [expr {$x1 + 1}] $y [expr {$x1 - $x}]] \
-                                 [list $x [expr {$y0 - 1}] [expr {$y - $y0}]] \
-                                 [list $x [expr {$y1 + 1}] [expr {$y1 - $y}]]]
-            lassign $::trunk_core cx0 cy0 cx1 cy1
-            set best {}
-            foreach candidate [lsort -real -index 2 $candidates] {
+            foreach candidate [list [list [expr {$x0 - 1}] $py] [list [expr {$x1 + 1}] $py] \
+                                    [list $px [expr {$y0 - 1}]] [list $px [expr {$y1 + 1}]]] {
                 lassign $candidate nx ny
                 if {$nx > $cx0 && $nx < $cx1 - 20000 && $ny > $cy0 && $ny < $cy1 - 5000} {
-                    set best $candidate
-                    break
+                    lappend next $candidate
                 }
             }
-            if {$best eq {}} continue
-            lassign $best x y
-            set moved 1
         }
-        if {!$moved} break
+        if {[llength $free] > 0} {
+            set best {}
+            set best_distance 1e18
+            foreach point $free {
+                lassign $point px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance < $best_distance} {
+                    set best $point
+                    set best_distance $distance
+                }
+            }
+            return $best
+        }
+        set pending $next
     }
     return [list $x $y]
 }
+
+# Bins with room for the trunk's cells (clock_room.tcl)
+source $::env(PROJECT_DIR)/flow/clock_room.tcl
 
 proc trunk_buffer {x y} {
     lassign [trunk_legal $x $y] x y
     set name clock_trunk_$::trunk_count
     set inst [odb::dbInst_create $::trunk_block $::trunk_master $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    room_place $inst [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $::trunk_block clock_trunk_net_$::trunk_count]
     $net setSigType CLOCK
@@ -264,6 +294,7 @@ proc trunk_build {} {
     trunk_reach $clock_port_net [$port_box xMin] [$port_box yMin] $root_iterm $rx $ry
 
     puts "Clock trunk: $::trunk_count buffers, [llength $::trunk_taps] taps"
+    room_report trunk
 
     # The tree builder builds the taps' nets and pclk only
     set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

@@ -129,6 +129,13 @@ export TRUNK_CLUSTER          = 64
 export TRUNK_SPAN             = 300
 export TRUNK_REPEAT           = 600
 export TRUNK_STAGE            = 0.12
+# Room for the trunk's cells (flow/clock_room.tcl): a tap, trunk buffer or
+# balance buffer whose 40 um bin would hold more than ROOM_DENSITY of its
+# row area in cells goes to the nearest bin within 120 um with room, not
+# behind a macro. Run t5 chose them (runs/t5_channel_room.rst).
+export TRUNK_ROOM_BIN         = 40
+export TRUNK_ROOM_DENSITY     = 0.80
+export TRUNK_ROOM_RADIUS      = 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
@@ -150,6 +157,12 @@ export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 # of the flow's own pass.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
+
+# SRAM pin diodes (pre_global_route.tcl) go on the free site nearest their
+# pin, on the pin's side of every macro, within 12 rows (45 um, half a
+# delay-line channel) and 200 um along the row (run t5).
+export ANTENNA_SITE_ROWS       = 12
+export ANTENNA_SITE_REACH      = 200
 
 # Fill is placed before detailed routing (pre_detail_route.tcl), so the
 # diodes of the flow's antenna repair after routing find no site and

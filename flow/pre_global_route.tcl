@@ -70,13 +70,190 @@ source $::env(PROJECT_DIR)/flow/repair_targets.tcl
 # The SRAM abstracts carry no antenna values, so check_antennas cannot see
 # a net that crosses a macro edge. Every SRAM input gets a diode beside its
 # pin, and every gate that an SRAM drives gets one beside it.
+#
+# A diode serves only beside its pin, and the pin's own row edge lies in
+# the SRAM's halo, which has no row. Left to legalization, a diode goes to
+# the nearest free site counted in rows and sites alike, so where the
+# mouths of the delay-line channels are full it is moved straight across
+# the SRAM: on the base's tree stage of run c3, 49 diodes of D0's north
+# pins went 147 um down to the strip under D0, and the global router
+# stopped on such a net (GRT-0183, heap underflow) or ran on for hours in
+# its maze router after the repair (runs/t4_clock_trunk.rst, section 5;
+# runs/t5_channel_room.rst). Each diode is therefore put here on the free
+# site nearest its pin, on rows of the pin's own side of every macro,
+# within ANTENNA_SITE_ROWS rows and ANTENNA_SITE_REACH um of it; only a
+# diode that finds none is left to legalization, and the hook reports
+# how many did.
 set block [ord::get_db_block]
 set ::antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 set ::antenna_count  0
+set ::antenna_width  [$::antenna_master getWidth]
+set ::antenna_rows   $::env(ANTENNA_SITE_ROWS)
+set ::antenna_reach  [expr {int($::env(ANTENNA_SITE_REACH) * [$block getDbUnitsPerMicron])}]
+set ::antenna_unsited 0
 
+# Rows by their lower edge: occupied spans, sorted by their left end, with
+# everything outside the row pieces and under hard blockages occupied
+proc site_table {} {
+    set block [ord::get_db_block]
+    array unset ::site_used
+    array unset ::site_row
+    array unset ::site_pieces
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set ::site_height [expr {[$box yMax] - [$box yMin]}]
+        lappend ::site_pieces($y) [list [$box xMin] [$box xMax]]
+        if {![info exists ::site_row($y)]} {
+            lassign [$row getOrigin] origin_x origin_y
+            set ::site_row($y) [list $origin_x [[$row getSite] getWidth] [$row getOrient]]
+        }
+    }
+    foreach y [array names ::site_pieces] {
+        set spans {}
+        set edge -1000000000
+        foreach piece [lsort -integer -index 0 $::site_pieces($y)] {
+            lassign $piece x0 x1
+            if {$x0 > $edge} {
+                lappend spans [list $edge $x0]
+            }
+            set edge $x1
+        }
+        lappend spans [list $edge 1000000000]
+        set ::site_used($y) $spans
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::site_height} {
+            if {[info exists ::site_used($y)]} {
+                lappend ::site_used($y) [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        foreach y [array names ::site_used] {
+            if {$y + $::site_height <= [$box yMin] || $y >= [$box yMax]} continue
+            lappend ::site_used($y) [list [$box xMin] [$box xMax]]
+        }
+    }
+    # Spans merged, so that the free sites lie in the gaps between
+    # neighbours
+    foreach y [array names ::site_used] {
+        set merged {}
+        foreach span [lsort -integer -index 0 $::site_used($y)] {
+            lassign $span x0 x1
+            if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+            } else {
+                lappend merged $span
+            }
+        }
+        set ::site_used($y) $merged
+    }
+}
+site_table
+
+set ::site_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::site_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc site_across_macro {x y0 y1} {
+    set lo [expr {min($y0, $y1)}]
+    set hi [expr {max($y0, $y1)}]
+    foreach box $::site_macros {
+        lassign $box mx0 my0 mx1 my1
+        if {$x > $mx0 && $x < $mx1 && $lo < $my1 && $hi > $my0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The free site nearest x on row y within the reach, or {} where none.
+# Gap i lies between span i and span i + 1.
+proc site_free {y x} {
+    lassign $::site_row($y) origin site orient
+    set spans $::site_used($y)
+    set w $::antenna_width
+    set m [expr {$::site_margin * $site}]
+    set k [lsearch -bisect -integer -index 0 $spans $x]
+    set right {}
+    for {set i $k} {$i < [llength $spans] - 1} {incr i} {
+        set g0 [lindex $spans $i 1]
+        set g1 [lindex $spans [expr {$i + 1}] 0]
+        if {$g0 - $x > $::antenna_reach} break
+        set a [expr {max($g0 + $m, $x)}]
+        set a [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
+        if {$a + $w + $m <= $g1} {
+            set right $a
+            break
+        }
+    }
+    set left {}
+    for {set i $k} {$i >= 0} {incr i -1} {
+        set g0 [lindex $spans $i 1]
+        set g1 [lindex $spans [expr {$i + 1}] 0]
+        if {$x - $g1 > $::antenna_reach} break
+        set b [expr {min($g1 - $w - $m, $x)}]
+        set b [expr {$origin + (($b - $origin) / $site) * $site}]
+        if {$b >= $g0 + $m && $b + $w + $m <= $g1} {
+            set left $b
+            break
+        }
+    }
+    set best {}
+    foreach candidate [list $right $left] {
+        if {$candidate eq {} || abs($candidate - $x) > $::antenna_reach} continue
+        if {$best eq {} || abs($candidate - $x) < abs($best - $x)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# Puts a diode on the free site nearest (x, y) on rows reached from y
+# without crossing a macro; returns 0 where there is none
+proc site_diode {inst x y} {
+    set best {}
+    set best_cost 1e18
+    set reach_y [expr {$::antenna_rows * $::site_height}]
+    foreach row_y [array names ::site_used] {
+        set dy [expr {abs($row_y - $y)}]
+        if {$dy > $reach_y || $dy >= $best_cost} continue
+        if {[site_across_macro $x $y $row_y]} continue
+        set a [site_free $row_y $x]
+        if {$a eq {}} continue
+        set cost [expr {abs($a - $x) + $dy}]
+        if {$cost < $best_cost} {
+            set best [list $a $row_y]
+            set best_cost $cost
+        }
+    }
+    if {$best eq {}} {
+        $inst setLocation $x $y
+        return 0
+    }
+    lassign $best a row_y
+    $inst setOrient [lindex $::site_row($row_y) 2]
+    $inst setLocation $a $row_y
+    set spans $::site_used($row_y)
+    set i [lsearch -bisect -integer -index 0 $spans $a]
+    set ::site_used($row_y) [linsert $spans [expr {$i + 1}] [list $a [expr {$a + $::antenna_width}]]]
+    return 1
+}
+
+set ::site_margin 0
 proc add_antenna {net x y} {
     set inst [odb::dbInst_create [ord::get_db_block] $::antenna_master sram_antenna_$::antenna_count]
-    $inst setLocation $x $y
+    if {![site_diode $inst $x $y]} {
+        incr ::antenna_unsited
+    }
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     incr ::antenna_count
@@ -108,73 +285,48 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "SRAM edge antennas: $::antenna_count"
+puts "SRAM edge antennas: $::antenna_count, left to legalization for want of a site: $::antenna_unsited"
 
 global_connect
 detailed_placement
-check_placement -verbose
 
-# A diode serves only beside its pin. The pin's own row edge lies in the
-# SRAM's halo, so legalization moves every diode to the nearest free site,
-# 20 um on the median. Where the mouths of the delay-line channels are
-# full it moves some much farther: in run c3 it moved the diode of
-# g_lane[1]'s A_BIST_BM[2] 282 um, to the core's west edge under D0, and
-# the global router stopped on its net (GRT-0183, heap underflow); c2's
-# base had four diodes 255 to 281 um off, the flight's f4 none over 97 um.
-# A diode moved more than 100 um goes back to the site nearest its pin and
-# stays there while the cells around it are legalized again. Where none
-# moved that far, this changes nothing.
-set units     [$block getDbUnitsPerMicron]
-set width     [$::antenna_master getWidth]
-set held      {}
-set occupied  {}
+# Legalization still moves a few diodes that stood on an exact gap; those
+# it moved across a macro are put again on a site with one free site on
+# each side, and the cells legalized once more.
+set ::site_margin 1
+set again {}
 foreach record $::pin_antennas {
     lassign $record inst x y
     lassign [$inst getLocation] now_x now_y
-    if {abs($now_x - $x) + abs($now_y - $y) <= 100 * $units} continue
-    set row NULL
-    set row_distance 1e12
-    foreach candidate [$block getRows] {
-        set box [$candidate getBBox]
-        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$distance < $row_distance} {
-            set row $candidate
-            set row_distance $distance
-        }
+    if {[site_across_macro $x $y $now_y]} {
+        lappend again $record
     }
-    if {$row eq "NULL"} {
-        error "pre_global_route.tcl: no row near the pin of [$inst getName]"
-    }
-    set y [[$row getBBox] yMin]
-    lassign [$row getOrigin] origin_x origin_y
-    set site [[$row getSite] getWidth]
-    set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
-    # Next to a diode already held on the row, not over it
-    set clear 0
-    while {!$clear} {
-        set clear 1
-        foreach span $occupied {
-            lassign $span span_y span_x
-            if {$span_y == $y && $x < $span_x + $width && $span_x < $x + $width} {
-                set x [expr {$x + $site}]
-                set clear 0
-            }
-        }
-    }
-    lappend occupied [list $y $x]
-    puts [format "SRAM pin antenna %s back from %.2f %.2f to %.2f %.2f" [$inst getName] \
-        [expr {$now_x / double($units)}] [expr {$now_y / double($units)}] \
-        [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend held $inst
 }
-if {[llength $held] > 0} {
+if {[llength $again] > 0} {
+    site_table
+    foreach record $again {
+        lassign $record inst x y
+        if {![site_diode $inst $x $y]} {
+            incr ::antenna_unsited
+        }
+    }
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
 }
-puts "SRAM pin antennas put back beside their pins: [llength $held]"
+puts "SRAM pin antennas sited again after legalization: [llength $again]"
+check_placement -verbose
+
+# How far the pin diodes stand from their pins after legalization
+set units [$block getDbUnitsPerMicron]
+set far 0
+set across 0
+set farthest 0
+foreach record $::pin_antennas {
+    lassign $record inst x y
+    lassign [$inst getLocation] now_x now_y
+    set distance [expr {abs($now_x - $x) + abs($now_y - $y)}]
+    if {$distance > $farthest} {set farthest $distance}
+    if {$distance > 100 * $units} {incr far}
+    if {[site_across_macro $x $y $now_y]} {incr across}
+}
+puts [format "SRAM pin antennas: %d, %d more than 100 um from their pins, %d across a macro, farthest %.2f um, %d without a site" \
+    [llength $::pin_antennas] $far $across [expr {$farthest / double($units)}] $::antenna_unsited]

@@ -29,6 +29,19 @@ proc trunk_is_buffer {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
+# The instance that drives a load pin, named inst/pin
+proc trunk_driver {pin} {
+    set slash [string last / $pin]
+    set inst  [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "trunk_balance.tcl: no driver on the net of $pin"
+}
+
 proc trunk_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -103,6 +116,11 @@ proc trunk_pad {loads deficits given} {
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell $::trunk_pad -load_pins [get_pins $pin] \
                 -buffer_name clock_trunk_pad -net_name clock_trunk_pad_net
+            # The new buffer drives the load: to a bin with room
+            # (clock_room.tcl)
+            set pad [trunk_driver $pin]
+            lassign [$pad getLocation] x y
+            room_place $pad $x $y
         }
         incr added $count
         incr added [trunk_pad $below $deficits [expr {$given + $count * $::trunk_stage}]]
@@ -121,6 +139,8 @@ foreach tap $::trunk_taps {
     dict set ::trunk_tap_sinks $tap [trunk_sinks [trunk_output $inst]]
 }
 
+# The tree builder's buffers now stand too: the bins are counted again
+room_grid
 set ::trunk_padded 0
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 for {set round 0} {$round < 5} {incr round} {
@@ -144,4 +164,5 @@ for {set round 0} {$round < 5} {incr round} {
     if {$added == 0} break
 }
 puts "Trunk balance buffers: $::trunk_padded"
+room_report balance
 detailed_placement

@@ -189,14 +189,27 @@ the flight's tree-stage database of f6 (the hook's insertion and
 legalization alone, runs/t4_diode_replay.tcl), no diode moved more than
 94.47 um, so the hook does on the flight exactly what it did before.
 
-The second start of c3 passed the incremental global route. Its first
-global route had no overflow, 44.6% of Metal2 and 47.2% of Metal3 in
-use, and 8,988,436 um of wire (c1: 8,910,936 um).
+The second start of c3 got further. Its first global route had no
+overflow, 44.6% of Metal2 and 47.2% of Metal3 in use, and 8,988,436 um
+of wire (c1: 8,910,936 um). The repair on the global routes left setup
+at -0.552 ns on 4 endpoints (c2: -0.490 ns) and hold at -0.084 ns at
+``ch_data_q[61]/SCD``, and the legalization after it moved one cell
+247.7 um. The incremental global route after that repair
+(``global_route -end_incremental`` in the flow's global_route.tcl) then
+ran on one thread in the maze router for more than 45 minutes without a
+line of output, and was still there when the machine was restarted, so
+c3 has no routed database. Its log was lost with the machine; the
+figures above were read from it while it ran.
 
 6 Outcome
 =========
 
 The own trunk meets the clock report's targets at the tree stage on both
-revisions' placements. The flow rebuilds both revisions from the tree
-stage on with it (runs c3 and f6, runs/README.rst); the placement and
-every stage before it are unchanged.
+revisions' placements; the placement and every stage before it are
+unchanged. The base did not get through its route stage with it (c3,
+section 5). The flight's rebuild from the tree stage (f6) passed its
+route stage (repair on the global routes: -0.323 ns on 8 endpoints,
+f4: -0.443 ns) and its detailed route, and its first ECO round left
+setup at +0.038 ns and hold at +0.005 ns; it was in its second ECO round
+when the machine was restarted. Neither run has a sign-off result.
+Run t5 (runs/t5_channel_room.rst) takes the base's route stage up again.
