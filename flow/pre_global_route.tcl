@@ -177,10 +177,9 @@ proc site_across_macro {x y0 y1} {
 
 # The free site nearest x on row y within the reach, or {} where none.
 # Gap i lies between span i and span i + 1.
-proc site_free {y x} {
+proc site_free {y x w} {
     lassign $::site_row($y) origin site orient
     set spans $::site_used($y)
-    set w $::antenna_width
     set m [expr {$::site_margin * $site}]
     set k [lsearch -bisect -integer -index 0 $spans $x]
     set right {}
@@ -217,9 +216,25 @@ proc site_free {y x} {
     return $best
 }
 
-# Puts a diode on the free site nearest (x, y) on rows reached from y
+# True where the box spanned by two points overlaps a macro
+proc site_box_across {x0 y0 x1 y1} {
+    set lx [expr {min($x0, $x1)}]
+    set hx [expr {max($x0, $x1)}]
+    set ly [expr {min($y0, $y1)}]
+    set hy [expr {max($y0, $y1)}]
+    foreach box $::site_macros {
+        lassign $box mx0 my0 mx1 my1
+        if {$lx < $mx1 && $hx > $mx0 && $ly < $my1 && $hy > $my0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Puts a cell on the free site nearest (x, y) on rows reached from there
 # without crossing a macro; returns 0 where there is none
-proc site_diode {inst x y} {
+proc site_cell {inst x y} {
+    set w [[$inst getMaster] getWidth]
     set best {}
     set best_cost 1e18
     set reach_y [expr {$::antenna_rows * $::site_height}]
@@ -227,8 +242,9 @@ proc site_diode {inst x y} {
         set dy [expr {abs($row_y - $y)}]
         if {$dy > $reach_y || $dy >= $best_cost} continue
         if {[site_across_macro $x $y $row_y]} continue
-        set a [site_free $row_y $x]
+        set a [site_free $row_y $x $w]
         if {$a eq {}} continue
+        if {[site_box_across $x $y $a $row_y]} continue
         set cost [expr {abs($a - $x) + $dy}]
         if {$cost < $best_cost} {
             set best [list $a $row_y]
@@ -236,7 +252,6 @@ proc site_diode {inst x y} {
         }
     }
     if {$best eq {}} {
-        $inst setLocation $x $y
         return 0
     }
     lassign $best a row_y
@@ -244,14 +259,67 @@ proc site_diode {inst x y} {
     $inst setLocation $a $row_y
     set spans $::site_used($row_y)
     set i [lsearch -bisect -integer -index 0 $spans $a]
-    set ::site_used($row_y) [linsert $spans [expr {$i + 1}] [list $a [expr {$a + $::antenna_width}]]]
+    set ::site_used($row_y) [linsert $spans [expr {$i + 1}] [list $a [expr {$a + $w}]]]
     return 1
 }
+
+# ==========================================================================
+# Legalization on a cell's own side of the macros
+# ==========================================================================
+
+# Legalization counts rows and sites alike, so from a full channel mouth
+# it moves a cell straight across the SRAM beside it rather than along the
+# channel: after the repair on the global routes of run c3 it moved one
+# cell 247.7 um, and the incremental global route that followed ran on in
+# its maze router for hours. Every legalization of this stage (this hook's
+# and the two of the flow's global_route.tcl after its repairs) is wrapped
+# here: a cell that it moved across a macro goes back to the free site
+# nearest where it stood, on rows reached from there without crossing a
+# macro (within ANTENNA_SITE_ROWS rows and ANTENNA_SITE_REACH um), and the
+# cells are legalized again. A cell with no such site keeps the place that
+# legalization gave it.
+if {[info commands ::flow_detailed_placement] eq ""} {
+    rename ::detailed_placement ::flow_detailed_placement
+    proc ::detailed_placement {args} {
+        set block [ord::get_db_block]
+        set before {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+            dict set before $inst [$inst getLocation]
+        }
+        uplevel 1 [list ::flow_detailed_placement {*}$args]
+        set crossed {}
+        dict for {inst place} $before {
+            lassign $place x y
+            lassign [$inst getLocation] nx ny
+            if {($nx != $x || $ny != $y) && [site_box_across $x $y $nx $ny]} {
+                lappend crossed [list $inst $x $y]
+            }
+        }
+        set back 0
+        if {[llength $crossed] > 0} {
+            site_table
+            foreach record $crossed {
+                lassign $record inst x y
+                if {[site_cell $inst $x $y]} {
+                    incr back
+                }
+            }
+            uplevel 1 [list ::flow_detailed_placement {*}$args]
+        }
+        puts "Legalization: [llength $crossed] cells moved across a macro, $back of them put back on their own side"
+    }
+}
+
+# ==========================================================================
+# SRAM pin diodes
+# ==========================================================================
 
 set ::site_margin 0
 proc add_antenna {net x y} {
     set inst [odb::dbInst_create [ord::get_db_block] $::antenna_master sram_antenna_$::antenna_count]
-    if {![site_diode $inst $x $y]} {
+    if {![site_cell $inst $x $y]} {
+        $inst setLocation $x $y
         incr ::antenna_unsited
     }
     $inst setPlacementStatus PLACED
@@ -306,7 +374,7 @@ if {[llength $again] > 0} {
     site_table
     foreach record $again {
         lassign $record inst x y
-        if {![site_diode $inst $x $y]} {
+        if {![site_cell $inst $x $y]} {
             incr ::antenna_unsited
         }
     }
