@@ -296,6 +296,42 @@ give.
      - -
      - -
      - t3_clock_leaves.rst
+   * - t4
+     - the project's own clock trunk (flow/clock_trunk.tcl, flow/trunk_balance.tcl) on copies of the placed databases: tree stage of the base clk spread 0.170 ns, latest arrival 3.487 ns, setup after the tree's repair +0.100 ns; flight 0.188 ns, 3.573 ns, +0.011 ns; clock report passes on both
+     - +0.100 (tree, base)
+     - -
+     - 869 hold buffers (base)
+     - -
+     - -
+     - 3.159 (tree, base)
+     - t4_clock_trunk.rst
+   * - c3
+     - the base's rebuild from the tree stage with the trunk (commit e570a54, then 7c62bdb): first start stopped in the route stage on GRT-0183 (a diode moved across D0); second start ran more than 45 min in the incremental global route after the repair, until the machine was restarted; no routed database
+     - -0.552 (global routes, after repair)
+     - -
+     - -0.084 (global routes)
+     - 0 (first global route)
+     - -
+     - -
+     - t4_clock_trunk.rst
+   * - f6
+     - the flight's rebuild from the tree stage with the trunk (commit e570a54): route stage passed (-0.323 ns after the repair on the global routes), first ECO round +0.038 ns, hold +0.005 ns; ended by the machine's restart in its second ECO round; no sign-off
+     - +0.038 (ECO round 1)
+     - -
+     - +0.005 (ECO round 1)
+     - 0
+     - -
+     - -
+     - t4_clock_trunk.rst
+   * - t5
+     - legalization across the SRAMs at the delay-line channels, on a copy of the base's tree stage: 49 SRAM pin diodes and 25 other cells moved across a macro by the route stage's first legalization; SRAM pin diodes now sited on their pin's side, the route stage's legalizations wrapped, trunk cells kept out of the gaps between stacked SRAMs (commits 289e733, 874c5df): 0 diodes and 9 gap cells across a macro
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - t5_channel_room.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5

@@ -1,0 +1,144 @@
+.. ==========================================================================
+.. t5_channel_room.rst : legalization across the SRAMs at the channel mouths
+.. ==========================================================================
+
+=============================================================
+t5 Legalization across the SRAMs at the delay-line channels
+=============================================================
+
+1 Run
+=====
+
+Run c3, the base's rebuild with the own clock trunk (runs/t4_clock_trunk.rst,
+section 5), did not get through its route stage: its first start stopped
+on GRT-0183 on the net of a diode that legalization had moved across D0,
+and its second start, with those diodes put back beside their pins, ran
+for more than 45 minutes in the maze router of the incremental global
+route after the repair on the global routes, after a legalization that
+had moved one cell 247.7 um. Run t5 looked for the cause on the base's
+tree-stage database and changed the tree and route stages.
+
+The machine had been replaced, so the build folder started empty. Both
+revisions were built again from synthesis to placement at commit
+a08b7b4 (8 threads); their stage hashes up to placement equal c2's and
+f5's (netlist ``41ddde1cc5459481``, synthesis ``99fac265df8182e8``,
+floorplan ``e6c343477d7adc62``, base). Trials ran in build/exp/t5 on a
+copy of the base's ``3_place.odb``: the flow's tree stage at 4 threads
+(``do-cts``) with the trial's settings, then the measurements below.
+Trial A is the tree stage as at a08b7b4 but for the first version of
+flow/clock_room.tcl at a density of 100 (it still moved 20 trunk cells
+out of bins with less than half their area in rows); trial B is the same
+with a density of 0.80.
+
+2 Where the channel mouths fill
+===============================
+
+runs/t5_channel_cells.tcl sums the cells in 40 um bins along channel 0
+(the rows between D0 and D1 and between D2 and D3). The west mouth is
+full at the tree stage, and most of what fills it comes with the tree
+stage:
+
+=========  =========  ===========  ======  ========  ============  ========
+Bin x      Placed     Tree (A)     Hold    Tree      Trunk taps    Balance
+(um)       density    density      (um2)   builder   and buffers   buffers
+                                           (um2)     (um2)         (um2)
+=========  =========  ===========  ======  ========  ============  ========
+0 to 40    0.729      0.994        767     5         0             0
+40 to 80   0.704      1.006        294     376       136           0
+80 to 120  0.635      0.926        0       475       136           45
+120 to 160 0.595      0.887        0       142       0             45
+160 to 200 0.550      0.648        0       5         0             0
+=========  =========  ===========  ======  ========  ============  ========
+
+The hold buffers stand on the channel-bus inputs at the west pins; the
+tree builder's leaves drive the channel-bus capture registers. Channel 1
+reads the same (0.958, 0.991, 0.946, 0.832 in its first four bins at the
+tree stage). Trial B's bins differ from A's by at most 0.011: at the
+time the trunk is built, the mouth holds 0.70 to 0.73, under the
+density limit, so the room rule moved only 27 of the trunk's 1,433 cells
+(mean 15 um) and the mouth still filled.
+
+3 Where legalization moves cells
+================================
+
+runs/t5_legalization_replay.tcl repeats the route stage's first hook as
+it stood at commit e570a54 on trial A's tree-stage database (the narrow
+gaps made hard, 2,960 diodes, one legalization) and lists each cell that
+legalization moved across a macro:
+
+* 172 cells moved more than 100 um, 74 of them across a macro, the
+  largest moves 152.2 um in x and 155.9 um in y;
+* 49 of the 74 are diodes of D0's north pins in the mouth of channel 0
+  (x 18 to 70 um, y 692.6 um), moved 147 um straight down across D0 to
+  the strip under it (y 537 to 548 um), and a few of D0's and D2's pins
+  at the column gap;
+* 21 are repair buffers (``wire*``) that global placement left in the
+  10.45 um gap between D3 and D6 (y 922.3 um), which the hook makes a
+  hard blockage; they go 147 um down into channel 0 or up into channel 1;
+* 4 are trunk cells in the gaps between stacked SRAMs (below).
+
+Legalization takes the nearest free site with rows and sites counted
+alike, so a move of 39 rows (147 um) across an SRAM weighs less than one
+of 100 sites (48 um) along a full channel. That is how the diode of
+section 1 of run t4 went 240 um to the core's west edge under D0, and it
+fits the move of 247.7 um after the repair in c3's second start. A net
+from the channel to the strip under D0 can only pass over D0 on Metal5
+or round the column's ends.
+
+A bound on the legalizer's moves alone does not serve: with
+``-max_displacement {240 30}`` it failed on 3 cells (DPL-0036), the two
+trunk cells in the gaps and one lane-0 deskew register, since a cell in
+a gap has no row within 30 um.
+
+The trunk cells in the gaps came from clock_trunk.tcl: its keep-out
+boxes are the macros with a 10 um margin, and in a 10.45 um gap the
+margins of both SRAMs overlap, so pushing a point out of one box left it
+in the other (``clock_trunk_824`` and ``clock_trunk_pad17443`` at
+y 922.3 um, moved 151 um into channel 0 by legalization).
+
+4 Changes
+=========
+
+Tree stage (flow/clock_trunk.tcl, flow/clock_room.tcl, flow/trunk_balance.tcl):
+
+* a trunk point is pushed out across the four sides of every keep-out
+  box it stands in, round by round, and the nearest candidate outside
+  all boxes wins, so no trunk cell is left in a gap;
+* flow/clock_room.tcl keeps a trunk cell out of a 40 um bin that would
+  hold more than 0.80 of its row area in cells, and out of the keep-out
+  boxes, moving it to the nearest bin with room within 120 um that is
+  not behind a macro; the balance buffers, which insert_buffer places,
+  go through the same rule. As section 2 shows, it does little at the
+  mouths, where the tree stage's own hold buffers and leaves fill the
+  rows after the trunk is built.
+
+Route stage (flow/pre_global_route.tcl):
+
+* each SRAM pin diode goes on the free site nearest its pin, on rows of
+  the pin's own side of every macro, within 12 rows (45 um, half a
+  channel) and 200 um along the row (``ANTENNA_SITE_ROWS``,
+  ``ANTENNA_SITE_REACH`` in flow/config.mk); this replaces the put-back
+  of commits 9173a1d and 7c62bdb, which held far diodes beside their pins
+  and made legalization push other cells of the full mouth further;
+* every legalization of the route stage (the hook's own, and the two
+  that the flow's global_route.tcl runs after its repairs) is wrapped: a
+  cell that it moved across a macro goes back to the nearest free site
+  on its own side by the same search, and the cells are legalized again.
+
+runs/t5_hook_replay.tcl runs the changed hook alone on trial A's
+database (commit 874c5df):
+
+========================================  ===============  ===============
+Figure                                    Hook at e570a54  Hook at 874c5df
+========================================  ===============  ===============
+Pin diodes across a macro from their pin  49               0
+Pin diodes more than 100 um from the pin  115              121
+Farthest pin diode (um)                   168.9            191.4
+Cells moved across a macro                74               9
+========================================  ===============  ===============
+
+The 9 cells still moved across a macro stand in the hard-blocked gaps
+(7 ``wire*`` buffers and the two trunk cells, which the new trunk no
+longer puts there): a gap has no row, and their nearest site on their
+own side lies beyond the 200 um reach. The diodes more than 100 um from
+their pins now stand along their own channel, where the mouth is full.
