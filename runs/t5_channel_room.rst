@@ -142,3 +142,49 @@ The 9 cells still moved across a macro stand in the hard-blocked gaps
 longer puts there): a gap has no row, and their nearest site on their
 own side lies beyond the 200 um reach. The diodes more than 100 um from
 their pins now stand along their own channel, where the mouth is full.
+
+5 Run c4, the base from the tree stage
+======================================
+
+``make signoff RECORD=1 NUM_CORES=8`` at commit 874c5df, started from
+the placed database of section 1 (tree-stage hash ``b0660998ff31d7b6``).
+
+Tree stage: the room rule moved 75 trunk cells (mean 25.4 um) and 76
+balance buffers (mean 16.8 um); 903 trunk buffers, 531 taps, 395
+balance buffers, 815 hold buffers. scripts/clock_report.tcl on its
+``4_cts.odb``: ``clk`` spread 0.159 ns, latest arrival 3.414 ns, ``pclk``
+0.216 ns; passes.
+
+Route stage:
+
+* the hook sited all 2,960 diodes; its legalization moved 17 cells
+  across a macro and put 10 back; the pin diodes: 116 more than 100 um
+  from their pins, none across a macro, the farthest 192.93 um;
+* first global route: no overflow, Metal2 44.56%, Metal3 47.15%,
+  8,969,025 um (c3: 8,988,436 um);
+* the flow's repair on the global routes: 156 buffers for slew and
+  fanout, then setup from -0.644 ns to -0.560 ns on 4 endpoints (399
+  buffers, 839 cells resized) and hold to its margin (290 buffers);
+* the legalization after it moved one cell 223.0 um and 37 cells across
+  a macro; the wrapper found a free site on their own side for 8 only,
+  since the mouths held none within 12 rows and 200 um;
+* the incremental global route after that repair ran 60 minutes and
+  stopped::
+
+      [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  Its congestion report lists 90 global-routing cells over capacity, 122
+  tracks in all, each by 1 or 2 tracks on capacities of 17 to 28: 48 in
+  the west mouth of channel 0 (x under 300 um), 23 just outside it
+  (y 799 um and under D0's north edge), 19 further east in channel 0 and
+  none in channel 1. The nets there are the channel-bus inputs and their
+  capture registers, the deskew write and read data of lanes 0 to 3, hold
+  buffer nets, and the leaves and taps of the trunk
+  (``clknet_*_clock_trunk_net_640``, ``_681``, ``_739``, ``_775``).
+
+So c3's second start had not hung either: the same incremental route was
+fighting the same congestion. Putting the diodes and the crossed cells
+on their own side took away the nets across D0, and what remains is the
+mouth of channel 0 itself: with the trunk's taps and the repair's cells
+it needs one or two more horizontal tracks than it has, where c2's
+placement without the trunk routed. c4 has no routed database.
