@@ -350,3 +350,19 @@ one stage and that of a tap. The trunk and its balance add about 1,300
 ``buf_16`` to the tree. Port budgets count from the tree's mean arrival
 (doc/interface.rst, section 2), and the port registers lie within
 0.08 ns of it.
+
+A trunk cell is pushed out of every keep-out box it stands in, so none is
+left in the 10.45 um gaps between stacked delay-line SRAMs, where the
+10 um margins of both SRAMs overlap. A trunk cell or balance buffer whose
+40 um bin would hold more than 0.80 of its row area in cells goes to the
+nearest bin with room within 120 um that is not behind a macro
+(flow/clock_room.tcl, run t5).
+
+The trunk does not yet route on the base. At the west mouth of delay-line
+channel 0 the tree stage fills the rows to 0.93 to 1.0 of their area
+(hold buffers on the channel-bus inputs, the tree builder's leaves for
+the capture registers, and taps), and in run c4 the incremental global
+route after the repair on the global routes stopped there with 122
+tracks of overflow (GRT-0232; runs/t5_channel_room.rst, section 5). The
+last signed-off layouts of both revisions (release 1.1, runs c2 and f5)
+have the tree builder's tree alone.

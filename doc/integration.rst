@@ -81,7 +81,10 @@ revision from a clean checkout (runs/c2_clean_signoff.rst), which rebuilt
 the databases of c1 and f4 bit for bit, both end SIGNOFF PASS, and
 ``signoff/pending`` is empty. Both fail one of the project's own targets,
 the clock tree's spread (README, Known weaknesses), which sign-off's
-timing already counts path by path.
+timing already counts path by path. The flow after release 1.1 builds
+the project's own clock trunk, which meets that target at the tree stage
+(doc/floorplan.rst, section 11), but the base has no routed layout with
+it yet (run c4), so those two runs remain the signed-off layouts.
 
 3 Clocks and resets
 ===================
