@@ -10,12 +10,22 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout of run f4, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: both revisions are signed off, and release 1.1 is made from
-commit 0dd6a7c, with one of the project's own targets unmet (the clock
-tree's spread, below).** Release 1.1 adds the timing of `scan_en` in the
-shift mode (runs/t2_scan_enable_shift.rst, section 4) and timing models
-without a driver on the clock ports; release 1.0 (commit 6c6f4eb) held
-`scan_en` constant in both sign-off modes. From a clean checkout of
+**Status: the last state in which both revisions are signed off is
+release 1.1 (commit 0dd6a7c, tag v1.1); the flow at the latest commit is
+not signed off.** After release 1.1 the flow builds the project's own
+clock trunk (runs t4 and t5), which meets the project's own clock
+targets at the tree stage of both revisions (base, run c4: `clk` spread
+0.159 ns, latest arrival 3.414 ns, against 0.30 ns and 4.0 ns). The base
+does not yet get through its route stage with it: in run c4 the
+incremental global route after the repair on the global routes stopped
+on congestion at the west mouth of delay-line channel 0 (GRT-0232, 122
+tracks over capacity; runs/t5_channel_room.rst, section 5). So
+`make signoff` at the latest commit stops in the base's route stage, and
+the flight's sign-off, which checks the flight's outline, pins and pin
+order against the base's finished database, cannot pass until the base
+is routed. FLIGHT_STATUS
+
+Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
 c2) and `make signoff RECORD=1 REVISION=flight` (run f5) ran side by side
 and ended `SIGNOFF PASS megrim_dbf: 29 passed` and `SIGNOFF PASS
@@ -25,13 +35,15 @@ the layout figures below are those of c1 and f4 and hold for c2 and f5.
 `signoff run --release` then passed on both (`SIGNOFF PASS megrim_dbf:
 30 passed` at commit 127c0ff and `SIGNOFF PASS megrim_dbf_flight: 31
 passed` at 0dd6a7c, runs/c2_release_whole.txt and
-runs/f5_release_whole.txt); the commits between and after them change no
-stage input and no sign-off configuration. One of the project's own
-checks fails on both: the clock report's own skew target (below), so
-`make signoff` exits with an error although sign-off passes.
+runs/f5_release_whole.txt). Release 1.1 adds the timing of `scan_en` in
+the shift mode (runs/t2_scan_enable_shift.rst, section 4) and timing
+models without a driver on the clock ports; release 1.0 (commit 6c6f4eb)
+held `scan_en` constant in both sign-off modes. One of the project's own
+checks fails on release 1.1: the clock report's own skew target (below),
+so its `make signoff` exits with an error although sign-off passes.
 signoff/pending is empty.
 
-| Figure (sign-off, slow corner unless named) | Base, runs c1 and c2 | Flight, runs f4 and f5 |
+| Figure of release 1.1 (sign-off, slow corner unless named) | Base, runs c1 and c2 | Flight, runs f4 and f5 |
 |---|---|---|
 | Setup, functional mode | +0.156 ns | +0.106 ns |
 | Setup, shift mode | +1.043 ns | +0.748 ns |
@@ -188,7 +200,18 @@ generator, not a check.
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The own clock report fails its own skew target on both revisions (the
+* The base's route stage does not pass with the own clock trunk (run c4,
+  runs/t5_channel_room.rst, section 5): the west mouth of delay-line
+  channel 0 needs one or two more horizontal tracks than it has in 90
+  global-routing cells once the repair on the global routes has placed
+  its cells, and the incremental global route stops (GRT-0232). Run t5
+  found and removed one cause, legalization moving SRAM pin diodes and
+  other cells across D0 (now sited on their own side), and kept trunk
+  cells out of the gaps between stacked SRAMs; the congestion of the
+  mouth itself is open. The base's last routed layouts (release 1.1) have
+  the tree builder's tree alone.
+* On release 1.1's layouts the own clock report fails its own skew
+  target on both revisions (the
   flight, run f4: 0.870 ns, and insertion 4.135 ns against 4.0 ns at the
   adder tree's registers): the arrivals of `clk`
   spread over 0.771 ns after p13's tree (3.179 to 3.950 ns over 14,231
