@@ -332,6 +332,15 @@ give.
      - -
      - -
      - t5_channel_room.rst
+   * - c4
+     - the base from the tree stage at 874c5df (``make signoff RECORD=1``, 8 threads): tree stage clk spread 0.159 ns, latest 3.414 ns, clock report passes; first global route without overflow (Metal2 44.56%, Metal3 47.15%); after the repair on the global routes the incremental global route stopped on GRT-0232 (122 tracks of overflow, 71 at channel 0's west mouth); no routed database
+     - -0.560 (global routes, after repair)
+     - -60.4
+     - repaired to its margin (global routes)
+     - 122 (incremental)
+     - -
+     - -
+     - t5_channel_room.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
