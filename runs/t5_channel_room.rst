@@ -188,3 +188,33 @@ on their own side took away the nets across D0, and what remains is the
 mouth of channel 0 itself: with the trunk's taps and the repair's cells
 it needs one or two more horizontal tracks than it has, where c2's
 placement without the trunk routed. c4 has no routed database.
+
+6 The routes after the repair
+=============================
+
+A copy of c4's route stage at 4 threads (build/exp/t5/G, commit 874c5df)
+wrote its database right after the legalization that follows the repair
+on the global routes; its figures to that point equal c4's (17 and 37
+cells moved across a macro, 10 and 8 put back). A fresh global route of
+that placement, with the stage's layer adjustments and 30 congestion
+iterations, also ended over capacity (GRT-0116), after 767 s:
+
+=======  ========  =========  =============================
+Layer    Usage     Overflow   Cells over capacity
+=======  ========  =========  =============================
+Metal2   44.07%    0
+Metal3   48.88%    24
+Metal4   8.78%     15
+Metal5   9.77%     81
+Total    26.27%    120        85
+=======  ========  =========  =============================
+
+Of its 85 cells over capacity, 46 lie in the west part of channel 0
+(x under 300 um), 14 further east in it, and 25 over D0, D1 and the gap
+between D1 and D4 near the west end, where Metal5 is the only layer
+across the SRAMs. So the placement that the repair leaves does not
+route, whichever way the router starts: the nets of channel 0's west
+mouth overflow into Metal5 over the SRAMs beside it. A trial that
+lowered the layers' reserve in the mouths alone
+(``set_global_routing_region_adjustment``) gave the router negative
+resources (-1,083% on Metal2) and was stopped; it is not a candidate.
