@@ -218,3 +218,12 @@ mouth overflow into Metal5 over the SRAMs beside it. A trial that
 lowered the layers' reserve in the mouths alone
 (``set_global_routing_region_adjustment``) gave the router negative
 resources (-1,083% on Metal2) and was stopped; it is not a candidate.
+
+.. figure:: c4_cts_layout.png
+
+   Run c4's tree stage (``4_cts.odb``), drawn by scripts/layout_dump.tcl
+   and scripts/layout_picture.py: lanes in blue, green, gold and purple,
+   adder tree and synthesis bank in red, control in grey, macros in
+   slate, the keep-out in pink. The delay-line array is the block of
+   eight SRAMs on the west side; channel 0 is the lower of its two mixed
+   strips, and its west mouth is the overflowing place of section 5.
