@@ -227,3 +227,55 @@ resources (-1,083% on Metal2) and was stopped; it is not a candidate.
    slate, the keep-out in pink. The delay-line array is the block of
    eight SRAMs on the west side; channel 0 is the lower of its two mixed
    strips, and its west mouth is the overflowing place of section 5.
+
+7 Run f7, the flight from the tree stage
+========================================
+
+``make signoff RECORD=1 REVISION=flight NUM_CORES=8`` at commit 874c5df,
+from the flight's placed database of section 1, side by side with c4.
+
+* Tree stage: 848 trunk buffers, 483 taps, 365 balance buffers (the
+  room rule moved 49 and 74 of them), 798 hold buffers.
+  scripts/clock_report.tcl on its ``4_cts.odb``: ``clk`` spread 0.175 ns
+  over 15,068 sinks, latest arrival 3.564 ns; ``pclk`` 0.223 ns; passes.
+* Route stage: the hook's legalization moved 9 cells across a macro and
+  put 8 back; every pin diode stands within 89.25 um of its pin, none
+  across a macro. First global route without overflow (Metal2 39.77%,
+  Metal3 42.76%). The repair on the global routes left setup at
+  -0.143 ns on 4 endpoints (f6: -0.323 ns, f4: -0.443 ns) and hold at its
+  margin; none of the three legalizations after it moved a cell across a
+  macro, and the incremental global routes passed.
+* Detailed route: 0 violations, 7,036,638 um of wire.
+* ECO stage, first round on the extracted routes: setup -0.649 ns
+  (TNS -3.99 ns), hold -0.083 ns, 618 slew pins; 16 register clock pins
+  over 0.150 ns got 6 clock buffers (two on ``pclk`` leaves, four on the
+  leaves of trunk tap ``clock_trunk_net_712``). The round was still
+  running when this record was written, and f7 has no sign-off result.
+
+8 Outcome and next steps
+========================
+
+The changes of section 4 took every SRAM pin diode and most crossed
+cells back to their own side of the SRAMs, and the flight's route stage
+runs clean with them. The base's does not: after the repair on the global
+routes the west mouth of delay-line channel 0 is over capacity (sections
+5 and 6), so the base has no routed layout with the trunk, and release
+1.1 stays the last signed-off state of both revisions.
+
+Trial H (build/exp/t5/H) ran the base's tree stage with the room rule at
+0.62 in place of 0.80: it moved 323 trunk and 250 balance buffers and
+took the trunk's area in channel 0's bins at x 40 to 120 um from 318 to
+181 um2, but the bins still hold 0.93 to 1.00 of their rows (``clk``
+spread 0.147 ns). The mouth is filled by the channel-bus capture
+registers, their hold buffers and the tree builder's leaves, not by the
+trunk's own cells. What is left to try, in the order of its reach:
+
+* room at the mouths from placement on: a partial placement blockage on
+  channel 0's and channel 1's west 160 um, so that the lanes' deskew
+  logic and repair cells stand further east and the tree stage's hold
+  buffers and leaves find rows (this changes the placement of both
+  revisions);
+* fewer cells at the mouth at the tree stage: taps outside it, and the
+  channel-bus capture registers' leaves driven from one tap east of it;
+* a layer reserve for the mouths set on the global-routing grid (the
+  region adjustment tried in section 6 failed as called).

@@ -23,7 +23,12 @@ tracks over capacity; runs/t5_channel_room.rst, section 5). So
 `make signoff` at the latest commit stops in the base's route stage, and
 the flight's sign-off, which checks the flight's outline, pins and pin
 order against the base's finished database, cannot pass until the base
-is routed. FLIGHT_STATUS
+is routed. The flight's rebuild with the trunk (run f7, `make signoff RECORD=1
+REVISION=flight` at commit 874c5df) passed its route stage and detailed
+routing without violations (7,036,638 um of wire), and read -0.649 ns of
+setup and -0.083 ns of hold on the extracted routes before its first ECO
+round, in which it still was when this commit was made; it has no
+sign-off result (runs/t5_channel_room.rst, section 7).
 
 Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
