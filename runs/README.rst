@@ -342,10 +342,10 @@ give.
      - -
      - t5_channel_room.rst
    * - f7
-     - the flight from the tree stage at 874c5df (``make signoff RECORD=1 REVISION=flight``, 8 threads): tree stage clk spread 0.175 ns, latest 3.564 ns, clock report passes; repair on the global routes -0.143 ns; detailed route clean; first ECO round from -0.649 ns and hold -0.083 ns, still running at this record; no sign-off result
+     - the flight from the tree stage at 874c5df (``make signoff RECORD=1 REVISION=flight``, 8 threads): tree stage clk spread 0.175 ns, latest 3.564 ns, clock report passes; repair on the global routes -0.143 ns; detailed route clean; ECO rounds from -0.649 ns and hold -0.083 ns to -0.025 ns and +0.020 ns (third round), ended by the session's stop; no sign-off result
      - -0.143 (global routes, after repair)
      - -
-     - -0.083 (extracted, before ECO)
+     - +0.020 (ECO round 3)
      - 0
      - 0 router violations
      - -

@@ -251,6 +251,9 @@ from the flight's placed database of section 1, side by side with c4.
   over 0.150 ns got 6 clock buffers (two on ``pclk`` leaves, four on the
   leaves of trunk tap ``clock_trunk_net_712``). The round was still
   running when this record was written, and f7 has no sign-off result.
+  The first round ended at -0.047 ns and hold +0.016 ns, the second left
+  them so, and the third read -0.025 ns and +0.020 ns on its routes; the
+  run was ended by the session's stop in the third round.
 
 8 Outcome and next steps
 ========================
@@ -265,10 +268,20 @@ routes the west mouth of delay-line channel 0 is over capacity (sections
 Trial H (build/exp/t5/H) ran the base's tree stage with the room rule at
 0.62 in place of 0.80: it moved 323 trunk and 250 balance buffers and
 took the trunk's area in channel 0's bins at x 40 to 120 um from 318 to
-181 um2, but the bins still hold 0.93 to 1.00 of their rows (``clk``
-spread 0.147 ns). The mouth is filled by the channel-bus capture
-registers, their hold buffers and the tree builder's leaves, not by the
-trunk's own cells. What is left to try, in the order of its reach:
+181 um2 (``clk`` spread 0.147 ns, 789 hold buffers), while the bins
+still hold 0.93 to 1.00 of their rows: the mouth is filled mostly by the
+channel-bus capture registers, their hold buffers and the tree builder's
+leaves. Its route stage, at 4 threads with the hooks of commit 874c5df,
+came much closer than c4's: the repair on the global routes left setup
+at -0.393 ns (c4: -0.560 ns), the legalization after it moved 2 cells
+across a macro (both put back; c4: 37, 8 put back), and the incremental
+global route stopped on GRT-0232 with 10 tracks of overflow in 10 cells,
+6 in channel 0's east part and 4 in its west mouth (c4: 122 in 90).
+Its settings are not in the flow. What is left to try, in the order of
+its reach:
+
+* the room rule at about 0.62 (trial H) together with one of the
+  changes below, judged at the incremental global route;
 
 * room at the mouths from placement on: a partial placement blockage on
   channel 0's and channel 1's west 160 um, so that the lanes' deskew

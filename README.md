@@ -27,8 +27,11 @@ is routed. The flight's rebuild with the trunk (run f7, `make signoff RECORD=1
 REVISION=flight` at commit 874c5df) passed its route stage and detailed
 routing without violations (7,036,638 um of wire), and read -0.649 ns of
 setup and -0.083 ns of hold on the extracted routes before its first ECO
-round, in which it still was when this commit was made; it has no
-sign-off result (runs/t5_channel_room.rst, section 7).
+round; its ECO rounds took them to -0.025 ns and +0.020 ns by the third,
+in which the run was ended by the session's stop, so it has no sign-off
+result (runs/t5_channel_room.rst, section 7). A trial with the trunk's
+room rule at 0.62 brought the base's overflow after the repair from 122
+tracks to 10 (section 8).
 
 Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
