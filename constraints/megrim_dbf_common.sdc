@@ -100,7 +100,7 @@ if {[llength $free_test_ports]} {
 # is high, and the core reads them only after its synchronizer has seen the
 # request, so each path is bounded by one short delay and has no hold.
 set apb_held    [get_cells {u_apb.held_address* u_apb.held_wdata* u_apb.held_strobe* u_apb.held_write*}]
-set apb_request [get_cells {u_apb.request*}]
+set apb_request [get_cells {u_apb.request* u_apb.reset_taken*}]
 set_max_delay -ignore_clock_latency 8.0 -from [concat $apb_held $apb_request] -to [get_clocks clk]
 set_false_path -hold -from [concat $apb_held $apb_request] -to [get_clocks clk]
 

@@ -1,3 +1,41 @@
+diff --git a/rtl/dbf_apb.sv b/rtl/dbf_apb.sv
+index 8fe6e87..f0f5b40 100644
+--- a/rtl/dbf_apb.sv
++++ b/rtl/dbf_apb.sv
+@@ -30,6 +30,7 @@ module dbf_apb (
+   logic select_q;
+   logic enable_q;
+   logic armed;
++  logic settled;
+   logic ready_last;
+   logic ack_seen;
+   logic core_reset_seen;
+@@ -70,10 +71,12 @@ module dbf_apb (
+       select_q <= 1'b0;
+       enable_q <= 1'b0;
+       armed    <= 1'b0;
++      settled  <= 1'b0;
+     end else begin
+       select_q <= psel;
+       enable_q <= penable;
+       armed    <= 1'b1;
++      settled  <= armed;
+     end
+   end
+ 
+@@ -98,7 +101,11 @@ module dbf_apb (
+   // core drops its acknowledge within three clk cycles of seeing the request
+   // fall, which is earlier than the reset synchronizer and armed let a new
+   // request out (two pclk cycles), so a stale acknowledge is never taken.
+-  assign access   = select_q & enable_q & ~pready & ~ready_last;
++  // The core's reset state is a true sample only from the second cycle
++  // after an APB reset, when an access phase that began before it may
++  // already be waiting. No transfer is judged before then, so that none is
++  // passed to a core that is still in reset.
++  assign access   = select_q & enable_q & settled & ~pready & ~ready_last;
+   assign launch   = access & ~request & ~ack_seen & ~core_reset_seen;
+   assign refuse   = access & ~request & core_reset_seen;
+   assign abandon  = request & core_reset_seen;
 diff --git a/rtl/dbf_powermon.sv b/rtl/dbf_powermon.sv
 new file mode 100644
 index 0000000..f7c4a4d
@@ -321,10 +359,10 @@ index 0000000..f7c4a4d
 +
 +endmodule
 diff --git a/rtl/dbf_regs.sv b/rtl/dbf_regs.sv
-index f3a268d..794c9b6 100644
+index 97e8434..f403b5d 100644
 --- a/rtl/dbf_regs.sv
 +++ b/rtl/dbf_regs.sv
-@@ -29,10 +29,17 @@ module dbf_regs (
+@@ -30,10 +30,17 @@ module dbf_regs (
    output logic [13:2] core_address,
    output logic [31:0] core_wdata,
    output logic [3:0]  core_strobe,
@@ -344,7 +382,7 @@ index f3a268d..794c9b6 100644
  
    // ========================================================================
    // Handshake
-@@ -44,6 +51,7 @@ module dbf_regs (
+@@ -45,6 +52,7 @@ module dbf_regs (
    logic access_read;
    logic start;
    logic finish_now;
@@ -352,7 +390,7 @@ index f3a268d..794c9b6 100644
  
    dbf_sync #(
      .WIDTH (1)
-@@ -60,15 +68,21 @@ module dbf_regs (
+@@ -61,15 +69,21 @@ module dbf_regs (
    // below runs from clk registers. They are stable from the request's rise
    // to its fall, and the synchronizer takes two cycles.
    logic request_seen_q;
@@ -376,7 +414,7 @@ index f3a268d..794c9b6 100644
    end
  
    logic [15:2] core_address_full;
-@@ -84,7 +98,7 @@ module dbf_regs (
+@@ -85,7 +99,7 @@ module dbf_regs (
  
    assign core_address = core_address_full[13:2];
  
@@ -384,8 +422,8 @@ index f3a268d..794c9b6 100644
 +  assign start      = request_seen & request_seen_q & ~acknowledge & ~busy & ~core_in_reset & ~monitor_wait;
    assign finish_now = start & ~access_start;
  
-   // After a reset the request synchronizer can refill with a request that was
-@@ -140,6 +154,12 @@ module dbf_regs (
+   // The core stays in reset towards the bridge until the bridge has
+@@ -144,6 +158,12 @@ module dbf_regs (
    logic sel_delay;
    logic sel_monitor;
    logic sel_traj;
@@ -398,7 +436,7 @@ index f3a268d..794c9b6 100644
    logic mapped;
    logic read_only;
    logic static_config;
-@@ -155,14 +175,32 @@ module dbf_regs (
+@@ -159,14 +179,32 @@ module dbf_regs (
    assign sel_monitor   = core_address_full[15:8] == 8'h01;
    assign sel_traj      = core_address_full[15:14] == 2'b10;
  
@@ -433,7 +471,7 @@ index f3a268d..794c9b6 100644
    // ========================================================================
    // Registers
    // ========================================================================
-@@ -244,6 +282,9 @@ module dbf_regs (
+@@ -248,6 +286,9 @@ module dbf_regs (
      if (sel_delay) begin
        read_value[7:0] = delay[8*core_address_full[4:2]+:8];
      end
@@ -444,10 +482,10 @@ index f3a268d..794c9b6 100644
  
    // Held for the bridge, so no reset. They load only while the acknowledge is
 diff --git a/rtl/megrim_dbf.sv b/rtl/megrim_dbf.sv
-index fc41acd..2c63627 100644
+index 171b50c..0308dee 100644
 --- a/rtl/megrim_dbf.sv
 +++ b/rtl/megrim_dbf.sv
-@@ -114,6 +114,13 @@ module megrim_dbf #(
+@@ -124,6 +124,13 @@ module megrim_dbf #(
    logic        window_overlap;
    logic        sat_event;
  
@@ -461,13 +499,14 @@ index fc41acd..2c63627 100644
    logic [255:0] traj_word;
    logic [15:0]  traj_hit;
  
-@@ -161,33 +168,39 @@ module megrim_dbf #(
+@@ -171,34 +178,40 @@ module megrim_dbf #(
    );
  
    dbf_regs u_regs (
 -    .clk            (clk),
 -    .rst_n          (core_rst_n),
 -    .request        (request),
+-    .reset_taken    (reset_taken),
 -    .held_address   (held_address),
 -    .held_wdata     (held_wdata),
 -    .held_strobe    (held_strobe),
@@ -495,6 +534,7 @@ index fc41acd..2c63627 100644
 +    .clk                  (clk),
 +    .rst_n                (core_rst_n),
 +    .request              (request),
++    .reset_taken          (reset_taken),
 +    .held_address         (held_address),
 +    .held_wdata           (held_wdata),
 +    .held_strobe          (held_strobe),
@@ -528,7 +568,7 @@ index fc41acd..2c63627 100644
    );
  
    dbf_apb u_apb (
-@@ -255,6 +268,32 @@ module megrim_dbf #(
+@@ -268,6 +281,32 @@ module megrim_dbf #(
      );
    end
  
@@ -573,41 +613,3 @@ index 859f3d6..691cbce 100644
      "rtl/dbf_regs.sv",
      "rtl/dbf_apb.sv",
      "rtl/megrim_dbf.sv"
-diff --git a/rtl/dbf_apb.sv b/rtl/dbf_apb.sv
-index b7da862..6a9ebdc 100644
---- a/rtl/dbf_apb.sv
-+++ b/rtl/dbf_apb.sv
-@@ -28,6 +28,7 @@ module dbf_apb (
-   logic select_q;
-   logic enable_q;
-   logic armed;
-+  logic settled;
-   logic ready_last;
-   logic ack_seen;
-   logic core_reset_seen;
-@@ -68,10 +69,12 @@ module dbf_apb (
-       select_q <= 1'b0;
-       enable_q <= 1'b0;
-       armed    <= 1'b0;
-+      settled  <= 1'b0;
-     end else begin
-       select_q <= psel;
-       enable_q <= penable;
-       armed    <= 1'b1;
-+      settled  <= armed;
-     end
-   end
- 
-@@ -96,7 +99,11 @@ module dbf_apb (
-   // core drops its acknowledge within three clk cycles of seeing the request
-   // fall, which is earlier than the reset synchronizer and armed let a new
-   // request out (two pclk cycles), so a stale acknowledge is never taken.
--  assign access   = select_q & enable_q & ~pready & ~ready_last;
-+  // The core's reset state is a true sample only from the second cycle
-+  // after an APB reset, when an access phase that began before it may
-+  // already be waiting. No transfer is judged before then, so that none is
-+  // passed to a core that is still in reset.
-+  assign access   = select_q & enable_q & settled & ~pready & ~ready_last;
-   assign launch   = access & ~request & ~ack_seen & ~core_reset_seen;
-   assign refuse   = access & ~request & core_reset_seen;
-   assign abandon  = request & core_reset_seen;

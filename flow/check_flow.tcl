@@ -39,7 +39,7 @@ foreach line [split $log \n] {
 
 # Crossing start points
 foreach pattern {
-    u_apb.held_address* u_apb.held_wdata* u_apb.held_strobe* u_apb.held_write* u_apb.request*
+    u_apb.held_address* u_apb.held_wdata* u_apb.held_strobe* u_apb.held_write* u_apb.request* u_apb.reset_taken*
     u_regs.result_data* u_regs.result_error* u_regs.acknowledge* u_regs.core_in_reset*
 } {
     if {![llength [get_cells -quiet $pattern]]} {

@@ -21,6 +21,8 @@ module dbf_apb (
   output logic        held_write,
   input  logic        acknowledge,
   input  logic        core_in_reset,
+  input  logic        core_reset_n,
+  output logic        reset_taken,
   input  logic [31:0] result_data,
   input  logic        result_error
 );
@@ -120,6 +122,23 @@ module dbf_apb (
       pslverr <= refuse | abandon | (complete & result_error);
       prdata  <= complete ? result_data : 32'd0;
     end
+  end
+
+  // ========================================================================
+  // Core reset record
+  // ========================================================================
+
+  // Cleared by every rst_n assertion, and set once the copy shows the core
+  // in reset with no request open. The core stays in reset towards the
+  // bridge until it sees the record, so a request raised on a copy from
+  // before the reset is always abandoned here and never reaches the core.
+  // The record rises a pclk cycle after the request falls, which lets the
+  // core's request synchronizer empty first.
+  always_ff @(posedge pclk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      reset_taken <= 1'b0;
+    else if (core_reset_seen && !request)
+      reset_taken <= 1'b1;
   end
 
 endmodule

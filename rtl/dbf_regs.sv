@@ -6,6 +6,7 @@ module dbf_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request,
+  input  logic        reset_taken,
   input  logic [15:2] held_address,
   input  logic [31:0] held_wdata,
   input  logic [3:0]  held_strobe,
@@ -87,21 +88,24 @@ module dbf_regs (
   assign start      = request_seen & request_seen_q & ~acknowledge & ~busy & ~core_in_reset;
   assign finish_now = start & ~access_start;
 
-  // After a reset the request synchronizer can refill with a request that was
-  // raised before the reset, and such a request must never be served. The
-  // core therefore stays in reset towards the bridge until it has seen the
-  // request low. The synchronizer shows its reset value for the first two
-  // cycles, which is not a sample of the request, so those cycles do not count.
-  logic [1:0] settled;
+  // The core stays in reset towards the bridge until the bridge has
+  // recorded this reset with no transfer open (dbf_apb.sv).
+  logic taken_seen;
+
+  dbf_sync #(
+    .WIDTH (1)
+  ) u_taken_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_taken),
+    .q     (taken_seen)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settled       <= 2'b00;
+    if (!rst_n)
       core_in_reset <= 1'b1;
-    end else begin
-      settled       <= {settled[0], 1'b1};
-      core_in_reset <= core_in_reset & (request_seen | ~settled[1]);
-    end
+    else if (taken_seen)
+      core_in_reset <= 1'b0;
   end
 
   // A request withdrawn by an APB reset during a trajectory access still

@@ -95,7 +95,7 @@ module dbf_sequencer (
 
   logic [3:0]      memory_enable;
   logic [3:0]      read_enable;
-  logic [3:0]      write_enable;
+  logic [3:0]      access_cycle;
   logic [3:0][8:0] word_address;
   logic [3:0][6:0] start_segment;
   logic [3:0]      band_start;
@@ -121,34 +121,29 @@ module dbf_sequencer (
     assign start_segment[k] = word_address[k-1][8:2];
   end
 
+  // The macro pins come only from registers without an asynchronous reset,
+  // so that rst_n changes them at clk edges alone. In reset every enable
+  // term is low, so the enables clear at the next edge, and a write cycle
+  // caught by the reset completes at its own address. A register access
+  // takes address, data and mask from the held request, which is stable
+  // from before access_cycle rises until after it falls, so one register
+  // decides whether the write happens.
   for (genvar k = 0; k < 4; k++) begin : g_band
     assign band_access[k] = access_start & (access_address[13:12] == k);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        memory_enable[k] <= 1'b0;
-        read_enable[k]   <= 1'b0;
-        write_enable[k]  <= 1'b0;
-        word_address[k]  <= 9'd0;
-      end else if (band_access[k]) begin
-        memory_enable[k] <= 1'b1;
-        read_enable[k]   <= ~access_write;
-        write_enable[k]  <= access_write;
-        word_address[k]  <= access_address[11:3];
-      end else if (band_advance[k]) begin
+    always_ff @(posedge clk) begin
+      access_cycle[k] <= band_access[k];
+      if (band_advance[k]) begin
         memory_enable[k]     <= 1'b1;
         read_enable[k]       <= 1'b1;
-        write_enable[k]      <= 1'b0;
         word_address[k][1:0] <= word_address[k][1:0] + 2'd1;
       end else if (band_start[k]) begin
         memory_enable[k] <= 1'b1;
         read_enable[k]   <= 1'b1;
-        write_enable[k]  <= 1'b0;
         word_address[k]  <= {start_segment[k], 2'd0};
       end else begin
         memory_enable[k] <= 1'b0;
         read_enable[k]   <= 1'b0;
-        write_enable[k]  <= 1'b0;
       end
     end
   end
@@ -161,72 +156,29 @@ module dbf_sequencer (
   // Memories
   // ========================================================================
 
-  logic [31:0]      write_data;
   logic [7:0]       write_mask;
   logic [63:0]      bit_mask;
   logic [3:0][63:0] read_data;
+
+  assign write_mask = access_address[2] ? {access_strobe, 4'b0000} : {4'b0000, access_strobe};
 
   for (genvar i = 0; i < 8; i++) begin : g_mask
     assign bit_mask[8*i+7:8*i] = {8{write_mask[i]}};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= 32'd0;
-      write_mask <= 8'd0;
-    end else if (access_start && access_write) begin
-      write_data <= access_wdata;
-      write_mask <= access_address[2] ? {access_strobe, 4'b0000} : {4'b0000, access_strobe};
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_memory
+    dbf_sram_1p u_traj_sram (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (memory_enable[k] | access_cycle[k]),
+      .write     (access_cycle[k] & access_write),
+      .read      (read_enable[k] | (access_cycle[k] & ~access_write)),
+      .address   (access_cycle[k] ? access_address[11:3] : word_address[k]),
+      .wdata     ({access_wdata, access_wdata}),
+      .mask      (bit_mask),
+      .rdata     (read_data[k])
+    );
   end
-
-  dbf_sram_1p u_traj_sram0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (memory_enable[0]),
-    .write     (write_enable[0]),
-    .read      (read_enable[0]),
-    .address   (word_address[0]),
-    .wdata     ({write_data, write_data}),
-    .mask      (bit_mask),
-    .rdata     (read_data[0])
-  );
-
-  dbf_sram_1p u_traj_sram1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (memory_enable[1]),
-    .write     (write_enable[1]),
-    .read      (read_enable[1]),
-    .address   (word_address[1]),
-    .wdata     ({write_data, write_data}),
-    .mask      (bit_mask),
-    .rdata     (read_data[1])
-  );
-
-  dbf_sram_1p u_traj_sram2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (memory_enable[2]),
-    .write     (write_enable[2]),
-    .read      (read_enable[2]),
-    .address   (word_address[2]),
-    .wdata     ({write_data, write_data}),
-    .mask      (bit_mask),
-    .rdata     (read_data[2])
-  );
-
-  dbf_sram_1p u_traj_sram3 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (memory_enable[3]),
-    .write     (write_enable[3]),
-    .read      (read_enable[3]),
-    .address   (word_address[3]),
-    .wdata     ({write_data, write_data}),
-    .mask      (bit_mask),
-    .rdata     (read_data[3])
-  );
 
   // ========================================================================
   // Capture and delivery

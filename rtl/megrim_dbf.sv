@@ -39,6 +39,7 @@ module megrim_dbf #(
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_reset_pclk_n;
 
   dbf_reset_sync u_core_reset (
     .clk       (clk),
@@ -52,6 +53,14 @@ module megrim_dbf #(
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // rst_n in the pclk domain, for the bridge's record of the core's reset
+  dbf_reset_sync u_core_reset_pclk (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_pclk_n)
   );
 
   // ========================================================================
@@ -103,6 +112,7 @@ module megrim_dbf #(
   logic        core_write;
   logic        acknowledge;
   logic        core_in_reset;
+  logic        reset_taken;
   logic [31:0] result_data;
   logic        result_error;
 
@@ -164,6 +174,7 @@ module megrim_dbf #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .request        (request),
+    .reset_taken    (reset_taken),
     .held_address   (held_address),
     .held_wdata     (held_wdata),
     .held_strobe    (held_strobe),
@@ -209,6 +220,8 @@ module megrim_dbf #(
     .held_write    (held_write),
     .acknowledge   (acknowledge),
     .core_in_reset (core_in_reset),
+    .core_reset_n  (core_reset_pclk_n),
+    .reset_taken   (reset_taken),
     .result_data   (result_data),
     .result_error  (result_error)
   );

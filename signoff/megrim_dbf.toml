@@ -46,8 +46,8 @@ reason = "the interface ignores apb_pprot and address bits 1:0 (doc/interface.rs
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_in_reset"]
-reason = "four-phase request and acknowledge, and the core-in-reset state, each into a two-stage synchronizer"
+from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_in_reset", "u_apb.reset_taken"]
+reason = "four-phase request and acknowledge, the core-in-reset state and the bridge's record of the core's reset, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -63,7 +63,7 @@ reason = "held in clk while the acknowledge is high; the bridge reads them only 
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of each domain"
+reason = "asynchronous assertion, release through the two-stage reset synchronizers of each domain; no register that drives a trajectory macro has an asynchronous reset, so an assertion changes those pins only at clk edges and a trajectory write in progress completes at its own address"
 
 [[crossing]]
 scheme = "other"
