@@ -286,7 +286,7 @@ views: final
 # Verification and CI
 # ==========================================================================
 
-.PHONY: ci ci-steps bench mutants coverage model-check cases xprop
+.PHONY: ci ci-steps bench mutants coverage model-check cases xprop traj-reset-check
 
 bench:
 	signoff run signoff/megrim_dbf.toml --only lock,design,bench --out build/ci/bench
@@ -306,13 +306,20 @@ cases:
 xprop:
 	scripts/xprop_sim.sh
 
+# Asynchronous resets behind the trajectory macros, both revisions
+traj-reset-check: flight-src
+	status=0; \
+	scripts/traj_reset_check.py || status=1; \
+	DESIGN_JSON=$(FLIGHT)/design.json TRAJ_CHECK_OUT=build/traj_check_flight scripts/traj_reset_check.py || status=1; \
+	exit $$status
+
 # Test command of the README; make stops at the first failing step
 # The sign-off checks run beside the flow, three targets at a time
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
 	@echo "ci: 10 passed, 0 failed"
 
-ci-steps: bench mutants coverage model-check xprop ci-flow ci-early flight-bench flight-early
+ci-steps: bench mutants coverage model-check xprop traj-reset-check ci-flow ci-early flight-bench flight-early
 
 # ==========================================================================
 # Flight revision
@@ -354,9 +361,9 @@ flight-coverage: flight-src
 # The flight's constraints and taps on its global placement, legalized
 # without repair, as the base's (ci-early). The synthesized netlist has no
 # scan yet, so the shift mode's constraints on scan_en match no path there.
-# Synthesis makes the source copy again, so it waits for the bench that
-# reads it.
-flight-early: flight-bench
+# Synthesis makes the source copy again, so it waits for the bench and the
+# reset check that read it.
+flight-early: flight-bench traj-reset-check
 	$(MAKE) --no-print-directory gplace REVISION=flight
 	signoff run signoff/megrim_dbf_flight.toml --early \
 	    $(PROJECT)/build/flow/flight/results/ihp-sg13g2/megrim_dbf/base/3_ci_legal.odb --out build/ci/flight_early
