@@ -270,12 +270,22 @@ MODEL_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.
 MODEL_LIBS_typ  := $(CELL_LIB)_typ_1p20V_25C.lib   $(addsuffix _typ_1p20V_25C.lib,$(SRAM_LIB))
 MODEL_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB))
 
+# Each model reads the extraction with its corner's capacitance scale, as
+# sign-off times it (flow/layer_rc.tcl)
+rc_scale_of     = $(shell sed -n 's/^set ::rc_scale {.*$(1) \([0-9.]*\).*}$$/\1/p' flow/layer_rc.tcl)
+MODEL_SPEF_slow := $(VIEWS)/6_final_slow.spef
+MODEL_SPEF_typ  := $(RESULTS)/6_final.spef
+MODEL_SPEF_fast := $(VIEWS)/6_final_fast.spef
+
 .PHONY: views
 views: final
 	mkdir -p $(VIEWS)
 	$(ORFS) CORNERS=typ TYP_LIB_FILES="$(MODEL_LIBS_typ)" do-generate_abstract
+	$(foreach corner,slow fast,\
+	    sed -e "0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(call rc_scale_of,$(corner)) PF/" \
+	        $(RESULTS)/6_final.spef > $(VIEWS)/6_final_$(corner).spef &&) true
 	$(foreach corner,slow typ fast,\
-	    MODEL_ODB=$(RESULTS)/6_final.odb MODEL_SPEF=$(RESULTS)/6_final.spef PROJECT_DIR=$(PROJECT) \
+	    MODEL_ODB=$(RESULTS)/6_final.odb MODEL_CORNER=$(corner) MODEL_SPEF=$(MODEL_SPEF_$(corner)) PROJECT_DIR=$(PROJECT) \
 	    MODEL_OUT=$(VIEWS)/megrim_dbf_$(corner).lib MODEL_LIBS="$(MODEL_LIBS_$(corner))" \
 	        openroad -exit -no_init -threads $(NUM_CORES) scripts/timing_model.tcl &&) true
 	cp $(RESULTS)/megrim_dbf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/

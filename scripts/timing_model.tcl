@@ -4,7 +4,10 @@
 
 # Usage: openroad -exit -no_init scripts/timing_model.tcl, with
 #   MODEL_ODB     the finished database (6_final.odb)
-#   MODEL_SPEF    its parasitics (6_final.spef)
+#   MODEL_CORNER  slow, typ or fast
+#   MODEL_SPEF    its parasitics for that corner: 6_final.spef at typ, and
+#                 at slow and fast the copy whose C_UNIT carries the
+#                 corner's scale of flow/layer_rc.tcl, as sign-off reads it
 #   MODEL_LIBS    the Liberty files of the corner, cells and SRAMs
 #   MODEL_OUT     the model to write
 #   PROJECT_DIR   the project's root
@@ -26,12 +29,35 @@
 # the base's clock-to-output at the slow corner). The constraints are
 # therefore read here with set_driving_cell kept off the clock ports.
 
-foreach name {MODEL_ODB MODEL_SPEF MODEL_LIBS MODEL_OUT PROJECT_DIR} {
+foreach name {MODEL_ODB MODEL_CORNER MODEL_SPEF MODEL_LIBS MODEL_OUT PROJECT_DIR} {
     if {![info exists ::env($name)]} {
         puts "timing_model: fail ($name is not set)"
         exit 1
     }
 }
+
+# Parasitics of the corner
+set file [open $::env(PROJECT_DIR)/flow/layer_rc.tcl]
+set found [regexp -line {^set ::rc_scale \{(.*)\}$} [read $file] -> scale]
+close $file
+if {!$found} {
+    puts "timing_model: fail (no rc_scale in flow/layer_rc.tcl)"
+    exit 1
+}
+set corner $::env(MODEL_CORNER)
+set factor [expr {[dict exists $scale $corner] ? [dict get $scale $corner] : 1.0}]
+
+set file [open $::env(MODEL_SPEF)]
+set unit ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit]} break
+}
+close $file
+if {$unit eq "" || abs($unit - $factor) > 1e-6} {
+    puts "timing_model: fail ($::env(MODEL_SPEF) has C_UNIT '$unit' PF, the $corner corner needs $factor PF)"
+    exit 1
+}
+puts "timing_model: $corner corner, $::env(MODEL_SPEF) at C_UNIT $unit PF"
 
 foreach path $::env(MODEL_LIBS) {
     read_liberty $path
