@@ -87,6 +87,11 @@ export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Room at the west mouths of the delay-line channels during global
+# placement (keepout_release.tcl), for the tree stage's cells and the
+# global routes there (runs/t5_channel_room.rst)
+export MOUTH_ROOM_LENGTH     = 160
+export MOUTH_ROOM_DENSITY    = 50
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/keepout_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/resize.tcl
@@ -132,9 +137,11 @@ export TRUNK_STAGE            = 0.12
 # Room for the trunk's cells (flow/clock_room.tcl): a tap, trunk buffer or
 # balance buffer whose 40 um bin would hold more than ROOM_DENSITY of its
 # row area in cells goes to the nearest bin within 120 um with room, not
-# behind a macro. Run t5 chose them (runs/t5_channel_room.rst).
+# behind a macro. Run t5 chose them (runs/t5_channel_room.rst); its trial
+# H took the base's overflow after the route stage's repair from 122
+# tracks to 10 with 0.62 in place of 0.80.
 export TRUNK_ROOM_BIN         = 40
-export TRUNK_ROOM_DENSITY     = 0.80
+export TRUNK_ROOM_DENSITY     = 0.62
 export TRUNK_ROOM_RADIUS      = 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl

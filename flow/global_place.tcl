@@ -29,6 +29,17 @@ foreach blockage [$block getBlockages] {
 }
 create_blockage -region $::env(KEEPOUT_AREA)
 
+# Channel mouths free again for the later cells (keepout_release.tcl)
+foreach box $::mouth_blockages {
+    lassign [lmap value $box {expr {round($value * $units)}}] u0 v0 u1 v1
+    foreach blockage [$block getBlockages] {
+        set edges [$blockage getBBox]
+        if {[$edges xMin] == $u0 && [$edges yMin] == $v0 && [$edges xMax] == $u1 && [$edges yMax] == $v1} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
 source [file join [file dirname [info script]] sram_pins.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
