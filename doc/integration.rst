@@ -108,9 +108,10 @@ crossings are bounded inside the block by
 ``set_max_delay -ignore_clock_latency 8`` and need nothing at the chip
 level.
 
-After ``presetn`` the bridge needs ``clk`` to run at least 1.5 times as
-fast as ``pclk`` (doc/interface.rst, section 5). ``clk`` must also run for
-the core to leave reset, since its reset is released on ``clk`` edges.
+``clk`` must run at least 1.5 times as fast as ``pclk`` (doc/interface.rst,
+section 5). Both clocks must run for the core to leave reset, since its
+release is handed from ``pclk`` to ``clk`` (doc/interface.rst, section 4.1).
+``pclk`` may stop while ``apb_psel`` is low.
 
 3.2 Resets
 ----------

@@ -376,6 +376,9 @@ core-in-reset state          ``clk``     ``pclk``    two-stage synchronizer
 The held registers have no reset and load only while the handshake is
 idle, so a reset of one side cannot change data that the other side is
 capturing. After ``presetn`` the bridge waits two ``pclk`` cycles before a
-new request. This covers the three ``clk`` cycles that the core needs to
-drop its acknowledge while ``clk`` runs at least 1.5 times as fast as
-``pclk``.
+new request, which covers the three ``clk`` cycles that the core needs to
+drop its acknowledge.
+
+``clk`` must run at least 1.5 times as fast as ``pclk``. ``pclk`` may stop
+while ``apb_psel`` is low. The core leaves a reset only after ``pclk`` has
+run for three cycles (section 4.1).

@@ -226,8 +226,8 @@ without a clamp.
 4.3 Fractional delay
 --------------------
 
-Each lane filters every band with an FD_TAPS-tap FIR (``FD_TAPS`` is 3 to
-6, 4 chosen) whose row is selected by the fraction f = delay[5:0] of the
+Each lane filters every band with an FD_TAPS-tap FIR (``FD_TAPS`` is 4)
+whose row is selected by the fraction f = delay[5:0] of the
 trajectory entry of that channel, band and block::
 
     z_k[m] = rnd(sum over t = 0..T-1 of  c_f[t] * v_k[m - t], 10)
@@ -339,7 +339,8 @@ and 2 pair + 1 (bits 63:32). An entry is::
     [11:0]  weight_i
 
 The memory is written and read over APB only while ``CTRL.ENABLE`` is 0,
-with the byte strobes as bit masks (doc/interface.rst).
+with the byte strobes as bit masks (doc/interface.rst). The reserved bits
+delay[7:6] are stored and read back, and the datapath ignores them.
 
 5.2 Segments
 ------------
@@ -677,7 +678,8 @@ on one shared strobe from the window control.
 It rises at the ``clk`` edge that ends the cycle after the taken strobe's
 cycle at the port. It falls at the edge that loads a window's results
 only if no later strobe has been taken by then, so it stays 1 across
-windows that follow back to back. It also falls at the edge at which an
+windows that follow back to back. A strobe in the cycle that ends with the
+load edge raises ``BUSY`` again at the next edge. It also falls at the edge at which an
 abandonment takes effect (section 12.5).
 
 A read always returns the held copy, so a read during a window returns

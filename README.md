@@ -276,8 +276,8 @@ generator, not a check.
   the fault; doc/integration.rst, section 3, gives the release orders that
   avoid it. The flight revision's bridge judges no transfer until the copy
   holds a sample (doc/design_review.rst, B1).
-* The APB bridge relies on `clk` running at least 1.5 times as fast as
-  `pclk` after a `presetn` (doc/interface.rst, section 5).
+* `clk` must run at least 1.5 times as fast as `pclk` at all times
+  (doc/interface.rst, section 5).
 * Band 0's trajectory memory is read every cycle from enable until slot 0.
 * A fractional delay is exact only within one band; where bands overlap the
   error reaches about 0.15 input samples (doc/spec.rst, section 4.7).
