@@ -137,9 +137,7 @@ export TRUNK_STAGE            = 0.12
 # Room for the trunk's cells (flow/clock_room.tcl): a tap, trunk buffer or
 # balance buffer whose 40 um bin would hold more than ROOM_DENSITY of its
 # row area in cells goes to the nearest bin within 120 um with room, not
-# behind a macro. Run t5 chose them (runs/t5_channel_room.rst); its trial
-# H took the base's overflow after the route stage's repair from 122
-# tracks to 10 with 0.62 in place of 0.80.
+# behind a macro. Run t5 chose them (runs/t5_channel_room.rst).
 export TRUNK_ROOM_BIN         = 40
 export TRUNK_ROOM_DENSITY     = 0.62
 export TRUNK_ROOM_RADIUS      = 120

@@ -48,14 +48,16 @@ module dbf_apb_master (
 
   // One transfer, driven and sampled on the falling edge. The transfer is
   // dropped without a result when presetn falls, as a master in the same
-  // reset domain would do.
+  // reset domain would do. With across_reset set it waits through presetn
+  // instead, as a master outside that reset domain can.
   task automatic transfer(input  logic        write,
                           input  logic [15:0] address,
                           input  logic [31:0] data,
                           input  logic [3:0]  strobe,
                           output logic [31:0] read_data,
                           output logic        error,
-                          output logic        completed);
+                          output logic        completed,
+                          input  bit          across_reset = 1'b0);
     int waited;
 
     read_data = '0;
@@ -76,13 +78,13 @@ module dbf_apb_master (
     @(negedge pclk);
     penable = 1'b1;
     waited  = 0;
-    while (presetn && !pready && waited <= TIMEOUT_CYCLES) begin
+    while ((presetn || across_reset) && !pready && waited <= TIMEOUT_CYCLES) begin
       @(negedge pclk);
       waited++;
     end
-    if (presetn && pready)
+    if ((presetn || across_reset) && pready)
       completed = 1'b1;
-    else if (presetn)
+    else if (presetn || across_reset)
       fail($sformatf("no pready after %0d cycles at 0x%04h", waited, address));
 
     if (completed) begin

@@ -110,9 +110,11 @@ module megrim_dbf_tb;
   // Clocks and resets
   // ========================================================================
 
-  real clk_period = 8.695;
+  real clk_period  = 8.695;
   real clk_high;
   real clk_low;
+  real pclk_period = 20.0;
+  real pclk_high;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -128,14 +130,17 @@ module megrim_dbf_tb;
   end
 
   // The APB clock starts 3.7 ns in, so its edges walk across the core clock.
+  // A test may change pclk_period while the bus is idle.
   initial begin
+    void'($value$plusargs("pclk_ns=%f", pclk_period));
     pclk = 1'b0;
     #3.7;
     forever begin
+      pclk_high = $floor(pclk_period * 500.0) / 1000.0;
       pclk = 1'b1;
-      #10.0;
+      #(pclk_high);
       pclk = 1'b0;
-      #10.0;
+      #(pclk_period - pclk_high);
     end
   end
 
@@ -772,10 +777,12 @@ module megrim_dbf_tb;
     expect_read(SEG_LEN, shadow[SEG_LEN[5:2]], 1'b0);
   endtask
 
-  // Pulses rst_n and writes DELAY[2] some pclk cycles after the release,
-  // which falls 1 ns after a falling clk edge so that the fifth rising edge
-  // after it is unambiguous. The write must be refused exactly when its setup
-  // phase ends before that edge. Edges closer than 0.5 ns may go either way.
+  // Pulses rst_n and writes DELAY[2] some pclk cycles after the release.
+  // The core leaves reset at the third rising clk edge after the third
+  // rising pclk edge after the release, which comes 1 ns after a falling
+  // pclk edge so that the pclk edges counted are unambiguous. The write must
+  // be refused exactly when its setup phase ends before the core leaves
+  // reset. Edges closer than 0.5 ns may go either way.
   localparam realtime RESOLUTION_NS = 0.5;
 
   int refused_near = 0;
@@ -795,11 +802,13 @@ module megrim_dbf_tb;
     #1.0 rst_n = 1'b0;
     shadow_reset();
     clk_cycles(4 + hold_cycles);
+    @(negedge pclk);
     #1.0 rst_n = 1'b1;
 
     fork
       begin
-        repeat (5) @(posedge clk);
+        repeat (3) @(posedge pclk);
+        repeat (3) @(posedge clk);
         core_edge = $realtime;
       end
       begin
@@ -978,6 +987,269 @@ module megrim_dbf_tb;
     configure_case();
     start_case(idle_cycles);
     finish_case();
+
+    // Short pulses at each clock ratio
+    pulses_at_ratios();
+    check_registers();
+  endtask
+
+  // ========================================================================
+  // Reset pulse test
+  // ========================================================================
+
+  // pclk periods of the resets run: the rated clocks, then clock ratios of
+  // 1.5, about 2.3 and 4. None is an exact ratio, so the edges walk.
+  localparam int PULSE_RATIOS = 4;
+
+  localparam real PULSE_PCLK_NS [PULSE_RATIOS] = '{20.0, 13.05, 20.3, 34.8};
+
+  // Registers written across the pulses. The block stays disabled, so each
+  // write is legal and every register is 0 after a pulse.
+  localparam int PULSE_TARGETS = 3;
+
+  localparam logic [15:0] PULSE_ADDRESS [PULSE_TARGETS] = '{SEG_LEN, CTRL, DELAY + 16'h14};
+  localparam logic [31:0] PULSE_VALUE   [PULSE_TARGETS] = '{32'h0000_00EF, 32'h0000_0001, 32'h0000_00A5};
+
+  localparam int PULSE_RECOVERY = 12;
+
+  // Writes a register with all strobes and pulses rst_n low for width_ns,
+  // falling fall_ns after the rising pclk edge that ends the setup phase
+  task automatic write_with_pulse(input  logic [15:0] address,
+                                  input  logic [31:0] value,
+                                  input  realtime     fall_ns,
+                                  input  realtime     width_ns,
+                                  output logic        error,
+                                  output logic        completed);
+    logic [31:0] data;
+
+    extend_watchdog(20_000.0);
+    fork
+      apb.transfer(1'b1, address, value, 4'hF, data, error, completed);
+      begin
+        do
+          @(posedge pclk);
+        while (!(apb_psel && !apb_penable));
+        #(fall_ns) rst_n = 1'b0;
+        #(width_ns) rst_n = 1'b1;
+      end
+    join
+    shadow_reset();
+  endtask
+
+  // Waits for the core to leave reset, then reads a register that the reset
+  // must have cleared
+  task automatic expect_cleared(input logic [15:0] address, input string what);
+    logic [31:0] data;
+    logic        error;
+
+    pclk_cycles(PULSE_RECOVERY);
+    apb.read(address, data, error);
+    check_apb_alive();
+    if (error)
+      fail($sformatf("read at 0x%04h %s ended with pslverr", address, what));
+    else if (data !== 32'h0)
+      fail($sformatf("0x%04h reads 0x%08h %s, expected its reset value 0", address, data, what));
+  endtask
+
+  // A 1 ns pulse at each quarter nanosecond of the first 8 ns of the access,
+  // before the bridge can have raised the request
+  task automatic sweep_pulses();
+    logic    error;
+    logic    completed;
+    realtime fall;
+    string   what;
+
+    for (int target = 0; target < PULSE_TARGETS; target++) begin
+      for (int step = 1; step <= 32; step++) begin
+        fall = 0.25 * step;
+        what = $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns after the setup edge",
+                         PULSE_VALUE[target], fall);
+        write_with_pulse(PULSE_ADDRESS[target], PULSE_VALUE[target], fall, 1.0, error, completed);
+        if (!completed)
+          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge was dropped",
+                         PULSE_ADDRESS[target], fall));
+        else if (!error)
+          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge ended without pslverr",
+                         PULSE_ADDRESS[target], fall));
+        expect_cleared(PULSE_ADDRESS[target], what);
+      end
+    end
+  endtask
+
+  // Pulses of 0.01 to 5 clk periods falling anywhere in the access. Only a
+  // pulse that falls before the first rising pclk edge after the setup edge
+  // must end the write with pslverr, since a later one may find the write
+  // already done in the core.
+  task automatic random_pulses(input int count);
+    logic [31:0] data;
+    logic        error;
+    logic        completed;
+    logic [15:0] address;
+    logic [31:0] value;
+    realtime     setup_edge;
+    realtime     span;
+    realtime     fall;
+    realtime     width;
+    int          early;
+    int          refused;
+    int          taken;
+
+    // Length of an undisturbed write, from the setup edge to its end
+    extend_watchdog(20_000.0);
+    fork
+      apb.transfer(1'b1, SEG_LEN, 32'h0000_0FFF, 4'hF, data, error, completed);
+      begin
+        do
+          @(posedge pclk);
+        while (!(apb_psel && !apb_penable));
+        setup_edge = $realtime;
+        do
+          @(negedge pclk);
+        while (!apb_pready);
+        @(posedge pclk);
+        span = $realtime - setup_edge;
+      end
+    join
+    if (!completed || error)
+      fail("undisturbed SEG_LEN write before the pulses failed");
+
+    early   = 0;
+    refused = 0;
+    taken   = 0;
+    for (int i = 0; i < count; i++) begin
+      address = (i % 3 == 0) ? SEG_LEN : (i % 3 == 1) ? CTRL : DELAY + 16'(4 * ((i / 3) % CHANNELS));
+      value   = (random_word() & field_mask(address)) | 32'h1;
+      fall    = span * real'(random_word() % 10000) / 10000.0;
+      width   = clk_period * (0.01 + 4.99 * real'(random_word() % 10000) / 10000.0);
+      write_with_pulse(address, value, fall, width, error, completed);
+      if (!completed)
+        fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge was dropped",
+                       address, fall));
+      else if (fall < pclk_period && !error)
+        fail($sformatf("write at 0x%04h with rst_n falling %0.2f ns after the setup edge, before the next pclk edge, ended without pslverr",
+                       address, fall));
+      if (fall < pclk_period)
+        early++;
+      else if (error)
+        refused++;
+      else
+        taken++;
+      expect_cleared(address, $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns after the setup edge for %0.2f ns",
+                                        value, fall, width));
+    end
+
+    $display("rst_n pulses in a %0.1f ns access: %0d before the first pclk edge, %0d later and refused, %0d later and completed",
+             span, early, refused, taken);
+    if (early == 0 || refused + taken == 0)
+      fail("the pulses did not fall both before and after the first pclk edge of the access");
+  endtask
+
+  // Both resets low with a write waiting in its access phase, then released
+  // lag pclk cycles apart in either order. A refused write must have had no
+  // effect and a completed one must have taken effect.
+  int refused_release = 0;
+  int taken_release   = 0;
+
+  task automatic write_across_release(input int          lag,
+                                      input bit          presetn_first,
+                                      input realtime     phase,
+                                      input logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    logic        completed;
+    logic [31:0] expected;
+    string       what;
+
+    extend_watchdog(20_000.0);
+    @(negedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    rst_n   = 1'b0;
+    shadow_reset();
+
+    fork
+      apb.transfer(1'b1, DELAY + 16'h18, value, 4'hF, data, error, completed, 1'b1);
+      begin
+        pclk_cycles(4);
+        @(posedge pclk);
+        #(phase);
+        if (presetn_first)
+          presetn = 1'b1;
+        else
+          rst_n = 1'b1;
+        #(lag * pclk_period);
+        presetn = 1'b1;
+        rst_n   = 1'b1;
+      end
+    join
+
+    if (presetn_first)
+      what = $sformatf("rst_n released %0d pclk cycles after presetn", lag);
+    else
+      what = $sformatf("presetn released %0d pclk cycles after rst_n", lag);
+    expected = 32'h0;
+    if (!completed) begin
+      fail($sformatf("write waiting across both resets, %s, was dropped", what));
+    end else if (error) begin
+      refused_release++;
+      what = {"refused, ", what};
+    end else begin
+      taken_release++;
+      expected = value;
+      shadow_write(DELAY + 16'h18, value, 4'hF);
+      what = {"completed, ", what};
+    end
+
+    pclk_cycles(PULSE_RECOVERY);
+    apb.read(DELAY + 16'h18, data, error);
+    check_apb_alive();
+    if (error)
+      fail($sformatf("read after a write across both resets, %s, ended with pslverr", what));
+    else if (data !== expected)
+      fail($sformatf("DELAY[6] reads 0x%08h after a write of 0x%08h across both resets, %s",
+                     data, value, what));
+  endtask
+
+  // Pulses at the pclk period in force, with a channel stream running so
+  // that a CTRL write that outlives its reset would show as beam output
+  task automatic test_reset_pulses();
+    $display("rst_n pulses, pclk period %0.3f ns", pclk_period);
+    @(negedge clk);
+    #1.0 rst_n = 1'b0;
+    clk_cycles(4);
+    #1.0 rst_n = 1'b1;
+    shadow_reset();
+    pclk_cycles(PULSE_RECOVERY);
+    start_stream(SOURCE_ZERO, 10, 0);
+
+    sweep_pulses();
+    random_pulses(64);
+
+    // Both resets together and apart
+    refused_release = 0;
+    taken_release   = 0;
+    for (int lag = 0; lag <= 5; lag++)
+      for (int step = 0; step < 3; step++) begin
+        write_across_release(lag, 1'b1, 1.0 + 0.3 * step * pclk_period, 32'h60 + 4 * lag + step);
+        if (lag > 0)
+          write_across_release(lag, 1'b0, 1.0 + 0.3 * step * pclk_period, 32'h80 + 4 * lag + step);
+      end
+    $display("writes waiting across both resets: %0d refused, %0d completed", refused_release, taken_release);
+
+    stop_stream();
+    pclk_cycles(PULSE_RECOVERY);
+    check_registers();
+    expect_read(STATUS, 32'h0, 1'b0);
+  endtask
+
+  task automatic pulses_at_ratios();
+    for (int i = 0; i < PULSE_RATIOS; i++) begin
+      pclk_period = PULSE_PCLK_NS[i];
+      pclk_cycles(4);
+      test_reset_pulses();
+    end
+    pclk_period = 20.0;
+    pclk_cycles(4);
   endtask
 
   // ========================================================================
@@ -1096,7 +1368,7 @@ module megrim_dbf_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
     hold_bus = (test_name == "workload");
-    $display("test %s, clk period %0.3f ns", test_name, clk_period);
+    $display("test %s, clk period %0.3f ns, pclk period %0.3f ns", test_name, clk_period, pclk_period);
 
     // Reset release, presetn first
     repeat (4) @(posedge pclk);
@@ -1106,12 +1378,13 @@ module megrim_dbf_tb;
     pclk_cycles(12);
 
     case (test_name)
-      "apb":        test_apb();
-      "resets":     test_resets();
-      "enable":     test_enable();
-      "unaligned":  test_unaligned();
-      "saturation": test_saturation();
-      default:      test_case(test_name);
+      "apb":          test_apb();
+      "resets":       test_resets();
+      "reset_pulses": test_reset_pulses();
+      "enable":       test_enable();
+      "unaligned":    test_unaligned();
+      "saturation":   test_saturation();
+      default:        test_case(test_name);
     endcase
 
     clk_cycles(64);
