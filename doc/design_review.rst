@@ -294,10 +294,12 @@ revision's bench (``make flight-bench``) by "flight" before it.
        execute it, while the bridge ends the transfer with
        ``apb_pslverr``.
      - medium
-     - Flight revision: the bridge judges no transfer until the copy holds
-       a sample, one ``pclk`` cycle later (eco/flight_rtl.patch,
-       ``dbf_apb``). The base revision is frozen and keeps the fault
-       (doc/interface.rst, section 4.1).
+     - Both revisions: the core stays in reset towards the bridge until the
+       bridge has recorded the reset with no request open (``dbf_apb``,
+       ``reset_taken``), so a request raised on a copy without a sample is
+       abandoned and never executed (doc/interface.rst, section 4.1). The
+       flight's bridge also judges no transfer until the copy holds a
+       sample, one ``pclk`` cycle later (eco/flight_rtl.patch).
      - flight ``resets``: 24 such writes at 8 delays and 3 phases of
        ``rst_n``, each either refused without effect or taken. On the
        base's bridge the same run fails 5 of them (pslverr with effect).

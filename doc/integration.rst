@@ -124,10 +124,11 @@ and doc/interface.rst, section 4.1).
 ============  =============================  ==============================  ===================================
 Reset alone   Core domain (``clk``)          APB domain (``pclk``)           After release
 ============  =============================  ==============================  ===================================
-``rst_n``     All core state and registers   A transfer ends with            The core leaves reset at the fifth
-              cleared, the monitor's         ``apb_pslverr`` and has no      rising ``clk`` edge after ``rst_n``
-              included, ``beam_valid``       effect while the core is in     rises, or later while an APB
-              low, samples and strobes       reset                           request is pending
+``rst_n``     All core state and registers   A transfer ends with            The core leaves reset at the third
+              cleared, the monitor's         ``apb_pslverr`` and has no      rising ``clk`` edge after the third
+              included, ``beam_valid``       effect while the core is in     rising ``pclk`` edge after ``rst_n``
+              low, samples and strobes       reset                           rises, or later while an APB
+                                                                             request is open
               ignored
 ``presetn``   Keeps running, registers       Bridge cleared and              The first transfer is taken at the
               keep their values              ``apb_pready`` low. A core      fourth (flight: fifth) rising
@@ -136,33 +137,11 @@ Reset alone   Core domain (``clk``)          APB domain (``pclk``)           Aft
 ============  =============================  ==============================  ===================================
 
 A reset of one domain alone needs no order with the other and may come in
-mid-traffic. Where both are low together, as at power-up, the base
-revision needs an order of release because of a fault of its bridge.
-After ``presetn`` the bridge's copy of the core's reset state starts from
-"out of reset", and a transfer already waiting when the bridge leaves its
-own reset is judged before that copy holds a sample. If ``rst_n`` rises up
-to about three ``pclk`` cycles after ``presetn``, a write passed then can
-take effect although its transfer ends with ``apb_pslverr``, against
-doc/interface.rst, section 4.1. The flight bench's ``resets`` run shows it
-on the base's bridge (5 of 24 such writes). The flight revision's bridge
-judges no transfer until the copy holds a sample, so it needs no order
-(doc/design_review.rst, B1).
-
-With the base revision, the chip avoids the fault with either of the
-release orders below.
-
-===============  ==========================================================
-Order            Rule
-===============  ==========================================================
-``rst_n`` first  ``presetn`` stays low until the core has left reset, that
-                 is, until ``rst_n`` has been high for more than five
-                 ``clk`` periods (43.5 ns at 115 MHz). With ``presetn`` low
-                 no request is pending, so the core leaves at the fifth
-                 rising edge (doc/interface.rst, section 4.1).
-Any order        The APB master keeps ``apb_psel`` low until both resets
-                 are released and the core has left reset as
-                 doc/interface.rst, section 4.1 defines it.
-===============  ==========================================================
+mid-traffic. Where both are low together, as at power-up, they may be
+released in any order. The trajectory memory has no reset, and no
+register that drives its pins has an asynchronous reset, so ``rst_n``
+leaves every trajectory word as it was, and a write caught by it
+completes at its own address.
 
 4 Pins
 ======
@@ -343,8 +322,8 @@ are given below.
 =====================  ====================================  ==========================================
 Item                   Base revision                         Flight revision
 =====================  ====================================  ==========================================
-RTL                    ``rtl/``, frozen at run p9 with one   the base with ``eco/flight_rtl.patch``,
-                       later change (doc/spec.rst,           which adds the monitor ``dbf_powermon``
+RTL                    ``rtl/``, frozen at run p9 with three the base with ``eco/flight_rtl.patch``,
+                       later changes (doc/spec.rst,          which adds the monitor ``dbf_powermon``
                        section 11)                           and its connections in the register file
                                                              and the top level, and delays the
                                                              bridge's first judgement after
@@ -355,9 +334,12 @@ Monitor space          0x0100 to 0x01FC reads 0, and a       ``MON_CTRL``, ``MON
                                                              sections 4.6 and 4.7)
 ``ID`` register        0x4D474246                            0x4D474247 (doc/interface.rst,
                                                              section 4.6)
-APB bridge after       judges a waiting transfer before its  judges none until that copy holds a
-``presetn``            copy of the core's reset state holds  sample; first transfer at the fifth
-                       a sample (section 3, release order)   rising ``pclk`` edge (design review, B1)
+APB bridge after       takes a waiting transfer at the       judges none until that copy holds a
+``presetn``            fourth rising ``pclk`` edge, before   sample; first transfer at the fifth
+                       its copy of the core's reset state    rising ``pclk`` edge (design review, B1)
+                       holds a sample, and ends it with
+                       ``apb_pslverr`` if the core was in
+                       reset
 Logic cells            92,641 (sign-off's size check)        97,554 (sign-off's size check), 5.3%
                                                              more
 Crossings              section 3                             the same, the monitor adds none

@@ -96,15 +96,24 @@ A transfer ends with ``apb_pslverr`` high and has no effect when:
 
 An error read returns 0.
 
-The core is in reset from the fall of ``rst_n`` until the fifth rising edge
-of ``clk`` after ``rst_n`` rises. If the core's request synchronizer shows
-the APB request high at that edge, the core stays in reset until the first
-later edge at which the synchronizer shows it low. The bridge sees this
-state through a two-stage synchronizer, so it judges a transfer by the
-state at the rising ``pclk`` edge that ends the transfer's setup phase.
-When the core leaves reset within the synchronizer's resolution of that
-edge, the transfer can end either way, but never with ``apb_pslverr``
-after taking effect.
+The core is in reset towards the bridge from the fall of ``rst_n`` until
+the bridge has seen that reset with no request open. The bridge keeps a
+record of the core's reset, which ``rst_n`` clears and which is set at the
+first rising ``pclk`` edge, from the third after ``rst_n`` rises, at which
+the bridge's copy of the core's reset state shows the reset and no request
+is open. The core leaves reset at the third rising ``clk`` edge after the
+record is set. With no transfer open this is the third rising ``clk`` edge
+after the third rising ``pclk`` edge after ``rst_n`` rises. A request that
+is open when the reset falls, or that is raised on a copy taken before it,
+is ended by the bridge with ``apb_pslverr`` once the copy shows the reset,
+and the record is set one ``pclk`` cycle after the request falls, so the
+core never executes it.
+
+The bridge sees the core's state through a two-stage synchronizer, so it
+judges a transfer by the state at the rising ``pclk`` edge that ends the
+transfer's setup phase. When the core leaves reset within the
+synchronizer's resolution of that edge, the transfer can end either way,
+but never with ``apb_pslverr`` after taking effect.
 
 The result of a transfer during and after each reset is given in the table
 below.
@@ -122,24 +131,18 @@ Any, while ``presetn`` is low                 ``apb_pready`` and ``apb_pslverr``
                                               the transfer is lost with the master's own reset
 Any, after ``presetn`` rises                  Waits, is taken at the fourth (flight revision:
                                               fifth) rising ``pclk`` edge after ``presetn``
-                                              rises at the earliest, and completes normally if
-                                              the core is out of reset
+                                              rises at the earliest, and is judged by the
+                                              core's state at the third: ``apb_pslverr`` and
+                                              no effect if the core was in reset then,
+                                              otherwise it completes normally
 ============================================  ==================================================
 
-The base revision keeps one exception to the rule above. Its bridge's copy
-of the core's reset state restarts from "out of reset" with ``presetn``,
-and a transfer whose access phase is already waiting when the bridge
-leaves its own reset is judged before that copy holds a sample. If
-``rst_n`` fell with ``presetn`` and rises up to about three ``pclk``
-cycles after it, such a write can end with ``apb_pslverr`` and still take
-effect. The flight revision judges no transfer until the copy holds a
-sample, one ``pclk`` cycle later, so the rule holds with both resets.
-
-At the clock rates of doc/spec.rst, section 2, the core is in reset for
-more than four ``clk`` periods (34.8 ns) after ``rst_n`` rises. A transfer
-whose setup phase ends at the first rising ``pclk`` edge after ``rst_n``
-rises therefore ends with ``apb_pslverr``. One whose setup phase ends more
-than five ``clk`` periods (43.5 ns) after the rise completes normally.
+At the clock rates of doc/spec.rst, section 2, and with no transfer open,
+the core leaves reset 57.4 to 86.1 ns after ``rst_n`` rises (two to three
+``pclk`` periods and then two to three ``clk`` periods). A transfer whose
+setup phase ends within 57 ns of the rise therefore ends with
+``apb_pslverr``, and one whose setup phase ends more than 87 ns after it
+completes normally. The core also leaves reset only while ``pclk`` runs.
 
 4.2 Register map
 ----------------
@@ -219,9 +222,10 @@ APB access against ``rst_n``                 ``apb_pslverr`` and no effect when 
                                              falls before the core takes the request, also
                                              when it falls and rises inside the access. A
                                              reset that falls after the core took the
-                                             request can end the transfer without
-                                             ``apb_pslverr``, and the reset then clears
-                                             its effect
+                                             request can end the transfer with or
+                                             without ``apb_pslverr``. The reset clears
+                                             the effect of a register write, and a
+                                             trajectory write keeps its effect
 APB access against ``presetn``               The bridge is cleared; a core access already
                                              started completes in the core, and its
                                              result is not returned

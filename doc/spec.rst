@@ -95,10 +95,11 @@ Event             Core domain (``clk``)                          APB domain (``p
                                                                  access already started completes in the core
 ================  =============================================  ==============================================
 
-The core counts as in reset from the assertion of ``rst_n`` until its
-request synchronizer, once refilled after the synchronized release (two
-``clk`` cycles), shows the APB request low. The core sends this state to the APB side through its own
-synchronizer. A request that was pending across a short core reset is
+The core counts as in reset towards the APB side from the assertion of
+``rst_n`` until the bridge has recorded that reset with no request open.
+The record crosses to ``clk`` and the core's state crosses to ``pclk``,
+each through a two-stage synchronizer. A request that was pending across a
+short core reset, or that the bridge raised before it saw the reset, is
 therefore never executed after the reset, and the bridge always ends it
 with ``apb_pslverr``. The cycles, and what a transfer returns around each
 reset, are given in doc/interface.rst, section 4.1.
@@ -510,8 +511,8 @@ History and data registers of the bank     logic cells over the sign-off ceiling
 without clear                              93,000 with the new mapping (run p9)
 =========================================  ==========================================
 
-One change followed the freeze. It moves no entry in time, so the model
-and the testbench are unchanged.
+Three changes followed the freeze, each given below with its reason.
+None moves an entry in time, so the model is unchanged.
 
 =========================================  ==========================================
 Change                                     Reason
@@ -519,6 +520,18 @@ Change                                     Reason
 Trajectory delivery decoded per lane       worst routed path, -0.321 ns at the slow
 pair, one stage ahead of the staging       corner from the pair number to lane 5's
 registers (section 5.4)                    staging registers (run p12)
+Core held in reset towards the bridge      a write whose request the bridge raised on
+until the bridge has recorded the reset    a copy of the core's state from before a
+with no request open (``dbf_apb``,         short ``rst_n`` pulse was executed although
+``dbf_regs``, section 2)                   it ended with ``apb_pslverr``, and so was a
+                                           write waiting at the release of both
+                                           resets on the base (bench run
+                                           ``reset_pulses``, runs/r1_reset_crossings.rst)
+Trajectory macro pins driven only by       ``rst_n`` inside the setup window of a
+registers without an asynchronous reset    trajectory write could write part of a
+(``dbf_sequencer``)                        word at another address
+                                           (scripts/traj_reset_check.py, 88 such
+                                           registers before the change)
 =========================================  ==========================================
 
 12 Flight revision

@@ -265,17 +265,6 @@ generator, not a check.
   counts that bench for mutants outside a release only. At a release the
   gate enable stuck at 1 survives, since it changes no port and only costs
   power.
-* In the base revision, the bridge's copy of the core's reset state
-  restarts from "out of reset" with `presetn`, and a transfer already
-  waiting when the bridge leaves its reset is judged before that copy holds
-  a sample. If `rst_n` fell with `presetn` and rises up to about three
-  `pclk` cycles after it, such a write can take effect although it ended
-  with `apb_pslverr`, against doc/interface.rst, section 4.1. The flight
-  bench's `resets` run, which now overlaps the two releases, fails 5 of
-  its 24 such writes on the base's bridge. The base is frozen and keeps
-  the fault; doc/integration.rst, section 3, gives the release orders that
-  avoid it. The flight revision's bridge judges no transfer until the copy
-  holds a sample (doc/design_review.rst, B1).
 * `clk` must run at least 1.5 times as fast as `pclk` at all times
   (doc/interface.rst, section 5).
 * Band 0's trajectory memory is read every cycle from enable until slot 0.
