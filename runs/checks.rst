@@ -80,6 +80,23 @@ off flat as one level.
      - fails with the constraints' driving cell kept on the clock ports
        (``MODEL_CLOCK_DRIVERS=1``): ``clk`` reaches ``wire17095/A`` at
        0.180 ns
+   * - ``scripts/timing_model.tcl``, parasitics
+     - each corner's model reads the extraction at its own capacitance
+       scale (``C_UNIT`` 1.12 pF at slow, 1 at typical, 0.88 at fast, as
+       flow/layer_rc.tcl and sign-off)
+     - pass on a copy with ``C_UNIT`` 1.12 pF for the slow corner
+     - fails on the nominal SPEF for the slow corner, as ``make views``
+       passed it before commit 0512632
+   * - ``scripts/traj_reset_check.py``
+     - no register with an asynchronous reset or set, and no reset port,
+       behind any input pin of the four trajectory macros (through gates,
+       on the RTL mapped by Yosys), both revisions
+     - pass: 560 macro input bits, 91 registers behind them, none with an
+       asynchronous reset
+     - fails on the RTL of commit 46b9fee with 88 such registers
+       (``memory_enable``, ``read_enable``, ``write_enable``,
+       ``word_address``, ``write_data``, ``write_mask``), with ``enable``
+       gated by ``rst_n``, with an undriven ``A_BM`` and with no macro
 
 2 Not yet run
 =============
