@@ -68,23 +68,26 @@ drives those pins and the model would otherwise count the driving cell
 into every arc (0.094 ns of the base's slow clock-to-output at the
 smallest clock slew). The script stops when a clock port keeps a driver.
 
-``6_final.spef`` carries the nominal wire capacitance. Sign-off times the
-slow corner with that capacitance scaled by 1.12 and the fast corner with
-it scaled by 0.88 (runs/p13_corner_rc.rst, section 2.1). A chip that times
-the block flat from this file should scale it in the same way.
+Sign-off times the slow corner with the extracted capacitance scaled by
+1.12 and the fast corner with it scaled by 0.88 (runs/p13_corner_rc.rst,
+section 2.1). Each model reads the extraction at its own corner's scale:
+the slow model ``6_final_slow.spef`` and the fast model
+``6_final_fast.spef``, copies of the nominal ``6_final.spef`` whose
+``C_UNIT`` carries the scale, and the typical model the nominal file. The
+script stops on a SPEF whose scale is not its corner's. A chip that times
+the block flat reads the same copies.
 
-A view made before the block is signed off carries the block's open misses,
-each listed in ``signoff/pending`` with its figure. The Liberty models hold
-only the paths at the ports, so they do not show a miss inside the block.
-The latest whole sign-off runs, runs c2 of the base and f5 of the flight
-revision from a clean checkout (runs/c2_clean_signoff.rst), which rebuilt
-the databases of c1 and f4 bit for bit, both end SIGNOFF PASS, and
-``signoff/pending`` is empty. Both fail one of the project's own targets,
-the clock tree's spread (README, Known weaknesses), which sign-off's
-timing already counts path by path. The flow after release 1.1 builds
-the project's own clock trunk, which meets that target at the tree stage
-(doc/floorplan.rst, section 11), but the base has no routed layout with
-it yet (run c4), so those two runs remain the signed-off layouts.
+The block is signed off, by the block specification's definition, only
+when one ``make signoff`` gives SIGNOFF PASS at every level and the
+project's own scripts pass. Until then each miss stands in
+``signoff/pending`` with its figure, and a view made before carries those
+misses. The Liberty models hold only the paths at the ports, so they do
+not show a miss inside the block. Release 1.1 (runs c2 and f5,
+runs/c2_clean_signoff.rst) passed sign-off on both revisions, but its own
+clock report failed (``clk`` spread 0.771 ns on the base and 0.870 ns on
+the flight revision against 0.30 ns, and the flight's latest insertion
+4.135 ns against 4.0 ns), so it is not signed off by that definition.
+The README gives the state of the latest layout.
 
 3 Clocks and resets
 ===================
