@@ -8,30 +8,19 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run f4, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
+![Routed layout of run f4, the flight revision of release 1.1: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: the last state in which both revisions are signed off is
-release 1.1 (commit 0dd6a7c, tag v1.1); the flow at the latest commit is
-not signed off.** After release 1.1 the flow builds the project's own
-clock trunk (runs t4 and t5), which meets the project's own clock
-targets at the tree stage of both revisions (base, run c4: `clk` spread
-0.159 ns, latest arrival 3.414 ns, against 0.30 ns and 4.0 ns). The base
-does not yet get through its route stage with it: in run c4 the
-incremental global route after the repair on the global routes stopped
-on congestion at the west mouth of delay-line channel 0 (GRT-0232, 122
-tracks over capacity; runs/t5_channel_room.rst, section 5). So
-`make signoff` at the latest commit stops in the base's route stage, and
-the flight's sign-off, which checks the flight's outline, pins and pin
-order against the base's finished database, cannot pass until the base
-is routed. The flight's rebuild with the trunk (run f7, `make signoff RECORD=1
-REVISION=flight` at commit 874c5df) passed its route stage and detailed
-routing without violations (7,036,638 um of wire), and read -0.649 ns of
-setup and -0.083 ns of hold on the extracted routes before its first ECO
-round; its ECO rounds took them to -0.025 ns and +0.020 ns by the third,
-in which the run was ended by the session's stop, so it has no sign-off
-result (runs/t5_channel_room.rst, section 7). A trial with the trunk's
-room rule at 0.62 brought the base's overflow after the repair from 122
-tracks to 10 (section 8).
+**Status: the block is not signed off.** By the block specification's
+definition it is signed off only when one `make signoff` gives SIGNOFF
+PASS at every level and the project's own scripts pass, and no layout has
+done both yet. The RTL changed after release 1.1 (doc/spec.rst,
+section 11): the core stays in reset towards the APB bridge until the
+bridge has recorded the reset, and the trajectory macro pins come only
+from registers without an asynchronous reset. Both revisions are being
+laid out again from synthesis with it (runs c5 and f8, runs/README.rst);
+signoff/pending lists each open miss with its figure. Release 1.1 passed
+sign-off on both revisions but failed the project's own clock report, so
+it is not signed off by that definition either.
 
 Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
@@ -48,8 +37,9 @@ the shift mode (runs/t2_scan_enable_shift.rst, section 4) and timing
 models without a driver on the clock ports; release 1.0 (commit 6c6f4eb)
 held `scan_en` constant in both sign-off modes. One of the project's own
 checks fails on release 1.1: the clock report's own skew target (below),
-so its `make signoff` exits with an error although sign-off passes.
-signoff/pending is empty.
+so its `make signoff` exits with an error although sign-off passes, and
+release 1.1 is not signed off. Its signoff/pending was empty, so
+`signoff run --release` passed with that miss open.
 
 | Figure of release 1.1 (sign-off, slow corner unless named) | Base, runs c1 and c2 | Flight, runs f4 and f5 |
 |---|---|---|
@@ -175,7 +165,7 @@ generator, not a check.
   the flight a new hold cell at a channel-bus input landed on a 0.72 pF
   route (f2, section 8). Its antenna repair may also hang diodes on a net
   that carries some already (eight on one net in f2). Both are unchanged
-  at this commit, since the ECO stage is shared with the signed-off base.
+  at this commit, since the ECO stage is shared with the base.
 * The channel mouths of the delay-line array are full in the base (cell
   density 0.97 to 0.98 within 85 um of the west edge), so repair and ECO
   cells there are placed far from their nets; the base passes sign-off
