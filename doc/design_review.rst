@@ -300,6 +300,9 @@ revision's bench (``make flight-bench``) by "flight" before it.
        abandoned and never executed (doc/interface.rst, section 4.1). The
        flight's bridge also judges no transfer until the copy holds a
        sample, one ``pclk`` cycle later (eco/flight_rtl.patch).
-     - flight ``resets``: 24 such writes at 8 delays and 3 phases of
-       ``rst_n``, each either refused without effect or taken. On the
-       base's bridge the same run fails 5 of them (pslverr with effect).
+     - ``resets`` on both revisions: a write waiting while both resets
+       are low, released together or 1 to 5 ``pclk`` cycles apart in
+       either order at three phases and four clock ratios, must be refused
+       without effect or taken with it; the flight's own 24 such writes
+       must all be refused. Before the mend the base failed 7 of them at
+       50 MHz (``apb_pslverr`` with effect).

@@ -525,8 +525,9 @@ until the bridge has recorded the reset    a copy of the core's state from befor
 with no request open (``dbf_apb``,         short ``rst_n`` pulse was executed although
 ``dbf_regs``, section 2)                   it ended with ``apb_pslverr``, and so was a
                                            write waiting at the release of both
-                                           resets on the base (bench run
-                                           ``reset_pulses``, runs/r1_reset_crossings.rst)
+                                           resets on the base (the reset-pulse test
+                                           of the bench's ``resets`` run,
+                                           runs/r1_reset_crossings.rst)
 Trajectory macro pins driven only by       ``rst_n`` inside the setup window of a
 registers without an asynchronous reset    trajectory write could write part of a
 (``dbf_sequencer``)                        word at another address

@@ -12,7 +12,7 @@ index 04789e4..0c25794 100644
  
    typedef enum logic [1:0] {
 diff --git a/tb/megrim_dbf_tb.sv b/tb/megrim_dbf_tb.sv
-index b935f02..d1937fa 100644
+index a7d0e6b..5e0426f 100644
 --- a/tb/megrim_dbf_tb.sv
 +++ b/tb/megrim_dbf_tb.sv
 @@ -17,17 +17,31 @@ module megrim_dbf_tb;
@@ -51,7 +51,7 @@ index b935f02..d1937fa 100644
  
    // ========================================================================
    // Ports and design
-@@ -350,10 +364,11 @@ module megrim_dbf_tb;
+@@ -355,10 +369,11 @@ module megrim_dbf_tb;
    // Test case files
    // ========================================================================
  
@@ -64,7 +64,7 @@ index b935f02..d1937fa 100644
    string case_folder;
    int    write_count;
    int    slot_count;
-@@ -365,7 +380,7 @@ module megrim_dbf_tb;
+@@ -370,7 +385,7 @@ module megrim_dbf_tb;
    task automatic load_case(input string name);
      int fd;
  
@@ -73,7 +73,7 @@ index b935f02..d1937fa 100644
      fd = $fopen({case_folder, "meta.hex"}, "r");
      if (fd == 0) begin
        $display("BENCH FAIL no test case in %s", case_folder);
-@@ -373,7 +388,7 @@ module megrim_dbf_tb;
+@@ -378,7 +393,7 @@ module megrim_dbf_tb;
      end
      $fclose(fd);
  
@@ -82,7 +82,7 @@ index b935f02..d1937fa 100644
        meta[i] = '1;
      $readmemh({case_folder, "meta.hex"}, meta, 0, 4);
      write_count     = int'(meta[0]);
-@@ -432,6 +447,8 @@ module megrim_dbf_tb;
+@@ -437,6 +452,8 @@ module megrim_dbf_tb;
    bit stream_stop  = 1'b0;
    bit stream_busy  = 1'b0;
    int missing_slot = -1;
@@ -91,7 +91,7 @@ index b935f02..d1937fa 100644
  
    // Slot word as in slots.hex. Past the case the stream carries zero
    // samples on the cadence, so no cadence error is added while the
-@@ -452,25 +469,31 @@ module megrim_dbf_tb;
+@@ -457,25 +474,31 @@ module megrim_dbf_tb;
      return word;
    endfunction
  
@@ -129,7 +129,7 @@ index b935f02..d1937fa 100644
        end
      end
  
-@@ -478,9 +501,22 @@ module megrim_dbf_tb;
+@@ -483,9 +506,22 @@ module megrim_dbf_tb;
      ch_valid    = 1'b0;
      ch_data     = '0;
      win_strobe  = 1'b0;
@@ -152,7 +152,7 @@ index b935f02..d1937fa 100644
    task automatic start_stream(input source_t source, input int idle, input int strobes);
      stream_stop = 1'b0;
      stream_busy = 1'b1;
-@@ -580,6 +616,51 @@ module megrim_dbf_tb;
+@@ -585,6 +621,51 @@ module megrim_dbf_tb;
      return DELAY + 16'(4 * pick);
    endfunction
  
@@ -204,7 +204,7 @@ index b935f02..d1937fa 100644
    task automatic test_apb();
      logic [15:0] address;
      logic [31:0] status;
-@@ -628,10 +709,7 @@ module megrim_dbf_tb;
+@@ -633,10 +714,7 @@ module megrim_dbf_tb;
      // Read-only and unmapped addresses
      expect_write(ID, 32'h0, 4'hF, 1'b1);
      expect_read(ID, ID_VALUE, 1'b0);
@@ -216,7 +216,7 @@ index b935f02..d1937fa 100644
  
      // Trajectory loaded with byte strobes
      for (int k = 0; k < 4; k++)
-@@ -832,6 +910,54 @@ module megrim_dbf_tb;
+@@ -841,6 +919,54 @@ module megrim_dbf_tb;
      expect_read(DELAY + 16'h8, shadow[int'(DELAY[5:2]) + 2], 1'b0);
    endtask
  
@@ -271,7 +271,7 @@ index b935f02..d1937fa 100644
    task automatic test_resets();
      logic [31:0] data;
      logic        error;
-@@ -968,6 +1094,17 @@ module megrim_dbf_tb;
+@@ -977,6 +1103,19 @@ module megrim_dbf_tb;
               refused_near, taken_near);
      check_registers();
  
@@ -279,8 +279,10 @@ index b935f02..d1937fa 100644
 +    for (int lag = 0; lag < 8; lag++)
 +      for (int step = 0; step < 3; step++)
 +        write_across_both_resets(lag, 2.0 + 7.0 * step, 32'h70 + 3 * lag + step);
-+    if (refused_overlap == 0 || taken_overlap == 0)
-+      fail($sformatf("writes after presetn with rst_n later: %0d refused, %0d taken",
++    // The core leaves reset after the third rising pclk edge after rst_n
++    // rises, so each of these writes is judged while it is in reset.
++    if (taken_overlap > 0)
++      fail($sformatf("writes after presetn with rst_n later: %0d refused, %0d taken, expected none taken",
 +                     refused_overlap, taken_overlap));
 +    $display("writes after presetn with rst_n later: %0d refused, %0d taken",
 +             refused_overlap, taken_overlap);
@@ -289,7 +291,7 @@ index b935f02..d1937fa 100644
      // APB side keeps working
      expect_write(DELAY + 16'h8, 32'h0000_005A, 4'hF, 1'b0);
      check_registers();
-@@ -1053,8 +1190,7 @@ module megrim_dbf_tb;
+@@ -1387,8 +1526,7 @@ module megrim_dbf_tb;
  
      // Read-only and unmapped addresses
      expect_write(ID, 32'h0, 4'hF, 1'b1);
@@ -299,7 +301,7 @@ index b935f02..d1937fa 100644
      for (int a = int'(MONITOR); a < 'h200; a += 12)
        expect_read(16'(a), 32'h0, 1'b0);
      for (int i = 0; i < UNMAPPED_COUNT; i++) begin
-@@ -1079,6 +1215,466 @@ module megrim_dbf_tb;
+@@ -1413,6 +1551,466 @@ module megrim_dbf_tb;
      check_trajectory();
    endtask
  
@@ -766,12 +768,12 @@ index b935f02..d1937fa 100644
    // ========================================================================
    // Sequence
    // ========================================================================
-@@ -1111,6 +1707,7 @@ module megrim_dbf_tb;
-       "enable":     test_enable();
-       "unaligned":  test_unaligned();
-       "saturation": test_saturation();
-+      "monitor":    test_monitor();
-       default:      test_case(test_name);
+@@ -1446,6 +2044,7 @@ module megrim_dbf_tb;
+       "enable":       test_enable();
+       "unaligned":    test_unaligned();
+       "saturation":   test_saturation();
++      "monitor":      test_monitor();
+       default:        test_case(test_name);
      endcase
  
 diff --git a/design.json b/design.json

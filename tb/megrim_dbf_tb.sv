@@ -1010,10 +1010,11 @@ module megrim_dbf_tb;
   localparam logic [15:0] PULSE_ADDRESS [PULSE_TARGETS] = '{SEG_LEN, CTRL, DELAY + 16'h14};
   localparam logic [31:0] PULSE_VALUE   [PULSE_TARGETS] = '{32'h0000_00EF, 32'h0000_0001, 32'h0000_00A5};
 
+  // pclk cycles from the end of a pulse to the next access
   localparam int PULSE_RECOVERY = 12;
 
-  // Writes a register with all strobes and pulses rst_n low for width_ns,
-  // falling fall_ns after the rising pclk edge that ends the setup phase
+  // Writes with all strobes and pulses rst_n low for width_ns, falling
+  // fall_ns after the rising pclk edge that ends the setup phase
   task automatic write_with_pulse(input  logic [15:0] address,
                                   input  logic [31:0] value,
                                   input  realtime     fall_ns,
@@ -1062,37 +1063,73 @@ module megrim_dbf_tb;
     for (int target = 0; target < PULSE_TARGETS; target++) begin
       for (int step = 1; step <= 32; step++) begin
         fall = 0.25 * step;
-        what = $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns after the setup edge",
+        what = $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns into the access",
                          PULSE_VALUE[target], fall);
         write_with_pulse(PULSE_ADDRESS[target], PULSE_VALUE[target], fall, 1.0, error, completed);
         if (!completed)
-          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge was dropped",
+          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns into the access was dropped",
                          PULSE_ADDRESS[target], fall));
         else if (!error)
-          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge ended without pslverr",
+          fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns into the access ended without pslverr",
                          PULSE_ADDRESS[target], fall));
         expect_cleared(PULSE_ADDRESS[target], what);
       end
     end
   endtask
 
+  // Old and new value of a trajectory word written across a pulse. The
+  // other half of its SRAM word is checked too, since the write is masked.
+  int refused_in_effect = 0;
+
+  task automatic expect_trajectory(input logic [15:0] address,
+                                   input logic [31:0] previous,
+                                   input logic [31:0] value,
+                                   input bit          must_keep,
+                                   input bit          must_take,
+                                   input string       what);
+    logic [15:0] other;
+    logic [31:0] data;
+    logic        error;
+
+    other = address ^ 16'h4;
+    pclk_cycles(PULSE_RECOVERY);
+    apb.read(address, data, error);
+    check_apb_alive();
+    if (error)
+      fail($sformatf("read at 0x%04h %s ended with pslverr", address, what));
+    else if (data !== previous && data !== value)
+      fail($sformatf("0x%04h reads 0x%08h %s, expected 0x%08h or 0x%08h", address, data, what, previous, value));
+    else if (must_keep && data !== previous)
+      fail($sformatf("0x%04h reads the new value 0x%08h %s", address, data, what));
+    else if (must_take && data !== value)
+      fail($sformatf("0x%04h reads the old value 0x%08h %s", address, data, what));
+    if (!error && data === value && !must_take)
+      refused_in_effect++;
+    trajectory_shadow[int'(address)] = data;
+    expect_read(other, trajectory_shadow[int'(other)], 1'b0);
+  endtask
+
   // Pulses of 0.01 to 5 clk periods falling anywhere in the access. Only a
   // pulse that falls before the first rising pclk edge after the setup edge
   // must end the write with pslverr, since a later one may find the write
-  // already done in the core.
+  // already done in the core. A register write is then cleared by the
+  // reset, while a trajectory write keeps its effect.
   task automatic random_pulses(input int count);
     logic [31:0] data;
     logic        error;
     logic        completed;
     logic [15:0] address;
+    logic [31:0] previous;
     logic [31:0] value;
     realtime     setup_edge;
     realtime     span;
     realtime     fall;
     realtime     width;
+    bit          memory;
     int          early;
     int          refused;
     int          taken;
+    string       what;
 
     // Length of an undisturbed write, from the setup edge to its end
     extend_watchdog(20_000.0);
@@ -1113,20 +1150,39 @@ module megrim_dbf_tb;
     if (!completed || error)
       fail("undisturbed SEG_LEN write before the pulses failed");
 
-    early   = 0;
-    refused = 0;
-    taken   = 0;
+    early             = 0;
+    refused           = 0;
+    taken             = 0;
+    refused_in_effect = 0;
     for (int i = 0; i < count; i++) begin
-      address = (i % 3 == 0) ? SEG_LEN : (i % 3 == 1) ? CTRL : DELAY + 16'(4 * ((i / 3) % CHANNELS));
-      value   = (random_word() & field_mask(address)) | 32'h1;
-      fall    = span * real'(random_word() % 10000) / 10000.0;
-      width   = clk_period * (0.01 + 4.99 * real'(random_word() % 10000) / 10000.0);
+      memory = (i % 4 == 3);
+      case (i % 4)
+        0:       address = SEG_LEN;
+        1:       address = CTRL;
+        2:       address = DELAY + 16'(4 * ((i / 4) % CHANNELS));
+        default: address = entry_address(int'(random_word() % 4), int'(random_word() % 128),
+                                         int'(random_word() % CHANNELS));
+      endcase
+
+      // Known contents around a trajectory word
+      if (memory) begin
+        previous = random_word();
+        expect_write(address, previous, 4'hF, 1'b0);
+        expect_write(address ^ 16'h4, random_word(), 4'hF, 1'b0);
+        value = random_word();
+      end else begin
+        value = (random_word() & field_mask(address)) | 32'h1;
+      end
+
+      fall  = span * real'(random_word() % 10000) / 10000.0;
+      width = clk_period * (0.01 + 4.99 * real'(random_word() % 10000) / 10000.0);
+      what  = $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns into the access for %0.2f ns",
+                        value, fall, width);
       write_with_pulse(address, value, fall, width, error, completed);
       if (!completed)
-        fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns after the setup edge was dropped",
-                       address, fall));
+        fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns into the access was dropped", address, fall));
       else if (fall < pclk_period && !error)
-        fail($sformatf("write at 0x%04h with rst_n falling %0.2f ns after the setup edge, before the next pclk edge, ended without pslverr",
+        fail($sformatf("write at 0x%04h with rst_n pulsed %0.2f ns into the access ended without pslverr",
                        address, fall));
       if (fall < pclk_period)
         early++;
@@ -1134,12 +1190,16 @@ module megrim_dbf_tb;
         refused++;
       else
         taken++;
-      expect_cleared(address, $sformatf("after a write of 0x%08h with rst_n pulsed %0.2f ns after the setup edge for %0.2f ns",
-                                        value, fall, width));
+
+      if (memory)
+        expect_trajectory(address, previous, value, fall < pclk_period, completed && !error, what);
+      else
+        expect_cleared(address, what);
     end
 
-    $display("rst_n pulses in a %0.1f ns access: %0d before the first pclk edge, %0d later and refused, %0d later and completed",
+    $display("rst_n pulses in a %0.1f ns access: %0d before the first pclk edge, %0d refused and %0d completed later",
              span, early, refused, taken);
+    $display("trajectory writes refused after taking effect: %0d of %0d", refused_in_effect, count / 4);
     if (early == 0 || refused + taken == 0)
       fail("the pulses did not fall both before and after the first pclk edge of the access");
   endtask
@@ -1170,6 +1230,7 @@ module megrim_dbf_tb;
     fork
       apb.transfer(1'b1, DELAY + 16'h18, value, 4'hF, data, error, completed, 1'b1);
       begin
+        // Write waiting in its access phase
         pclk_cycles(4);
         @(posedge pclk);
         #(phase);
@@ -1242,6 +1303,7 @@ module megrim_dbf_tb;
     expect_read(STATUS, 32'h0, 1'b0);
   endtask
 
+  // Each pclk period of the list in turn, back to the rated one after
   task automatic pulses_at_ratios();
     for (int i = 0; i < PULSE_RATIOS; i++) begin
       pclk_period = PULSE_PCLK_NS[i];
