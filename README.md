@@ -70,11 +70,14 @@ simulation and the scan shift simulation through all nine chains pass on
 both revisions (c1, f4); the clock report fails its own targets on both
 (`clk` spread 0.771 ns on the base's tree and 0.870 ns on the flight's
 against 0.30 ns, and on the flight latest insertion 4.135 ns against
-4.0 ns; runs t1 and f4). The RTL passes its testbench (twelve runs and a
-clock-gate bench, 100% of lines and 99.8% of branches, 29 of 30 and 20 of
-20 mutants caught), and so does the flight's bench with the monitor and
-the reset-overlap runs (100% of lines, 99.8% of branches, 29 of 30
-mutants).
+4.0 ns; runs t1 and f4). The RTL after the reset change (run r1) passes
+its testbench (twelve runs, among them the reset-pulse test at four clock
+ratios, and a clock-gate bench; 100% of lines and 99.8% of branches;
+29 of 30 and 20 of 20 mutants caught), and so does the flight's bench
+with the monitor and the reset-overlap runs (100% of lines, 99.8% of
+branches). The surviving mutant, band 1's trajectory read enable stuck at
+1, turns a trajectory write into a write-through that no port can show
+(runs/r1_reset_crossings.rst, section 3).
 
 * Run p13 (runs/p13_corner_rc.rst) rebuilt the block from synthesis with
   each class of p12's misses fixed at its cause and ended SIGNOFF PASS;
