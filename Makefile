@@ -32,7 +32,7 @@ SIGNOFF_CONFIG     := signoff/megrim_dbf.toml
 REVISION_NETLIST   :=
 REVISION_FLOORPLAN :=
 REVISION_ROUTE     :=
-REVISION_ECO       :=
+REVISION_ECO       := flow/flight/eco_chains.tcl
 endif
 
 # The base's database that the flight revision keeps the floorplan of
@@ -80,9 +80,9 @@ PLACE_HASH     := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_TCL),Design|Placem
 CTS_HASH       := $(call stage_hash,$(PLACE_HASH),$(CTS_TCL),Design|Clock tree)
 ROUTE_HASH     := $(call stage_hash,$(CTS_HASH),$(ROUTE_TCL) $(REVISION_ROUTE),Design|Routing and finishing,$(REVISION_ROUTE_CONFIG))
 ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/eco_placement.tcl flow/repair_targets.tcl,Design|Routing and finishing)
-# The flight's fourth and fifth ECO rounds (flow/flight/eco_chains.tcl, then
-# flow/eco.tcl once more) come after the three shared ones; the base's
-# final stage follows its third round
+# The fourth and fifth ECO rounds (flow/flight/eco_chains.tcl, then
+# flow/eco.tcl once more) come after the three shared ones, on both
+# revisions
 CHAINS_HASH    := $(if $(REVISION_ECO),$(call stage_hash,$(ECO_HASH),$(REVISION_ECO),Design|Routing and finishing))
 LAST_ECO_STAMP := $(if $(REVISION_ECO),chains.$(CHAINS_HASH),eco.$(ECO_HASH))
 LAST_ECO_DB    := $(if $(REVISION_ECO),5_4_eco_5,5_4_eco_3)
@@ -153,8 +153,10 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	ECO_ROUND=3 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3
 	touch $@
 
-# The flight's rebuffer chains on failing paths, removed on the third
-# round's routes, and a fifth round of the shared repair on the new routes
+# Rebuffer chains on failing paths, removed on the third round's routes,
+# and a fifth round of the shared repair on the new routes. The flight
+# needed them first (run f3); the base's repairs string such chains too
+# (run c5).
 $(STAMPS)/chains.$(CHAINS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	$(call restart,chains final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/$(REVISION_ECO) RUN_LOG_NAME_STEM=5_4_eco_4
