@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. c5_reset_rebuild.rst : both revisions rebuilt with the reset change
+.. ==========================================================================
+
+===================================================
+c5 and f8 Both revisions rebuilt with the reset RTL
+===================================================
+
+1 Runs
+======
+
+The RTL change of run r1 changes the netlist of both revisions, so both
+were laid out again from synthesis, side by side at 8 (base, run c5) and
+7 threads (flight, run f8), with ``make final``. The flight ran in a
+clone of the repository holding the same files as commit 6db5e4c for
+every stage input (its sources are made from ``HEAD`` by
+``make flight-src``, and the bench was still changing in the main work
+tree). Two flow changes went in with the rebuild, both aimed at the base's
+route-stage congestion of run c4 (runs/t5_channel_room.rst, section 8):
+
+* partial blockages (``-max_density 50``) on the west 160 um of delay-line
+  channels 0 and 1 during global placement (flow/keepout_release.tcl,
+  removed again in flow/global_place.tcl), so that the placer leaves
+  room at the mouths where the channel bus enters;
+* the trunk's room rule at 0.62 in place of 0.80 (trial H of run t5).
+
+The build folder started empty, since the machine had been replaced.
+
+2 Channel mouths
+================
+
+runs/t5_channel_cells.tcl gives the share of the row area that cells fill
+in the 40 um bins of channel 0 from the west edge:
+
+=====================  =========  =========  ==========
+Database               0-40 um    40-80 um   80-200 um
+=====================  =========  =========  ==========
+c5, global placement   0.402      0.387      0.31-0.44
+c5, placement          0.384      0.350      0.39-0.44
+c5, tree stage         0.686      0.551      0.54-0.69
+c4, tree stage         0.93 to 1.00 over the mouth
+=====================  =========  =========  ==========
+
+3 Tree stage
+============
+
+=====================================  ===============  ===============
+Figure                                 Base (c5)        Flight (f8)
+=====================================  ===============  ===============
+Trunk buffers, taps                    853, 501         912, 524
+Trunk cells moved by the room rule     276              424
+Balance cells moved by the room rule   310              277
+Hold buffers after the tree            874              826
+``clk`` spread, latest arrival         0.156, 3.554 ns  0.184, 3.652 ns
+``pclk`` spread                        0.280 ns         0.218 ns
+scripts/clock_report.tcl               pass             pass
+=====================================  ===============  ===============
+
+4 Route stage
+=============
+
+The first global route had no overflow on either revision (base: Metal2
+44.29%, Metal3 46.69%; flight: 39.93% and 42.96%). The base's repair on
+the global routes started at -2.303 ns on 520 endpoints and ended at
+-0.598 ns on 31 (162 buffers removed, 506 inserted), with 129 hold
+buffers. The flight's ended at -0.415 ns on 8 and its second repair at
+0.000 ns. The legalization after the repair moved no cell across a macro,
+and the incremental global route after it passed on both, in 23 s on the
+base, where c4's had stopped on GRT-0232 with 122 tracks over capacity.
+
+The base's setup misses at the route stage came from runs of rebuffer
+cells that the repairs string on the lanes' weight paths: on the tree
+stage's database 11 runs of 3 to 47 cells (the worst path, lane 1's
+``weight.first_product[1]`` to ``weight.out_im[0]``, passed 46 of them,
+-1.651 ns on the placement estimate), and after the route stage's repair
+17 runs of 3 to 34. In a copy at 4 threads, removing the 9 runs on paths
+under 0.05 ns (198 cells) took the placement estimate from -1.651 to
+-0.681 ns and the global-route estimate to -1.21 ns. The three shared ECO
+rounds size cells only, so the base now runs the flight's chain round and
+a fifth shared round too (commit e885430).

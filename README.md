@@ -169,11 +169,18 @@ generator, not a check.
   route (f2, section 8). Its antenna repair may also hang diodes on a net
   that carries some already (eight on one net in f2). Both are unchanged
   at this commit, since the ECO stage is shared with the base.
-* The channel mouths of the delay-line array are full in the base (cell
-  density 0.97 to 0.98 within 85 um of the west edge), so repair and ECO
-  cells there are placed far from their nets; the base passes sign-off
-  with it. The flight's placement leaves room there from run f3 on
-  (runs/f3_window_control.rst, section 3).
+* Global placement keeps the west 160 um of delay-line channels 0 and 1
+  half empty (flow/keepout_release.tcl), so that the tree stage's cells
+  and the route stage's repairs find rows there. The mouth bins of c5
+  fill 0.35 to 0.41 of their rows after placement and 0.55 to 0.69 after
+  the tree stage, against 0.93 to 1.00 on c4's tree stage
+  (runs/c5_reset_rebuild.rst, section 2).
+* The repairs after the tree and on the global routes string runs of up
+  to 47 rebuffer cells, each driving only the next, on the lanes' weight
+  paths. On the base of run c5 they left -0.598 ns at the route stage and
+  -0.530 ns after the first ECO round. The chain round that removes them
+  (flow/flight/eco_chains.tcl) now runs on both revisions, but had not
+  run on c5 at this commit (runs/c5_reset_rebuild.rst).
 * The flight's global routes of f3 read -0.781 ns on 36 endpoints after
   the flow's repair (lanes 0 and 1's weight), and the repair strung up to
   46 rebuffer cells in a row on some of those paths
@@ -272,14 +279,18 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/megrim_dbf.toml --only lock,design,bench`,
 the mutants, the coverage (from RTL freeze on), the model self-check, the
-four-state check, the flow through global placement (legalized without
+four-state check, the check that no register with an asynchronous reset
+drives a trajectory macro (scripts/traj_reset_check.py, both revisions),
+the flow through global placement (legalized without
 repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's global placement, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit ecd7407 with an empty HOME, passed
-in 16 minutes 55 seconds at a lower priority, beside the flight's
-release run. Other targets:
+`.ci/run` on a clean clone of commit e885430 with an empty HOME, passed
+in 93 minutes 28 seconds at the lowest priority, beside both revisions'
+layout runs, which held all 15 cores (the flight's bench alone took 57
+minutes there). Its previous run, on commit ecd7407 beside one release
+run, took 16 minutes 55 seconds. Other targets:
 
 | Target | Action |
 |---|---|
