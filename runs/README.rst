@@ -350,6 +350,33 @@ give.
      - 0 router violations
      - -
      - t5_channel_room.rst
+   * - r1
+     - RTL change for the reset crossings (commit a142709): the core held in reset towards the bridge until the bridge records the reset; trajectory macro pins only from registers without an asynchronous reset; models at their corners' scaled parasitics. The bench's resets run failed with 1,206 errors on the old RTL and passes; scripts/traj_reset_check.py failed with 88 registers and passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r1_reset_crossings.rst
+   * - c5
+     - the base from synthesis with the new RTL and room at the channel mouths (``make final`` at 6db5e4c, 8 threads): tree stage clk spread 0.156 ns, latest 3.554 ns, clock report passes; global routes without overflow before and after the repair; repair on the global routes -2.303 to -0.598 ns on 31 endpoints (rebuffer chains); detailed route clean, 6,754,470 um; ECO rounds -0.499 ns and hold -0.210 ns on the extracted routes, -0.530 ns and -0.014 ns after the first
+     - -0.530 (ECO round 1)
+     - -5.63
+     - -0.014
+     - 0
+     - 0 router violations
+     - -
+     - c5_reset_rebuild.rst
+   * - f8
+     - the flight from synthesis with the new RTL, beside c5 (7 threads): tree stage clk spread 0.184 ns, latest 3.652 ns, clock report passes; repair on the global routes -0.415 ns, second repair 0.000 ns; detailed route running at the landing of this record
+     - 0.000 (global routes, after the second repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - c5_reset_rebuild.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
