@@ -78,3 +78,24 @@ under 0.05 ns (198 cells) took the placement estimate from -1.651 to
 -0.681 ns and the global-route estimate to -1.21 ns. The three shared ECO
 rounds size cells only, so the base now runs the flight's chain round and
 a fifth shared round too (commit e885430).
+
+5 Detailed route and ECO rounds, base
+=====================================
+
+The base's detailed route ended clean after four optimization iterations
+(6,754,470 um). Its three shared ECO rounds read, on the extracted routes
+with each corner's scale:
+
+=========================  ===============  ================  ==========
+Round                      Setup WNS, TNS   Hold WNS          Slew pins
+=========================  ===============  ================  ==========
+1, routed                  -0.499, -5.39    -0.210            376
+1, after its repair        -0.530, -5.63    -0.014            387
+2, after its repair        -0.466, -4.44    +0.011            389
+3, routed                  -0.466, -4.44    +0.011            74
+=========================  ===============  ================  ==========
+
+Sizing alone does not reach the misses, which run through the rebuffer
+chains of section 4. The chain round and a fifth round (commit e885430)
+had not run on c5 when this record was written: c5 was started before
+that commit, with the three rounds only.
