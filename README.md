@@ -13,14 +13,28 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: the block is not signed off.** By the block specification's
 definition it is signed off only when one `make signoff` gives SIGNOFF
 PASS at every level and the project's own scripts pass, and no layout has
-done both yet. The RTL changed after release 1.1 (doc/spec.rst,
-section 11): the core stays in reset towards the APB bridge until the
-bridge has recorded the reset, and the trajectory macro pins come only
-from registers without an asynchronous reset. Both revisions are being
-laid out again from synthesis with it (runs c5 and f8, runs/README.rst);
-signoff/pending lists each open miss with its figure. Release 1.1 passed
-sign-off on both revisions but failed the project's own clock report, so
-it is not signed off by that definition either.
+done both yet. signoff/pending lists each open miss of the latest commit
+with its figure.
+
+The RTL changed after release 1.1 (doc/spec.rst, section 11; run r1): the
+core stays in reset towards the APB bridge until the bridge has recorded
+the reset, and the trajectory macro pins come only from registers without
+an asynchronous reset. Both revisions were laid out again from synthesis
+with it (runs/c5_reset_rebuild.rst). Room kept at the delay-line
+channels' west mouths during placement took the base through its route
+stage, which c4 could not pass: the global routes had no overflow before
+or after the repair. The tree stage meets the project's own clock targets
+on both (base `clk` spread 0.156 ns, latest arrival 3.554 ns; flight
+0.184 ns and 3.652 ns; limits 0.30 ns and 4.0 ns). The base's detailed
+route is clean, but its three ECO rounds left setup at -0.466 ns on the
+lanes' weight paths, through runs of rebuffer cells that the repairs
+string and that sizing cannot remove. The flow now runs the flight's
+chain round and a fifth round on the base too; c5 had not run them. The
+flight's run f8 reached 0.000 ns at its route stage and was in detailed
+route at this commit.
+
+Release 1.1 passed sign-off on both revisions but failed the project's
+own clock report, so it is not signed off by that definition either.
 
 Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
