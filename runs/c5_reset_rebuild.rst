@@ -93,9 +93,46 @@ Round                      Setup WNS, TNS   Hold WNS          Slew pins
 1, after its repair        -0.530, -5.63    -0.014            387
 2, after its repair        -0.466, -4.44    +0.011            389
 3, routed                  -0.466, -4.44    +0.011            74
+3, after its repair        -0.497, -4.94    +0.020            73
 =========================  ===============  ================  ==========
 
 Sizing alone does not reach the misses, which run through the rebuffer
 chains of section 4. The chain round and a fifth round (commit e885430)
-had not run on c5 when this record was written: c5 was started before
-that commit, with the three rounds only.
+had not run on c5: c5 was started before that commit, with the three
+rounds only, and went on to its final stage (``6_final.odb`` at 04:12).
+
+.. image:: c5_layout.png
+
+The figure shows c5's final database, drawn by scripts/layout_dump.tcl
+and scripts/layout_picture.py: lanes in blue, green, gold and purple,
+adder tree and synthesis bank in red, control in grey, macros in slate,
+the keep-out in pink.
+
+6 Flight
+========
+
+Run f8's detailed route was still in its optimization iterations when
+this record was written (61,276 violations after the first pass, 28,127
+after the second iteration), and it has no ECO or sign-off result.
+
+7 Outcome and next steps
+========================
+
+Room at the channel mouths from placement on, with the room rule at
+0.62, took the base through its route stage, so c4's congestion has a
+fix. The base is not signed off: sizing does not close the rebuffer
+chains. What is left, in order:
+
+* run the chain round and the fifth round on c5's ECO stage (the flow as
+  committed), then the final stage and ``make signoff``;
+* the flight's ECO stage, final stage and ``make signoff REVISION=flight``
+  after the base's final database exists;
+* keep the repairs after the tree and on the global routes from stringing
+  the chains (for example the flight's second repair on the global routes
+  without new buffers, or the chain removal before the route stage's
+  repair), judged at the global route.
+
+Not run on c5: ``make signoff`` and the project's own scripts on the
+final database (the committed flow adds two ECO rounds before the final
+stage, so c5's final database is not the flow's).
+
