@@ -360,10 +360,10 @@ give.
      - -
      - r1_reset_crossings.rst
    * - c5
-     - the base from synthesis with the new RTL and room at the channel mouths (``make final`` at 6db5e4c, 8 threads): tree stage clk spread 0.156 ns, latest 3.554 ns, clock report passes; global routes without overflow before and after the repair; repair on the global routes -2.303 to -0.598 ns on 31 endpoints (rebuffer chains); detailed route clean, 6,754,470 um; ECO rounds -0.499 ns and hold -0.210 ns on the extracted routes, -0.530 ns and -0.014 ns after the first
-     - -0.530 (ECO round 1)
-     - -5.63
-     - -0.014
+     - the base from synthesis with the new RTL and room at the channel mouths (``make final`` at 6db5e4c, 8 threads): tree stage clk spread 0.156 ns, latest 3.554 ns, clock report passes; global routes without overflow before and after the repair; repair on the global routes -2.303 to -0.598 ns on 31 endpoints (rebuffer chains); detailed route clean, 6,754,470 um; ECO rounds -0.499 ns and hold -0.210 ns on the extracted routes, -0.466 ns and +0.011 ns after the second, -0.497 ns and +0.020 ns after the third's repair (rebuffer chains on the lanes' weight paths); final stage run, no sign-off
+     - -0.466 (ECO round 2)
+     - -4.44
+     - +0.020
      - 0
      - 0 router violations
      - -
