@@ -369,12 +369,12 @@ give.
      - -
      - c5_reset_rebuild.rst
    * - f8
-     - the flight from synthesis with the new RTL, beside c5 (7 threads): tree stage clk spread 0.184 ns, latest 3.652 ns, clock report passes; repair on the global routes -0.415 ns, second repair 0.000 ns; detailed route running at the landing of this record
-     - 0.000 (global routes, after the second repair)
-     - -
-     - -
+     - the flight from synthesis with the new RTL, beside c5 (7 threads): tree stage clk spread 0.184 ns, latest 3.652 ns, clock report passes; repair on the global routes -0.415 ns, second repair 0.000 ns; detailed route clean, 7,102,177 um; first ECO round from -0.336 ns and hold -0.080 ns on the extracted routes, running at the landing of this record
+     - -0.336 (extracted routes, before the ECO rounds)
+     - -3.80
+     - -0.080
      - 0
-     - -
+     - 0 router violations
      - -
      - c5_reset_rebuild.rst
 

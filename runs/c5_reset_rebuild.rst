@@ -111,9 +111,10 @@ the keep-out in pink.
 6 Flight
 ========
 
-Run f8's detailed route was still in its optimization iterations when
-this record was written (61,276 violations after the first pass, 28,127
-after the second iteration), and it has no ECO or sign-off result.
+Run f8's detailed route ended clean (7,102,177 um of wire). Its first ECO
+round read setup -0.336 ns (TNS -3.80 ns) and hold -0.080 ns on the
+extracted routes, and was running when this record was written; f8 has no
+sign-off result.
 
 7 Outcome and next steps
 ========================

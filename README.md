@@ -30,8 +30,9 @@ route is clean, but its three ECO rounds left setup at -0.466 ns on the
 lanes' weight paths, through runs of rebuffer cells that the repairs
 string and that sizing cannot remove. The flow now runs the flight's
 chain round and a fifth round on the base too; c5 had not run them. The
-flight's run f8 reached 0.000 ns at its route stage and was in detailed
-route at this commit.
+flight's run f8 reached 0.000 ns at its route stage, routed clean and
+read -0.336 ns and hold -0.080 ns on its extracted routes; its ECO rounds
+were running at this commit.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
 own clock report, so it is not signed off by that definition either.
