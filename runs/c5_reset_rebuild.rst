@@ -133,7 +133,11 @@ chains. What is left, in order:
   without new buffers, or the chain removal before the route stage's
   repair), judged at the global route.
 
-Not run on c5: ``make signoff`` and the project's own scripts on the
-final database (the committed flow adds two ECO rounds before the final
+Sign-off's slack and clock checks on c5's final database
+(runs/c5_slack_clocks.txt): setup -0.497 ns in the functional mode at the
+slow corner, 24 of 29,420 endpoints, 4.941 ns in all, worst from lane 1's
+``weight.first_product[1]`` to ``weight.out_im[9]``; hold +0.021 ns;
+clocks 16 of 16 items pass. Not run on c5: the rest of the sign-off and
+the project's own scripts on the final database (the committed flow adds two ECO rounds before the final
 stage, so c5's final database is not the flow's).
 

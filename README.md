@@ -26,8 +26,9 @@ stage, which c4 could not pass: the global routes had no overflow before
 or after the repair. The tree stage meets the project's own clock targets
 on both (base `clk` spread 0.156 ns, latest arrival 3.554 ns; flight
 0.184 ns and 3.652 ns; limits 0.30 ns and 4.0 ns). The base's detailed
-route is clean, but its three ECO rounds left setup at -0.466 ns on the
-lanes' weight paths, through runs of rebuffer cells that the repairs
+route is clean, but after its three ECO rounds sign-off's slack check
+reads -0.497 ns on 24 endpoints of the lanes' weight paths (hold
++0.021 ns; its clock checks pass; runs/c5_slack_clocks.txt), through runs of rebuffer cells that the repairs
 string and that sizing cannot remove. The flow now runs the flight's
 chain round and a fifth round on the base too; c5 had not run them. The
 flight's run f8 reached 0.000 ns at its route stage, routed clean and
