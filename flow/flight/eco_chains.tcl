@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_chains.tcl : fourth flight ECO round, rebuffer runs and weak buffers
+# eco_chains.tcl : fourth ECO round, rebuffer runs, weak buffers and weak drivers
 # ==========================================================================
 
 # The repair on the flight's global routes strung runs of up to 46
@@ -97,6 +97,37 @@ proc weak_buffers {delay} {
     return [dict keys $found]
 }
 
+# Logic cells of drive 1 or 2 whose stage takes over $delay ns with an
+# output transition over $slew ns on a failing setup path, by output pin. Run c5's last
+# three rounds left lane 1's weight result and lane 0's band sample 0.3
+# to 0.5 ns short, each through such a gate driving a wire of 0.4 to
+# 1.5 mm (a21oi_2 into 0.14 pF at 0.74 ns, xnor2_1 into 0.07 pF at
+# 0.80 ns), which the kit offers no stronger size of, and which sizing in
+# the shared rounds therefore leaves as it is.
+proc weak_drivers {delay slew} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set cell   [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[regexp {^sg13g2_.*_[12]$} $master]
+                    && ![regexp {^sg13g2_(buf|s?df|dl|s?lgcp)} $master]
+                    && $arrival - $previous > $delay
+                    && [get_property $pin slew_max] > $slew} {
+                    dict set found [get_full_name $pin] 1
+                }
+            }
+            set previous $arrival
+        }
+    }
+    return [dict keys $found]
+}
+
 worst "routed"
 set ::chain_nets {}
 set runs [chain_runs 3 0.05]
@@ -111,8 +142,12 @@ puts "eco round 4: [llength $runs] runs of rebuffer cells, [llength $names] cell
 # routes their nets again.
 set weak [weak_buffers 0.4]
 puts "eco round 4: [llength $weak] buffers of drive 1 or 2 over 0.4 ns on failing paths"
-# With neither, the third round's database and parasitics go on
-if {[llength $names] == 0 && [llength $weak] == 0} {
+# A buffer of drive 8 beside each weak logic driver, which takes over the
+# driver's loads and wire
+set drivers [weak_drivers 0.4 0.35]
+puts "eco round 4: [llength $drivers] logic drivers of drive 1 or 2 over 0.4 ns into long wires on failing paths"
+# With none of the three, the third round's database and parasitics go on
+if {[llength $names] == 0 && [llength $weak] == 0 && [llength $drivers] == 0} {
     puts "eco round 4: nothing to remove"
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_4.sdc
@@ -138,24 +173,51 @@ if {[llength $names] > 0} {
     worst "runs removed, merged nets without wire"
 }
 
-# Weak buffers to drive 4, legalized with every other cell locked
-source [file join $::env(PROJECT_DIR) flow eco_placement.tcl]
-set before {}
-foreach name $weak {
-    set inst [$block findInst $name]
-    dict set before $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# The nets on an instance's signal pins, to be routed again
+proc rewire_pins_of {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set ::chain_nets [$net getName] 1
         }
     }
+}
+
+# Weak buffers to drive 4, and the drivers' new buffers, legalized with
+# every other cell locked. Names are the timer's; the database's escape
+# the brackets of the lanes' names.
+source [file join $::env(PROJECT_DIR) flow eco_placement.tcl]
+set units [$block getDbUnitsPerMicron]
+set before {}
+foreach name $weak {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    rewire_pins_of $inst
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
 }
-if {[llength $weak] > 0} {
+set fresh {}
+foreach pin_name $drivers {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set inst  [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin_name]] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_drive -net_name eco_drive_net
+    # The new buffer is the other end of the driver's new net
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $inst} {
+            set buffer [$other getInst]
+            dict set fresh [$buffer getName] [list $x $y]
+            rewire_pins_of $buffer
+        }
+    }
+}
+if {[llength $weak] > 0 || [dict size $fresh] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {![dict exists $before $name] && ![dict exists $fresh $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -173,8 +235,14 @@ if {[llength $weak] > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    dict for {name site} $fresh {
+        lassign [[$block findInst $name] getLocation] new_x new_y
+        puts [format "eco round 4: %s %.1f um from its driver" $name \
+            [expr {(abs($new_x - [lindex $site 0]) + abs($new_y - [lindex $site 1])) / double($units)}]]
+    }
+    puts "eco round 4: [dict size $fresh] driver buffers inserted"
     check_placement -verbose
-    worst "buffers sized, their nets without wire"
+    worst "buffers sized and inserted, their nets without wire"
 }
 
 set rewired 0
