@@ -151,6 +151,11 @@ the multipliers, and the kit has no full-adder cell.
 | `doc/` | specification, interface, floorplan, design review |
 | `runs/` | run table and run records |
 
+`flow/eco/rename_clock_delay_nets.tcl` is outside the flow and CI: it
+renamed the branch-balance nets of run p9's final database, built at
+commit cb21a0e (runs/p9_first_route.rst, section 6). The tree hook names
+those nets apart from commit fecf7ab on, so later layouts do not need it.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
