@@ -146,8 +146,26 @@ puts "eco round 4: [llength $weak] buffers of drive 1 or 2 over 0.4 ns on failin
 # driver's loads and wire
 set drivers [weak_drivers 0.4 0.35]
 puts "eco round 4: [llength $drivers] logic drivers of drive 1 or 2 over 0.4 ns into long wires on failing paths"
-# With none of the three, the third round's database and parasitics go on
-if {[llength $names] == 0 && [llength $weak] == 0 && [llength $drivers] == 0} {
+# Inputs that the functional constraints hold by case analysis
+# (constraints/megrim_dbf_func.sdc, held_ports) are constant to the
+# flow's repairs, which therefore never buffer them. On c5, test_mode
+# reached its 23 gates at the lanes' delay lines and the trajectory
+# macros, 1.6 mm from its pin, straight from the port, with the route
+# stage's 69 antenna diodes on the same net: sign-off's slew check, which
+# ignores the case analysis, read 3.11 ns against the kit's 2.51 ns at
+# all 73 pins of the net. Such a net gets a drive-16 buffer beside its
+# port, which then drives the route alone.
+set held {}
+foreach port_name {test_mode} {
+    set net [[$block findBTerm $port_name] getNet]
+    set loads [expr {[llength [$net getITerms]]}]
+    if {$loads > 1} {
+        lappend held $port_name
+    }
+}
+puts "eco round 4: [llength $held] held inputs driving their nets from the port: $held"
+# With none of these, the third round's database and parasitics go on
+if {[llength $names] == 0 && [llength $weak] == 0 && [llength $drivers] == 0 && [llength $held] == 0} {
     puts "eco round 4: nothing to remove"
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_4.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_4.sdc
@@ -212,6 +230,24 @@ foreach pin_name $drivers {
         }
     }
 }
+foreach port_name $held {
+    set bterm [$block findBTerm $port_name]
+    set net   [$bterm getNet]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set before_net [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $before_net] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_held -net_name eco_held_net
+    # The new buffer is the one cell on the port's net now
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        dict set fresh [$buffer getName] [list $x $y]
+        rewire_pins_of $buffer
+        puts "eco round 4: [$buffer getName] drives the loads of $port_name"
+    }
+}
 if {[llength $weak] > 0 || [dict size $fresh] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -240,7 +276,7 @@ if {[llength $weak] > 0 || [dict size $fresh] > 0} {
         puts [format "eco round 4: %s %.1f um from its driver" $name \
             [expr {(abs($new_x - [lindex $site 0]) + abs($new_y - [lindex $site 1])) / double($units)}]]
     }
-    puts "eco round 4: [dict size $fresh] driver buffers inserted"
+    puts "eco round 4: [dict size $fresh] driver and port buffers inserted"
     check_placement -verbose
     worst "buffers sized and inserted, their nets without wire"
 }
