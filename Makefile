@@ -86,7 +86,11 @@ ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.
 CHAINS_HASH    := $(if $(REVISION_ECO),$(call stage_hash,$(ECO_HASH),$(REVISION_ECO),Design|Routing and finishing))
 LAST_ECO_STAMP := $(if $(REVISION_ECO),chains.$(CHAINS_HASH),eco.$(ECO_HASH))
 LAST_ECO_DB    := $(if $(REVISION_ECO),5_4_eco_5,5_4_eco_3)
-FINAL_HASH     := $(call stage_hash,$(if $(REVISION_ECO),$(CHAINS_HASH),$(ECO_HASH)),,Design|Routing and finishing)
+# Metal patches of the revision's list on the last round's database
+# (flow/drc_patch.tcl), written as 5_4_eco_6
+DRC_PATCHES    := $(if $(filter flight,$(REVISION)),flow/flight/drc_patches.txt,flow/drc_patches_base.txt)
+PATCH_HASH     := $(call stage_hash,$(if $(REVISION_ECO),$(CHAINS_HASH),$(ECO_HASH)),flow/drc_patch.tcl $(DRC_PATCHES),Design|Routing and finishing)
+FINAL_HASH     := $(call stage_hash,$(PATCH_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
 define restart
@@ -98,7 +102,7 @@ endef
 # Stages
 # ==========================================================================
 
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan place cts route eco patch final
 
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -106,37 +110,38 @@ place:     $(STAMPS)/place.$(PLACE_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
+patch:     $(STAMPS)/patch.$(PATCH_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 
 $(STAMPS)/netlist.$(NETLIST_HASH):
-	$(call restart,netlist synth floorplan gplace place cts route eco chains final)
+	$(call restart,netlist synth floorplan gplace place cts route eco chains patch final)
 	$(if $(filter flight,$(REVISION)),$(MAKE) --no-print-directory flight-src)
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(STAMPS)/netlist.$(NETLIST_HASH)
-	$(call restart,synth floorplan gplace place cts route eco chains final)
+	$(call restart,synth floorplan gplace place cts route eco chains patch final)
 	cp constraints/megrim_dbf_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	$(call restart,floorplan gplace place cts route eco chains final)
+	$(call restart,floorplan gplace place cts route eco chains patch final)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	$(call restart,place cts route eco chains final)
+	$(call restart,place cts route eco chains patch final)
 	$(ORFS) do-place
 	touch $@
 
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
-	$(call restart,cts route eco chains final)
+	$(call restart,cts route eco chains patch final)
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
-	$(call restart,route eco chains final)
+	$(call restart,route eco chains patch final)
 	$(ORFS) do-route
 	touch $@
 
@@ -146,7 +151,7 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 # also sizes for the kit's slew and load limits. The final stage takes
 # the third round's database in place of the route stage's.
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
-	$(call restart,eco chains final)
+	$(call restart,eco chains patch final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
@@ -158,15 +163,21 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # needed them first (run f3); the base's repairs string such chains too
 # (run c5).
 $(STAMPS)/chains.$(CHAINS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
-	$(call restart,chains final)
+	$(call restart,chains patch final)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/$(REVISION_ECO) RUN_LOG_NAME_STEM=5_4_eco_4
 	ECO_ROUND=5 $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_5
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/$(LAST_ECO_STAMP)
+$(STAMPS)/patch.$(PATCH_HASH): | $(STAMPS)/$(LAST_ECO_STAMP)
+	$(call restart,patch final)
+	PATCH_INPUT=$(LAST_ECO_DB) DRC_PATCHES=$(PROJECT)/$(DRC_PATCHES) \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/drc_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_6
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/patch.$(PATCH_HASH)
 	$(call restart,final)
-	cp $(RESULTS)/$(LAST_ECO_DB).odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/$(LAST_ECO_DB).sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco_6.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_6.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	touch $@
 
