@@ -86,10 +86,12 @@ ECO_HASH       := $(call stage_hash,$(ROUTE_HASH),flow/eco_extract.tcl flow/eco.
 CHAINS_HASH    := $(if $(REVISION_ECO),$(call stage_hash,$(ECO_HASH),$(REVISION_ECO),Design|Routing and finishing))
 LAST_ECO_STAMP := $(if $(REVISION_ECO),chains.$(CHAINS_HASH),eco.$(ECO_HASH))
 LAST_ECO_DB    := $(if $(REVISION_ECO),5_4_eco_5,5_4_eco_3)
-# Metal patches of the revision's list on the last round's database
-# (flow/drc_patch.tcl), written as 5_4_eco_6
+# A buffer beside each SRAM input over its slew limit on the fifth
+# round's database (flow/eco_macro_pins.tcl, written as 5_4_eco_6), then
+# the metal patches of the revision's list (flow/drc_patch.tcl, written
+# as 5_4_eco_7)
 DRC_PATCHES    := $(if $(filter flight,$(REVISION)),flow/flight/drc_patches.txt,flow/drc_patches_base.txt)
-PATCH_HASH     := $(call stage_hash,$(if $(REVISION_ECO),$(CHAINS_HASH),$(ECO_HASH)),flow/drc_patch.tcl $(DRC_PATCHES),Design|Routing and finishing)
+PATCH_HASH     := $(call stage_hash,$(if $(REVISION_ECO),$(CHAINS_HASH),$(ECO_HASH)),flow/eco_macro_pins.tcl flow/eco_electrical.tcl flow/drc_patch.tcl $(DRC_PATCHES),Design|Routing and finishing)
 FINAL_HASH     := $(call stage_hash,$(PATCH_HASH),,Design|Routing and finishing)
 
 # Drops the stamps of a stage and of every stage after it
@@ -170,14 +172,15 @@ $(STAMPS)/chains.$(CHAINS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 
 $(STAMPS)/patch.$(PATCH_HASH): | $(STAMPS)/$(LAST_ECO_STAMP)
 	$(call restart,patch final)
-	PATCH_INPUT=$(LAST_ECO_DB) DRC_PATCHES=$(PROJECT)/$(DRC_PATCHES) \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/drc_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_6
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_macro_pins.tcl RUN_LOG_NAME_STEM=5_4_eco_6
+	PATCH_INPUT=5_4_eco_6 PATCH_OUTPUT=5_4_eco_7 DRC_PATCHES=$(PROJECT)/$(DRC_PATCHES) \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/drc_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_7
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/patch.$(PATCH_HASH)
 	$(call restart,final)
-	cp $(RESULTS)/5_4_eco_6.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco_6.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco_7.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_7.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -4,7 +4,7 @@
 
 # Reads the last ECO round's database and adds each patch of the
 # revision's list (DRC_PATCHES) to its net's wire as a rectangle, then
-# writes 5_4_eco_6, which the final stage takes. A patch fills a notch
+# writes PATCH_OUTPUT, which the final stage takes. A patch fills a notch
 # that the router's own checker passes and the kit's deck does not: on
 # run c5 a stack of Via1 and Via2 with Metal2 pads 5 nm apart beside a
 # wire junction left 0.2099 um of Metal2 notch against M2.b's 0.21 um.
@@ -75,5 +75,5 @@ foreach line [split [string trim [read [open $list_file]]] "\n"] {
     puts "drc_patch: $layer_name [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$x2 / double($units)}] [expr {$y2 / double($units)}] on $net_name"
 }
 puts "drc_patch: $count patches"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_6.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_6.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(PATCH_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(PATCH_OUTPUT).sdc
