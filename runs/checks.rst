@@ -97,6 +97,15 @@ off flat as one level.
        (``memory_enable``, ``read_enable``, ``write_enable``,
        ``word_address``, ``write_data``, ``write_mask``), with ``enable``
        gated by ``rst_n``, with an undriven ``A_BM`` and with no macro
+   * - ``flow/drc_patch.tcl``, its guard
+     - each metal patch of a revision's list touches a wire of its net on
+       its layer, so that a list left from another layout stops the
+       stage rather than adding metal beside it
+     - pass on c5's fifth-round database with flow/drc_patches_base.txt
+       (one patch)
+     - fails on the same database with the patch moved to (1190.000,
+       980.000)-(1190.210, 980.500): ``the patch on Metal2 at 1190000
+       980000 touches no wire of g_lane\[4\].u_lane/_06976_``
 
 2 Not yet run
 =============
