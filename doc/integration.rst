@@ -205,29 +205,20 @@ The static IR-drop limit of 2% per rail (block specification, Targets) is
 shared between the levels, since their drops add. The sign-off bar of the
 block is the whole 2% from the crossings to its cells. The grid was planned
 for 1.0% of that, so that the chip grid down to the crossings can have the
-other 1.0%. The latest whole sign-off runs of both revisions measured the
-block's drop with ideal supplies at the crossings and the activity of the
-workload bench (runs/c1_signoff_whole.txt and runs/f4_signoff_whole.txt).
-The figures are given below.
-
-=======  =====  ============  ==============  ==============  ============
-Rail     Limit  Block share,  Base, run c1    Flight, run f4  Left to the
-                planned                                       chip, worse
-=======  =====  ============  ==============  ==============  ============
-``VDD``  2%     1.0%          0.153%          0.137%          1.847%
-``VSS``  2%     1.0%          0.309%          0.284%          1.691%
-=======  =====  ============  ==============  ==============  ============
-
-The chip may therefore take up to 1.847% on ``VDD`` and 1.691% on ``VSS``
-from its supply to the crossings, for either revision.
+other 1.0%. The latest whole sign-off runs measured the block's drop with
+ideal supplies at the crossings and the activity of the workload bench:
+0.546% on the worse rail for the base (run c5) and 0.372% for the flight
+(run f8; runs/c5_signoff_whole.txt and runs/f8_signoff_whole.txt give the
+verdicts, ``ir_drop_pct`` of their sign-off reports the figure). The chip
+may therefore take up to 1.454% from its supply to the crossings, for
+either revision.
 
 5.3 Power
 ---------
 
-The base revision draws 234.4 mW and the flight revision 242.6 mW with
-the activity of the workload bench, glitch power left out (runs c1 and
-f4, ``power_mw`` of their sign-off runs). The clock network takes 80.9 mW
-and 84.0 mW of these. The chip carries two instances.
+The base revision draws 265.7 mW and the flight revision 274.4 mW with
+the activity of the workload bench, glitch power left out (runs c5 and
+f8, ``power_mw`` of their sign-off runs). The chip carries two instances.
 
 6 Monitor keep-out
 ==================
@@ -269,22 +260,24 @@ and ``make views`` cuts it back with ``scripts/abstract_obs.py``.
 Every register is a scan flip-flop. After global placement the flip-flops
 of ``clk`` are cut into eight chains of equal length and those of ``pclk``
 form chain 8, each stitched by location (doc/floorplan.rst, section 8). The
-chains of the base revision in the placement of run p13 (``scan_chains.rpt``
-of that run) are given below.
+chains of the base revision in the layout of run c5 (the scan shift
+simulation of its final database) are given below.
 
 =======  ========  ===================================  ====================
-Chain    Clock     Ports                                Flip-flops, run p13
+Chain    Clock     Ports                                Flip-flops, run c5
 =======  ========  ===================================  ====================
-0        ``clk``   ``scan_in[0]``, ``scan_out[0]``      1,778
-1 to 7   ``clk``   ``scan_in[7:1]``, ``scan_out[7:1]``  1,779 each
-8        ``pclk``  ``scan_in[8]``, ``scan_out[8]``      96
+0 to 7   ``clk``   ``scan_in[7:0]``, ``scan_out[7:0]``  1,773 or 1,774
+                                                        (1,774 in chains 2,
+                                                        5 and 7)
+8        ``pclk``  ``scan_in[8]``, ``scan_out[8]``      99
 =======  ========  ===================================  ====================
 
 The flow stitches the chains again over the flight revision's netlist
 (doc/spec.rst, section 12). Its monitor runs on ``clk`` alone
 (doc/spec.rst, section 12.5), so the monitor's flip-flops lengthen chains
-0 to 7 to 1,881 each. Chain 8 holds 97, one more than the base's for the
-bridge's ``settled`` register (the scan shift simulation of run f4).
+0 to 7 to 1,875 or 1,876 each, and chain 8 holds 100, one more than the
+base's for the bridge's ``settled`` register (the scan shift simulation
+of run f8).
 
 The settings of the test pins are given below.
 
@@ -343,8 +336,8 @@ APB bridge after       takes a waiting transfer at the       judges none until t
                        holds a sample, and ends it with
                        ``apb_pslverr`` if the core was in
                        reset
-Logic cells            92,641 (sign-off's size check)        97,554 (sign-off's size check), 5.3%
-                                                             more
+Logic cells            92,814 (sign-off's size check, c5)    97,459 (sign-off's size check, f8),
+                                                             5.0% more
 Crossings              section 3                             the same, the monitor adds none
 Ports and pins         doc/pins.rst                          identical
 Outline and macros     doc/floorplan.rst, sections 1 and 2   identical
@@ -354,11 +347,11 @@ Lane fences            doc/floorplan.rst, section 4          identical, each cha
                                                              monitor in its lane's fence
                                                              (doc/floorplan.rst, section 10)
 Utilization band       47% to 53%                            50% to 57% (doc/floorplan.rst, section 9)
-Scan chains            section 7 (run p13)                   section 7 (run f4)
+Scan chains            section 7 (run c5)                    section 7 (run f8)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
-Layout                 routed, whole sign-off run c1 ends    routed, whole sign-off run f4 ends
-                       SIGNOFF PASS (section 2.1)            SIGNOFF PASS (section 2.1)
+Layout                 routed, whole sign-off run c5 ends    routed, whole sign-off run f8 fails
+                       SIGNOFF PASS (section 2.1)            DRC on one Metal2 notch
 Views                  ``make views``                        ``make views REVISION=flight``
 =====================  ====================================  ==========================================
 

@@ -360,21 +360,21 @@ give.
      - -
      - r1_reset_crossings.rst
    * - c5
-     - the base from synthesis with the new RTL and room at the channel mouths (``make final`` at 6db5e4c, 8 threads): tree stage clk spread 0.156 ns, latest 3.554 ns, clock report passes; global routes without overflow before and after the repair; repair on the global routes -2.303 to -0.598 ns on 31 endpoints (rebuffer chains); detailed route clean, 6,754,470 um; ECO rounds -0.499 ns and hold -0.210 ns on the extracted routes, -0.466 ns and +0.011 ns after the second, -0.497 ns and +0.020 ns after the third's repair (rebuffer chains on the lanes' weight paths); final stage run, no sign-off
-     - -0.466 (ECO round 2)
-     - -4.44
+     - the base from synthesis with the new RTL and room at the channel mouths: tree stage clk spread 0.156 ns, latest 3.554 ns; global routes without overflow; detailed route clean; three shared ECO rounds -0.497 ns; round 4 with 13 buffers beside weak drivers of long wires and one at ``test_mode``, round 5 +0.007 ns; a buffer at trajectory macro 1's ``A_WEN`` and one Metal2 patch; ``make signoff`` at 141b4c9 SIGNOFF PASS, 29 levels, own scripts pass
+     - +0.011
+     - 0.00
      - +0.020
      - 0
-     - 0 router violations
-     - -
+     - clean
+     - 2.169
      - c5_reset_rebuild.rst
    * - f8
-     - the flight from synthesis with the new RTL, beside c5 (7 threads): tree stage clk spread 0.184 ns, latest 3.652 ns, clock report passes; repair on the global routes -0.415 ns, second repair 0.000 ns; detailed route clean, 7,102,177 um; first ECO round from -0.336 ns and hold -0.080 ns on the extracted routes, running at the landing of this record
-     - -0.336 (extracted routes, before the ECO rounds)
-     - -3.80
-     - -0.080
+     - the flight from synthesis with the new RTL: tree stage clk spread 0.184 ns, latest 3.652 ns; route stage 0.000 ns after its second repair; detailed route clean; ECO rounds to +0.031 ns; ``make signoff REVISION=flight`` at 141b4c9: own scripts pass, 29 levels pass, DRC fails on one M2.b notch
+     - +0.031
+     - 0.00
+     - +0.021
      - 0
-     - 0 router violations
+     - 1 M2.b notch
      - -
      - c5_reset_rebuild.rst
 

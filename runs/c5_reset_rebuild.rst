@@ -96,48 +96,115 @@ Round                      Setup WNS, TNS   Hold WNS          Slew pins
 3, after its repair        -0.497, -4.94    +0.020            73
 =========================  ===============  ================  ==========
 
-Sizing alone does not reach the misses, which run through the rebuffer
-chains of section 4. The chain round and a fifth round (commit e885430)
-had not run on c5: c5 was started before that commit, with the three
-rounds only, and went on to its final stage (``6_final.odb`` at 04:12).
+The misses did not run through rebuffer runs at this stage: the chain
+round found none on a path under 0.05 ns. Each ran through a gate of drive
+1 or 2 that drives a long wire, for which the kit has no larger size: on
+the worst path lane 1's ``weight.out_im[9]`` register sits beside the
+adder tree at x = 323 um, and the a21oi_2 that computes its input at
+x = 1807 um drove 0.14 pF at 0.74 ns to a wire buffer 430 um away, which
+drove 1.05 mm more (0.42 ns); lane 0's band sample ran through an xnor2_1
+into 0.07 pF at 0.80 ns. The placement spreads the lanes' logic over up
+to 1.9 mm (lane 1's weight registers from x = 407 to 2309 um, p10 to p90).
+
+6 ECO rounds 4 and 5 and the last ECO steps, base
+=================================================
+
+Round 4 (flow/flight/eco_chains.tcl, commits aad5629 and 8038a8c) now
+also puts a drive-8 buffer beside each logic gate of drive 1 or 2 whose
+stage takes over 0.4 ns with an output transition over 0.35 ns on a
+failing setup path, and a drive-16 buffer beside the ``test_mode`` pin
+(below), and routes their nets again. Round 5 is the shared repair on the
+new routes.
+
+=========================================  ===============  ==========
+Step                                       Setup WNS, TNS   Hold WNS
+=========================================  ===============  ==========
+4, routed (the third round's database)     -0.497, -4.94    +0.020
+4, 13 driver buffers, placement estimate   -0.019, -0.02    +0.020
+4, after routing and extraction            -0.020, -0.02    +0.020
+5, after its repair                        +0.007, 0.00     +0.020
+=========================================  ===============  ==========
+
+The figures are those of the run with the ``test_mode`` buffer; the run
+before it read the same to the picosecond.
+
+Three whole ``make signoff`` runs followed, each after one fix:
+
+1. Rounds 4 and 5 without the ``test_mode`` buffer: 27 levels passed,
+   among them slack (39 of 39 items, setup +0.007 ns), clocks, LVS, IR
+   drop, power and mutants; the project's own scripts passed. Electrical
+   failed: all 73 pins of the ``test_mode`` net at 3.11 ns against the
+   kit's 2.51 ns, in both modes. The functional constraints hold
+   ``test_mode`` by case analysis, so the flow's repairs see a constant
+   and never buffered it; the port drove 23 gates at the lanes' delay
+   lines and the trajectory macros, up to 1.6 mm away, and the route
+   stage's 69 antenna diodes on the same net. DRC failed on one M2.b
+   notch of 0.2099 um at (1186.56, 975.91): Via1 and Via2 stacked on lane
+   4's net ``_06976_`` with Metal2 pads 5 nm apart beside a wire junction,
+   on every database from the third round on, which the router's checker
+   passes. Release 1.1's layouts passed both checks with the same
+   ``test_mode`` gates; what differed there was not traced, since those
+   databases are not in this build folder.
+2. With the ``test_mode`` buffer (commit 8038a8c) and a Metal2 patch that
+   widens that wire to the Via2 pad's width (flow/drc_patch.tcl and
+   flow/drc_patches_base.txt, commit f8f41ec): electrical failed on one
+   pin, trajectory macro 1's ``A_WEN`` at 0.759 ns against the macro's
+   0.595 ns. Its and2_1 driver stood 320 um from the pin; round 5 had
+   sized it to drive 2 and sent it back, since the legalizer moved it
+   19.9 um. The other 28 levels passed, DRC among them, so the patch
+   mended the notch; the own scripts passed.
+3. With a drive-4 buffer beside each SRAM input over its slew limit
+   (flow/eco_macro_pins.tcl, commit 141b4c9; one on c5, 29.8 um from
+   its pin, +0.011 ns and no slew miss after routing): ``make signoff
+   RECORD=1`` exited 0. The own scripts passed (floorplan check, clock
+   report, four-state simulation, scan shift through all nine chains) and
+   sign-off ended ``SIGNOFF PASS megrim_dbf: 29 passed``
+   (runs/c5_signoff_whole.txt): setup +0.011 ns, hold +0.020 ns, 92,814
+   cells, 265.7 mW, worst static IR drop 0.546%.
 
 .. image:: c5_layout.png
 
-The figure shows c5's final database, drawn by scripts/layout_dump.tcl
-and scripts/layout_picture.py: lanes in blue, green, gold and purple,
-adder tree and synthesis bank in red, control in grey, macros in slate,
-the keep-out in pink.
+The figure shows c5's final database of run 3, drawn by
+scripts/layout_dump.tcl and scripts/layout_picture.py: lanes in blue,
+green, gold and purple, adder tree and synthesis bank in red, control in
+grey, macros in slate, the keep-out in pink. Each lane pair fills a band
+of the outline's width, which is why a lane's results can travel 1.5 mm.
 
-6 Flight
+7 Flight
 ========
 
-Run f8's detailed route ended clean (7,102,177 um of wire). Its first ECO
-round read setup -0.336 ns (TNS -3.80 ns) and hold -0.080 ns on the
-extracted routes, and was running when this record was written; f8 has no
-sign-off result.
+Run f8's detailed route ended clean (7,102,177 um of wire). Its ECO
+rounds read:
 
-7 Outcome and next steps
-========================
+=========================================  ===============  ==========
+Step                                       Setup WNS, TNS   Hold WNS
+=========================================  ===============  ==========
+1, routed                                  -0.336, -3.80    -0.080
+1, after its repair                        -0.911, -7.88    -0.210
+3, routed                                  +0.034, 0.00     +0.021
+3, after its repair                        +0.032, 0.00     +0.021
+4, after routing (``test_mode`` buffer)    +0.031, 0.00     +0.021
+5, after its repair                        +0.031, 0.00     +0.021
+=========================================  ===============  ==========
 
-Room at the channel mouths from placement on, with the room rule at
-0.62, took the base through its route stage, so c4's congestion has a
-fix. The base is not signed off: sizing does not close the rebuffer
-chains. What is left, in order:
+Round 1's repair added 404 cells and 12 clock buffers and routed 496
+nets again, which cost 0.575 ns of setup; round 2 recovered it. Round 4
+found no rebuffer run, weak buffer or weak driver on a failing path, and
+buffered ``test_mode`` only; the macro-pin step found no SRAM input
+over its limit, and the flight's patch list is empty. ``make signoff
+RECORD=1 REVISION=flight`` at commit 141b4c9 (runs/f8_signoff_whole.txt):
+the own scripts passed, and sign-off passed 29 levels (setup +0.031 ns,
+hold +0.021 ns, 97,459 cells, 274.4 mW, worst static IR drop 0.372%) and
+failed DRC on one M2.b notch at (1746.24, 1489.99). It was not examined
+or patched in this session.
 
-* run the chain round and the fifth round on c5's ECO stage (the flow as
-  committed), then the final stage and ``make signoff``;
-* the flight's ECO stage, final stage and ``make signoff REVISION=flight``
-  after the base's final database exists;
-* keep the repairs after the tree and on the global routes from stringing
-  the chains (for example the flight's second repair on the global routes
-  without new buffers, or the chain removal before the route stage's
-  repair), judged at the global route.
+8 Outcome
+=========
 
-Sign-off's slack and clock checks on c5's final database
-(runs/c5_slack_clocks.txt): setup -0.497 ns in the functional mode at the
-slow corner, 24 of 29,420 endpoints, 4.941 ns in all, worst from lane 1's
-``weight.first_product[1]`` to ``weight.out_im[9]``; hold +0.021 ns;
-clocks 16 of 16 items pass. Not run on c5: the rest of the sign-off and
-the project's own scripts on the final database (the committed flow adds two ECO rounds before the final
-stage, so c5's final database is not the flow's).
-
+The base (c5) is signed off at commit 141b4c9: one ``make signoff``
+passed every level and the own scripts. The flight (f8) is not: its one
+DRC miss is open, and the next step is a patch in
+flow/flight/drc_patches.txt from that marker's shapes, then the patch
+and final stages and ``make signoff REVISION=flight`` again (about
+1.5 h). The base's setup margin is 11 ps. Power rose from release 1.1's
+234.4 mW to 265.7 mW on the base; the cause was not examined.

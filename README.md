@@ -10,30 +10,30 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout of run f4, the flight revision of release 1.1: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
 
-**Status: the block is not signed off.** By the block specification's
-definition it is signed off only when one `make signoff` gives SIGNOFF
-PASS at every level and the project's own scripts pass, and no layout has
-done both yet. signoff/pending lists each open miss of the latest commit
-with its figure.
+**Status: the base revision is signed off; the flight revision is not.**
+By the block specification's definition a revision is signed off when
+one `make signoff` gives SIGNOFF PASS at every level and the project's
+own scripts pass. At commit 141b4c9 the base's run c5 did both
+(`SIGNOFF PASS megrim_dbf: 29 passed`, runs/c5_signoff_whole.txt). The
+flight's run f8 passed its own scripts and 29 levels and failed DRC on
+one Metal2 notch (runs/f8_signoff_whole.txt); signoff/pending lists it.
 
 The RTL changed after release 1.1 (doc/spec.rst, section 11; run r1): the
 core stays in reset towards the APB bridge until the bridge has recorded
 the reset, and the trajectory macro pins come only from registers without
 an asynchronous reset. Both revisions were laid out again from synthesis
-with it (runs/c5_reset_rebuild.rst). Room kept at the delay-line
-channels' west mouths during placement took the base through its route
-stage, which c4 could not pass: the global routes had no overflow before
-or after the repair. The tree stage meets the project's own clock targets
-on both (base `clk` spread 0.156 ns, latest arrival 3.554 ns; flight
-0.184 ns and 3.652 ns; limits 0.30 ns and 4.0 ns). The base's detailed
-route is clean, but after its three ECO rounds sign-off's slack check
-reads -0.497 ns on 24 endpoints of the lanes' weight paths (hold
-+0.021 ns; its clock checks pass; runs/c5_slack_clocks.txt), through runs of rebuffer cells that the repairs
-string and that sizing cannot remove. The flow now runs the flight's
-chain round and a fifth round on the base too; c5 had not run them. The
-flight's run f8 reached 0.000 ns at its route stage, routed clean and
-read -0.336 ns and hold -0.080 ns on its extracted routes; its ECO rounds
-were running at this commit.
+with it (runs c5 and f8, runs/c5_reset_rebuild.rst). Room kept at the
+delay-line channels' west mouths during placement took the base through
+its route stage, which c4 could not pass, and the tree stage meets the
+project's own clock targets on both. The ECO stage gained three steps
+(section 6 of the record): its fourth round buffers weak drivers of long
+wires on failing paths and the `test_mode` pin, a step after the fifth
+round buffers SRAM inputs over their slew limit, and a metal patch list
+per revision mends DRC results that the router's checker passes.
+Run c5 (base): setup +0.011 ns, hold +0.020 ns, 92,814 cells, 265.7 mW,
+worst static IR drop 0.546%. Run f8 (flight): setup +0.031 ns, hold
++0.021 ns, 97,459 cells, 274.4 mW, 0.372%. The release 1.1 figures below
+are those of the previous layouts.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
 own clock report, so it is not signed off by that definition either.
@@ -119,14 +119,14 @@ measured figures of each revision. Each figure names the run that made it
 |---|---|---|---|
 | Throughput | one beam sample every 4 cycles | 4.0 cycles (bench `+test=workload`) | 4.0 cycles (flight bench) |
 | Latency beyond filter and programmed delay | at most 40 cycles, constant | 33 cycles, the same in every run | 33 cycles, the same in every run |
-| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.156 ns in the functional mode; in shift, recovery +1.043 ns and setup +4.025 ns (c1, equal to e14) | routed, sign-off: +0.106 ns in the functional mode, +0.748 ns in shift (f4) |
-| Hold | slow and fast corners | routed, sign-off: +0.020 ns at the fast corner (c1) | routed, sign-off: +0.021 ns at the fast corner (f4) |
-| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,641 by sign-off's size check (c1) | 97,554 by sign-off's size check, 5.3% more (f4) |
+| Clock | 115 MHz (8.695 ns), setup at the slow corner with OCV | routed, sign-off: +0.011 ns over both modes (c5) | routed, sign-off: +0.031 ns over both modes (f8) |
+| Hold | slow and fast corners | routed, sign-off: +0.020 ns (c5) | routed, sign-off: +0.021 ns (f8) |
+| Cells | about 31,000 (about 33,500 with the flight's monitor) | 92,814 by sign-off's size check (c5) | 97,459 by sign-off's size check, 5.0% more (f8) |
 | Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13, c1) | 53.6% by the same definition, lane fences 0.548 to 0.557 (f4) |
-| Static IR drop | 2% per rail | 0.15% on VDD, 0.31% on VSS (c1) | 0.14% on VDD, 0.28% on VSS (f4) |
-| Power | - | 234.4 mW with the workload's activity (c1) | 242.6 mW (f4) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (c1) | the same (f4) |
-| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | met at sign-off in both modes (c1) | met at sign-off in both modes (f4) |
+| Static IR drop | 2% per rail | 0.546% on the worse rail (c5) | 0.372% on the worse rail (f8) |
+| Power | - | 265.7 mW with the workload's activity (c5) | 274.4 mW (f8) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (c5) | the same except one M2.b notch at DRC (f8) |
+| Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | met at sign-off in both modes (c5) | met at sign-off in both modes (f8) |
 
 The flight's figures beside the base's, per corner and per layer, are in
 runs/f4_comparison.rst (run f4's record, section 7).
@@ -196,19 +196,36 @@ generator, not a check.
   fill 0.35 to 0.41 of their rows after placement and 0.55 to 0.69 after
   the tree stage, against 0.93 to 1.00 on c4's tree stage
   (runs/c5_reset_rebuild.rst, section 2).
-* The repairs after the tree and on the global routes string runs of up
-  to 47 rebuffer cells, each driving only the next, on the lanes' weight
-  paths. On the base of run c5 they left -0.598 ns at the route stage and
-  -0.530 ns after the first ECO round. The chain round that removes them
-  (flow/flight/eco_chains.tcl) now runs on both revisions, but had not
-  run on c5 at this commit (runs/c5_reset_rebuild.rst).
+* The placement spreads each lane's logic along its band of the outline
+  (lane 1's weight registers of c5 from x = 407 to 2309 um, p10 to p90),
+  so some of a lane's results travel up to 1.5 mm to the adder tree
+  within one cycle. On c5 the three shared ECO rounds left -0.497 ns
+  there, through gates of drive 1 or 2 on those wires, which the kit has
+  no larger size of. The fourth round (flow/flight/eco_chains.tcl) now
+  puts a drive-8 buffer beside each such gate on a failing path (13 on
+  c5), and the fifth round's sizing took the base to +0.007 ns: its
+  setup margin is 7 ps (runs/c5_reset_rebuild.rst, section 6).
+* The repairs after the tree and on the global routes can string runs of
+  rebuffer cells, each driving only the next (up to 47 on c5's tree-stage
+  database); the fourth ECO round removes those on failing paths. On c5
+  none was left on a failing path by then.
+* The functional constraints hold `test_mode` by case analysis, so the
+  flow's repairs never buffer its net; the fourth ECO round puts one
+  drive-16 buffer beside its pin (run c5, section 6). A buffer tree for
+  it at placement waits for the next layout from placement.
+* flow/drc_patch.tcl adds the metal patches of a list per revision
+  before the final stage. The base's list holds one Metal2 patch for a
+  notch that c5's routes left at a stacked via and that the router's
+  checker passes (run c5, section 6). A patch list is tied to one
+  layout: a new layout from any earlier stage needs its list emptied
+  and made again from its own DRC results.
 * The flight's global routes of f3 read -0.781 ns on 36 endpoints after
   the flow's repair (lanes 0 and 1's weight), and the repair strung up to
   46 rebuffer cells in a row on some of those paths
   (runs/f3_window_control.rst, section 5). The flight's route stage now
-  repairs setup a second time without new buffers (run f4), and its
-  fourth ECO round removes such runs and sizes weak buffers on failing
-  paths; both are the flight's own and were not tried on the base.
+  repairs setup a second time without new buffers (run f4). That second
+  repair is the flight's own and was not tried on the base; the fourth
+  ECO round runs on both revisions.
 
 * The flow leaves `scan_en` free for the hold repair of the shift paths
   and sets its setup at the functional period false from the tree on
@@ -229,39 +246,18 @@ generator, not a check.
   clock-tree hook reads the constraints again, so its port slacks count
   from an ideal clock. scripts/stage_timing.tcl gives the figures of the
   run records.
-* The base's route stage does not pass with the own clock trunk (run c4,
-  runs/t5_channel_room.rst, section 5): the west mouth of delay-line
-  channel 0 needs one or two more horizontal tracks than it has in 90
-  global-routing cells once the repair on the global routes has placed
-  its cells, and the incremental global route stops (GRT-0232). Run t5
-  found and removed one cause, legalization moving SRAM pin diodes and
-  other cells across D0 (now sited on their own side), and kept trunk
-  cells out of the gaps between stacked SRAMs; the congestion of the
-  mouth itself is open. The base's last routed layouts (release 1.1) have
-  the tree builder's tree alone.
-* On release 1.1's layouts the own clock report fails its own skew
-  target on both revisions (the
-  flight, run f4: 0.870 ns, and insertion 4.135 ns against 4.0 ns at the
-  adder tree's registers): the arrivals of `clk`
-  spread over 0.771 ns after p13's tree (3.179 to 3.950 ns over 14,231
-  registers and 20 SRAM clock pins), against 0.30 ns (doc/spec.rst,
-  section 2; scripts/clock_report.tcl). On the base, insertion (3.950 ns
-  against 4.0 ns) and `pclk` (0.216 ns) meet theirs. The trees of p6 (1.74 ns),
-  p9 (0.724 ns), p12 (0.698 ns) and p13 (0.771 ns) all missed it; the
-  spread sits inside the branches: the ungated branch spans 0.771 ns and
-  four gated branches exceed 0.30 ns on their own, from leaves at the end
-  of long last-level wires and from level differences (run t1, which
-  also rejected two tree trials). Run t3 tried the tree builder's options
-  and changes of the leaf level: the best, drive-8 leaves, gave 0.641 ns,
-  since the top row's leaves arrive late above the last level; meeting
-  0.30 ns needs a tree balanced above the leaves. The report judges the
-  tree stage; on c1's finished database with the flow's extraction it
-  reads 0.955 ns for `clk` and 0.308 ns for `pclk` (run t3, section 4).
-  On both revisions, sign-off's setup and
-  hold, which count the actual arrivals of each path, pass with it, and so
-  does its port skew check (0.330 ns and 0.306 ns). The target stays
-  unmet after those attempts, and a tree change means a new layout of
-  both revisions from the tree stage.
+* The own clock trunk (flow/clock_trunk.tcl) needs room at the west
+  mouths of delay-line channels 0 and 1: run c4's route stage stopped
+  there with 122 tracks over capacity (runs/t5_channel_room.rst). c5
+  passes with partial blockages on the mouths during global placement
+  and the trunk's room rule at 0.62; the mouth bins fill 0.55 to 0.69 of
+  their rows after the tree stage (runs/c5_reset_rebuild.rst, section 2),
+  which leaves little for a larger repair there.
+* The own clock report meets its targets on the tree stage of c5 and f8
+  (`clk` spread 0.156 ns and 0.184 ns against 0.30 ns, latest arrival
+  3.554 ns and 3.652 ns against 4.0 ns). It judges the tree stage's
+  database; release 1.1's trees, built without the own trunk, missed the
+  spread target (0.771 ns and 0.870 ns, runs t1 and t3).
 * In p11 the repair on the global routes left drive-1 gates on routes of
   about 200 fF: the worst setup path at sign-off (synthesis bank,
   -1.98 ns) ran through two of them. Run p12 repairs to a 1.0 ns slew
@@ -272,7 +268,9 @@ generator, not a check.
   parasitics, and the placement estimate set ahead of the extraction stops
   the incremental global route (EST-0104). It buffers only hold
   endpoints, register clock pins and, in its third round, load pins whose
-  driver has no larger cell.
+  driver has no larger cell. The fourth round adds buffers beside weak
+  drivers on failing paths and routes and extracts them before the fifth
+  round repairs; it does not run repair_timing itself.
 * The route stage leaves antenna nets (78 in p13), which the ECO stage
   takes down with diodes on the detailed routes (0 left after p13's
   second round).
@@ -318,7 +316,8 @@ run, took 16 minutes 55 seconds. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each redone when its inputs' content changes (`BASE=` names the work folder, `REVISION=flight` builds the flight revision in build/flow/flight) |
 | `make signoff` | every level from the checkout to GDS, the own checks, then the whole `signoff run`; outside CI (`RECORD=1` adds `--record`) |
 | `make views` | hand-off views of the finished block under `build/views/base` (`REVISION=flight`: `build/views/flight`): abstract LEF (obstructions on Metal1 to TopMetal1 outside the keep-out, `scripts/abstract_obs.py`), Liberty for the slow, typical and fast corners (`scripts/timing_model.tcl`, each corner in a session of its own, without a driving cell on the clock ports), netlist, SPEF, GDS and the SDC of each mode |
-| `make eco` | repair on the extracted routes and incremental routing in three rounds (flow/eco_extract.tcl, then flow/eco.tcl; the third also sizes and buffers for the kit's slew and load limits, flow/eco_electrical.tcl); `make final` takes its database |
+| `make eco` | repair on the extracted routes and incremental routing in three rounds (flow/eco_extract.tcl, then flow/eco.tcl; the third also sizes and buffers for the kit's slew and load limits, flow/eco_electrical.tcl) |
+| `make final` | after `make eco`: the fourth round (flow/flight/eco_chains.tcl: rebuffer runs, weak buffers and weak drivers on failing paths, the `test_mode` buffer), a fifth round of flow/eco.tcl, the metal patches of the revision's list (flow/drc_patch.tcl), then the flow's finishing stage and GDS |
 | `make clock-report` | skew and insertion delay per clock on the tree |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_flight/` from the model |
 | `make xprop` | four-state Icarus simulation of the control outputs after reset |
