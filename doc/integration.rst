@@ -127,12 +127,13 @@ and doc/interface.rst, section 4.1).
 ============  =============================  ==============================  ===================================
 Reset alone   Core domain (``clk``)          APB domain (``pclk``)           After release
 ============  =============================  ==============================  ===================================
-``rst_n``     All core state and registers   A transfer ends with            The core leaves reset at the third
-              cleared, the monitor's         ``apb_pslverr`` and has no      rising ``clk`` edge after the third
-              included, ``beam_valid``       effect while the core is in     rising ``pclk`` edge after ``rst_n``
-              low, samples and strobes       reset                           rises, or later while an APB
+``rst_n``     All core state and registers   A transfer ends with            With ``presetn`` high since
+              cleared, the monitor's         ``apb_pslverr`` and has no      ``rst_n`` fell, the core leaves
+              included, ``beam_valid``       effect while the core is in     reset at the third rising ``clk``
+              low, samples and strobes       reset                           edge after the third rising
+              ignored                                                        ``pclk`` edge after ``rst_n``
+                                                                             rises, or later while an APB
                                                                              request is open
-              ignored
 ``presetn``   Keeps running, registers       Bridge cleared and              The first transfer is taken at the
               keep their values              ``apb_pready`` low. A core      fourth (flight: fifth) rising
                                              access already started          ``pclk`` edge after ``presetn``
@@ -141,7 +142,10 @@ Reset alone   Core domain (``clk``)          APB domain (``pclk``)           Aft
 
 A reset of one domain alone needs no order with the other and may come in
 mid-traffic. Where both are low together, as at power-up, they may be
-released in any order. The trajectory memory has no reset, and no
+released in any order; the core then leaves reset at the third rising
+``clk`` edge after the fifth rising ``pclk`` edge after ``presetn`` rises
+at the earliest (doc/interface.rst, section 4.1).
+The trajectory memory has no reset, and no
 register that drives its pins has an asynchronous reset, so ``rst_n``
 leaves every trajectory word as it was, and a write caught by it
 completes at its own address.
