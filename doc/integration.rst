@@ -322,8 +322,8 @@ are given below.
 =====================  ====================================  ==========================================
 Item                   Base revision                         Flight revision
 =====================  ====================================  ==========================================
-RTL                    ``rtl/``, frozen at run p9 with three the base with ``eco/flight_rtl.patch``,
-                       later changes (doc/spec.rst,          which adds the monitor ``dbf_powermon``
+RTL                    ``rtl/``, frozen at run p9 with       the base with ``eco/flight_rtl.patch``,
+                       three later changes (doc/spec.rst,    which adds the monitor ``dbf_powermon``
                        section 11)                           and its connections in the register file
                                                              and the top level, and delays the
                                                              bridge's first judgement after
