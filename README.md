@@ -305,11 +305,10 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's global placement, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit e885430 with an empty HOME, passed
-in 93 minutes 28 seconds at the lowest priority, beside both revisions'
-layout runs, which held all 15 cores (the flight's bench alone took 57
-minutes there). Its previous run, on commit ecd7407 beside one release
-run, took 16 minutes 55 seconds. Other targets:
+`.ci/run` on a clean clone of commit efcad81 with an empty HOME, passed
+in 35 minutes 40 seconds at priority 10, beside the flight's sign-off run
+on 8 threads. Its run on commit ecd7407, beside one release run, took
+16 minutes 55 seconds. Other targets:
 
 | Target | Action |
 |---|---|
