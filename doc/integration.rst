@@ -354,8 +354,9 @@ Utilization band       47% to 53%                            50% to 57% (doc/flo
 Scan chains            section 7 (run c5)                    section 7 (run f8)
 Sign-off               ``signoff/megrim_dbf.toml``           ``signoff/megrim_dbf_flight.toml``, the
                                                              same limits
-Layout                 routed, whole sign-off run c5 ends    routed, whole sign-off run f8 fails
-                       SIGNOFF PASS (section 2.1)            DRC on one Metal2 notch
+Layout                 routed, with one Metal2 patch; whole  routed, with one Metal2 patch; whole
+                       sign-off run c5 ends SIGNOFF PASS     sign-off run f8 ends SIGNOFF PASS
+                       (section 2.1)
 Views                  ``make views``                        ``make views REVISION=flight``
 =====================  ====================================  ==========================================
 

@@ -369,13 +369,13 @@ give.
      - 2.169
      - c5_reset_rebuild.rst
    * - f8
-     - the flight from synthesis with the new RTL: tree stage clk spread 0.184 ns, latest 3.652 ns; route stage 0.000 ns after its second repair; detailed route clean; ECO rounds to +0.031 ns; ``make signoff REVISION=flight`` at 141b4c9: own scripts pass, 29 levels pass, DRC fails on one M2.b notch
+     - the flight from synthesis with the new RTL: tree stage clk spread 0.184 ns, latest 3.652 ns; route stage 0.000 ns after its second repair; detailed route clean; ECO rounds to +0.031 ns; ``make signoff REVISION=flight`` at 141b4c9: own scripts pass, 29 levels pass, DRC fails on one M2.b notch; one Metal2 patch (efcad81), then ``make signoff REVISION=flight`` from efcad81 SIGNOFF PASS, 30 levels, own scripts pass
      - +0.031
      - 0.00
      - +0.021
      - 0
-     - 1 M2.b notch
-     - -
+     - clean
+     - 2.274
      - c5_reset_rebuild.rst
 
 The project's own checks and their failing inputs are recorded in

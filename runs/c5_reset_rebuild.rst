@@ -38,8 +38,9 @@ Database               0-40 um    40-80 um   80-200 um
 c5, global placement   0.402      0.387      0.31-0.44
 c5, placement          0.384      0.350      0.39-0.44
 c5, tree stage         0.686      0.551      0.54-0.69
-c4, tree stage         0.93 to 1.00 over the mouth
 =====================  =========  =========  ==========
+
+On c4's tree stage the bins over the mouth filled 0.93 to 1.00.
 
 3 Tree stage
 ============
@@ -191,20 +192,43 @@ Round 1's repair added 404 cells and 12 clock buffers and routed 496
 nets again, which cost 0.575 ns of setup; round 2 recovered it. Round 4
 found no rebuffer run, weak buffer or weak driver on a failing path, and
 buffered ``test_mode`` only; the macro-pin step found no SRAM input
-over its limit, and the flight's patch list is empty. ``make signoff
-RECORD=1 REVISION=flight`` at commit 141b4c9 (runs/f8_signoff_whole.txt):
-the own scripts passed, and sign-off passed 29 levels (setup +0.031 ns,
-hold +0.021 ns, 97,459 cells, 274.4 mW, worst static IR drop 0.372%) and
-failed DRC on one M2.b notch at (1746.24, 1489.99). It was not examined
-or patched in this session.
+over its limit. ``make signoff RECORD=1 REVISION=flight`` at commit
+141b4c9 (runs/f8_signoff_first.txt): the own scripts passed, and
+sign-off passed 29 levels (setup +0.031 ns, hold +0.021 ns, 97,459
+cells, 274.4 mW, worst static IR drop 0.372%) and failed DRC on one M2.b
+notch at (1746.24, 1489.99).
+
+The marker's edge pair runs from (1746.135, 1489.97) to (1746.34,
+1490.015), 0.2099 um. The shapes of the sign-off GDS there (read with
+klayout's Python module) belong to net ``g_lane[7].u_lane/_01589_``: a
+horizontal Metal2 wire 0.2 um wide whose top edge is at y = 1489.97, a
+vertical wire from x = 1746.135 to 1746.335, and a Via1 pad from
+x = 1746.135 to 1746.345 above y = 1490.015. The 5 nm step of the pad's
+right edge over the wire's faces the inner corner of the junction, the
+same form as c5's notch. flow/flight/drc_patches.txt (commit efcad81)
+widens the wire to the pad's width from the wire's bottom to the pad's
+top (1746.135, 1489.770 to 1746.345, 1490.305). The patch stage's
+macro-pin step again found no SRAM input over its limit, and
+flow/drc_patch.tcl reported the one patch on its net.
+
+``make signoff RECORD=1 REVISION=flight NUM_CORES=8``, started at commit
+efcad81, reran the patch and final stages (3 min and 22 min), the own
+scripts and the whole sign-off (runs/f8_signoff_whole.txt): the own
+scripts passed and sign-off ended ``SIGNOFF PASS megrim_dbf_flight: 30
+passed``, DRC clean, with the same figures as the first run (setup
++0.031 ns, hold +0.021 ns, 97,459 cells, 274.4 mW; runs/signoff.csv was
+unchanged). The sign-off run took 77 minutes on 8 threads beside CI.
+
+.. image:: f8_layout.png
+
+The figure shows f8's final database, drawn as c5's above, with the
+power monitor's channels in cyan at the lanes' west ends.
 
 8 Outcome
 =========
 
-The base (c5) is signed off at commit 141b4c9: one ``make signoff``
-passed every level and the own scripts. The flight (f8) is not: its one
-DRC miss is open, and the next step is a patch in
-flow/flight/drc_patches.txt from that marker's shapes, then the patch
-and final stages and ``make signoff REVISION=flight`` again (about
-1.5 h). The base's setup margin is 11 ps. Power rose from release 1.1's
+Both revisions are signed off: the base (c5) at commit 141b4c9 and the
+flight (f8) from commit efcad81, each by one ``make signoff`` that passed
+every level and the own scripts. ``make views`` was run again for the
+flight on its patched final database. The base's setup margin is 11 ps. Power rose from release 1.1's
 234.4 mW to 265.7 mW on the base; the cause was not examined.

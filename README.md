@@ -8,15 +8,17 @@ held in SRAM, summed across the channels and rebuilt into one 16-bit I/Q
 beam. The block runs at 115 MHz in IHP SG13G2 with 12 SRAM macros, and is
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run f4, the flight revision of release 1.1: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f4_layout.png)
+![Routed layout of run f8, the signed-off flight revision: lanes in blue, green, gold and purple with the power monitor's channels in cyan at their west ends, adder tree and synthesis bank in red, control in grey, macros in slate, the keep-out in pink](runs/f8_layout.png)
 
-**Status: the base revision is signed off; the flight revision is not.**
+**Status: both revisions are signed off.**
 By the block specification's definition a revision is signed off when
 one `make signoff` gives SIGNOFF PASS at every level and the project's
 own scripts pass. At commit 141b4c9 the base's run c5 did both
 (`SIGNOFF PASS megrim_dbf: 29 passed`, runs/c5_signoff_whole.txt). The
-flight's run f8 passed its own scripts and 29 levels and failed DRC on
-one Metal2 notch (runs/f8_signoff_whole.txt); signoff/pending lists it.
+flight's run f8 did both from commit efcad81, which adds one Metal2
+patch for the notch that its first whole run failed DRC on
+(`SIGNOFF PASS megrim_dbf_flight: 30 passed`, runs/f8_signoff_whole.txt;
+the first run is runs/f8_signoff_first.txt). signoff/pending is empty.
 
 The RTL changed after release 1.1 (doc/spec.rst, section 11; run r1): the
 core stays in reset towards the APB bridge until the bridge has recorded
@@ -36,7 +38,7 @@ worst static IR drop 0.546%. Run f8 (flight): setup +0.031 ns, hold
 are those of the previous layouts.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
-own clock report, so it is not signed off by that definition either.
+own clock report, so it is not signed off by that definition.
 
 Release 1.1: from a clean checkout of
 commit c8b6d04 with an empty build folder, `make signoff RECORD=1` (run
@@ -125,7 +127,7 @@ measured figures of each revision. Each figure names the run that made it
 | Utilization | 50% at RTL freeze, the flight in the same outline | 50.9% by doc/floorplan.rst's definition after placement repair (p13, c1) | 53.6% by the same definition, lane fences 0.548 to 0.557 (f4) |
 | Static IR drop | 2% per rail | 0.546% on the worse rail (c5) | 0.372% on the worse rail (f8) |
 | Power | - | 265.7 mW with the workload's activity (c5) | 274.4 mW (f8) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (c5) | the same except one M2.b notch at DRC (f8) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route without overflow, no router violation, DRC clean on the main deck (extra decks not run above 10,000 cells), LVS clean, no antenna net, no slew or load pin over its limit (c5) | the same (f8, with one Metal2 patch) |
 | Port budgets | 3.5 ns in, 4.3 ns out, APB 9 ns | met at sign-off in both modes (c5) | met at sign-off in both modes (f8) |
 
 The flight's figures beside the base's, per corner and per layer, are in
@@ -214,11 +216,13 @@ generator, not a check.
   drive-16 buffer beside its pin (run c5, section 6). A buffer tree for
   it at placement waits for the next layout from placement.
 * flow/drc_patch.tcl adds the metal patches of a list per revision
-  before the final stage. The base's list holds one Metal2 patch for a
-  notch that c5's routes left at a stacked via and that the router's
-  checker passes (run c5, section 6). A patch list is tied to one
-  layout: a new layout from any earlier stage needs its list emptied
-  and made again from its own DRC results.
+  before the final stage. Each list holds one Metal2 patch for an M2.b
+  notch that the routes left beside a via pad 5 nm wider than its wire
+  and that the router's checker passes (c5 at a Via1 and Via2 stack,
+  f8 at a Via1 pad; runs/c5_reset_rebuild.rst, sections 6 and 7). A
+  patch list is tied to one layout: a new layout from any earlier stage
+  needs its list emptied and made again from its own DRC results, which
+  costs a second whole sign-off run.
 * The flight's global routes of f3 read -0.781 ns on 36 endpoints after
   the flow's repair (lanes 0 and 1's weight), and the repair strung up to
   46 rebuffer cells in a row on some of those paths
@@ -284,6 +288,17 @@ generator, not a check.
   counts that bench for mutants outside a release only. At a release the
   gate enable stuck at 1 survives, since it changes no port and only costs
   power.
+* Sign-off's mutants catch 28 of 30 (all) and 20 of 20 (control) on c5
+  and f8 (runs/c5_signoff_whole.txt does not carry the notes; the
+  survivors are listed in runs/f8_signoff_whole.txt and are the same on
+  the base). One survivor is band 1's trajectory read enable stuck at 1
+  (above). The other removes the reset of `ch_valid_q` (rtl/megrim_dbf.sv).
+  Every use of that register, in rtl/dbf_cadence.sv and through
+  `slot_strobe` and `sample_zero` in rtl/dbf_deskew.sv, is gated by
+  `running`, which is 0 from reset until a write sets `CTRL.ENABLE`, and
+  the register is clocked during reset, so its value in reset reaches no
+  port. This was read from the RTL and not proved, and no test at the
+  ports was found that catches it.
 * `clk` must run at least 1.5 times as fast as `pclk` at all times
   (doc/interface.rst, section 5).
 * Band 0's trajectory memory is read every cycle from enable until slot 0.
