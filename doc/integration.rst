@@ -222,7 +222,9 @@ either revision.
 
 The base revision draws 265.7 mW and the flight revision 274.4 mW with
 the activity of the workload bench, glitch power left out (runs c5 and
-f8, ``power_mw`` of their sign-off runs). The chip carries two instances.
+f8, ``power_mw`` of their sign-off runs). The clock network takes 112.4 mW
+and 116.2 mW of that, the block's own clock trunk 32.2 mW and 31.7 mW
+(runs/c5_reset_rebuild.rst, section 8). The chip carries two instances.
 
 6 Monitor keep-out
 ==================

@@ -230,5 +230,28 @@ power monitor's channels in cyan at the lanes' west ends.
 Both revisions are signed off: the base (c5) at commit 141b4c9 and the
 flight (f8) from commit efcad81, each by one ``make signoff`` that passed
 every level and the own scripts. ``make views`` was run again for the
-flight on its patched final database. The base's setup margin is 11 ps. Power rose from release 1.1's
-234.4 mW to 265.7 mW on the base; the cause was not examined.
+flight on its patched final database. The base's setup margin is 11 ps.
+
+Power rose from release 1.1's 234.4 mW to 265.7 mW on the base and from
+242.6 mW to 274.4 mW on the flight. scripts/power_groups.py sums the
+sign-off power report (power/instances.tsv) by group:
+
+=====================  ===================  ===================
+Group                  Base (c5)            Flight (f8)
+=====================  ===================  ===================
+Flip-flops             14,286, 89.5 mW      15,104, 93.8 mW
+Tree buffers           4,742, 80.1 mW       4,942, 84.4 mW
+Own clock trunk        1,379, 32.2 mW       1,333, 31.7 mW
+SRAM macros            12, 10.2 mW          12, 10.2 mW
+Clock gates            9, 0.1 mW            9, 0.1 mW
+Other                  271,997, 53.6 mW     269,866, 54.1 mW
+=====================  ===================  ===================
+
+The clock network (sign-off's ``clock_power_mw``) is 112.4 mW on c5
+against release 1.1's 80.9 mW (runs/f4_comparison.rst), and 116.2 mW on
+f8 against 84.0 mW. The own clock trunk's buf_16 cells
+(flow/clock_trunk.tcl), which release 1.1's trees did not have, draw
+32.2 mW and 31.7 mW, which is the whole rise; the rest of the clock
+network is within 1 mW of release 1.1's. The trunk bought the clock
+report's spread target (0.156 ns against 0.30 ns; release 1.1 0.771 ns).
+A trunk of smaller buffers was not tried.

@@ -34,7 +34,10 @@ round buffers SRAM inputs over their slew limit, and a metal patch list
 per revision mends DRC results that the router's checker passes.
 Run c5 (base): setup +0.011 ns, hold +0.020 ns, 92,814 cells, 265.7 mW,
 worst static IR drop 0.546%. Run f8 (flight): setup +0.031 ns, hold
-+0.021 ns, 97,459 cells, 274.4 mW, 0.372%. The release 1.1 figures below
++0.021 ns, 97,459 cells, 274.4 mW, 0.372%. Power is about 31 mW above
+release 1.1's on both; the own clock trunk's 1,379 (flight: 1,333)
+buf_16 cells draw 32.2 mW (31.7 mW) of it (scripts/power_groups.py,
+runs/c5_reset_rebuild.rst, section 8). The release 1.1 figures below
 are those of the previous layouts.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
@@ -341,5 +344,6 @@ on 8 threads. Its run on commit ecd7407, beside one release run, took
 | `scripts/pin_table.tcl` | the pin table of doc/pins.rst from a database |
 | `scripts/spef_slack.tcl` | slow-corner setup of a routed database from a given SPEF, for correlation |
 | `scripts/scan_shift_sim.sh ODB REPORT` | scan shift simulation of a placed or routed database |
+| `scripts/power_groups.py TSV` | a sign-off power report (`power/instances.tsv`) summed by group: own clock trunk, tree buffers, flip-flops, macros |
 
 `build/` holds every generated file and may be a link to a cache folder.
