@@ -144,11 +144,10 @@ A reset of one domain alone needs no order with the other and may come in
 mid-traffic. Where both are low together, as at power-up, they may be
 released in any order; the core then leaves reset at the third rising
 ``clk`` edge after the fifth rising ``pclk`` edge after ``presetn`` rises
-at the earliest (doc/interface.rst, section 4.1).
-The trajectory memory has no reset, and no
-register that drives its pins has an asynchronous reset, so ``rst_n``
-leaves every trajectory word as it was, and a write caught by it
-completes at its own address.
+at the earliest (doc/interface.rst, section 4.1). The trajectory memory has
+no reset, and no register that drives its pins has an asynchronous reset,
+so ``rst_n`` leaves every trajectory word as it was, and a write caught by
+it completes at its own address.
 
 4 Pins
 ======

@@ -102,21 +102,20 @@ record of the core's reset, which ``rst_n`` clears and which is set at the
 first rising ``pclk`` edge, from the third after ``rst_n`` rises, at which
 the bridge's copy of the core's reset state shows the reset and no request
 is open. ``presetn`` clears the copy to "out of reset"; from the fourth
-rising ``pclk`` edge after ``presetn`` rises the copy shows the core's state
-again, as it was at the third. The core leaves reset at the third rising
-``clk`` edge after the record is set. With no transfer open, and with
-``presetn`` high since ``rst_n`` fell, this is the third rising ``clk``
-edge after the third rising ``pclk`` edge after ``rst_n`` rises. Where
-``presetn`` was low after ``rst_n`` fell and before the record was set, as
-at power-up, the record is set at the fifth rising ``pclk`` edge after
-``presetn`` rises at the earliest, or at the sixth on the base revision
-when a transfer's setup phase ended by the second such edge: its request
-is raised at the fourth on the cleared copy and abandoned at the fifth. A
-request that
-is open when the reset falls, or that is raised on a copy taken before it,
-is ended by the bridge with ``apb_pslverr`` once the copy shows the reset,
-and the record is set one ``pclk`` cycle after the request falls, so the
-core never executes it.
+rising ``pclk`` edge after ``presetn`` rises the copy shows the core's
+state again, as it was at the third. The core leaves reset at the third
+rising ``clk`` edge after the record is set. With no transfer open, and
+with ``presetn`` high since ``rst_n`` fell, this is the third rising
+``clk`` edge after the third rising ``pclk`` edge after ``rst_n`` rises.
+Where ``presetn`` was low after ``rst_n`` fell and before the record was
+set, as at power-up, the record is set at the fifth rising ``pclk`` edge
+after ``presetn`` rises at the earliest, or at the sixth on the base
+revision when a transfer's setup phase ended by the second such edge: its
+request is raised at the fourth on the cleared copy and abandoned at the
+fifth. A request that is open when the reset falls, or that is raised on a
+copy taken before it, is ended by the bridge with ``apb_pslverr`` once the
+copy shows the reset, and the record is set one ``pclk`` cycle after the
+request falls, so the core never executes it.
 
 The bridge sees the core's state through a two-stage synchronizer, so it
 judges a transfer by the state at the rising ``pclk`` edge that ends the
