@@ -40,6 +40,13 @@ buf_16 cells draw 32.2 mW (31.7 mW) of it (scripts/power_groups.py,
 runs/c5_reset_rebuild.rst, section 8). The release 1.1 figures below
 are those of the previous layouts.
 
+On a replaced machine with an empty build folder, `make signoff` of both
+revisions at commit 4f43ad5 (runs c6 and f9, runs/c6_rebuild.rst)
+repeated c5's and f8's flow figures through the base's SRAM-pin step
+and the flight's third ECO round, and was stopped there with the
+session; it did not reach the final stage or sign-off, so the rebuild of
+the signed-off layouts from the committed files is not yet shown.
+
 Release 1.1 passed sign-off on both revisions but failed the project's
 own clock report, so it is not signed off by that definition.
 
@@ -208,8 +215,9 @@ generator, not a check.
   there, through gates of drive 1 or 2 on those wires, which the kit has
   no larger size of. The fourth round (flow/flight/eco_chains.tcl) now
   puts a drive-8 buffer beside each such gate on a failing path (13 on
-  c5), and the fifth round's sizing took the base to +0.007 ns: its
-  setup margin is 7 ps (runs/c5_reset_rebuild.rst, section 6).
+  c5), and the fifth round's sizing and the SRAM-pin step took the base
+  to +0.011 ns in sign-off: its setup margin is 11 ps
+  (runs/c5_reset_rebuild.rst, section 6; runs/c6_rebuild.rst).
 * The repairs after the tree and on the global routes can string runs of
   rebuffer cells, each driving only the next (up to 47 on c5's tree-stage
   database); the fourth ECO round removes those on failing paths. On c5
