@@ -378,7 +378,7 @@ give.
      - 2.274
      - c5_reset_rebuild.rst
    * - c6, f9
-     - both revisions from an empty build folder on a replaced machine, commit 4f43ad5, 8 threads each: every flow figure equal to c5's and f8's through the base's SRAM-pin step and the flight's third ECO round, except the base's fifth-round setup (+0.011 ns against the +0.007 ns of c5's record); stopped with the session before the final stage; no sign-off result
+     - both revisions from an empty build folder on a replaced machine, commit 4f43ad5, 8 threads each: every flow figure equal to c5's and f8's through the base's metal patch and the flight's fourth ECO round's buffer, except the base's fifth-round setup (+0.011 ns against the +0.007 ns of c5's record); stopped with the session before the final stage; no sign-off result
      - -
      - -
      - -

@@ -48,12 +48,16 @@ ECO round 3, routed                              -0.466, -4.44, +0.011  +0.034, 
                                                  same                   same
 ECO round 3, after its repair                    -0.497, -4.94, +0.020  +0.032, 0.00, +0.021
                                                  same                   same
+ECO round 4, buffers                             13 drivers, test_mode  test_mode only
+                                                 same                   same
 ECO round 4, after routing                       -0.020, -0.02, +0.020  +0.031, 0.00, +0.021
                                                  same                   not reached
 ECO round 5, after its repair                    +0.007, 0.00, +0.020   +0.031, 0.00, +0.021
                                                  +0.011, 0.00, +0.020   not reached
 SRAM inputs over their slew limit, buffers       1 (macro 1 ``A_WEN``,  0
                                                  29.8 um), same         not reached
+Metal patch list, patches on their nets          1, lane 4 ``_06976_``  1, lane 7 ``_01589_``
+                                                 same                   not reached
 ===============================================  =====================  =====================
 
 ECO figures are setup WNS, setup TNS and hold WNS in ns, at the slow
@@ -72,12 +76,11 @@ longer be read; the cause of the difference is not known.
 3 Outcome
 =========
 
-At 00:16 UTC, when the session stopped the runs, c6 had written its
-macro-pin step's database (``5_4_eco_6``) and f9 was in its fourth ECO
-round. Up to there both runs repeated c5 and f8 in every figure that the
-flow prints, except the base's fifth-round figure above; the flight did so
-at 8 threads where f8 ran at 7. Neither run reached the metal patches,
-the final stage, the own scripts or the sign-off tool, so this record
+At 00:25 UTC, when the session stopped the runs, c6 had applied its
+metal patch (``5_4_eco_7``) and was in the final stage, and f9 was
+routing its fourth ECO round's ``test_mode`` buffer. Up to there both runs repeated c5 and f8 in every figure that the
+flow printed, except the base's fifth-round figure above; the flight did so
+at 8 threads where f8 ran at 7. Neither run finished the final stage or reached the own scripts or the sign-off tool, so this record
 does not show that the committed files give a signed-off layout again:
 that needs both runs whole (about 6.5 h side by side on this machine,
 sign-off included). The sign-off results of both revisions remain those

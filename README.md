@@ -42,9 +42,8 @@ are those of the previous layouts.
 
 On a replaced machine with an empty build folder, `make signoff` of both
 revisions at commit 4f43ad5 (runs c6 and f9, runs/c6_rebuild.rst)
-repeated c5's and f8's flow figures through the base's SRAM-pin step
-and the flight's third ECO round, and was stopped there with the
-session; it did not reach the final stage or sign-off, so the rebuild of
+repeated c5's and f8's flow figures through the base's metal patch and
+the flight's fourth ECO round, and was stopped there with the session; it did not reach the final stage or sign-off, so the rebuild of
 the signed-off layouts from the committed files is not yet shown.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
