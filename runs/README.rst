@@ -378,13 +378,13 @@ give.
      - 2.274
      - c5_reset_rebuild.rst
    * - c6, f9
-     - both revisions from an empty build folder on a replaced machine, commit 4f43ad5, 8 threads each: every flow figure equal to c5's and f8's through the base's metal patch and the flight's fourth ECO round's buffer, except the base's fifth-round setup (+0.011 ns against the +0.007 ns of c5's record); stopped with the session before the final stage; no sign-off result
-     - -
-     - -
-     - -
+     - both revisions from an empty build folder on a replaced machine, 8 threads each, started at 4f43ad5 and resumed at 1e92541 after a session's stop: every flow figure equal to c5's and f8's, except the base's fifth-round setup (+0.011 ns against the +0.007 ns of c5's record); ``make signoff RECORD=1`` SIGNOFF PASS on both (29 and 30 levels), own scripts pass, runs/signoff.csv unchanged
+     - +0.011 (base), +0.031 (flight)
+     - 0.00
+     - +0.020 (base), +0.021 (flight)
      - 0
-     - -
-     - -
+     - clean
+     - 2.169 (base), 2.274 (flight)
      - c6_rebuild.rst
 
 The project's own checks and their failing inputs are recorded in

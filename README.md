@@ -40,11 +40,14 @@ buf_16 cells draw 32.2 mW (31.7 mW) of it (scripts/power_groups.py,
 runs/c5_reset_rebuild.rst, section 8). The release 1.1 figures below
 are those of the previous layouts.
 
-On a replaced machine with an empty build folder, `make signoff` of both
-revisions at commit 4f43ad5 (runs c6 and f9, runs/c6_rebuild.rst)
-repeated c5's and f8's flow figures through the base's metal patch and
-the flight's fourth ECO round, and was stopped there with the session; it did not reach the final stage or sign-off, so the rebuild of
-the signed-off layouts from the committed files is not yet shown.
+On a replaced machine with an empty build folder, `make signoff
+RECORD=1` of both revisions (runs c6 and f9, runs/c6_rebuild.rst; started
+at commit 4f43ad5 and resumed at 1e92541 from the kept build folder after
+a session's stop) ended `SIGNOFF PASS megrim_dbf: 29 passed` and `SIGNOFF
+PASS megrim_dbf_flight: 30 passed` (runs/c6_signoff_whole.txt,
+runs/f9_signoff_whole.txt). runs/signoff.csv came out unchanged, so the
+committed files rebuild the signed-off layouts with c5's and f8's
+figures.
 
 Release 1.1 passed sign-off on both revisions but failed the project's
 own clock report, so it is not signed off by that definition.
@@ -301,14 +304,15 @@ generator, not a check.
 * Sign-off's mutants catch 28 of 30 (all) and 20 of 20 (control) on c5
   and f8 (runs/c5_signoff_whole.txt does not carry the notes; the
   survivors are listed in runs/f8_signoff_whole.txt and are the same on
-  the base). One survivor is band 1's trajectory read enable stuck at 1
-  (above). The other removes the reset of `ch_valid_q` (rtl/megrim_dbf.sv).
-  Every use of that register, in rtl/dbf_cadence.sv and through
-  `slot_strobe` and `sample_zero` in rtl/dbf_deskew.sv, is gated by
-  `running`, which is 0 from reset until a write sets `CTRL.ENABLE`, and
-  the register is clocked during reset, so its value in reset reaches no
-  port. This was read from the RTL and not proved, and no test at the
-  ports was found that catches it.
+  the base), and 29 of 30 and 20 of 20 on c6 and f9. The survivor in all
+  four runs is band 1's trajectory read enable stuck at 1 (above). The
+  second survivor of c5 and f8 removes the reset of `ch_valid_q`
+  (rtl/megrim_dbf.sv); in c6 and f9 the sign-off tool proved that mutant
+  equivalent. Every use of that register, in rtl/dbf_cadence.sv and
+  through `slot_strobe` and `sample_zero` in rtl/dbf_deskew.sv, is gated
+  by `running`, which is 0 from reset until a write sets `CTRL.ENABLE`,
+  and the register is clocked during reset, so its value in reset reaches
+  no port.
 * `clk` must run at least 1.5 times as fast as `pclk` at all times
   (doc/interface.rst, section 5).
 * Band 0's trajectory memory is read every cycle from enable until slot 0.
