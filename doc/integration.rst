@@ -127,13 +127,12 @@ and doc/interface.rst, section 4.1).
 ============  =============================  ==============================  ===================================
 Reset alone   Core domain (``clk``)          APB domain (``pclk``)           After release
 ============  =============================  ==============================  ===================================
-``rst_n``     All core state and registers   A transfer ends with            With ``presetn`` high since
-              cleared, the monitor's         ``apb_pslverr`` and has no      ``rst_n`` fell, the core leaves
-              included, ``beam_valid``       effect while the core is in     reset at the third rising ``clk``
-              low, samples and strobes       reset                           edge after the third rising
-              ignored                                                        ``pclk`` edge after ``rst_n``
-                                                                             rises, or later while an APB
-                                                                             request is open
+``rst_n``     All core state and registers   A transfer ends with            The core leaves reset at the third
+              cleared, the monitor's         ``apb_pslverr`` and has no      rising ``clk`` edge after the later
+              included, ``beam_valid``       effect while the core is in     of the third rising ``pclk`` edge
+              low, samples and strobes       reset                           after ``rst_n`` rises and the fifth
+              ignored                                                        after ``presetn`` last rose, or
+                                                                             later while an APB request is open
 ``presetn``   Keeps running, registers       Bridge cleared and              The first transfer is taken at the
               keep their values              ``apb_pready`` low. A core      fourth (flight: fifth) rising
                                              access already started          ``pclk`` edge after ``presetn``

@@ -104,18 +104,20 @@ the bridge's copy of the core's reset state shows the reset and no request
 is open. ``presetn`` clears the copy to "out of reset"; from the fourth
 rising ``pclk`` edge after ``presetn`` rises the copy shows the core's
 state again, as it was at the third. The core leaves reset at the third
-rising ``clk`` edge after the record is set. With no transfer open, and
-with ``presetn`` high since ``rst_n`` fell, this is the third rising
-``clk`` edge after the third rising ``pclk`` edge after ``rst_n`` rises.
-Where ``presetn`` was low after ``rst_n`` fell and before the record was
-set, as at power-up, the record is set at the fifth rising ``pclk`` edge
-after ``presetn`` rises at the earliest, or at the sixth on the base
-revision when a transfer's setup phase ended by the second such edge: its
-request is raised at the fourth on the cleared copy and abandoned at the
-fifth. A request that is open when the reset falls, or that is raised on a
-copy taken before it, is ended by the bridge with ``apb_pslverr`` once the
-copy shows the reset, and the record is set one ``pclk`` cycle after the
-request falls, so the core never executes it.
+rising ``clk`` edge after the record is set. With no transfer open, the
+record is set at the later of the third rising ``pclk`` edge after
+``rst_n`` rises and the fifth after ``presetn`` last rose. This is the
+third after ``rst_n`` rises when ``rst_n`` rises after the second rising
+``pclk`` edge after ``presetn`` rose, and the fifth after ``presetn`` rose
+when ``rst_n`` rises earlier, as at power-up with ``rst_n`` released
+first. On the base revision, a transfer whose setup phase ended by the
+second rising ``pclk`` edge after ``presetn`` rose puts the record at the
+sixth such edge at the earliest: its request is raised at the fourth on
+the cleared copy and abandoned at the fifth. A request that is open when
+the reset falls, or that is raised on a copy taken before it, is ended by
+the bridge with ``apb_pslverr`` once the copy shows the reset, and the
+record is set one ``pclk`` cycle after the request falls, so the core
+never executes it.
 
 The bridge sees the core's state through a two-stage synchronizer, so it
 judges a transfer by the state at the rising ``pclk`` edge that ends the
@@ -145,12 +147,19 @@ Any, after ``presetn`` rises                  Waits, is taken at the fourth (fli
                                               otherwise it completes normally
 ============================================  ==================================================
 
-At the clock rates of doc/spec.rst, section 2, with no transfer open and
-with ``presetn`` high since ``rst_n`` fell, the core leaves reset 57.4 to 86.1 ns after ``rst_n`` rises (two to three
-``pclk`` periods and then two to three ``clk`` periods). A transfer whose
-setup phase ends within 57 ns of the rise therefore ends with
-``apb_pslverr``, and one whose setup phase ends more than 87 ns after it
-completes normally. The core also leaves reset only while ``pclk`` runs.
+At the clock rates of doc/spec.rst, section 2, with no transfer open, the
+core leaves reset 57.4 to 86.1 ns after ``rst_n`` rises when ``rst_n``
+rises after the second rising ``pclk`` edge after ``presetn`` rose (two to
+three ``pclk`` periods and then two to three ``clk`` periods). A transfer
+whose setup phase ends within 57 ns of the rise of ``rst_n`` therefore
+ends with ``apb_pslverr``, and one whose setup phase ends more than 87 ns
+after it completes normally. When ``rst_n`` rises earlier, the core
+leaves reset 97.4 to 126.1 ns after ``presetn`` rises (four to five
+``pclk`` periods and then two to three ``clk`` periods), or 117.4 to
+146.1 ns on the base revision after a transfer whose setup phase ended by
+the second rising ``pclk`` edge. With ``presetn`` high since ``rst_n``
+fell, that is less than 126.1 ns (146.1 ns) after ``rst_n`` rises. The
+core also leaves reset only while ``pclk`` runs.
 
 4.2 Register map
 ----------------

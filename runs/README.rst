@@ -386,6 +386,15 @@ give.
      - clean
      - 2.169 (base), 2.274 (flight)
      - c6_rebuild.rst
+   * - d1
+     - documents only: the core's exit from reset where ``rst_n`` rises before the second rising ``pclk`` edge after ``presetn`` rose (record at the fifth edge after ``presetn``); rule and figures checked by a simulation of both revisions' RTL outside the repository (640 runs, record edge as stated in all)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - d1_reset_exit.rst
 
 The project's own checks and their failing inputs are recorded in
 checks.rst, and the floorplan and flow checks on faulty copies of the p5
