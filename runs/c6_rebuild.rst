@@ -128,3 +128,9 @@ same recorded sign-off figures and SIGNOFF PASS on both revisions. The
 one open difference is the base's fifth ECO round figure of section 2,
 +0.011 ns here against +0.007 ns in c5's record, whose log is lost; the
 stages after it and sign-off agree with c5.
+
+``make views`` and ``make views REVISION=flight`` then ran at commit
+ce98082 on the same databases, 4 threads each, and exited 0. Each wrote
+the abstract LEF, the slow, typical and fast Liberty models (one corner a
+session), the netlist, SPEF, GDS and SDC under ``build/views``. The views
+of the old machine are lost, so these were not compared with them.
