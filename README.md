@@ -334,10 +334,11 @@ repair, flow/ci_legalize.tcl) with the flow and floorplan checks,
 `signoff run --early` on that placement, the flight revision's bench and
 its `--early` run on the flight's global placement, four targets at a
 time, and closes with `ci: 10 passed, 0 failed`. Its last timed run,
-`.ci/run` on a clean clone of commit efcad81 with an empty HOME, passed
-in 35 minutes 40 seconds at priority 10, beside the flight's sign-off run
-on 8 threads. Its run on commit ecd7407, beside one release run, took
-16 minutes 55 seconds. Other targets:
+`.ci/run` on a clean clone of commit ce98082 with an empty HOME, passed
+in 24 minutes 45 seconds at priority 10, with two `make views` runs on
+4 threads each beside it for its first 6 minutes. Its run on commit
+efcad81, beside the flight's sign-off run on 8 threads, took 35 minutes
+40 seconds. Other targets:
 
 | Target | Action |
 |---|---|
